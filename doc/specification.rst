@@ -1,0 +1,487 @@
+.. ===========================================================================
+.. specification.rst : Lagoon-DDC functional and physical specification
+.. ===========================================================================
+
+=====================================
+Lagoon-DDC specification
+=====================================
+
+1 Design
+========
+
+Lagoon-DDC is the die-to-database adaptive defect comparator of one sensor
+quadrant. It compares the measured image of a mask with the resampled
+database (reference) image. Eight identical tiles (``ddc_tile``) each own a
+512-column strip of the swath and take one pixel per cycle, so the block
+takes eight pixels per cycle of the 889 ps compute clock, 9.0 Gpixel/s.
+
+Each tile filters a 3x3 window of the reference image with an adaptive
+kernel of ``TAPS`` signed coefficients, subtracts the filtered value from
+the measured pixel, adapts the kernel by delayed LMS, and emits a defect
+record where the residual exceeds a programmed multiple of the local noise.
+The top level (``lagoon_ddc``) registers the pixel lanes, keeps three image
+lines of each strip in a line buffer, swaps kernels between the tiles and a
+coefficient bank at every 64-column block, merges the records of the eight
+tiles into one FIFO and serves the AHB-Lite registers.
+
+``TAPS`` is 9. It is set in ``ddc_pkg`` and is never overridden at an
+instance. Trial synthesis (section 13) records the cell counts behind this
+choice.
+
+The ports, registers and the outcome of requests that meet on one resource
+are given in the Lagoon-DDC interface description. Numbers in
+this document are normative unless marked as estimates.
+
+2 Pixel stream and evaluation order
+===================================
+
+2.1 Lanes and marks
+-------------------
+
+The pixel stream carries eight lanes in every cycle in which ``pix_valid``
+is high. Lane k goes to tile k. The marks ``pix_line_start`` and
+``pix_swath_start`` are common to all lanes and qualify the pixel of the
+same cycle. A line holds exactly 512 pixels per lane. Its first pixel
+carries ``pix_line_start``. The first pixel of a swath carries both marks.
+A swath holds one or more lines. There is no backpressure.
+
+Pixel positions are named by line y within the swath (0 upward) and column
+x within the strip (0 to 511). Line y-1 lies above line y (north).
+
+2.2 Acceptance and framing
+--------------------------
+
+A pixel cycle is accepted only while the block is ``READY`` and in step
+with the stream. After ``READY`` rises, and after a framing error, the
+first accepted pixel is one that carries both marks. Every other pixel
+cycle is dropped and counted in ``PIX_DROP`` (one count per cycle).
+
+The framing rules below apply to accepted pixels, with x the column that
+the next pixel would take.
+
+======================================================  =====================
+Next pixel                                               Outcome
+======================================================  =====================
+``pix_line_start`` with x = 0                            new line
+both marks with x = 0                                    new swath
+``pix_line_start`` with x other than 0 (short line)      framing error
+no ``pix_line_start`` with x = 0 after a full line       framing error
+``pix_swath_start`` without ``pix_line_start``           framing error
+======================================================  =====================
+
+On a framing error the line in progress is abandoned and no further window
+of it is evaluated, the column-511 evaluation included. ``FRAME_ERR`` counts
+the event. The offending pixel is dropped and counted, except that a pixel
+carrying both marks starts a new swath at once. Pixels are dropped and
+counted until the next pixel that carries both marks. The swath that then
+starts is treated as the first swath after a start (section 2.3).
+
+2.3 Evaluation order
+--------------------
+
+An accepted pixel at line y and column x, with x from 1 to 511, triggers
+the evaluation of the window centred at (y-1, x-1) in the cycle in which
+it is accepted. Column 0 triggers none of its own. The centre (y-1, 511) is
+evaluated in the cycle after pixel (y, 511) is accepted, whatever arrives
+in that cycle. A tile therefore evaluates at most one window per cycle.
+
+The first line of a swath evaluates the last line of the previous swath
+(centre lines y_last of that swath), with that swath's settings and its
+bottom row replicated. In the first swath after a start or after a framing
+error, the first line evaluates nothing.
+
+Clearing ``RUN`` flushes the last stored line (section 6.3).
+
+2.4 Window and edge replication
+-------------------------------
+
+The window of centre (y, x) holds the reference pixels at lines y-1, y, y+1
+and columns x-1, x, x+1. A column outside the strip (x-1 < 0 or x+1 > 511)
+is replaced by the centre column. The top row is replaced by the centre row
+when y is the first line of its swath. The bottom row is replaced by the
+centre row when the window is evaluated by the first line of the next swath
+or by a flush. Strips are independent: a tile never sees its neighbour's
+columns.
+
+The taps are numbered as below, with (row, column) offsets from the
+centre. Tap i is used when i < ``TAPS``, so ``TAPS`` = 5 gives the cross and
+9 the full window.
+
+===  ==========  ===  ==========  ===  ==========
+Tap  Offset      Tap  Offset      Tap  Offset
+===  ==========  ===  ==========  ===  ==========
+0    (0, 0)      3    (-1, 0)     6    (-1, +1)
+1    (0, -1)     4    (+1, 0)     7    (+1, -1)
+2    (0, +1)     5    (-1, -1)    8    (+1, +1)
+===  ==========  ===  ==========  ===  ==========
+
+3 Filter and residual
+=====================
+
+Reference and measured pixels are 10-bit unsigned. Coefficients c_i are
+16-bit two's complement in Q2.14 (value c_i / 16384, range -2 to
+1.99994). With p_i the reference pixel at tap i and m the measured pixel at
+the centre, the residual is
+
+.. code-block:: text
+
+   acc = m * 2^14 - sum(c_i * p_i, i < TAPS) + 2^13        (exact, 31 bits)
+   r   = sat12(floor(acc / 2^14))                          (-2048 .. 2047)
+
+where sat12 clamps to the 12-bit two's-complement range. This is the
+residual m - f rounded half up to an integer number of pixel units.
+
+4 Kernel adaptation
+===================
+
+4.1 Update rule
+---------------
+
+The quantized error is the residual rounded half up to its upper six bits:
+
+.. code-block:: text
+
+   e = min(floor((r + 32) / 64), 31)                       (-32 .. 31)
+
+Each valid evaluation n with the active ``ADAPT_EN`` set updates every tap:
+
+.. code-block:: text
+
+   d_i = e * p_i                                           (-32736 .. 31713)
+   c_i = sat16(c_i + floor(d_i / 2^STEP))
+
+where ``STEP`` (0 to 15) is the active setting of the evaluation, p_i is
+the same tap pixel that the evaluation used, and sat16 clamps to the 16-bit
+two's-complement range. The update is written to the kernel set that holds
+the block of the evaluation's centre.
+
+4.2 Delay
+---------
+
+The update of an evaluation issued in cycle t is first used by the
+evaluation issued in cycle t+7, and by every later one of the same block.
+An evaluation issued in cycle t+1 to t+6 does not see it. The delay counts
+cycles, not evaluations, so it is seven cycles whether or not pixels
+arrive in between. Updates of one block's evaluations apply in issue order.
+
+5 Detector and defect record
+============================
+
+5.1 Gradient
+------------
+
+The gradient magnitude is taken from the Sobel operators on the reference
+window, after edge replication, with w(row, column) the window pixel:
+
+.. code-block:: text
+
+   gx = (w(-1,+1) + 2 w(0,+1) + w(+1,+1)) - (w(-1,-1) + 2 w(0,-1) + w(+1,-1))
+   gy = (w(+1,-1) + 2 w(+1,0) + w(+1,+1)) - (w(-1,-1) + 2 w(-1,0) + w(-1,+1))
+   g  = |gx| + |gy|                                         (0 .. 8184)
+
+The gradient always uses the full 3x3 window, whatever ``TAPS`` is.
+
+5.2 Running mean
+----------------
+
+Each tile keeps the running mean of the residual magnitude with weight
+1/16, held as M in units of 1/16 pixel (16 bits unsigned):
+
+.. code-block:: text
+
+   M_n = M_(n-1) + |r_n| - floor(M_(n-1) / 16)
+
+M is cleared when ``RUN`` is set. The noise of evaluation n uses M_(n-2),
+the mean as it stood after evaluation n-2 of the same tile, so that the
+product below has a full cycle. M_(-1) and M_(-2) are zero.
+
+5.3 Noise and threshold
+-----------------------
+
+``GRAD_GAIN`` is an unsigned 2.6 number (G / 64) and ``THRESH`` an unsigned
+4.4 number (T / 16). Both are the active settings of the evaluation.
+
+.. code-block:: text
+
+   noise16 = M_(n-2) + floor(G * g / 4)                     (1/16 pixel, 20 bits)
+   defect  = 256 * |r_n| > T * noise16
+
+|r| of -2048 is 2048. A defect emits one record.
+
+5.4 Record
+----------
+
+The record is 64 bits. The tile supplies bits 60 to 0, and the record merge
+adds the tile number.
+
+=======  =========  ========================================================
+Bits     Field      Content
+=======  =========  ========================================================
+63:61    tile       tile number k
+60:52    column     centre column x
+51:36    line       centre line y within its swath, modulo 2^16
+35:28    swath      swath number, modulo 256 (see below)
+27:16    residual   r, 12-bit two's complement
+15:0     noise      min(noise16, 65535)
+=======  =========  ========================================================
+
+The swath number counts, from 0 at the start, the swaths whose first
+centre line has been evaluated. A swath whose first line is lost to a
+framing error does not count.
+
+6 Kernel blocks and swaps
+=========================
+
+6.1 Blocks and sets
+-------------------
+
+Each strip is divided into eight blocks of 64 columns (block b holds
+columns 64b to 64b+63). Each tile and block owns one kernel, held in word
+8k + b of the coefficient bank. A tile holds two kernel sets. The running
+set holds the kernel of the block being evaluated and the standby set holds
+the next block's. The sets exchange roles at the first evaluation of every
+block, including block 0 at each new line. They keep their roles at the
+first evaluation after a kernel load (start or framing recovery).
+
+6.2 Swap schedule
+-----------------
+
+After the first evaluation of block b is issued in cycle t, the last update
+of block b-1 lands in the standby set by cycle t+7. The coefficient
+controller then writes the standby set back to word (k, b-1) and loads
+block b+1 (modulo 8) into it, tile by tile in eight slots of three cycles.
+Each transfer uses the tile's 48-bit write-back link and the 48-bit load
+bus, three beats for nine taps. Every swap ends about 40 cycles after the
+boundary, within the 64 cycles of the shortest block. Bank words are laid
+out with coefficient i in bits 16i+15 to 16i; bits above 16 x ``TAPS`` are
+written as zero.
+
+6.3 Start, stop and flush
+-------------------------
+
+Setting ``RUN`` while ``IDLE`` clears ``PIX_DROP``, ``FRAME_ERR``,
+``REC_DROPk`` and ``REC_COUNT``, copies the pending settings to the active
+ones, clears every tile's running mean, and loads every tile's running set
+with block 0 and its standby set with block 1. ``READY`` then rises.
+Pixels that arrive before ``READY`` are dropped and counted.
+
+Clearing ``RUN`` while ``READY`` stops the block:
+
+* If the stream stands at a line boundary and at least one complete line of
+  the current swath is stored but not yet evaluated, that line is flushed.
+  Its windows are evaluated at one column per cycle, from column 0 to 511,
+  with the bottom row replicated and with kernel swaps as on a normal line.
+  The flush starts no earlier than eight cycles after the last evaluation
+  of the stream.
+* If ``RUN`` is cleared in mid-line, while waiting for a swath mark, or
+  with no complete line stored, nothing is flushed, as after a framing
+  error.
+
+The controller then lets the updates drain, writes both sets of every tile
+back to their bank words, and raises ``IDLE``. A bank word written by AHB
+while idle is therefore what the next start loads.
+
+6.4 Framing recovery
+--------------------
+
+After a framing error the swap in flight completes, updates drain, both
+sets of every tile are written back, and blocks 0 and 1 are loaded again
+during the first line of the next swath. That line evaluates nothing
+(section 2.3), so evaluation resumes with the kernels as they were written
+back.
+
+7 Record path
+=============
+
+7.1 Merge tree
+--------------
+
+The records of the eight tiles are merged by a balanced tree of 2:1 merge
+stages: M1 joins tiles 2j and 2j+1, M2 joins pairs of M1 outputs and M3
+joins the two halves. Each merge stage has a two-entry queue on each input
+and an output register. A record that finds both queues of its stage empty
+and the output register free passes to the output register at the next
+edge, so a lone record from any tile takes exactly three cycles through
+the tree. When both inputs hold records, the input that was not served
+last is served first. A record that arrives at a full queue is dropped and
+counted in ``REC_DROPk`` of its tile. Records of one tile keep their order.
+
+7.2 Record FIFO
+---------------
+
+The record FIFO holds an eight-entry flop queue ahead of the output
+register, and spills into the 256x64 SRAM only while the flop queue is
+full. Records leave in the order they entered. The output register loads
+whenever it is empty, whatever ``rec_ready`` is, and a record leaves it
+when ``rec_valid`` and ``rec_ready`` are both high.
+
+While the SRAM holds records, new records are written behind them. An SRAM
+write takes priority over a read, and a read is made in a cycle with no
+write. When the SRAM is full, the FIFO takes no record from M3 and the
+merge queues fill. The sustained rates are therefore one record per cycle
+while the SRAM is empty and ``rec_ready`` is high, and 0.5 per cycle while
+records keep arriving at a full SRAM.
+
+8 Pipeline and latency
+======================
+
+The stages of one evaluation are listed below, counted in clock edges from
+the edge that samples the triggering pixel at the ports (edge 1).
+
+=====  ======================  ====================================================
+Edge   Place                   Register
+=====  ======================  ====================================================
+1      spine, west end         pixel input register
+2      spine, beside tile k    lane register in the line buffer unit
+3      tile pins               window column register
+4      tile                    window operand registers (cloned)
+5      tile                    F1: partial products, first compressor levels
+6      tile                    F2: compressor tree to two rows, m and 2^13 as rows
+7      tile                    F3: carry-propagate add, saturation to 12 bits
+8      tile                    threshold compare
+9      tile pins               record register
+10-12  spine                   merge stages M1, M2, M3
+13     spine, east end         output register driving ``rec_*``
+=====  ======================  ====================================================
+
+A lone record with ``rec_ready`` high is therefore sampled by the sink 13
+cycles after its triggering pixel, in every tile. The centre at column 511
+has no pixel of its own and is counted from pixel (y, 511), so its
+latency is 14 cycles, which meets the limit of 14. There is no spare stage.
+
+The coefficient loop holds exactly seven registers, one per stage below.
+
+=====  ===================================================================
+Stage  Content
+=====  ===================================================================
+K      kernel register, running set read by F1
+F1     partial products of the coefficient-pixel products, first levels
+F2     compressor tree to two rows, with m and 2^13 entered as rows
+F3     carry-propagate add and saturation to 12 bits
+U1     quantized error e (cloned), with the delayed window pixels
+U2     update partial products e x p_i and their compressor trees
+U3     carry-propagate add of each product d_i
+K      power-of-two step, saturating add, choice of running or standby set
+=====  ===================================================================
+
+Every stage has a valid bit and advances every cycle. Stage registers are
+clocked through clock gates enabled by the valid bits.
+
+9 Clocks, resets and crossings
+==============================
+
+9.1 Clocks
+----------
+
+``clk`` is the compute clock (889 ps) of the tiles and of all spine logic.
+``hclk`` is the 250 MHz fabric clock of the AHB slave and the fabric half
+of the handshake. The two are asynchronous. In scan shift mode both run at
+200 MHz with ``scan_en`` high.
+
+9.2 Resets
+----------
+
+``rst_n`` and ``hresetn`` are active low and asynchronous at the ports.
+Each passes through its own ``reset_sync``, two flops with no asynchronous
+pin that synchronize both assertion and release, and is then used as a
+synchronous reset. The clocks run during reset. Datapath registers have no
+reset.
+
+A compute reset alone clears the pipelines, kernel sets, running means,
+merge queues, FIFO pointers, counters and configuration, and leaves
+``IDLE`` set when it ends. The SRAM contents are kept. While it lasts, the
+AHB slave answers accesses to compute-side state with ERROR. A fabric
+reset alone clears the AHB slave and its half of the handshake and keeps
+the configuration. No port accepts a transfer while the logic behind it is
+in reset. An AHB transfer whose address phase falls in the first cycle
+after ``hresetn`` rises is captured and performed once the slave leaves
+reset, with wait states until then.
+
+9.3 The AHB crossing
+--------------------
+
+The only clock crossing is the request and acknowledge handshake between
+the AHB slave and the register file (four phases). Address, write data and
+direction are held stable while the request is high, and read data and
+response while the acknowledge is high, so they cross as qualified data.
+Only the request, the acknowledge, the reset flag and its acknowledge pass
+through ``sync_cell`` synchronizers.
+
+A compute reset sets a sticky flag that is held until the fabric side
+acknowledges it. The compute side accepts no request until the flag has
+been acknowledged and it has then seen the request low. On the flag, the
+fabric side ends an outstanding access with ERROR and drops its request,
+unless the acknowledge of that access has already arrived. The acknowledge
+and read data of a completed access are kept through a compute reset and
+take priority over the flag. An access that ends with ERROR has therefore
+never been performed, and one that ends with OKAY has.
+
+Every crossing and the asynchronous reset inputs are bounded in timing by
+one compute period (889 ps).
+
+10 Scan
+=======
+
+Every flop but the reset synchronizers' is replaced by a scan flop after
+floorplan, and chains are stitched by placement. The tile has two chains
+(``scan_in[1:0]`` to ``scan_out[1:0]``). The top has sixteen compute chains,
+chain j being a top-level segment followed by chain (j mod 2) of tile
+floor(j/2), and one fabric chain (``scan_in[16]`` to ``scan_out[16]``). A
+chain holds one clock domain and never ends on a synchronizer's first
+stage. Clock gates are ASAP7 ICG cells with ``SE`` tied to ``scan_en``. In
+the RTL the scan ports exist and the outputs are tied low.
+
+11 Memories
+===========
+
+The ten SRAMs are the platform's fakeram views, behind the wrappers
+``lb_ram``, ``coef_ram`` and ``rec_ram``. Each has one port that reads or
+writes one word per cycle, with the read data registered at the clock edge
+after the address. The shipped simulation model of ``fakeram_256x64`` ORs
+each write into the old word and ``fakeram7_64x256`` ships none, so the
+project carries plain models of both. Their Liberty is typical only: SRAM
+timing carries a 10% derate, and figures that rest on it are estimates.
+
+========================  ======================  =================================================
+Instance                  Macro                   Use
+========================  ======================  =================================================
+8 line buffers            ``fakeram_256x64``      two reference lines and one measured line of one
+                                                  strip, two columns per word (60 of 64 bits)
+coefficient bank          ``fakeram7_64x256``     8 tiles x 8 blocks of kernels, 144 bits used
+record FIFO               ``fakeram_256x64``      records beyond the eight-entry flop queue
+========================  ======================  =================================================
+
+Each line buffer word w holds columns 2w and 2w+1, each column as
+reference line y-2, reference line y-1 and measured line y-1 relative to
+the incoming line y (30 bits per column). At one pixel per cycle the line
+buffer unit makes one read (a prefetch of the next word) and one write every
+two columns, which is the full port.
+
+12 Floorplan and clocking
+=========================
+
+The tiles are placed in two rows of four, the south row in R0 and the
+north row mirrored (MX) so that both rows face the central spine, with
+plain channels of at most 10 um between tiles. The spine holds the SRAMs in
+one row: each line buffer beside its tile's column, the coefficient bank
+at the centre and the record FIFO at the east end. Pixel inputs enter on
+the west edge, records, AHB-Lite and scan on the east edge.
+
+``clk`` enters at the west end and runs along the spine with taps to each
+tile's clock pin. The top tree is balanced against the insertion delay of
+each tile's timing model. ``hclk`` clocks only the AHB slave at the east
+end.
+
+The tile's pins all lie on its spine edge (north in its own frame). It
+routes on M1 to M6 with a third of the M6 tracks kept free in stripes for
+top-level buses, and its grid has M1 and M2 rails and M5 and M6 straps with
+supply pins on M6. The top routes signals on M1 to M7 and carries power on
+M8 and M9. The static IR drop of 3% per rail is shared as 0.8% inside a
+tile and 2.2% from the bumps to the tile pins and spine cells.
+
+The sizes below are derived from trial synthesis in section 13.
+
+13 Trial synthesis
+==================
+
+Section to be completed from the trial synthesis run.
