@@ -1,0 +1,3 @@
+# ===========================================================================
+# ddc_tile.function.toml : bench, coverage and mutant settings
+# ===========================================================================

@@ -1,0 +1,3 @@
+# ===========================================================================
+# ddc_tile.impl.toml : files, modes, ports and crossings
+# ===========================================================================

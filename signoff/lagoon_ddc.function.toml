@@ -1,0 +1,3 @@
+# ===========================================================================
+# lagoon_ddc.function.toml : bench, coverage and mutant settings
+# ===========================================================================

@@ -1,0 +1,3 @@
+# ===========================================================================
+# lagoon_ddc.impl.toml : files, modes, ports and crossings
+# ===========================================================================
