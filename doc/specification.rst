@@ -206,7 +206,7 @@ product below has a full cycle. M_(-1) and M_(-2) are zero.
    noise16 = M_(n-2) + floor(G * g / 4)                     (1/16 pixel, 20 bits)
    defect  = 256 * |r_n| > T * noise16
 
-|r| of -2048 is 2048. A defect emits one record.
+The magnitude of r = -2048 is 2048. A defect emits one record.
 
 5.4 Record
 ----------
