@@ -7,7 +7,7 @@ BUILD        ?= build
 THREADS      ?= 8
 PYTHON       ?= python3
 
-.PHONY: all cases
+.PHONY: all cases cases-check ci
 all: cases
 
 # ---------------------------------------------------------------------------
@@ -15,6 +15,18 @@ all: cases
 # ---------------------------------------------------------------------------
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
+
+# The committed cases must equal what the model generates now
+cases-check:
+	rm -rf $(BUILD)/cases-check
+	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases-check
+	diff -r tests/cases $(BUILD)/cases-check
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+ci:
+	scripts/ci.sh
 
 # ---------------------------------------------------------------------------
 # Flow of each level

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# ===========================================================================
+# ci.sh : the checks that run on every landing
+# ===========================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+logs=build/ci/logs
+mkdir -p "$logs"
+rm -f "$logs"/*.rc
+
+run_step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  "$@" >"$logs/$name.log" 2>&1
+  local rc=$?
+  echo "$rc" >"$logs/$name.rc"
+  echo "step $name: exit $rc after $((SECONDS - start)) s"
+}
+
+# Model and cases
+run_step model_tests python3 -m pytest -q model
+run_step cases_current make -s cases-check
+
+# Function sign-off beside the flow
+run_step function_top signoff run signoff/lagoon_ddc.toml --only lock,design,bench,mutants -j 4 --out build/ci/function_top &
+function_pid=$!
+
+run_step tile_flow make -s tile-ci
+run_step tile_early make -s tile-early
+run_step top_synth make -s top-ci
+run_step top_early make -s top-early
+wait "$function_pid"
+
+# Summary
+passed=0
+failed=0
+for rc in "$logs"/*.rc; do
+  name=$(basename "$rc" .rc)
+  if [ "$(cat "$rc")" = 0 ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "---- $name failed, last lines of its log:"
+    tail -n 30 "$logs/$name.log"
+  fi
+done
+echo "ci: $passed passed, $failed failed"
+[ "$failed" = 0 ]
