@@ -20,7 +20,7 @@ cases:
 cases-check:
 	rm -rf $(BUILD)/cases-check
 	$(PYTHON) model/gen_cases.py --out $(BUILD)/cases-check
-	diff -r tests/cases $(BUILD)/cases-check
+	for case in $(BUILD)/cases-check/*/; do diff -r "$$case" "tests/cases/$$(basename $$case)" || exit 1; done
 
 # ---------------------------------------------------------------------------
 # Continuous integration
