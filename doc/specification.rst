@@ -41,7 +41,8 @@ this document are normative unless marked as estimates.
 The pixel stream carries eight lanes in every cycle in which ``pix_valid``
 is high. Lane k goes to tile k. The marks ``pix_line_start`` and
 ``pix_swath_start`` are common to all lanes and qualify the pixel of the
-same cycle. A line holds exactly 512 pixels per lane. Its first pixel
+same cycle, and are ignored while ``pix_valid`` is low. A line holds
+exactly 512 pixels per lane. Its first pixel
 carries ``pix_line_start``. The first pixel of a swath carries both marks.
 A swath holds one or more lines. There is no backpressure.
 
@@ -70,7 +71,9 @@ no ``pix_line_start`` with x = 0 after a full line       framing error
 ======================================================  =====================
 
 On a framing error the line in progress is abandoned and no further window
-of it is evaluated, the column-511 evaluation included. ``FRAME_ERR`` counts
+of it is evaluated. A line whose 512 pixels have all arrived is complete,
+so its column-511 evaluation is still issued when the next pixel is a
+framing error (a long line), and a short line gets none. ``FRAME_ERR`` counts
 the event. The offending pixel is dropped and counted, except that a pixel
 carrying both marks starts a new swath at once. Pixels are dropped and
 counted until the next pixel that carries both marks. The swath that then
