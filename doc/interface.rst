@@ -115,7 +115,9 @@ Both are low while it starts or stops.
 Byte address 0x800 + 32w + 4j reaches bits 32j+31 to 32j of bank word w
 (w = 8k + b for tile k and block b, j from 0 to 7). Coefficient i of the
 kernel lies in bits 16i+15 to 16i. Bits at or above 16 x ``TAPS`` read as
-zero and ignore writes. A write changes only its 32 bits of the word.
+zero and ignore writes, so a write to part 4 keeps only bits 15 to 0 and
+writes to parts 5 to 7 end with OKAY and change nothing. A write changes
+only its 32 bits of the word.
 
 4.4 Responses
 -------------

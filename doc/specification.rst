@@ -306,8 +306,12 @@ and an output register. A record that finds both queues of its stage empty
 and the output register free passes to the output register at the next
 edge, so a lone record from any tile takes exactly three cycles through
 the tree. When both inputs hold records, the input that was not served
-last is served first. A record that arrives at a full queue is dropped and
-counted in ``REC_DROPk`` of its tile. Records of one tile keep their order.
+last is served first. A queue counts as full at two entries, even in a
+cycle in which it is served. M2 and M3 hold the output register of the
+stage before them while their own queue is full, so records are lost only
+at the M1 inputs, where the tiles' records have no backpressure. A record
+that arrives there at a full queue is dropped and counted in ``REC_DROPk``
+of its tile. Records of one tile keep their order.
 
 7.2 Record FIFO
 ---------------
@@ -387,8 +391,9 @@ of the handshake. The two are asynchronous. In scan shift mode both run at
 ``rst_n`` and ``hresetn`` are active low and asynchronous at the ports.
 Each passes through its own ``reset_sync``, two flops with no asynchronous
 pin that synchronize both assertion and release, and is then used as a
-synchronous reset. The clocks run during reset. Datapath registers have no
-reset.
+synchronous reset, so a reset takes effect two or three cycles after its
+port falls and ends two or three cycles after it rises. The clocks run
+during reset. Datapath registers have no reset.
 
 A compute reset alone clears the pipelines, kernel sets, running means,
 merge queues, FIFO pointers, counters and configuration, and leaves
