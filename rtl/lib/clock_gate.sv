@@ -14,7 +14,7 @@ module clock_gate (
   // Latch open while clk is low
   always_latch begin
     if (!clk) begin
-      enable_latched <= enable | test_enable;
+      enable_latched = enable | test_enable;
     end
   end
 

@@ -370,10 +370,15 @@ module coef_ctrl
   assign bank_done      = access_pending;
   assign bank_read_data = old_word[32*bank_part +: 32];
 
+  // Part write over constant selects, which Yosys writes out plainly
   always_comb begin
-    new_word                     = old_word;
-    new_word[32*bank_part +: 32] = bank_write_data;
-    new_word                     = new_word & KERNEL_MASK;
+    new_word = old_word;
+    for (int part = 0; part < BANK_W / 32; part++) begin
+      if (bank_part == part[2:0]) begin
+        new_word[32*part +: 32] = bank_write_data;
+      end
+    end
+    new_word = new_word & KERNEL_MASK;
   end
 
   always_comb begin
