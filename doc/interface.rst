@@ -75,7 +75,9 @@ The slave follows AHB-Lite. A transfer is started by an address phase with
 transfers (``hsize`` = 2, ``haddr[1:0]`` = 0) are supported. Every access
 except to ``ID`` takes wait states while it crosses to the compute domain.
 An ERROR response takes two cycles, as AHB-Lite requires. IDLE and BUSY
-transfers get a zero-wait OKAY.
+transfers get a zero-wait OKAY. The slave relies on the interconnect
+holding ``hready`` high while the master is in reset, as the default slave
+of an AHB-Lite interconnect does.
 
 4.2 Register map
 ----------------

@@ -4,6 +4,7 @@
 
 module tile_booth_select #(
   parameter int WIDTH  = 10,
+  parameter bit SIGNED = 1'b0,
   parameter bit NEGATE = 1'b0
 ) (
   input  logic [2:0]       digit,
@@ -14,6 +15,7 @@ module tile_booth_select #(
 
   logic           one;
   logic           two;
+  logic           extension;
   logic [WIDTH:0] magnitude;
 
   // Digit bits are multiplier bits 2k+1, 2k and 2k-1
@@ -22,7 +24,8 @@ module tile_booth_select #(
   assign negative = digit[2] ^ NEGATE;
 
   // A zero digit may come out negative, the inverted row plus one is still zero
-  assign magnitude = ({(WIDTH+1){one}} & {1'b0, multiplicand})
+  assign extension = SIGNED & multiplicand[WIDTH-1];
+  assign magnitude = ({(WIDTH+1){one}} & {extension, multiplicand})
                    | ({(WIDTH+1){two}} & {multiplicand, 1'b0});
   assign row       = magnitude ^ {(WIDTH+1){negative}};
 

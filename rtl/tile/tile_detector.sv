@@ -41,61 +41,81 @@ module tile_detector
   // D1: Sobel sums and threshold-gain product
   // ===========================================================================
 
-  logic [6:0][GRAD_W-1:0]  gx_rows;
-  logic [6:0][GRAD_W-1:0]  gy_rows;
-  logic [1:0][GRAD_W-1:0]  gx_sum;
-  logic [1:0][GRAD_W-1:0]  gy_sum;
-  logic [7:0][15:0]        scale_rows;
-  logic [1:0][15:0]        scale_sum;
-  logic                    d1_clock;
-  logic [GRAD_W-1:0]       d1_gradient_x;
-  logic [GRAD_W-1:0]       d1_gradient_y;
-  logic [15:0]             d1_scale;
-  logic [7:0]              d1_gain;
-  logic [7:0]              d1_thresh;
-  logic                    d1_line_start;
-  logic                    d1_swath_start;
+  logic [1:0][2:0][GRAD_W-1:0] sobel_rows;
+  logic [1:0][3:0][GRAD_W-1:0] sobel_level;
+  logic [1:0][1:0][GRAD_W-1:0] sobel_sum;
+  logic [7:0][15:0]            scale_rows;
+  logic [1:0][15:0]            scale_sum;
+  logic                        d1_clock;
+  logic [GRAD_W-1:0]           d1_gradient_x;
+  logic [GRAD_W-1:0]           d1_gradient_y;
+  logic [1:0][15:0]            d1_scale;
+  logic [7:0]                  d1_gain;
+  logic [7:0]                  d1_thresh;
+  logic                        d1_line_start;
+  logic                        d1_swath_start;
 
   function automatic logic [GRAD_W-1:0] widen(logic [PIX_W-1:0] pixel, int shift);
     return GRAD_W'(pixel) << shift;
   endfunction
 
-  // Subtracted terms enter inverted, the three plus-ones as a constant row
-  assign gx_rows[0] = widen(operand_window[0][2], 0);
-  assign gx_rows[1] = widen(operand_window[1][2], 1);
-  assign gx_rows[2] = widen(operand_window[2][2], 0);
-  assign gx_rows[3] = ~widen(operand_window[0][0], 0);
-  assign gx_rows[4] = ~widen(operand_window[1][0], 1);
-  assign gx_rows[5] = ~widen(operand_window[2][0], 0);
-  assign gx_rows[6] = GRAD_W'(3);
+  // Sobel sums gx (index 0) and gy (index 1), each as three added and three
+  // subtracted terms. A subtracted term enters inverted, and its plus-one
+  // goes into a free low bit: bit 0 of the doubled term and of both carry
+  // rows of the first level.
+  for (genvar axis = 0; axis < 2; axis++) begin : gen_sobel
+    logic [2:0][PIX_W-1:0] added;
+    logic [2:0][PIX_W-1:0] subtracted;
+    logic [GRAD_W-1:0]     carry_added;
+    logic [GRAD_W-1:0]     carry_subtracted;
 
-  assign gy_rows[0] = widen(operand_window[2][0], 0);
-  assign gy_rows[1] = widen(operand_window[2][1], 1);
-  assign gy_rows[2] = widen(operand_window[2][2], 0);
-  assign gy_rows[3] = ~widen(operand_window[0][0], 0);
-  assign gy_rows[4] = ~widen(operand_window[0][1], 1);
-  assign gy_rows[5] = ~widen(operand_window[0][2], 0);
-  assign gy_rows[6] = GRAD_W'(3);
+    if (axis == 0) begin : gen_x
+      assign added      = {operand_window[2][2], operand_window[1][2], operand_window[0][2]};
+      assign subtracted = {operand_window[2][0], operand_window[1][0], operand_window[0][0]};
+    end else begin : gen_y
+      assign added      = {operand_window[2][2], operand_window[2][1], operand_window[2][0]};
+      assign subtracted = {operand_window[0][2], operand_window[0][1], operand_window[0][0]};
+    end
 
-  tile_csa_tree #(
-    .WIDTH    (GRAD_W),
-    .ROWS     (7),
-    .ROWS_OUT (2)
-  ) u_tree_gx (
-    .rows_in  (gx_rows),
-    .rows_out (gx_sum)
-  );
+    assign sobel_rows[axis][0] = widen(added[0], 0);
+    assign sobel_rows[axis][1] = widen(added[1], 1) | GRAD_W'(1);
+    assign sobel_rows[axis][2] = widen(added[2], 0);
 
-  tile_csa_tree #(
-    .WIDTH    (GRAD_W),
-    .ROWS     (7),
-    .ROWS_OUT (2)
-  ) u_tree_gy (
-    .rows_in  (gy_rows),
-    .rows_out (gy_sum)
-  );
+    tile_csa #(
+      .WIDTH (GRAD_W)
+    ) u_csa_added (
+      .in_a  (sobel_rows[axis][0]),
+      .in_b  (sobel_rows[axis][1]),
+      .in_c  (sobel_rows[axis][2]),
+      .sum   (sobel_level[axis][0]),
+      .carry (carry_added)
+    );
 
-  // T * G, so that the compare needs no second product of the gradient
+    tile_csa #(
+      .WIDTH (GRAD_W)
+    ) u_csa_subtracted (
+      .in_a  (~widen(subtracted[0], 0)),
+      .in_b  (~widen(subtracted[1], 1)),
+      .in_c  (~widen(subtracted[2], 0)),
+      .sum   (sobel_level[axis][2]),
+      .carry (carry_subtracted)
+    );
+
+    assign sobel_level[axis][1] = carry_added | GRAD_W'(1);
+    assign sobel_level[axis][3] = carry_subtracted | GRAD_W'(1);
+
+    tile_csa_tree #(
+      .WIDTH    (GRAD_W),
+      .ROWS     (4),
+      .ROWS_OUT (2)
+    ) u_tree (
+      .rows_in  (sobel_level[axis]),
+      .rows_out (sobel_sum[axis])
+    );
+  end
+
+  // T * G, so that the compare needs no second product of the gradient. It
+  // is not needed before D3 and leaves D1 in carry-save form.
   always_comb begin
     for (int bit_index = 0; bit_index < 8; bit_index++) begin
       scale_rows[bit_index] = operand_thresh[bit_index] ? (16'(operand_gain) << bit_index) : '0;
@@ -119,9 +139,9 @@ module tile_detector
   );
 
   always_ff @(posedge d1_clock) begin
-    d1_gradient_x  <= gx_sum[0] + gx_sum[1];
-    d1_gradient_y  <= gy_sum[0] + gy_sum[1];
-    d1_scale       <= scale_sum[0] + scale_sum[1];
+    d1_gradient_x  <= sobel_sum[0][0] + sobel_sum[0][1];
+    d1_gradient_y  <= sobel_sum[1][0] + sobel_sum[1][1];
+    d1_scale       <= scale_sum;
     d1_gain        <= operand_gain;
     d1_thresh      <= operand_thresh;
     d1_line_start  <= operand_line_start;
@@ -129,7 +149,7 @@ module tile_detector
   end
 
   // ===========================================================================
-  // D2: gradient magnitude
+  // D2: gradient magnitude and T * G
   // ===========================================================================
 
   logic                    sign_x;
@@ -170,7 +190,7 @@ module tile_detector
 
   always_ff @(posedge d2_clock) begin
     d2_gradient    <= magnitude_sum[0] + magnitude_sum[1];
-    d2_scale       <= d1_scale;
+    d2_scale       <= d1_scale[0] + d1_scale[1];
     d2_gain        <= d1_gain;
     d2_thresh      <= d1_thresh;
     d2_line_start  <= d1_line_start;
@@ -231,6 +251,7 @@ module tile_detector
   for (genvar digit = 0; digit < SCALE_DIGITS; digit++) begin : gen_scale
     tile_booth_select #(
       .WIDTH        (16),
+      .SIGNED       (1'b0),
       .NEGATE       (1'b0)
     ) u_booth (
       .digit        (scale_multiplier[2*digit +: 3]),
@@ -243,6 +264,7 @@ module tile_detector
   for (genvar digit = 0; digit < THRESH_DIGITS; digit++) begin : gen_thresh
     tile_booth_select #(
       .WIDTH        (MEAN_W),
+      .SIGNED       (1'b0),
       .NEGATE       (1'b0)
     ) u_booth (
       .digit        (thresh_multiplier[2*digit +: 3]),
@@ -367,11 +389,12 @@ module tile_detector
   assign noise_total      = (NOISE_W-2)'((d3_noise[0] + d3_noise[1]) >> 2);
   assign noise_next_value = (noise_total[NOISE_W-3:MEAN_W] != '0) ? '1 : noise_total[MEAN_W-1:0];
 
-  // M + |r| - floor(M / 16), the plus-ones of both terms as one small row
+  // M + |r| - floor(M / 16), the plus-ones of both terms as one small row.
+  // The residual row is last so that it skips the first compressor level.
   assign mean_rows[0] = mean;
   assign mean_rows[1] = ~(mean >> 4);
-  assign mean_rows[2] = MEAN_W'(residual_flip);
-  assign mean_rows[3] = MEAN_W'({residual_sign, ~residual_sign});
+  assign mean_rows[2] = MEAN_W'({residual_sign, ~residual_sign});
+  assign mean_rows[3] = MEAN_W'(residual_flip);
 
   tile_csa_tree #(
     .WIDTH    (MEAN_W),
@@ -394,7 +417,9 @@ module tile_detector
     compare_noise    <= noise_next_value;
   end
 
-  // Running mean and record counters, one step per evaluation
+  // Running mean and record counters, one step per evaluation. The clear
+  // acts one cycle after the pins and expects no evaluation in flight, as
+  // at a start. It leaves the swath count at 255 so that the next swath is 0.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       compare_defect <= 1'b0;

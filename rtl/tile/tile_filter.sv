@@ -23,9 +23,10 @@ module tile_filter
   // Accumulator width, exact for m * 2^14 - sum(c * p) + 2^13
   localparam int ACC_W        = 30;
   localparam int FRAC_W       = 14;
-  localparam int DIGITS       = COEF_W / 2;
+  localparam int DIGITS       = PIX_W / 2 + 1;
+  localparam int TOP          = DIGITS - 1;
+  localparam int ROW_W        = COEF_W + 2;
   localparam int PRODUCT_ROWS = TAPS * DIGITS;
-  localparam int SIGN_BIT     = PIX_W + 1;
 
   function automatic int rows_after(int rows, int levels);
     int count;
@@ -36,65 +37,77 @@ module tile_filter
     return count;
   endfunction
 
+  // Each Booth row carries an inverted sign bit, which adds -2^(2k + 17).
+  // The top digit of a pixel is never negative, so the plus-one of its
+  // negated row is a constant. These and the rounding term form one row.
+  function automatic logic [ACC_W-1:0] constant_row();
+    logic [ACC_W-1:0] total;
+    total = ACC_W'(1) << (FRAC_W - 1);
+    for (int tap = 0; tap < TAPS; tap++) begin
+      for (int digit = 0; digit < DIGITS; digit++) begin
+        total = total - (ACC_W'(1) << (2*digit + ROW_W - 1));
+      end
+      total = total + (ACC_W'(1) << (2*TOP));
+    end
+    return total;
+  endfunction
+
+  localparam logic [ACC_W-1:0] CONSTANT_ROW = constant_row();
+
   // Compressor levels in F1, the rest go to F2
-  localparam int F1_LEVELS = 4;
+  localparam int F1_LEVELS = 3;
   localparam int F1_ROWS   = rows_after(PRODUCT_ROWS, F1_LEVELS);
   localparam int F2_ROWS   = F1_ROWS + 2;
-
-  // Each Booth row carries an inverted sign bit, which adds -2^11 * 4^k per
-  // row. These constants and the rounding term 2^13 form one row.
-  localparam int        SIGN_SUM = (4**DIGITS - 1) / 3;
-  localparam logic [ACC_W-1:0] CONSTANT_ROW =
-    ACC_W'(2**(FRAC_W-1) - TAPS * 2**SIGN_BIT * SIGN_SUM);
 
   // ===========================================================================
   // F1: Booth partial products and first levels
   // ===========================================================================
 
-  logic [TAPS-1:0][DIGITS-1:0][PIX_W:0]      booth_row;
-  logic [TAPS-1:0][DIGITS-1:0]               booth_negative;
+  logic [TAPS-1:0][DIGITS-1:0][ROW_W-1:0]    booth_row;
+  logic [TAPS-1:0][TOP-1:0]                  booth_negative;
   logic [PRODUCT_ROWS-1:0][ACC_W-1:0]        product_rows;
   logic [F1_ROWS-1:0][ACC_W-1:0]             f1_next;
   logic [F1_ROWS-1:0][ACC_W-1:0]             f1_rows;
   logic [PIX_W-1:0]                          f1_meas;
   logic                                      f1_clock;
 
-  // Digits of -c, so the products enter the sum already negated
+  // Booth digits of the pixel select c or 2c, inverted, so the products
+  // enter the sum already negated. Encoding the pixel rather than the
+  // coefficient keeps the encoder out of the path from the kernel set mux.
   for (genvar tap = 0; tap < TAPS; tap++) begin : gen_tap
-    for (genvar digit = 0; digit < DIGITS; digit++) begin : gen_digit
-      logic [2:0] digit_bits;
+    logic [PIX_W:0]      multiplier;
+    logic [COEF_W:0]     coef_wide;
 
-      if (digit == 0) begin : gen_low
-        assign digit_bits = {kernel_coef[tap][1:0], 1'b0};
-      end else begin : gen_high
-        assign digit_bits = kernel_coef[tap][2*digit+1:2*digit-1];
-      end
+    assign multiplier = {operand_tap[tap], 1'b0};
+    assign coef_wide  = {kernel_coef[tap][COEF_W-1], kernel_coef[tap]};
 
+    for (genvar digit = 0; digit < TOP; digit++) begin : gen_digit
       tile_booth_select #(
-        .WIDTH        (PIX_W),
+        .WIDTH        (COEF_W + 1),
+        .SIGNED       (1'b1),
         .NEGATE       (1'b1)
       ) u_booth (
-        .digit        (digit_bits),
-        .multiplicand (operand_tap[tap]),
+        .digit        (multiplier[2*digit +: 3]),
+        .multiplicand (coef_wide),
         .row          (booth_row[tap][digit]),
         .negative     (booth_negative[tap][digit])
       );
     end
+
+    // Top digit is the pixel MSB alone
+    assign booth_row[tap][TOP] = ~({ROW_W{operand_tap[tap][PIX_W-1]}} & {coef_wide[COEF_W], coef_wide});
   end
 
   // Rows ordered by digit so that the first levels add aligned rows. The
-  // plus-one of a negative row sits in the free bits below the next row, and
-  // that of the last row above row 0.
+  // plus-one of a negative row sits in the free bits below the next row.
   always_comb begin
     for (int digit = 0; digit < DIGITS; digit++) begin
       for (int tap = 0; tap < TAPS; tap++) begin
-        product_rows[digit*TAPS+tap]                       = '0;
-        product_rows[digit*TAPS+tap][2*digit +: PIX_W+1]   = booth_row[tap][digit];
-        product_rows[digit*TAPS+tap][2*digit+SIGN_BIT]     = ~booth_negative[tap][digit];
-        if (digit == 0) begin
-          product_rows[tap][2*DIGITS-2]                    = booth_negative[tap][DIGITS-1];
-        end else begin
-          product_rows[digit*TAPS+tap][2*digit-2]          = booth_negative[tap][digit-1];
+        product_rows[digit*TAPS+tap]                        = '0;
+        product_rows[digit*TAPS+tap][2*digit +: ROW_W-1]    = booth_row[tap][digit][ROW_W-2:0];
+        product_rows[digit*TAPS+tap][2*digit+ROW_W-1]       = ~booth_row[tap][digit][ROW_W-1];
+        if (digit > 0) begin
+          product_rows[digit*TAPS+tap][2*digit-2]           = booth_negative[tap][digit-1];
         end
       end
     end

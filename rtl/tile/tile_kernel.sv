@@ -117,6 +117,7 @@ module tile_kernel
         .gated_clk   (beat_clock)
       );
 
+      // Reset loads zeros through the load path, off the update path
       for (genvar slot = 0; slot < BEAT_TAPS; slot++) begin : gen_slot
         localparam int TAP = beat * BEAT_TAPS + slot;
 
@@ -124,10 +125,8 @@ module tile_kernel
           logic [COEF_W-1:0] value;
 
           always_ff @(posedge beat_clock) begin
-            if (!rst_n) begin
-              value <= '0;
-            end else if (load_hit) begin
-              value <= load_data[slot*COEF_W +: COEF_W];
+            if (load_hit || !rst_n) begin
+              value <= load_data[slot*COEF_W +: COEF_W] & {COEF_W{rst_n}};
             end else begin
               value <= updated[TAP];
             end

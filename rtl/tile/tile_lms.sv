@@ -126,6 +126,7 @@ module tile_lms
   // U2: update products e * p to two rows
   // ===========================================================================
 
+  // Inverted Booth sign bits add -2^(2k + 11) per row
   localparam logic [COEF_W-1:0] CONSTANT_ROW = COEF_W'(-(2**SIGN_BIT) * SIGN_SUM);
 
   logic                                 u2_clock;

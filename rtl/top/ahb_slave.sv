@@ -7,7 +7,6 @@ module ahb_slave
 (
   input  logic        hclk,
   input  logic        reset_n,
-  input  logic        reset_n_early,
 
   input  logic        hsel,
   input  logic [11:0] haddr,
@@ -70,22 +69,15 @@ module ahb_slave
   logic [11:0] phase_address;
   logic        phase_write;
   logic [2:0]  phase_size;
-  logic        phase_end;
 
   assign address_phase = hsel && ((htrans == TRANS_NONSEQ) || (htrans == TRANS_SEQ)) && hready;
 
-  // These flops sit outside the synchronized reset so that a transfer in
-  // the first cycle after hresetn rises is caught while the slave is still
-  // in reset. They follow the bus while the early reset stage is low, when
-  // the master is in reset and the bus idle, and then hold until served.
+  // The transfer flag has no reset, so that a transfer in the first cycle
+  // after hresetn rises is caught while the slave is still in reset. It
+  // ends with the bus's hready, which the interconnect holds high while the
+  // master is in reset, so the flag is idle by the time the reset ends.
   always_ff @(posedge hclk) begin
-    if (!reset_n_early) begin
-      phase_valid <= address_phase;
-    end else if (!reset_n) begin
-      phase_valid <= phase_valid || address_phase;
-    end else begin
-      phase_valid <= address_phase || (phase_valid && !phase_end);
-    end
+    phase_valid <= address_phase || (phase_valid && !hready);
   end
 
   always_ff @(posedge hclk) begin
@@ -230,7 +222,6 @@ module ahb_slave
     end
   end
 
-  assign phase_end = hreadyout;
   assign hrdata    = is_id ? ID_VALUE : read_data;
 
 endmodule

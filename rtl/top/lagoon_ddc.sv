@@ -43,21 +43,16 @@ module lagoon_ddc
 
   logic compute_reset_n;
   logic fabric_reset_n;
-  logic fabric_reset_early_n;
 
   reset_sync u_compute_reset (
     .clk           (clk),
     .reset_n_in    (rst_n),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .reset_n_early (),
-    /* verilator lint_on PINCONNECTEMPTY */
     .reset_n       (compute_reset_n)
   );
 
   reset_sync u_fabric_reset (
     .clk           (hclk),
     .reset_n_in    (hresetn),
-    .reset_n_early (fabric_reset_early_n),
     .reset_n       (fabric_reset_n)
   );
 
@@ -629,7 +624,6 @@ module lagoon_ddc
   ahb_slave u_ahb_slave (
     .hclk               (hclk),
     .reset_n            (fabric_reset_n),
-    .reset_n_early      (fabric_reset_early_n),
     .hsel               (hsel),
     .haddr              (haddr),
     .htrans             (htrans),

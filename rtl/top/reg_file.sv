@@ -111,6 +111,16 @@ module reg_file
   logic [31:0]            frame_error_count;
   logic [TILES-1:0][31:0] record_drop_count;
   logic [31:0]            record_count;
+  logic                   record_sent_registered;
+
+  // rec_ready arrives late in the cycle, so the count lags it by one
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      record_sent_registered <= 1'b0;
+    end else begin
+      record_sent_registered <= record_sent;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n || start) begin
@@ -121,7 +131,7 @@ module reg_file
     end else begin
       pixel_drop_count  <= pixel_drop_count + {31'd0, pixel_dropped};
       frame_error_count <= frame_error_count + {31'd0, frame_error};
-      record_count      <= record_count + {31'd0, record_sent};
+      record_count      <= record_count + {31'd0, record_sent_registered};
       for (int tile = 0; tile < TILES; tile++) begin
         record_drop_count[tile] <= record_drop_count[tile] + {31'd0, record_dropped[tile]};
       end
