@@ -72,6 +72,7 @@
       "+test=framing",
       "+test=stop_mid",
       "+test=config",
+      "+test=extreme",
       "+test=regs",
       "+test=reset_compute",
       "+test=reset_fabric"

@@ -7,7 +7,7 @@ import argparse
 import os
 import sys
 import time
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -216,6 +216,7 @@ class Case:
     change:   tuple = None
     expect:   list = field(default_factory=list)    # (kind, tile, swath, line, column)
     quiet:    tuple = None                          # (swath, line): injected records only from here
+    check:    object = None                         # own check of the case, called with it
     result:   LagoonDdc = None
 
 
@@ -457,28 +458,39 @@ def restart_case(workload):
 
 
 def config_case():
-    # Swath 0 runs with GRAD_GAIN 3.0, so the small defects hide under the
-    # gradient term. Swath 1 runs with GRAD_GAIN 0 and shows them.
+    # Swath 0 runs with GRAD_GAIN 3.0 and THRESH 15.9, so the small defects
+    # hide under the noise term, and does not adapt. Swath 1 runs with
+    # GRAD_GAIN 0.125 and THRESH 2.5, shows them and adapts.
     rng = Prng(0xC0F16007)
     truth = true_kernels(rng)
     bank = bank_kernels(rng, truth, spread=0)
-    adapt, noise = registers(step=6, adapt=1, grad_gain=0xC0, thresh=0x60)
-    adapt_new, noise_new = registers(step=4, adapt=1, grad_gain=0x00, thresh=0x60)
+    adapt, noise = registers(step=6, adapt=0, grad_gain=0xC0, thresh=0xFF)
+    adapt_new, noise_new = registers(step=4, adapt=1, grad_gain=0x08, thresh=0x28)
 
     stream = Stream(rng)
     expect = []
     for swath in range(2):
         ref = reference_swath(rng, 3)
+        if swath == 1:
+            # A step of 25 at the strip edge gives the first window of swath 1
+            # a gradient near 100 in every tile. Its defects then lie between
+            # the two thresholds, and their updates move block 0.
+            for y in range(2):
+                for k in range(TILES):
+                    ref[y][k][0] -= 25
         meas = measured_swath(rng, ref, truth)
         kind = "none" if swath == 0 else "lone"
         defects = [Defect(y, k, 32 + 128 * (k // 2) + 64 * y, rng.sign() * 60, kind)
                    for y in range(2) for k in range(TILES) if (k + y) % 2 == 0]
         defects.append(Defect(2, 1, 260, 60, "none" if swath == 0 else "flush"))
+        if swath == 1:
+            defects += [Defect(0, k, 0, 60 if k % 2 else -60, "record") for k in range(TILES)]
         inject(meas, defects)
         expect += expectations(swath, defects)
         stream.swath(ref, meas)
     change = (900, adapt_new, noise_new)
-    return Case("config", stream.finish(), bank, adapt, noise, change=change, expect=expect)
+    return Case("config", stream.finish(), bank, adapt, noise, change=change, expect=expect,
+                check=check_first_evaluation)
 
 
 def short_case():
@@ -496,6 +508,180 @@ def short_case():
     stream = Stream(rng)
     stream.swath(ref, meas)
     return Case("short", stream.finish(), bank, adapt, noise, expect=expectations(0, defects))
+
+
+# Limits and rounding edges
+COEF_MAX        = (1 << 15) - 1
+COEF_MIN        = -(1 << 15)
+RESIDUAL_MAX    = (1 << 11) - 1
+RESIDUAL_MIN    = -(1 << 11)
+ROUNDING_STEP   = 1 << 14
+EDGE_TAPS       = (4, 8)
+EDGE_REACH      = 160
+EXTREME_COLUMNS = 40
+
+
+def extreme_block(tile):
+    return tile
+
+
+def sharp_block(tile):
+    return (tile + 4) % BLOCKS
+
+
+def plain_kernel(rng):
+    # Sum at most 1.0, so a filtered pixel never leaves the pixel range
+    cross = [rng.between(350, 850) for _ in range(4)]
+    diagonal = [rng.between(60, 300) for _ in range(4)]
+    centre = (1 << 14) - sum(cross) - sum(diagonal) - rng.between(0, 150)
+    return [centre] + cross + diagonal
+
+
+def sharp_kernel(rng):
+    cross = [rng.between(900, 1500) for _ in range(4)]
+    diagonal = [-rng.between(200, 500) for _ in range(4)]
+    centre = (1 << 14) - sum(cross) - sum(diagonal) - rng.between(0, 150)
+    return [centre] + cross + diagonal
+
+
+def saturated_kernel(rng):
+    return [COEF_MAX - rng.between(0, 3) if rng.next() & 1 else COEF_MIN + rng.between(0, 3)
+            for _ in range(model.TAPS)]
+
+
+def rounding_edge(kernel, pixels, target):
+    # New values of the two bottom-row taps that put the accumulator at
+    # target modulo 2^14, the nearest to the present pixels
+    fixed = sum(kernel[i] * pixels[i] for i in range(model.TAPS) if i not in EDGE_TAPS)
+    first, second = EDGE_TAPS
+    products = {}
+    for offset in range(-EDGE_REACH, EDGE_REACH + 1):
+        value = pixels[second] + offset
+        if 0 <= value <= PIXEL_MAX:
+            products.setdefault(kernel[second] * value % ROUNDING_STEP, []).append(value)
+    best = None
+    for value in range(max(0, pixels[first] - EDGE_REACH), min(PIXEL_MAX, pixels[first] + EDGE_REACH) + 1):
+        wanted = (ROUNDING_STEP // 2 - target - fixed - kernel[first] * value) % ROUNDING_STEP
+        for other in products.get(wanted, ()):
+            cost = abs(value - pixels[first]) + abs(other - pixels[second])
+            if best is None or cost < best[0]:
+                best = (cost, value, other)
+    return best and best[1:]
+
+
+def extreme_case():
+    # Tile k runs a saturated kernel in block k on random pixels of 0 and
+    # 1023, with ADAPT on at STEP 0, so residuals and coefficients hit both
+    # limits and come back. The last 24 columns of that block are black (0),
+    # which ends its records early. Block k+4 holds a kernel with negative
+    # diagonals. The other blocks are exact, with rounding-edge windows whose
+    # accumulator lies one or two below a step of 2^14 and small defects of
+    # e = 0, so those kernels never move.
+    rng = Prng(0xE7E3E009)
+    kernels = []
+    for k in range(TILES):
+        row = []
+        for b in range(BLOCKS):
+            if b == extreme_block(k):
+                row.append(saturated_kernel(rng))
+            elif b == sharp_block(k):
+                row.append(sharp_kernel(rng))
+            else:
+                row.append(plain_kernel(rng))
+        kernels.append(row)
+    bank = [model.pack_kernel(kernels[k][b]) for k in range(TILES) for b in range(BLOCKS)]
+    adapt, noise = registers(step=0, adapt=1, grad_gain=0x20, thresh=0x01)
+    lines = 4
+
+    def random_extremes(image):
+        for y in range(lines):
+            for k in range(TILES):
+                start = extreme_block(k) * model.BLOCK_COLUMNS
+                for x in range(start, start + model.BLOCK_COLUMNS):
+                    lit = x < start + EXTREME_COLUMNS and rng.next() & 1
+                    image[y][k][x] = PIXEL_MAX if lit else 0
+
+    ref = reference_swath(rng, lines)
+    random_extremes(ref)
+
+    # Rounding edges fall in the black columns of another tile's extreme
+    # block, where no tile gives records, so that none is dropped in the
+    # merge. Two blocks or more after the tile's own extreme block, the
+    # running mean has decayed and the small defects give records.
+    edges = []
+    for k in range(TILES):
+        for y in range(lines - 1):
+            blocks = [(k + offset) % BLOCKS for offset in (2, 3, 5, 6, 7)]
+            for _ in range(2):
+                target = ROUNDING_STEP - 1 - len(edges) % 2
+                found = None
+                while blocks and not found:
+                    b = blocks.pop(rng.between(0, len(blocks) - 1))
+                    x = b * model.BLOCK_COLUMNS + rng.between(EXTREME_COLUMNS + 6, model.BLOCK_COLUMNS - 6)
+                    above = ref[y - 1][k] if y > 0 else None
+                    window = model.build_window(above, ref[y][k], ref[y + 1][k], x)
+                    found = rounding_edge(kernels[k][b], model.tap_pixels(window), target)
+                assert found, f"no rounding edge in tile {k} line {y}"
+                for tap, value in zip(EDGE_TAPS, found):
+                    row, column = model.TAP_OFFSETS[tap]
+                    ref[y + row][k][x + column] = value
+                edges.append((k, y, x, target))
+
+    meas = measured_swath(rng, ref, kernels, noise=0)
+    random_extremes(meas)
+    defects = [Defect(y, k, x, rng.sign() * rng.between(20, 30), "record") for k, y, x, _ in edges]
+    inject(meas, defects)
+
+    for k, y, x, target in edges:
+        above = ref[y - 1][k] if y > 0 else None
+        pixels = model.tap_pixels(model.build_window(above, ref[y][k], ref[y + 1][k], x))
+        total = sum(c * p for c, p in zip(kernels[k][x // model.BLOCK_COLUMNS], pixels))
+        accumulator = meas[y][k][x] * ROUNDING_STEP - total + ROUNDING_STEP // 2
+        assert accumulator % ROUNDING_STEP == target, f"rounding edge at tile {k} line {y} column {x}"
+
+    stream = Stream(rng)
+    stream.swath(ref, meas)
+    return Case("extreme", stream.finish(), bank, adapt, noise, expect=expectations(0, defects),
+                check=check_extreme)
+
+
+class WatchedTile(model.Tile):
+    # Notes the order in which each coefficient reaches and leaves the limits
+    def __init__(self, *args):
+        super().__init__(*args)
+        self.limits = {}
+
+    def evaluate(self, cycle, window, measured, column, settings):
+        result = super().evaluate(cycle, window, measured, column, settings)
+        block = column // model.BLOCK_COLUMNS
+        for tap, coefficient in enumerate(self.kernels[block]):
+            state = coefficient if coefficient in (COEF_MAX, COEF_MIN) else 0
+            history = self.limits.setdefault((block, tap), [0])
+            if history[-1] != state:
+                history.append(state)
+        return result
+
+
+def check_extreme(case):
+    watched = LagoonDdc(case.bank_in, case.adapt, case.noise, case.change, keep_log=True)
+    watched.tiles = [WatchedTile(tile.number, tile.kernels, tile.delay) for tile in watched.tiles]
+    watched.run(case.stim)
+
+    for k in range(TILES):
+        residuals = {model.unpack_record(record.value)["r"] for record in watched.records_of(k)}
+        for limit in (RESIDUAL_MAX, RESIDUAL_MIN):
+            assert limit in residuals, f"{case.name}: tile {k} has no record with r = {limit}"
+
+        # every tap reaches both limits, and leaves each of them again
+        for tap in range(model.TAPS):
+            history = watched.tiles[k].limits.get((extreme_block(k), tap), [0])
+            for limit in (COEF_MAX, COEF_MIN):
+                assert limit in history[:-1], \
+                    f"{case.name}: tile {k} tap {tap} does not reach {limit} and leave it"
+
+    for entry in watched.log:
+        if entry.column // model.BLOCK_COLUMNS != extreme_block(entry.tile):
+            assert entry.e == 0, f"{case.name}: tile {entry.tile} column {entry.column} moves its kernel"
 
 
 # ===========================================================================
@@ -538,6 +724,55 @@ def check_settings_window(case):
     for i, cycle in enumerate(case.stim):
         if cycle.valid and cycle.swath_start:
             assert not index <= i < index + model.SETTING_DELAY, f"{case.name}: swath mark at {i}"
+
+
+class LateSettings(LagoonDdc):
+    # The first evaluation of every later swath keeps one field of the
+    # settings before it, as a settings load one evaluation late would.
+    def __init__(self, name, *args, **kwargs):
+        super().__init__(*args, **kwargs)
+        self.name = name
+        self.settled = None
+
+    def _evaluate(self, swath, line, column, replicate_bottom, cycle, trigger, flush=False):
+        if swath.number is not None:
+            super()._evaluate(swath, line, column, replicate_bottom, cycle, trigger, flush)
+            return
+        settings = self._settings_for(swath, cycle)
+        swath.number = self.swath_count
+        self.swath_count += 1
+        if self.settled is not None:
+            swath.settings = replace(settings, **{self.name: getattr(self.settled, self.name)})
+        else:
+            swath.settings = settings
+        super()._evaluate(swath, line, column, replicate_bottom, cycle, trigger, flush)
+        swath.settings = settings
+        self.settled = settings
+
+
+def check_first_evaluation(case):
+    # Every setting that changes at swath 1 must be seen at its first
+    # evaluation: THRESH and GRAD_GAIN decide its records, ADAPT and STEP the
+    # records after it.
+    def first(record):
+        fields = model.unpack_record(record.value)
+        return (fields["swath"], fields["line"], fields["column"]) == (1, 0, 0)
+
+    first_records = [record.value for record in case.result.records if first(record)]
+    later_records = [record.value for record in case.result.records if not first(record)]
+    assert first_records, f"{case.name}: no record at the first evaluation of swath 1"
+
+    old = model.Settings.from_registers(case.adapt, case.noise)
+    new = model.Settings.from_registers(case.change[1], case.change[2])
+    for name in ("thresh", "grad_gain", "adapt", "step"):
+        assert getattr(old, name) != getattr(new, name), f"{case.name}: {name} does not change"
+        late = LateSettings(name, case.bank_in, case.adapt, case.noise, case.change).run(case.stim)
+        if name in ("thresh", "grad_gain"):
+            assert not any(first(record) for record in late.records), \
+                f"{case.name}: the first evaluation of swath 1 fires with the old {name}"
+        else:
+            assert [record.value for record in late.records if not first(record)] != later_records, \
+                f"{case.name}: the old {name} at the first evaluation of swath 1 changes no record"
 
 
 def delay_sensitive(case):
@@ -642,7 +877,7 @@ def main():
     cases = [workload]
     workload.result = simulate(workload)
     for make in (gaps_case, storm_case, framing_case, stop_mid_case,
-                 lambda: restart_case(workload), config_case, short_case):
+                 lambda: restart_case(workload), config_case, short_case, extreme_case):
         case = make()
         case.result = simulate(case)
         cases.append(case)
@@ -650,6 +885,8 @@ def main():
     for case in cases:
         check_settings_window(case)
         check_expectations(case)
+        if case.check:
+            case.check(case)
         folder = os.path.join(arguments.out, case.name)
         write_case(case, folder)
         reread_case(case, folder)

@@ -63,6 +63,24 @@ def test_update_floor_and_saturation():
     assert tile.kernels[0][:3] == [31, -32768, 0]
 
 
+def test_saturated_coefficients_keep_adapting():
+    settings = Settings(step=0, adapt=True, grad_gain=0, thresh=0)
+
+    # The centre tap is clamped to 32767 from 32776, and the next update of
+    # e = -32, d = -32736 starts from the clamped value
+    tile = idle_tile([32760] + [0] * (TAPS - 1))
+    tile.evaluate(0, flat_window(1), 1023, 0, settings)
+    assert tile.evaluate(7, flat_window(1023), 0, 0, settings)[:2] == (-2048, -32)
+    tile.drain()
+    assert tile.kernels[0][:2] == [31, -32720]
+
+    # From -32768, r = 100 and e = 2 move tap 1 up by exactly 2
+    tile = idle_tile([31, -32768] + [0] * (TAPS - 2))
+    assert tile.evaluate(0, [[0, 0, 0], [1, 1023, 0], [0, 0, 0]], 100, 0, settings)[:2] == (100, 2)
+    tile.drain()
+    assert tile.kernels[0][:3] == [2077, -32766, 0]
+
+
 def test_update_delay_seven_cycles():
     # The first evaluation gives r = 1023, e = 16 and d = 16368, so every
     # tap becomes 16368 >> 4 = 1023 and the residual drops to 448.
