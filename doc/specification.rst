@@ -489,7 +489,36 @@ tile and 2.2% from the bumps to the tile pins and spine cells.
 
 The sizes below are derived from trial synthesis in section 13.
 
-13 Trial synthesis
-==================
+13 Trial synthesis and sizes
+============================
 
-Section to be completed from the trial synthesis run.
+The figures below come from the flow's synthesis of the tile (``make
+tile-synth``) and the top (``make top-synth``) at commit 4336b1b, with
+the tiles and SRAMs as black boxes at the top. They are from the slow
+corner and rest on ideal clocks.
+
+=============================  ==============  ==================
+Item                           Tile            Top level
+=============================  ==============  ==================
+Cells after synthesis          22,090          about 18,700
+Cell area                      2,827 um2       not recorded
+Flops                          2,246           5,042 (scan run)
+Clock gates                    25              not recorded
+SLVT share                     22%             not recorded
+=============================  ==============  ==================
+
+``TAPS`` stays at 9. The tile's count lies within 1% of the planned
+22,000 cells, and 9 is the largest accepted kernel. The top is 55% above
+the planned 12,000 cells, mostly in the merge tree (seven stages of 320
+flops), and within the limit of 1.5 times 24,000 logic cells.
+
+The tile's core is sized from the synthesized cell area at the starting
+utilization of 54%: 2,827 / 0.54 = 5,235 um2. Its height is twelve periods
+of the 5.4 um power grid, 64.8 um, so its width is 80.784 um, an aspect of
+1.25. A margin of 1.08 um on every side gives a die of 82.944 x 66.960 um.
+Twelve bands of 1.8 um in the 5.4 um period of the M6 straps keep a third
+of the M6 tracks free for the top's buses. The 239 tile pins lie on the
+north edge on M5, about 0.33 um apart on average.
+
+The top's die holds two rows of four tiles with plain channels of 8 um
+and a 60 um spine, about 355 x 202 um.
