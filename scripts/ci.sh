@@ -23,14 +23,19 @@ run_step() {
 run_step model_tests python3 -m pytest -q model
 run_step cases_current make -s cases-check
 
-# Function sign-off beside the flow
-run_step function_top signoff run signoff/lagoon_ddc.toml --only lock,design,bench,mutants -j 4 --out build/ci/function_top &
+# Function sign-off of both levels, beside the flow
+function_checks=lock,design,bench,coverage,mutants
+{
+  run_step function_top signoff run signoff/lagoon_ddc.toml --only "$function_checks" -j 4 --out build/ci/function_top
+  run_step function_tile signoff run signoff/ddc_tile.toml --only "$function_checks" -j 4 --out build/ci/function_tile
+} &
 function_pid=$!
 
+# Tile through global placement, its constraints, then the top's
 run_step tile_flow make -s tile-ci
 run_step tile_early make -s tile-early
-run_step top_synth make -s top-ci
-run_step top_early make -s top-early
+run_step tile_views make -s tile-abstract-ci
+run_step top_early make -s top-ci
 wait "$function_pid"
 
 # Summary
