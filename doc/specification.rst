@@ -445,7 +445,9 @@ the RTL the scan ports exist and the outputs are tied low.
 The ten SRAMs are the platform's fakeram views, behind the wrappers
 ``lb_ram``, ``coef_ram`` and ``rec_ram``. Each has one port that reads or
 writes one word per cycle, with the read data registered at the clock edge
-after the address. The shipped simulation model of ``fakeram_256x64`` ORs
+after the address. The read data is valid only in the cycle after the
+read, because the macro's output is undefined after a cycle in which it is
+disabled, so every unit takes it into its own register in that cycle. The shipped simulation model of ``fakeram_256x64`` ORs
 each write into the old word and ``fakeram7_64x256`` ships none, so the
 project carries plain models of both. Their Liberty is typical only: SRAM
 timing carries a 10% derate, and figures that rest on it are estimates.

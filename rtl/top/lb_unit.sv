@@ -153,10 +153,32 @@ module lb_unit
     .read_data    (ram_read_data)
   );
 
-  // The read data is taken at the odd column, however long the stream
-  // paused, so this relies on the macro holding its output while disabled.
-  logic word_clock;
-  logic even_clock;
+  // The macro's output is valid only in the cycle after the read, so the
+  // prefetched word is kept for an odd column that comes after a pause.
+  logic                  read_returned;
+  logic [2*STORED_W-1:0] fetched_word;
+  logic                  fetch_clock;
+  logic                  word_clock;
+  logic                  even_clock;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_returned <= 1'b0;
+    end else begin
+      read_returned <= read_next;
+    end
+  end
+
+  clock_gate u_gate_fetch (
+    .clk         (clk),
+    .enable      (read_returned),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_clock)
+  );
+
+  always_ff @(posedge fetch_clock) begin
+    fetched_word <= ram_read_data[2*STORED_W-1:0];
+  end
 
   clock_gate u_gate_word (
     .clk         (clk),
@@ -166,7 +188,11 @@ module lb_unit
   );
 
   always_ff @(posedge word_clock) begin
-    current_word <= ram_read_data[2*STORED_W-1:0];
+    if (read_returned) begin
+      current_word <= ram_read_data[2*STORED_W-1:0];
+    end else begin
+      current_word <= fetched_word;
+    end
   end
 
   clock_gate u_gate_even (

@@ -13,13 +13,16 @@ module fakeram_256x64 (
 
   logic [63:0] memory [256];
 
-  // Read before write, and the output holds while the macro is disabled
+  // Read before write. The output is undefined after a disabled cycle, as
+  // the platform's own model has it, so no design may rely on it holding.
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end
       rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
     end
   end
 
