@@ -73,6 +73,7 @@
       "+test=stop_mid",
       "+test=config",
       "+test=extreme",
+      "+test=threshold",
       "+test=regs",
       "+test=reset_compute",
       "+test=reset_fabric"

@@ -684,6 +684,102 @@ def check_extreme(case):
             assert entry.e == 0, f"{case.name}: tile {entry.tile} column {entry.column} moves its kernel"
 
 
+# Threshold ties
+TIE_STEP_REACH = 120
+TIE_SIZE_LOW   = 24
+TIE_SIZE_HIGH  = 240
+TIE_PIXELS     = ((0, 1), (1, 0), (-1, 0), (1, 1), (-1, 1))
+
+
+def threshold_site(settings, mean, rows, column, margin):
+    # A pixel of the window changed by the least step, and the residual
+    # size, that put 256 |r| at exactly T * noise16 + margin. The Sobel
+    # sums keep g even, and the rows replicated at the swath edges are not
+    # changed, so several pixels are tried.
+    for step in sorted(range(-TIE_STEP_REACH, TIE_STEP_REACH + 1), key=abs):
+        for row, offset in TIE_PIXELS:
+            if rows[row] is None:
+                continue
+            value = rows[row][column + offset] + step
+            if not 0 <= value <= PIXEL_MAX:
+                continue
+            changed = dict(rows)
+            changed[row] = list(rows[row])
+            changed[row][column + offset] = value
+            window = model.build_window(changed[-1], changed[0], changed[1], column)
+            noise16 = mean + (settings.grad_gain * model.sobel_gradient(window) >> 2)
+            total = settings.thresh * noise16 + margin
+            if total % 256 == 0 and TIE_SIZE_LOW <= total // 256 <= TIE_SIZE_HIGH:
+                return row, column + offset, value, total // 256
+    return None
+
+
+def threshold_case():
+    # Exact kernels without adaptation keep every residual at zero, so only
+    # the placed defects fire. On every line each tile holds one defect with
+    # 256 |r| equal to T * noise16, which must not fire, and one that passes
+    # it by the least possible amount. THRESH 3.0 and GRAD_GAIN 1.328 give
+    # T * G = 4080, bits 4 to 11 all set, so an error in any of them turns
+    # the tie into a record.
+    rng = Prng(0x7E5E0010)
+    truth = true_kernels(rng)
+    bank = bank_kernels(rng, truth, spread=0)
+    adapt, noise = registers(step=6, adapt=0, grad_gain=0x55, thresh=0x30)
+    settings = model.Settings.from_registers(adapt, noise)
+    least = settings.thresh & -settings.thresh
+    lines = 4
+
+    ref = reference_swath(rng, lines)
+    planned = {}
+    for k in range(TILES):
+        for y in range(lines):
+            column = 16 + (37 * k + 101 * y) % 224
+            planned[(k, y, column)] = 0
+            planned[(k, y, column + COLUMNS // 2)] = least
+
+    # Running mean of each tile in evaluation order, with r = 0 off the sites
+    sites = []
+    for k in range(TILES):
+        mean_last = 0
+        mean_before_last = 0
+        for y in range(lines):
+            rows = {-1: ref[y - 1][k] if y > 0 else None, 0: ref[y][k],
+                    1: ref[y + 1][k] if y + 1 < lines else None}
+            for x in range(COLUMNS):
+                size = 0
+                if (k, y, x) in planned:
+                    margin = planned[(k, y, x)]
+                    found = threshold_site(settings, mean_before_last, rows, x, margin)
+                    assert found, f"no threshold site in tile {k} line {y} column {x}"
+                    row, column, value, size = found
+                    ref[y + row][k][column] = value
+                    sites.append((k, y, x, margin, rng.sign() * size))
+                mean_before_last, mean_last = mean_last, mean_last + size - (mean_last >> 4)
+
+    meas = measured_swath(rng, ref, truth, noise=0)
+    defects = []
+    for k, y, x, margin, amplitude in sites:
+        kind = "none" if margin == 0 else ("flush" if y == lines - 1 else "record")
+        defects.append(Defect(y, k, x, amplitude, kind))
+    inject(meas, defects)
+
+    stream = Stream(rng)
+    stream.swath(ref, meas)
+    return Case("threshold", stream.finish(), bank, adapt, noise, expect=expectations(0, defects),
+                quiet=(0, 0), check=lambda case: check_threshold(case, sites))
+
+
+def check_threshold(case, sites):
+    result = LagoonDdc(case.bank_in, case.adapt, case.noise, case.change, keep_log=True).run(case.stim)
+    settings = model.Settings.from_registers(case.adapt, case.noise)
+    log = {(entry.tile, entry.line, entry.column): entry for entry in result.log if entry.swath == 0}
+    for k, y, x, margin, amplitude in sites:
+        entry = log[(k, y, x)]
+        where = f"{case.name}: tile {k} line {y} column {x}"
+        assert entry.r == amplitude, f"{where}: r is {entry.r}, planned {amplitude}"
+        assert 256 * abs(entry.r) - settings.thresh * entry.noise == margin, f"{where}: not on the threshold"
+
+
 # ===========================================================================
 # Checks
 # ===========================================================================
@@ -877,7 +973,7 @@ def main():
     cases = [workload]
     workload.result = simulate(workload)
     for make in (gaps_case, storm_case, framing_case, stop_mid_case,
-                 lambda: restart_case(workload), config_case, short_case, extreme_case):
+                 lambda: restart_case(workload), config_case, short_case, extreme_case, threshold_case):
         case = make()
         case.result = simulate(case)
         cases.append(case)

@@ -184,6 +184,15 @@ def test_threshold_is_strict():
     assert idle_tile().evaluate(0, ramp, 16, 0, settings)[2:] == (240, True)
 
 
+def test_threshold_tie_with_a_full_product():
+    # THRESH 3.0 and GRAD_GAIN 85 give T * G = 4080. With g = 64 the noise is
+    # floor(85 x 64 / 4) = 1360, and T x 1360 = 65280 = 256 x 255 is a tie.
+    both = [[50 + 5 * column + 3 * row for column in (-1, 0, 1)] for row in (-1, 0, 1)]
+    settings = Settings(step=0, adapt=False, grad_gain=85, thresh=48)
+    assert idle_tile().evaluate(0, both, 255, 0, settings)[2:] == (1360, False)
+    assert idle_tile().evaluate(0, both, 256, 0, settings)[2:] == (1360, True)
+
+
 def test_record_layout():
     record = model.pack_record(5, 511, 0x1234, 0x1AB, -3, 70000)
     assert record == 0xBFF1_234A_BFFD_FFFF

@@ -1584,7 +1584,7 @@ module ddc_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     if (!(test_name inside {"workload", "gaps", "storm", "backpressure", "framing", "stop_mid", "config",
-                            "extreme", "regs", "reset_compute", "reset_fabric"})) begin
+                            "extreme", "threshold", "regs", "reset_compute", "reset_fabric"})) begin
       abort({"unknown test ", test_name});
     end
     power_up();
@@ -1601,7 +1601,7 @@ module ddc_tb;
 
   initial begin
     wait (powered);
-    if (test_name inside {"gaps", "storm", "framing", "stop_mid", "config", "extreme"}) begin
+    if (test_name inside {"gaps", "storm", "framing", "stop_mid", "config", "extreme", "threshold"}) begin
       run_case(test_name);
       conclude();
     end
