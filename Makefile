@@ -7,7 +7,7 @@ BUILD        ?= build
 THREADS      ?= 8
 PYTHON       ?= python3
 
-.PHONY: all cases cases-check ci
+.PHONY: all cases cases-check ci signoff
 all: cases
 
 # ---------------------------------------------------------------------------
@@ -33,3 +33,16 @@ ci:
 # ---------------------------------------------------------------------------
 include flow/ddc_tile/rules.mk
 include flow/lagoon_ddc/rules.mk
+include flow/checks.mk
+
+# ---------------------------------------------------------------------------
+# Both levels from a clean checkout to GDS, then sign-off and own checks
+# ---------------------------------------------------------------------------
+# The tile is signed off first, since the top's levels check reads its run.
+signoff:
+	$(MAKE) --no-print-directory tile-eco
+	$(MAKE) --no-print-directory tile-abstract
+	$(MAKE) --no-print-directory tile-signoff
+	$(MAKE) --no-print-directory top-eco
+	$(MAKE) --no-print-directory top-signoff
+	$(MAKE) --no-print-directory checks

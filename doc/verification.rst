@@ -1,0 +1,110 @@
+.. ===========================================================================
+.. verification.rst : testbench runs, coverage and mutant results
+.. ===========================================================================
+
+=====================================
+Lagoon-DDC verification
+=====================================
+
+1 Testbench
+===========
+
+The self-checking testbench (``tb/ddc_tb.sv``) drives only the ports of
+``lagoon_ddc``. Expected records, counters and bank contents come from the
+bit-exact reference model (``model/ddc_model.py``), whose generator writes
+the cases in ``tests/cases/``. Register, reset and AHB behaviour is checked
+against the specification directly. The same bench tests the tile where it
+stands, all eight copies.
+
+The runs are listed below. Each ends with ``BENCH PASS`` or ``BENCH
+FAIL`` and has a watchdog. The twelve runs take about 9 s of simulation
+together.
+
+================  ======================================================================
+Run               What it checks
+================  ======================================================================
+workload          full rate on all lanes, two swaths, lone defects in every tile (column
+                  0, column 511, last line of a swath); figures for throughput, latency
+                  and spread; stop with flush, bank read-back; restart from the written
+                  kernels and a second read-back
+gaps              idle cycles after column 511 and inside lines, marks on idle cycles,
+                  swath change with a defect on the last line
+storm             records from most evaluations of every tile, drops counted per tile
+backpressure      the storm with short and long ``rec_ready`` stalls, and a sink that
+                  raises ``rec_ready`` only after ``rec_valid``
+framing           short line, long line, line mark during a kernel swap, swath mark
+                  without line mark, each followed by recovery
+stop_mid          ``RUN`` cleared in mid-line: no flush, both sets written back
+config            settings written mid-swath, taking effect at the next swath's first
+                  evaluation, which gives a record only under the new settings
+regs              ID, reset values, every register, the bank window, every ERROR case
+reset_compute     ``rst_n`` alone in mid-traffic, accesses during and right after it, a
+                  two-cycle reset swept through an AHB write, then a full case
+reset_fabric      ``hresetn`` alone in mid-traffic, a transfer in each of the first
+                  cycles after ``hresetn`` rises
+extreme           residual and coefficient saturation both ways, rounding edges,
+                  clamped noise
+threshold         defects exactly on the threshold (no record) and one step above it
+================  ======================================================================
+
+Each check of the bench was seen to fail on a corrupted copy of a case: a
+flipped record bit, a wrong ``PIX_DROP``, a flipped ``bank_out`` bit and a
+moved trigger. With the SRAM models' output undefined after a disabled
+cycle, as the platform's model has it, an earlier line-buffer unit that
+relied on the output holding failed ``gaps`` with 384 record errors.
+
+2 Coverage and mutants
+======================
+
+The figures below come from ``signoff run --only coverage,mutants``, for
+the top at commit fa76c4a and for the tile at commit dddb811 (the tile's
+RTL and draw are the same at both).
+
+==========================  ==============  ================================
+Check                       Result          Bar
+==========================  ==============  ================================
+coverage, top, lines        100%            90%
+coverage, top, branches     99.7%           90%
+coverage, tile, lines       100%            90%
+coverage, tile, branches    100%            90%
+mutants, top, all modules   30 of 30        26 of 30
+mutants, top, control       16 of 20        14 of 20
+mutants, tile, all modules  29 of 30        26 of 30
+mutants, tile, control      18 of 20        14 of 20
+==========================  ==============  ================================
+
+The surviving mutants are listed below with the reason no test reaches
+them. No design change was made to remove one.
+
+==================================  ==========================================================
+Survivor                            Why no test within the specification reaches it
+==================================  ==========================================================
+tile, clock gate test pin           the compare-stage gate then opens every cycle, but the
+                                    record register samples that stage only after a defect,
+                                    when it holds the same values either way
+tile, ``THRESH`` loaded every       the top's active settings change only at a start and one
+cycle                               cycle before the tile samples them, so every evaluation
+                                    sees the same value
+tile, ``col_eval`` stuck at 1 in    the sequencer raises ``col_swath_start`` only with
+the settings load                   ``col_eval``
+top, extra line-buffer read         it reads the same word as the prefetch, which is not
+while no column arrives             written in between
+top, ``swap_pending`` loses its     a swap ends about 40 cycles after its boundary and a
+hold                                block lasts at least 64, so no block start finds the
+                                    engine busy
+top, write data captured in every   the fabric cannot change the write data during an access
+cycle but the accept                at the specified clocks
+top, beat counter bit 1 inverted    the counter is only compared with zero, and the beats
+                                    stay in the same cycles
+==================================  ==========================================================
+
+3 Project scripts
+=================
+
+The checks that the sign-off command does not make are covered by the
+project's own scripts (``make checks``): a scan shift simulation through
+every chain, a four-state Icarus simulation in which no control output is
+unknown after reset, flat timing across the hierarchy, and the level
+targets (SLVT share, tile utilization and aspect, channel widths, row
+orientation). Each is seen to fail on a bad input kept in
+``tests/cases/*_bad/`` (``make checks-selftest``).
