@@ -99,7 +99,7 @@ and is fixed in the specification.
      - After a short stall, a burst sent through the FIFO SRAM alternated write and read and dropped about half the burst while the SRAM was nearly empty.
      - medium
      - SRAM writes take priority over reads, and a read is made only in a cycle with no write.
-     - ``backpressure`` (12-cycle stall under a burst, drops counted against the model)
+     - ``backpressure`` (a 216-record burst from one tile with a 12-cycle stall: no record dropped)
    * - S4
      - A two-cycle compute reset just before a request let the write be performed while the access ended with ERROR.
      - high

@@ -17,7 +17,7 @@ against the specification directly. The same bench tests the tile where it
 stands, all eight copies.
 
 The runs are listed below. Each ends with ``BENCH PASS`` or ``BENCH
-FAIL`` and has a watchdog. The twelve runs take about 9 s of simulation
+FAIL`` and has a watchdog. The twelve runs take about 9.5 s of simulation
 together.
 
 ================  ======================================================================
@@ -31,7 +31,9 @@ gaps              idle cycles after column 511 and inside lines, marks on idle c
                   swath change with a defect on the last line
 storm             records from most evaluations of every tile, drops counted per tile
 backpressure      the storm with short and long ``rec_ready`` stalls, and a sink that
-                  raises ``rec_ready`` only after ``rec_valid``
+                  raises ``rec_ready`` only after ``rec_valid``; then a 216-record burst
+                  from one tile at one record per cycle with a 12-cycle stall, in which
+                  no record may be dropped (peak backlog 203 records)
 framing           short line, long line, line mark during a kernel swap, swath mark
                   without line mark, each followed by recovery
 stop_mid          ``RUN`` cleared in mid-line: no flush, both sets written back

@@ -780,6 +780,68 @@ def check_threshold(case, sites):
         assert 256 * abs(entry.r) - settings.thresh * entry.noise == margin, f"{where}: not on the threshold"
 
 
+# Record burst from one tile
+BURST_TILE    = 2
+BURST_LINE    = 1
+BURST_FIRST   = 150
+BURST_COLUMNS = 216
+BURST_MINIMUM = 200
+BURST_MARGIN  = 20
+SPILL_WORDS   = 256
+STIM_LIMIT    = 6000
+
+
+def burst_case():
+    # Exact kernels without adaptation keep every other residual at zero.
+    # One tile holds a defect on each of a long run of columns in one line,
+    # so it gives a record at every evaluation and the FIFO receives one per
+    # cycle. A few lone defects of other tiles lie well clear of the burst.
+    rng = Prng(0xB0257011)
+    truth = true_kernels(rng)
+    bank = bank_kernels(rng, truth, spread=0)
+    adapt, noise = registers(step=6, adapt=0, grad_gain=0x02, thresh=0x04)
+
+    ref = reference_swath(rng, 3)
+    meas = measured_swath(rng, ref, truth, noise=0)
+    defects = [Defect(BURST_LINE, BURST_TILE, x, rng.sign() * rng.between(50, 80), "record")
+               for x in range(BURST_FIRST, BURST_FIRST + BURST_COLUMNS)]
+    defects += [Defect(0, 3, 200, 70, "lone"), Defect(0, 5, 420, -70, "lone"),
+                Defect(1, 6, 480, 70, "lone"), Defect(2, 1, 100, -70, "flush")]
+    inject(meas, defects)
+
+    stream = Stream(rng)
+    stream.swath(ref, meas)
+    return Case("burst", stream.finish(), bank, adapt, noise, expect=expectations(0, defects),
+                quiet=(0, 0), check=check_burst)
+
+
+def check_burst(case):
+    assert len(case.stim) <= STIM_LIMIT, f"{case.name}: {len(case.stim)} stim lines"
+
+    # longest run of one tile's records on adjacent triggers
+    runs = []
+    for k in range(TILES):
+        triggers = sorted(record.trigger for record in case.result.records_of(k) if not record.flush)
+        start = 0
+        for index in range(1, len(triggers) + 1):
+            if index == len(triggers) or triggers[index] != triggers[index - 1] + 1:
+                runs.append((index - start, k, triggers[start], triggers[index - 1]))
+                start = index
+    length, tile, first, last = max(runs)
+
+    assert tile == BURST_TILE, f"{case.name}: the longest run is in tile {tile}"
+    assert length >= BURST_MINIMUM, f"{case.name}: the burst holds {length} records"
+
+    # The whole burst must fit in the SRAM, or the FIFO refuses records and
+    # the merge tree drops some, as the specification allows.
+    assert length <= SPILL_WORDS, f"{case.name}: the burst of {length} records overflows the SRAM"
+
+    for record in case.result.records:
+        if record.tile != BURST_TILE:
+            assert not first - BURST_MARGIN <= record.trigger <= last + BURST_MARGIN, \
+                f"{case.name}: tile {record.tile} has a record at {record.trigger}, inside the burst"
+
+
 # ===========================================================================
 # Checks
 # ===========================================================================
@@ -973,7 +1035,8 @@ def main():
     cases = [workload]
     workload.result = simulate(workload)
     for make in (gaps_case, storm_case, framing_case, stop_mid_case,
-                 lambda: restart_case(workload), config_case, short_case, extreme_case, threshold_case):
+                 lambda: restart_case(workload), config_case, short_case, extreme_case, threshold_case,
+                 burst_case):
         case = make()
         case.result = simulate(case)
         cases.append(case)

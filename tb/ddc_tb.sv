@@ -29,6 +29,9 @@ module ddc_tb;
   localparam int WAIT_LIMIT     = 4000;
   localparam int POLL_LIMIT     = 4000;
   localparam int SETTLE_HCLK    = 32;
+  localparam int BURST_MINIMUM  = 200;
+  localparam int BURST_DELAY    = 3;
+  localparam int BURST_STALL    = 12;
 
   localparam real HCLK_HALF_NS  = 2.0;
   localparam real DRIVE_DELAY_NS = 0.2;
@@ -63,6 +66,7 @@ module ddc_tb;
   localparam int SINK_READY     = 0;
   localparam int SINK_STALLS    = 1;
   localparam int SINK_REACTIVE  = 2;
+  localparam int SINK_BURST     = 3;
 
   // =========================================================================
   // Design under test
@@ -609,6 +613,18 @@ module ddc_tb;
   int     stall_offset [4];
   int     reactive_offset    = 0;
 
+  // Burst sink
+  bit          burst_sink       = 1'b0;
+  int          burst_start      = 0;
+  int          burst_length     = 0;
+  int          burst_tile       = 0;
+  logic [REC_W-1:0] burst_head  = '0;
+  longint      burst_seen_edge  = -1;
+  int          burst_low_cycles = 0;
+  int          burst_due        = 0;
+  int          burst_taken      = 0;
+  int          burst_peak       = 0;
+
   initial begin
     for (int stall = 0; stall < 4; stall++) begin
       long_stall_at[stall]  = -1;
@@ -640,6 +656,11 @@ module ddc_tb;
     lone_behind        = 0;
     last_transfer_edge = -1000;
     stop_edge          = 0;
+    burst_seen_edge    = -1;
+    burst_low_cycles   = 0;
+    burst_due          = 0;
+    burst_taken        = 0;
+    burst_peak         = 0;
   endtask
 
   // Records of a tile must be a subsequence of its expected list. Entries
@@ -678,6 +699,9 @@ module ddc_tb;
     tile_next[tile] = found + 1;
     tile_received[tile]++;
     received_total++;
+    if (entry >= burst_start && entry < burst_start + burst_length) begin
+      burst_taken++;
+    end
     flags   = expected[entry][95:92];
     trigger = expected[entry][91:64];
     nominal = (data[60:52] == 9'd511) ? LATENCY_LAST : LATENCY;
@@ -736,10 +760,34 @@ module ddc_tb;
       SINK_REACTIVE: begin
         rec_ready <= rec_valid & ~rec_ready;
       end
+      SINK_BURST: begin
+        if (burst_seen_edge < 0 && rec_valid && rec_data == burst_head) begin
+          burst_seen_edge = cycle;
+        end
+        if (burst_seen_edge >= 0 && cycle >= burst_seen_edge + BURST_DELAY &&
+            cycle < burst_seen_edge + BURST_DELAY + BURST_STALL) begin
+          burst_low_cycles++;
+          rec_ready <= 1'b0;
+        end else begin
+          rec_ready <= 1'b1;
+        end
+      end
       default: begin
         rec_ready <= 1'b1;
       end
     endcase
+  endtask
+
+  // Burst records that a sink always ready would have taken by now, less
+  // those taken
+  task automatic track_burst();
+    while (burst_due < burst_length &&
+           stream_base + longint'(expected[burst_start + burst_due][91:64]) + LATENCY <= cycle) begin
+      burst_due++;
+    end
+    if (burst_due - burst_taken > burst_peak) begin
+      burst_peak = burst_due - burst_taken;
+    end
   endtask
 
   task automatic drive_stream();
@@ -814,6 +862,9 @@ module ddc_tb;
       last_transfer_edge = cycle;
     end
 
+    if (sink_mode == SINK_BURST && stream_running) begin
+      track_burst();
+    end
     next_sink_ready();
     drive_stream();
   end
@@ -987,6 +1038,9 @@ module ddc_tb;
       reactive_offset   = int'(expected[record_total / 2][91:64]);
       sink_mode         = SINK_STALLS;
       latency_checked   = 1'b0;
+    end else if (burst_sink) begin
+      sink_mode         = SINK_BURST;
+      latency_checked   = 1'b1;
     end else begin
       sink_mode         = SINK_READY;
       latency_checked   = 1'b1;
@@ -1129,12 +1183,59 @@ module ddc_tb;
     finish_case();
   endtask
 
+  // Longest run of one tile's records on adjacent triggers
+  task automatic find_burst();
+    int start;
+    burst_start  = 0;
+    burst_length = 0;
+    start        = 0;
+    /* verilator unroll_disable */
+    for (int index = 1; index <= record_total; index++) begin
+      if (index == record_total || expected[index][63:61] != expected[start][63:61] ||
+          expected[index][91:64] != expected[index - 1][91:64] + 28'd1) begin
+        if (index - start > burst_length) begin
+          burst_start  = start;
+          burst_length = index - start;
+        end
+        start = index;
+      end
+    end
+    if (burst_length < BURST_MINIMUM) begin
+      abort($sformatf("case %s: the longest burst holds %0d records, fewer than %0d", case_name,
+                      burst_length, BURST_MINIMUM));
+    end
+    burst_tile = int'(expected[burst_start][63:61]);
+    burst_head = expected[burst_start][63:0];
+  endtask
+
   task automatic test_backpressure();
     load_case("storm");
     backpressure = 1'b1;
     start_case(1'b1, 1'b0);
     finish_case();
     backpressure = 1'b0;
+
+    // One tile's burst through a short stall: the SRAM takes the backlog
+    // and no record is lost
+    load_case("burst");
+    find_burst();
+    burst_sink = 1'b1;
+    start_case(1'b1, 1'b1);
+    finish_case();
+    burst_sink = 1'b0;
+
+    if (burst_low_cycles != BURST_STALL) begin
+      fail($sformatf("case burst: rec_ready was low for %0d cycles, planned %0d", burst_low_cycles, BURST_STALL));
+    end
+    if (counter_value[2 + burst_tile] != '0) begin
+      fail($sformatf("case burst: REC_DROP%0d is %0d, expected 0", burst_tile, counter_value[2 + burst_tile]));
+    end
+    if (received_total != record_total || burst_taken != burst_length) begin
+      fail($sformatf("case burst: %0d of %0d records received, %0d of the %0d in the burst", received_total,
+                     record_total, burst_taken, burst_length));
+    end
+    $display("case burst: %0d records of tile %0d on adjacent triggers, stall of %0d cycles from edge %0d, peak backlog %0d",
+             burst_length, burst_tile, burst_low_cycles, burst_seen_edge + BURST_DELAY + 1 - stream_base, burst_peak);
   endtask
 
   task automatic test_regs();
