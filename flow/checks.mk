@@ -1,0 +1,73 @@
+# ===========================================================================
+# checks.mk : the project's own checks beside sign-off
+# ===========================================================================
+
+CHECKS_MAKEFILE     := $(lastword $(MAKEFILE_LIST))
+CHECKS_WORK         := $(BUILD)/checks
+CHECKS_BAD          := $(CHECKS_WORK)/bad
+CHECKS_TILE_RESULTS := $(BUILD)/ddc_tile/results/asap7/ddc_tile/base
+CHECKS_TOP_RESULTS  := $(BUILD)/lagoon_ddc/results/asap7/lagoon_ddc/base
+CHECKS_OPENROAD      = openroad -exit -no_init -no_splash -threads 1
+
+.PHONY: checks checks-scan-sim checks-xprop-sim checks-flat-timing checks-level-targets checks-selftest
+
+# Every check runs, and the target fails if one of them does
+checks:
+	@failed=0; \
+	for check in scan-sim xprop-sim flat-timing level-targets; do \
+	  $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) BUILD=$(BUILD) PYTHON=$(PYTHON) checks-$$check \
+	    || failed=$$((failed + 1)); \
+	done; \
+	echo "checks: $$failed of 4 failed"; [ $$failed = 0 ]
+
+# ---------------------------------------------------------------------------
+# Checks on the latest database of each level
+# ---------------------------------------------------------------------------
+checks-scan-sim:
+	$(PYTHON) scripts/scan_sim.py ddc_tile
+	$(PYTHON) scripts/scan_sim.py lagoon_ddc
+
+checks-xprop-sim:
+	scripts/xprop_sim.sh
+
+checks-flat-timing:
+	sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+checks-level-targets:
+	$(CHECKS_OPENROAD) scripts/level_targets.tcl
+
+# ---------------------------------------------------------------------------
+# Bad inputs
+# ---------------------------------------------------------------------------
+# Each check must fail on its bad input, for the reason given. The copies
+# are made from the placed databases.
+checks-selftest:
+	@mkdir -p $(CHECKS_BAD)
+	@SCAN_BAD_SOURCE=$(abspath $(CHECKS_TILE_RESULTS))/3_place.odb SCAN_BAD_ODB=$(abspath $(CHECKS_BAD))/scan_cut_enable.odb \
+	  $(CHECKS_OPENROAD) tests/cases/scan_sim_bad/cut_enable.tcl > $(CHECKS_BAD)/scan_cut_enable.log 2>&1
+	@if $(PYTHON) scripts/scan_sim.py ddc_tile --odb $(CHECKS_BAD)/scan_cut_enable.odb --work $(CHECKS_BAD)/scan_sim \
+	    > $(CHECKS_BAD)/scan_sim.log 2>&1; then \
+	  echo "checks-selftest: scan-sim passed a chain with one SE tied low"; exit 1; fi
+	@grep "^scan-sim ddc_tile: FAIL, 1 of 2 chains do not shift" $(CHECKS_BAD)/scan_sim.log
+
+	@if XPROP_WORK=$(CHECKS_BAD)/xprop_sim scripts/xprop_sim.sh tests/cases/xprop_sim_bad/queue_count_reset.patch \
+	    > $(CHECKS_BAD)/xprop_sim.log 2>&1; then \
+	  echo "checks-selftest: xprop-sim passed a FIFO count without reset"; exit 1; fi
+	@grep "^xprop-sim: rec_valid is x" $(CHECKS_BAD)/xprop_sim.log | head -n 1
+	@grep "^xprop-sim: FAIL" $(CHECKS_BAD)/xprop_sim.log
+
+	@if FLAT_MODES=func FLAT_CORNERS=SS FLAT_EXTRA_SDC=$(abspath tests/cases/flat_timing_bad/late_capture.sdc) \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECKS_BAD)/flat_timing.log 2>&1; then \
+	  echo "checks-selftest: flat-timing passed a negative setup slack"; exit 1; fi
+	@grep "^MISS  func SS setup slack is -" $(CHECKS_BAD)/flat_timing.log
+
+	@LEVEL_TILE_ODB=$(CHECKS_TILE_RESULTS)/3_place.odb LEVEL_TOP_ODB=$(CHECKS_TOP_RESULTS)/3_place.odb \
+	  LEVEL_BAD_TILE=$(CHECKS_BAD)/level_tile.odb LEVEL_BAD_TOP=$(CHECKS_BAD)/level_top.odb \
+	  $(CHECKS_OPENROAD) tests/cases/level_targets_bad/make_bad.tcl > $(CHECKS_BAD)/level_make.log 2>&1
+	@if LEVEL_TILE_ODB=$(CHECKS_BAD)/level_tile.odb LEVEL_TOP_ODB=$(CHECKS_BAD)/level_top.odb \
+	    $(CHECKS_OPENROAD) scripts/level_targets.tcl > $(CHECKS_BAD)/level_targets.log 2>&1; then \
+	  echo "checks-selftest: level-targets passed the bad tile and top"; exit 1; fi
+	@grep -E "^MISS  (ddc_tile SLVT share|u_tile_4 in the north row is R0|channel of [0-9.]+ um between u_tile_4 and u_tile_5)" $(CHECKS_BAD)/level_targets.log
+	@test $$(grep -c -E "^MISS  (ddc_tile SLVT share|u_tile_4 in the north row is R0|channel of [0-9.]+ um between u_tile_4 and u_tile_5)" \
+	  $(CHECKS_BAD)/level_targets.log) = 3
+	@echo "checks-selftest: every check refused its bad input"
