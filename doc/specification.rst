@@ -28,6 +28,9 @@ tiles into one FIFO and serves the AHB-Lite registers.
 instance. Trial synthesis (section 13) records the cell counts behind this
 choice.
 
+The RTL is frozen at commit dddb811. A later change to it needs a reason
+from a report, a review finding or a failing test, named in its commit.
+
 The ports, registers and the outcome of requests that meet on one resource
 are given in the Lagoon-DDC interface description. Numbers in
 this document are normative unless marked as estimates.
