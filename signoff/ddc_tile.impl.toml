@@ -2,10 +2,12 @@
 # ddc_tile.impl.toml : files, modes, ports and crossings
 # ===========================================================================
 
+# The final database and GDS are the ECO variant's, which the routed tile
+# passes through even when nothing is left to repair
 [files]
 synth = "build/ddc_tile/results/asap7/ddc_tile/base/1_2_yosys.v"
-odb   = "build/ddc_tile/results/asap7/ddc_tile/base/6_final.odb"
-gds   = "build/ddc_tile/results/asap7/ddc_tile/base/6_final.gds"
+odb   = "build/ddc_tile/results/asap7/ddc_tile/eco/6_final.odb"
+gds   = "build/ddc_tile/results/asap7/ddc_tile/eco/6_final.gds"
 
 # Functional mode, scan_en free as in the flow
 [[mode]]

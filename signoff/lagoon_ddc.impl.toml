@@ -7,10 +7,12 @@
 [vars]
 tile_views = "build/ddc_tile/abstract"
 
+# The final database and GDS are the ECO variant's, which the routed top
+# passes through unchanged when nothing is left to repair
 [files]
 synth = "build/lagoon_ddc/results/asap7/lagoon_ddc/base/1_2_yosys.v"
-odb = "build/lagoon_ddc/results/asap7/lagoon_ddc/base/6_final.odb"
-gds = "build/lagoon_ddc/results/asap7/lagoon_ddc/base/6_final.gds"
+odb = "build/lagoon_ddc/results/asap7/lagoon_ddc/eco/6_final.odb"
+gds = "build/lagoon_ddc/results/asap7/lagoon_ddc/eco/6_final.gds"
 
 # One SDC for both modes, which it tells apart by SIGNOFF_MODE
 [[mode]]
@@ -49,11 +51,296 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis"
 
-# Tile partition, hardened by its own flow
+# Tile partition, hardened by its own flow. Its sign-off run is found
+# under build/signoff by the digest of this GDS.
 [[macro]]
 name = "ddc_tile"
 lef = "$tile_views/ddc_tile.lef"
 lib = { slow = "$tile_views/ddc_tile_ss.lib", typical = "$tile_views/ddc_tile_tt.lib", fast = "$tile_views/ddc_tile_ff.lib" }
+gds = "build/ddc_tile/results/asap7/ddc_tile/eco/6_final.gds"
+
+
+# ---------------------------------------------------------------------------
+# Power
+# ---------------------------------------------------------------------------
+# The workload bench run, over the stream alone. Each rail is fed by bumps
+# 50 um apart, the ground array offset by 25 um in x, each a 16 um pad over
+# the rail's M9 straps with three points a strap. make top-bumps writes
+# the points from the floorplan's grid.
+[power]
+workload = "test=workload"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
+# VDD: 28 bumps, 132 points
+sources.VDD = [
+  ["M9", 26.800, 19.000],
+  ["M9", 26.800, 25.000],
+  ["M9", 26.800, 31.000],
+  ["M9", 26.800, 69.000],
+  ["M9", 26.800, 75.000],
+  ["M9", 26.800, 81.000],
+  ["M9", 26.800, 119.000],
+  ["M9", 26.800, 125.000],
+  ["M9", 26.800, 131.000],
+  ["M9", 26.800, 169.000],
+  ["M9", 26.800, 175.000],
+  ["M9", 26.800, 181.000],
+  ["M9", 80.800, 19.000],
+  ["M9", 80.800, 25.000],
+  ["M9", 80.800, 31.000],
+  ["M9", 70.000, 19.000],
+  ["M9", 70.000, 25.000],
+  ["M9", 70.000, 31.000],
+  ["M9", 80.800, 69.000],
+  ["M9", 80.800, 75.000],
+  ["M9", 80.800, 81.000],
+  ["M9", 70.000, 69.000],
+  ["M9", 70.000, 75.000],
+  ["M9", 70.000, 81.000],
+  ["M9", 80.800, 119.000],
+  ["M9", 80.800, 125.000],
+  ["M9", 80.800, 131.000],
+  ["M9", 70.000, 119.000],
+  ["M9", 70.000, 125.000],
+  ["M9", 70.000, 131.000],
+  ["M9", 80.800, 169.000],
+  ["M9", 80.800, 175.000],
+  ["M9", 80.800, 181.000],
+  ["M9", 70.000, 169.000],
+  ["M9", 70.000, 175.000],
+  ["M9", 70.000, 181.000],
+  ["M9", 124.000, 19.000],
+  ["M9", 124.000, 25.000],
+  ["M9", 124.000, 31.000],
+  ["M9", 124.000, 69.000],
+  ["M9", 124.000, 75.000],
+  ["M9", 124.000, 81.000],
+  ["M9", 124.000, 119.000],
+  ["M9", 124.000, 125.000],
+  ["M9", 124.000, 131.000],
+  ["M9", 124.000, 169.000],
+  ["M9", 124.000, 175.000],
+  ["M9", 124.000, 181.000],
+  ["M9", 178.000, 19.000],
+  ["M9", 178.000, 25.000],
+  ["M9", 178.000, 31.000],
+  ["M9", 167.200, 19.000],
+  ["M9", 167.200, 25.000],
+  ["M9", 167.200, 31.000],
+  ["M9", 178.000, 69.000],
+  ["M9", 178.000, 75.000],
+  ["M9", 178.000, 81.000],
+  ["M9", 167.200, 69.000],
+  ["M9", 167.200, 75.000],
+  ["M9", 167.200, 81.000],
+  ["M9", 178.000, 119.000],
+  ["M9", 178.000, 125.000],
+  ["M9", 178.000, 131.000],
+  ["M9", 167.200, 119.000],
+  ["M9", 167.200, 125.000],
+  ["M9", 167.200, 131.000],
+  ["M9", 178.000, 169.000],
+  ["M9", 178.000, 175.000],
+  ["M9", 178.000, 181.000],
+  ["M9", 167.200, 169.000],
+  ["M9", 167.200, 175.000],
+  ["M9", 167.200, 181.000],
+  ["M9", 232.000, 19.000],
+  ["M9", 232.000, 25.000],
+  ["M9", 232.000, 31.000],
+  ["M9", 221.200, 19.000],
+  ["M9", 221.200, 25.000],
+  ["M9", 221.200, 31.000],
+  ["M9", 232.000, 69.000],
+  ["M9", 232.000, 75.000],
+  ["M9", 232.000, 81.000],
+  ["M9", 221.200, 69.000],
+  ["M9", 221.200, 75.000],
+  ["M9", 221.200, 81.000],
+  ["M9", 232.000, 119.000],
+  ["M9", 232.000, 125.000],
+  ["M9", 232.000, 131.000],
+  ["M9", 221.200, 119.000],
+  ["M9", 221.200, 125.000],
+  ["M9", 221.200, 131.000],
+  ["M9", 232.000, 169.000],
+  ["M9", 232.000, 175.000],
+  ["M9", 232.000, 181.000],
+  ["M9", 221.200, 169.000],
+  ["M9", 221.200, 175.000],
+  ["M9", 221.200, 181.000],
+  ["M9", 275.200, 19.000],
+  ["M9", 275.200, 25.000],
+  ["M9", 275.200, 31.000],
+  ["M9", 275.200, 69.000],
+  ["M9", 275.200, 75.000],
+  ["M9", 275.200, 81.000],
+  ["M9", 275.200, 119.000],
+  ["M9", 275.200, 125.000],
+  ["M9", 275.200, 131.000],
+  ["M9", 275.200, 169.000],
+  ["M9", 275.200, 175.000],
+  ["M9", 275.200, 181.000],
+  ["M9", 329.200, 19.000],
+  ["M9", 329.200, 25.000],
+  ["M9", 329.200, 31.000],
+  ["M9", 318.400, 19.000],
+  ["M9", 318.400, 25.000],
+  ["M9", 318.400, 31.000],
+  ["M9", 329.200, 69.000],
+  ["M9", 329.200, 75.000],
+  ["M9", 329.200, 81.000],
+  ["M9", 318.400, 69.000],
+  ["M9", 318.400, 75.000],
+  ["M9", 318.400, 81.000],
+  ["M9", 329.200, 119.000],
+  ["M9", 329.200, 125.000],
+  ["M9", 329.200, 131.000],
+  ["M9", 318.400, 119.000],
+  ["M9", 318.400, 125.000],
+  ["M9", 318.400, 131.000],
+  ["M9", 329.200, 169.000],
+  ["M9", 329.200, 175.000],
+  ["M9", 329.200, 181.000],
+  ["M9", 318.400, 169.000],
+  ["M9", 318.400, 175.000],
+  ["M9", 318.400, 181.000],
+]
+# VSS: 28 bumps, 132 points
+sources.VSS = [
+  ["M9", 56.000, 19.000],
+  ["M9", 56.000, 25.000],
+  ["M9", 56.000, 31.000],
+  ["M9", 45.200, 19.000],
+  ["M9", 45.200, 25.000],
+  ["M9", 45.200, 31.000],
+  ["M9", 56.000, 69.000],
+  ["M9", 56.000, 75.000],
+  ["M9", 56.000, 81.000],
+  ["M9", 45.200, 69.000],
+  ["M9", 45.200, 75.000],
+  ["M9", 45.200, 81.000],
+  ["M9", 56.000, 119.000],
+  ["M9", 56.000, 125.000],
+  ["M9", 56.000, 131.000],
+  ["M9", 45.200, 119.000],
+  ["M9", 45.200, 125.000],
+  ["M9", 45.200, 131.000],
+  ["M9", 56.000, 169.000],
+  ["M9", 56.000, 175.000],
+  ["M9", 56.000, 181.000],
+  ["M9", 45.200, 169.000],
+  ["M9", 45.200, 175.000],
+  ["M9", 45.200, 181.000],
+  ["M9", 99.200, 19.000],
+  ["M9", 99.200, 25.000],
+  ["M9", 99.200, 31.000],
+  ["M9", 99.200, 69.000],
+  ["M9", 99.200, 75.000],
+  ["M9", 99.200, 81.000],
+  ["M9", 99.200, 119.000],
+  ["M9", 99.200, 125.000],
+  ["M9", 99.200, 131.000],
+  ["M9", 99.200, 169.000],
+  ["M9", 99.200, 175.000],
+  ["M9", 99.200, 181.000],
+  ["M9", 153.200, 19.000],
+  ["M9", 153.200, 25.000],
+  ["M9", 153.200, 31.000],
+  ["M9", 142.400, 19.000],
+  ["M9", 142.400, 25.000],
+  ["M9", 142.400, 31.000],
+  ["M9", 153.200, 69.000],
+  ["M9", 153.200, 75.000],
+  ["M9", 153.200, 81.000],
+  ["M9", 142.400, 69.000],
+  ["M9", 142.400, 75.000],
+  ["M9", 142.400, 81.000],
+  ["M9", 153.200, 119.000],
+  ["M9", 153.200, 125.000],
+  ["M9", 153.200, 131.000],
+  ["M9", 142.400, 119.000],
+  ["M9", 142.400, 125.000],
+  ["M9", 142.400, 131.000],
+  ["M9", 153.200, 169.000],
+  ["M9", 153.200, 175.000],
+  ["M9", 153.200, 181.000],
+  ["M9", 142.400, 169.000],
+  ["M9", 142.400, 175.000],
+  ["M9", 142.400, 181.000],
+  ["M9", 207.200, 19.000],
+  ["M9", 207.200, 25.000],
+  ["M9", 207.200, 31.000],
+  ["M9", 196.400, 19.000],
+  ["M9", 196.400, 25.000],
+  ["M9", 196.400, 31.000],
+  ["M9", 207.200, 69.000],
+  ["M9", 207.200, 75.000],
+  ["M9", 207.200, 81.000],
+  ["M9", 196.400, 69.000],
+  ["M9", 196.400, 75.000],
+  ["M9", 196.400, 81.000],
+  ["M9", 207.200, 119.000],
+  ["M9", 207.200, 125.000],
+  ["M9", 207.200, 131.000],
+  ["M9", 196.400, 119.000],
+  ["M9", 196.400, 125.000],
+  ["M9", 196.400, 131.000],
+  ["M9", 207.200, 169.000],
+  ["M9", 207.200, 175.000],
+  ["M9", 207.200, 181.000],
+  ["M9", 196.400, 169.000],
+  ["M9", 196.400, 175.000],
+  ["M9", 196.400, 181.000],
+  ["M9", 250.400, 19.000],
+  ["M9", 250.400, 25.000],
+  ["M9", 250.400, 31.000],
+  ["M9", 250.400, 69.000],
+  ["M9", 250.400, 75.000],
+  ["M9", 250.400, 81.000],
+  ["M9", 250.400, 119.000],
+  ["M9", 250.400, 125.000],
+  ["M9", 250.400, 131.000],
+  ["M9", 250.400, 169.000],
+  ["M9", 250.400, 175.000],
+  ["M9", 250.400, 181.000],
+  ["M9", 304.400, 19.000],
+  ["M9", 304.400, 25.000],
+  ["M9", 304.400, 31.000],
+  ["M9", 293.600, 19.000],
+  ["M9", 293.600, 25.000],
+  ["M9", 293.600, 31.000],
+  ["M9", 304.400, 69.000],
+  ["M9", 304.400, 75.000],
+  ["M9", 304.400, 81.000],
+  ["M9", 293.600, 69.000],
+  ["M9", 293.600, 75.000],
+  ["M9", 293.600, 81.000],
+  ["M9", 304.400, 119.000],
+  ["M9", 304.400, 125.000],
+  ["M9", 304.400, 131.000],
+  ["M9", 293.600, 119.000],
+  ["M9", 293.600, 125.000],
+  ["M9", 293.600, 131.000],
+  ["M9", 304.400, 169.000],
+  ["M9", 304.400, 175.000],
+  ["M9", 304.400, 181.000],
+  ["M9", 293.600, 169.000],
+  ["M9", 293.600, 175.000],
+  ["M9", 293.600, 181.000],
+  ["M9", 347.600, 19.000],
+  ["M9", 347.600, 25.000],
+  ["M9", 347.600, 31.000],
+  ["M9", 347.600, 69.000],
+  ["M9", 347.600, 75.000],
+  ["M9", 347.600, 81.000],
+  ["M9", 347.600, 119.000],
+  ["M9", 347.600, 125.000],
+  ["M9", 347.600, 131.000],
+  ["M9", 347.600, 169.000],
+  ["M9", 347.600, 175.000],
+  ["M9", 347.600, 181.000],
+]
 
 # ---------------------------------------------------------------------------
 # Crossings

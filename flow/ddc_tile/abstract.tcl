@@ -1,27 +1,39 @@
 # ===========================================================================
-# abstract.tcl : LEF and one-corner Liberty of the placed tile
+# abstract.tcl : LEF and one-corner Liberty of the tile
 # ===========================================================================
 
 # Run through ORFS's 'run' target with CORNERS set to one corner. With two
 # corners loaded, the fast view would get the slow clock-to-output and hide
-# hold misses at the top.
+# hold misses at the top. A routed database comes with its SPEF and is
+# timed on its built tree, so that the views carry its insertion delay.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TILE_VIEW_ODB)
+set spef [string trim $::env(TILE_VIEW_SPEF)]
+set ::clock_tree_built [expr {$spef ne ""}]
+source $::env(LAYER_PARASITICS_FILE)
+if {$spef ne ""} {
+  read_spef $spef
+} else {
+  estimate_parasitics -placement
+}
 
 # write_timing_model counts a port's driving cell into every arc, so the
-# SDC leaves set_driving_cell out for views.
+# SDC leaves set_driving_cell out for views. The SPEF is read again after
+# the SDC, whose set_load would otherwise stale it.
 set ::env(TILE_TIMING_VIEW) 1
 read_sdc $::env(SDC_FILE)
-source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+if {$spef ne ""} {
+  read_spef $spef
+}
 
 set corner $::env(CORNERS)
-set name [dict get {WC ss BC ff} $corner]
+set name [dict get {WC ss TC tt BC ff} $corner]
 file mkdir $::env(TILE_VIEW_DIR)
 write_timing_model -library_name ddc_tile_$name -cell_name ddc_tile \
   $::env(TILE_VIEW_DIR)/ddc_tile_$name.lib
+utl::info FLW 906 "Wrote the $name view from [file tail $::env(TILE_VIEW_ODB)] with [expr {$spef ne "" ? "extracted" : "placement"}] parasitics."
 if {$corner ne "WC"} {
   exit
 }

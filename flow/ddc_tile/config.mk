@@ -97,14 +97,55 @@ export CORNERS                = WC BC
 export WC_LIB_FILES           = $(WC_NLDM_LIB_FILES)
 export BC_LIB_FILES           = $(BC_NLDM_LIB_FILES)
 
-# Hold inside the tile reads a few ps worse in flat timing at the top
-export HOLD_SLACK_MARGIN      = 20
 export SKIP_REPORT_METRICS    = 1
+
+# ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# An LVT BUFx12 tree on the M5 wire estimate of wire_rc.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_DIAMETER   = 20
+export CTS_CLUSTER_SIZE       = 24
+
+# Hold is repaired from the tree on. Hold inside the tile reads 4 to 6 ps
+# worse in the top's flat timing, and routing took 4 ps from the margin
+# of global routing, so 12 ps leaves about 8 ps at sign-off. A margin of
+# 20 ps took 2,146 hold buffers, 1,900 of them for the margin alone.
+export HOLD_SLACK_MARGIN      = 12
 
 # Port budgets follow the clock tree, so the SDC is read again after it
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TILE_FLOW)/post_cts.tcl
 export TILE_SDC               = $(SDC_FILE)
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+# Global routing stops on any overflow, and the hook records the usage of
+# every layer before detailed routing starts
+export POST_GLOBAL_ROUTE_TCL  = $(TILE_FLOW)/congestion.tcl
+
+# Repair on global routes leaves room for the extracted slew, which broke
+# the limit on one long branch of the scan enable tree
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ---------------------------------------------------------------------------
+# ECO
+# ---------------------------------------------------------------------------
+# Routed slack below these margins is repaired on the routed database.
+# The hold margin covers the 4 to 6 ps by which hold inside the top's flat
+# timing reads worse than the tile alone.
+export TILE_ECO_SETUP_MARGIN  = 0
+export TILE_ECO_HOLD_MARGIN   = 6
+
+# ---------------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------------
+# The typical library of the top's power and clock slew checks
+export TC_LIB_FILES           = $(TC_NLDM_LIB_FILES)
 
 # ---------------------------------------------------------------------------
 # Reports

@@ -101,9 +101,75 @@ export POST_RESIZE_TCL        = $(TOP_ROOT)/flow/ddc_tile/connect.tcl
 export POST_DETAIL_PLACE_TCL  = $(TOP_ROOT)/flow/ddc_tile/connect.tcl
 
 # ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+# An LVT BUFx12 tree, estimated on M5 by wire_rc.tcl. The tree builder
+# balances the spine registers against the tiles' insertion delay, which
+# it reads from the tile's timing model.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_DIAMETER   = 20
+export CTS_CLUSTER_SIZE       = 24
+
+# The SRAMs' clock pins are cut before the tree is built and hung on the
+# register tree after it. The port budgets then follow the built tree, so
+# the SDC is read again before repair. ORFS unsets SDC_FILE by this stage.
+export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC                = $(TOP_ROOT)/constraints/lagoon_ddc.sdc
+
+# The branches are then trimmed to one arrival with chains of this buffer,
+# whose step in a chain is 21 ps at the slow corner. The SRAMs are clocked
+# a lead in ps ahead of the flops, which covers most of their 50 ps hold
+# at the pins.
+export TOP_TRIM_BUFFER        = BUFx12_ASAP7_75t_L
+export TOP_TRIM_STEP          = 21
+export TOP_SRAM_CLOCK_LEAD    = 40
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+# Global routing stops on any overflow. ASAP7's LEF has no antenna rules,
+# so the repair rounds find nothing there.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ---------------------------------------------------------------------------
+# Finishing
+# ---------------------------------------------------------------------------
+# M8 and M9 get their resistance before the final drop analysis
+export PRE_FINAL_REPORT_TCL   = $(TOP_FLOW)/final_rc.tcl
+
+# The kit's fakeram views have no layout. The routed tile's GDS goes in
+# once it exists; until then its cell stays empty too.
+TOP_TILE_GDS                 ?= $(TOP_ROOT)/build/ddc_tile/results/asap7/ddc_tile/eco/6_final.gds
+export ADDITIONAL_GDS         = $(wildcard $(TOP_TILE_GDS))
+ifeq ($(wildcard $(TOP_TILE_GDS)),)
+export GDS_ALLOW_EMPTY        = fakeram.*|ddc_tile
+else
+export GDS_ALLOW_EMPTY        = fakeram.*
+endif
+
+# ---------------------------------------------------------------------------
+# ECO
+# ---------------------------------------------------------------------------
+# Slack of the routed top below these margins, in ps, is repaired on the
+# routed database with its final extraction. Each round reroutes, so only
+# real misses start one.
+export TOP_ECO_SETUP_MARGIN   = 0
+export TOP_ECO_HOLD_MARGIN    = 2
+
+# ---------------------------------------------------------------------------
 # Timing at every stage
 # ---------------------------------------------------------------------------
 export CORNERS                = WC BC
 export WC_LIB_FILES           = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(TILE_LIB_SS))
 export BC_LIB_FILES           = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(wildcard $(TILE_LIB_FF))
 export SKIP_REPORT_METRICS    = 1
+
+# The platform estimates clock wires at 51 ohm/um, the tree's M5 has 19
+export LAYER_PARASITICS_FILE  = $(TOP_FLOW)/wire_rc.tcl
+
+# Hold at the fast corner reads a few ps worse at sign-off, which reads
+# each corner's parasitics of its own
+export HOLD_SLACK_MARGIN      = 15

@@ -159,15 +159,39 @@ set fabric_units [units $fabric $compute]
 # ---------------------------------------------------------------------------
 # Chain order
 # ---------------------------------------------------------------------------
+# The clock gate of a flop, or "" for a flop on the free-running tree
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [[$driver getInst] getName]
+    }
+    if {![regexp {^(BUF|INV)} $master]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
 # Units are taken nearest first, from the one farthest from the chain's end
-# to the one nearest it, so that the chain ends beside the pin it feeds.
+# to the one nearest it, so that the chain ends beside the pin it feeds. A
+# step to a flop behind another clock gate counts 60 um more, so that a
+# chain finishes one gated branch before it moves to the next: scan paths
+# from QN straight to SI have no delay of their own, and every step
+# between clock branches needs hold buffers.
 proc order {units end} {
   if {![llength $units]} {
     return {}
   }
   set remaining {}
   foreach unit $units {
-    lappend remaining [list $unit [location [lindex $unit 0]]]
+    lappend remaining [list $unit [location [lindex $unit 0]] [clock_gate [lindex $unit 0]]]
   }
   set farthest 0
   for {set i 1} {$i < [llength $remaining]} {incr i} {
@@ -176,20 +200,25 @@ proc order {units end} {
     }
   }
   set here [lindex $remaining $farthest 1]
+  set gate [lindex $remaining $farthest 2]
   set chain [lindex $remaining $farthest 0]
   set remaining [lreplace $remaining $farthest $farthest]
+  set penalty [ord::microns_to_dbu 60]
   while {[llength $remaining]} {
-    set nearest 0
-    set best [distance [lindex $remaining 0 1] $here]
-    for {set i 1} {$i < [llength $remaining]} {incr i} {
+    set nearest -1
+    set best 0
+    for {set i 0} {$i < [llength $remaining]} {incr i} {
       set gap [distance [lindex $remaining $i 1] $here]
-      if {$gap < $best} {
+      if {[lindex $remaining $i 2] ne $gate} {
+        set gap [expr {$gap + $penalty}]
+      }
+      if {$nearest < 0 || $gap < $best} {
         set best $gap
         set nearest $i
       }
     }
-    set here [lindex $remaining $nearest 1]
-    lappend chain {*}[lindex $remaining $nearest 0]
+    lassign [lindex $remaining $nearest] unit here gate
+    lappend chain {*}$unit
     set remaining [lreplace $remaining $nearest $nearest]
   }
   return $chain

@@ -1,0 +1,8 @@
+# ===========================================================================
+# final_rc.tcl : M8 and M9 resistance for the final drop analysis
+# ===========================================================================
+
+# The platform gives the mesh layers no resistance, and the drop analysis
+# then stops with PSM-0021. The values are the extraction rules' own.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,164 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# restart.py : restart the top's flow where a stage's inputs changed
+# ===========================================================================
+# The stage whose inputs changed loses its result, so that ORFS makes it
+# and every later stage again. ORFS itself judges by date, so the results
+# that stay are then touched in flow order: an input that was only touched
+# or checked out again remakes nothing.
+
+import argparse
+import glob
+import hashlib
+import os
+import re
+import sys
+import time
+
+# Stage result, settings sections of config.mk, input files. A glob that
+# matches nothing is an error. A name after $ is a view given by --view,
+# and one that ends in ? may be missing.
+STAGES = [
+    ("base/1_1_yosys_canonicalize.rtlil", ["Synthesis"],
+     ["rtl/ddc_pkg.sv", "rtl/lib/*.sv", "rtl/top/*.sv", "rtl/tile/*.sv",
+      "flow/ddc_tile/clock_gate_icg.sv", "flow/lagoon_ddc/synth_keep.tcl",
+      "constraints/lagoon_ddc.sdc"]),
+    ("base/2_1_floorplan.odb", ["Views of the macros", "Floorplan", "Timing at every stage"],
+     ["$TILE_LEF", "flow/lagoon_ddc/pins.tcl", "flow/lagoon_ddc/scan_swap.tcl",
+      "flow/lagoon_ddc/wire_rc.tcl"]),
+    ("base/2_2_floorplan_macro.odb", [], ["flow/lagoon_ddc/macros.tcl"]),
+    ("base/2_3_floorplan_tapcell.odb", [], ["flow/lagoon_ddc/tapcell.tcl"]),
+    ("base/2_4_floorplan_pdn.odb", [], ["flow/lagoon_ddc/pdn.tcl"]),
+    ("base/3_1_place_gp_skip_io.odb", ["Placement"], []),
+    ("base/3_3_place_gp.odb", [], ["flow/lagoon_ddc/scan_stitch.tcl"]),
+    # Placement reads only the tile's pin timing, which routing moves by a
+    # few ps. The tree is balanced to its insertion delay, so new views of
+    # the same LEF restart here.
+    ("base/4_1_cts.odb", ["Clock tree"],
+     ["$TILE_LIB_SS", "$TILE_LIB_FF", "flow/lagoon_ddc/pre_cts.tcl",
+      "flow/lagoon_ddc/post_cts.tcl", "flow/lagoon_ddc/paths.tcl"]),
+    ("base/5_1_grt.odb", ["Routing"], []),
+    ("base/6_1_fill.odb", ["Finishing"], ["flow/lagoon_ddc/final_rc.tcl"]),
+    ("base/6_1_merged.gds", [], ["$TILE_GDS?"]),
+    ("eco/6_1_fill.odb", ["ECO"], ["flow/lagoon_ddc/eco.tcl"]),
+    ("eco/6_1_merged.gds", [], ["$TILE_GDS?"]),
+]
+
+# Every result of the flow, in the order ORFS makes them, in the results
+# folder of each variant, or in its logs folder where marked @
+BASE = [
+    "clock_period.txt", "1_1_yosys_canonicalize.rtlil", "1_2_yosys.v",
+    "1_2_yosys.sdc", "1_synth.sdc", "1_synth.odb", "2_1_floorplan.odb",
+    "2_1_floorplan.sdc", "2_2_floorplan_macro.tcl", "2_2_floorplan_macro.odb",
+    "2_3_floorplan_tapcell.odb", "2_4_floorplan_pdn.odb", "2_floorplan.odb",
+    "2_floorplan.sdc", "3_1_place_gp_skip_io.odb", "3_2_place_iop.tcl",
+    "3_2_place_iop.odb", "3_3_place_gp.odb", "3_4_place_resized.odb",
+    "3_5_place_dp.odb", "3_place.odb", "3_place.sdc", "4_1_cts.odb",
+    "4_cts.sdc", "4_cts.odb", "5_1_grt.odb", "5_1_grt.sdc", "route.guide",
+    "5_2_route.odb", "5_3_fillcell.odb", "5_route.odb", "5_route.sdc",
+]
+FINISH = [
+    "6_1_fill.odb", "6_1_fill.sdc", "6_final.sdc", "@6_report.log",
+    "6_final.odb", "6_final.def", "6_final.v", "6_final.spef",
+    "6_1_merged.gds", "6_final.gds",
+]
+ORDER = [f"base/{name}" for name in BASE + FINISH] + [f"eco/{name}" for name in FINISH]
+
+
+def sections(config):
+    """Settings of each ruled section of config.mk, comments left out. A
+    title is the line between two rules."""
+    found, name = {}, None
+    lines = open(config).read().splitlines()
+    for number, line in enumerate(lines):
+        ruled = number + 2 < len(lines) and line.startswith("# ----") and lines[number + 2].startswith("# ----")
+        if ruled:
+            name = lines[number + 1][2:].strip()
+            found[name] = []
+        elif name and line.strip() and not line.startswith("#"):
+            found[name].append(line.rstrip())
+    return found
+
+
+def files(pattern, root, views):
+    """(label, path) of each file of a pattern. A view is labelled by its
+    name, so that the same files in another folder restart nothing."""
+    optional = pattern.endswith("?")
+    pattern = pattern.rstrip("?")
+    if pattern.startswith("$"):
+        path = views[pattern[1:]]
+        if os.path.exists(path):
+            return [(pattern[1:], path)]
+        if optional:
+            return []
+        sys.exit(f"restart.py: {pattern[1:]} {path} does not exist")
+    matched = sorted(glob.glob(os.path.join(root, pattern)))
+    if not matched:
+        sys.exit(f"restart.py: {pattern} matches no file")
+    return [(os.path.relpath(path, root), path) for path in matched]
+
+
+def digest(settings, paths):
+    hasher = hashlib.sha256()
+    for line in settings:
+        hasher.update(line.encode() + b"\n")
+    for label, path in paths:
+        hasher.update(label.encode() + b"\0")
+        with open(path, "rb") as handle:
+            hasher.update(hashlib.sha256(handle.read()).digest())
+    return hasher.hexdigest()
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--root", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--results", required=True)
+    parser.add_argument("--logs", required=True)
+    parser.add_argument("--view", action="append", default=[], metavar="NAME=PATH")
+    parser.add_argument("--dry-run", action="store_true", help="only say which stages would be made again")
+    options = parser.parse_args()
+    views = dict(entry.split("=", 1) for entry in options.view)
+
+    config = sections(os.path.join(options.root, "flow/lagoon_ddc/config.mk"))
+    hashes = os.path.join(options.work, "hashes")
+    os.makedirs(hashes, exist_ok=True)
+
+    # Stage by stage: a new hash removes the stage's result
+    for result, names, patterns in STAGES:
+        settings = []
+        for name in names:
+            if name not in config:
+                sys.exit(f"restart.py: config.mk has no section {name}")
+            settings += [f"[{name}]"] + config[name]
+        paths = [path for pattern in patterns for path in files(pattern, options.root, views)]
+        new = digest(settings, paths)
+        stored = os.path.join(hashes, result.replace("/", "_") + ".sha256")
+        old = open(stored).read().strip() if os.path.exists(stored) else ""
+        target = os.path.join(options.results, result)
+        if new != old:
+            if os.path.exists(target):
+                print(f"restart.py: the inputs of {result} changed, so it is made again")
+                if not options.dry_run:
+                    os.remove(target)
+            if not options.dry_run:
+                with open(stored, "w") as handle:
+                    handle.write(new + "\n")
+    if options.dry_run:
+        return
+
+    # What stays is made newer than any input, in flow order
+    now = time.time()
+    present = []
+    for name in ORDER:
+        folder = options.logs if "@" in name else options.results
+        path = os.path.join(folder, name.replace("@", ""))
+        if os.path.exists(path):
+            present.append(path)
+    for index, path in enumerate(present):
+        stamp = now - len(present) + index
+        os.utime(path, (stamp, stamp))
+
+
+if __name__ == "__main__":
+    main()

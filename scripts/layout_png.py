@@ -1,0 +1,103 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# layout_png.py : picture of the routed top from its GDS
+# ===========================================================================
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+# At a width of 800 px a wire is far below a pixel, so the picture shows
+# the macros as filled outlines, the top's own M7 routing and the M8 and
+# M9 mesh as thin lines, and the spine rows as a tint of their M1 rails.
+# Macros without layout (the kit's fakeram) take their size from the LEF.
+DRAWN = [
+    # layer, datatype, name, colour, dither (0 solid, 1 hollow)
+    (19, 0, "M1 rails", "#d9d9d9", 0),
+    (1000, 0, "tiles", "#9fc5e8", 0),
+    (1001, 0, "SRAMs", "#f6b26b", 0),
+    (70, 0, "M7", "#cc0000", 1),
+    (80, 0, "M8", "#38761d", 1),
+    (90, 0, "M9", "#3d3d3d", 1),
+]
+
+
+def lef_sizes(folders):
+    sizes = {}
+    for folder in folders:
+        for path in glob.glob(os.path.join(folder, "*.lef")):
+            text = open(path).read()
+            for name, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S):
+                sizes.setdefault(name, (float(width), float(height)))
+    return sizes
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("gds")
+    parser.add_argument("png")
+    parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--lef", action="append",
+                        default=[os.path.expandvars("$FLOW_HOME/platforms/asap7/lef")])
+    options = parser.parse_args()
+    if not os.path.exists(options.gds):
+        sys.exit(f"layout_png.py: no GDS at {options.gds}")
+
+    layout = db.Layout()
+    layout.read(options.gds)
+    top = layout.top_cell()
+    box = top.dbbox()
+    if box.empty():
+        sys.exit(f"layout_png.py: {options.gds} has an empty top cell")
+
+    # Outlines of the tiles and SRAMs, drawn in the top cell
+    sizes = lef_sizes(options.lef)
+    tiles = layout.layer(1000, 0)
+    srams = layout.layer(1001, 0)
+    counts = {"tiles": 0, "SRAMs": 0}
+    for instance in top.each_inst():
+        name = instance.cell.name
+        if name.startswith("ddc_tile"):
+            top.shapes(tiles).insert(instance.dbbox())
+            counts["tiles"] += 1
+        elif name.startswith("fakeram"):
+            width, height = sizes[name]
+            top.shapes(srams).insert(db.DBox(0, 0, width, height).transformed(instance.dcplx_trans))
+            counts["SRAMs"] += 1
+    if counts["tiles"] != 8 or counts["SRAMs"] != 10:
+        sys.exit(f"layout_png.py: found {counts['tiles']} tiles and {counts['SRAMs']} SRAMs, expected 8 and 10")
+
+    view = lay.LayoutView()
+    index = view.insert_layout(layout)
+    view.select_cell(top.cell_index(), index)
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.set_config("cell-box-visible", "false")
+    view.min_hier_levels = 0
+    view.max_hier_levels = 0
+    view.clear_layers()
+    for number, datatype, name, colour, dither in DRAWN:
+        node = lay.LayerPropertiesNode()
+        node.source = f"{number}/{datatype}@1"
+        node.name = name
+        node.frame_color = int(colour[1:], 16)
+        node.fill_color = int(colour[1:], 16)
+        node.dither_pattern = dither
+        node.width = 1
+        view.insert_layer(view.end_layers(), node)
+
+    height = round(options.width * box.height() / box.width())
+    view.zoom_box(box)
+    view.save_image(options.png, options.width, height)
+    print(f"layout_png.py: {top.name} {box.width():.1f} x {box.height():.1f} um, "
+          f"{counts['tiles']} tiles and {counts['SRAMs']} SRAMs, to {options.png} ({options.width} x {height} px)")
+
+
+if __name__ == "__main__":
+    main()
