@@ -7,7 +7,7 @@ BUILD        ?= build
 THREADS      ?= 8
 PYTHON       ?= python3
 
-.PHONY: all cases cases-check ci signoff
+.PHONY: all cases cases-check ci signoff tile-layout-png
 all: cases
 
 # ---------------------------------------------------------------------------
@@ -46,3 +46,9 @@ signoff:
 	$(MAKE) --no-print-directory top-eco
 	$(MAKE) --no-print-directory top-signoff
 	$(MAKE) --no-print-directory checks
+
+# Small picture of the routed tile for the README, from the flow's own
+# routing image of the final stage (ImageMagick)
+tile-layout-png:
+	convert $(BUILD)/ddc_tile/reports/asap7/ddc_tile/eco/final_routing.webp.png \
+	  -resize 640x -strip -colors 128 doc/tile_layout.png

@@ -14,8 +14,8 @@ tile-report``, commit 4336b1b).
 Synthesis gave 22,090 cells in 2,827 um2, within 1% of the planned 22,000,
 so ``TAPS`` stays at 9. A first placement of an earlier RTL closed at
 +18.1 ps with F1 worst. F1 then took its partial products already negated
-from Booth rows and K's compare was rearranged, after which the worst
-stage moved from F1 (+18 ps) to F1 at +98.9 ps with K close behind.
+from Booth rows and the detector's compare was rearranged, which raised
+the worst stage, still F1, to +98.9 ps, with K close behind.
 
 The table below gives the worst setup slack of each coefficient-loop stage
 from placed timing (ideal clocks), from ``tile_report.rpt``.

@@ -41,3 +41,57 @@ Figures before clock tree synthesis rest on ideal clocks.
      - not run
      - not run
      - 3,124 (spine)
+   * - ddc_tile-01-route-eco-signoff (routed)
+     - 24b9e82
+     - detailed route, sign-off
+     - +28.1
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - 3,198
+   * - ddc_tile-01-route-eco-signoff (ECO)
+     - 24b9e82
+     - ECO, sign-off (record open)
+     - +28.9
+     - 0
+     - +16.0
+     - 0
+     - 0 (drc pass)
+     - 3,198
+   * - lagoon_ddc-01-placed-views
+     - 24b9e82
+     - clock tree, repair stopped
+     - -650
+     - -217,657
+     - not run
+     - not run
+     - not run
+     - not recorded
+   * - lagoon_ddc-02-gated-branches
+     - 24b9e82
+     - clock tree, hold repair failed
+     - -33
+     - not recorded
+     - -129.3
+     - not run
+     - not run
+     - not recorded
+   * - lagoon_ddc-03-trimmed-tree
+     - 24b9e82
+     - clock tree
+     - -2.0
+     - not recorded
+     - +15 (margin)
+     - not run
+     - not run
+     - not recorded
+   * - lagoon_ddc-04-global-route
+     - 24b9e82
+     - global route
+     - -2.6 (estimate)
+     - not recorded
+     - +15.0
+     - 0
+     - not run
+     - not recorded
