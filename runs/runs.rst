@@ -41,7 +41,7 @@ Figures before clock tree synthesis rest on ideal clocks.
      - not run
      - not run
      - 3,124 (spine)
-   * - ddc_tile-01-route-eco-signoff (routed)
+   * - ddc_tile-01-first-route
      - 24b9e82
      - detailed route, sign-off
      - +28.1
@@ -50,9 +50,9 @@ Figures before clock tree synthesis rest on ideal clocks.
      - 0
      - 0
      - 3,198
-   * - ddc_tile-01-route-eco-signoff (ECO)
+   * - ddc_tile-02-eco-signoff
      - 24b9e82
-     - ECO, sign-off (record open)
+     - ECO, SIGNOFF PASS
      - +28.9
      - 0
      - +16.0

@@ -1,15 +1,14 @@
 .. ===========================================================================
-.. ddc_tile-01-route-eco-signoff.rst : tile routed, repaired and signed off
+.. ddc_tile-02-eco-signoff.rst : tile repaired by ECO and signed off
 .. ===========================================================================
 
 =====================================================
-ddc_tile run 01: routing, ECO and the whole sign-off
+ddc_tile run 02: ECO and the whole sign-off
 =====================================================
 
-The placed tile of run 00 went through clock tree synthesis, global and
-detailed routing, fill and GDS on eight threads (``make tile-eco``,
-commit 24b9e82), then through a whole ``signoff run``, first on the routed
-database and then on the ECO's.
+The routed tile of run 01 (``make tile-eco``, commit 24b9e82) went
+through a whole ``signoff run``, first on the routed database and then on
+the ECO's.
 
 Global routing cleared its overflow in extra iterations and ended at 0,
 with 162,337 um of wire. Repair on the global routes left the clock at
@@ -40,7 +39,13 @@ rerouted them and routed the patch to zero violations:
    [INFO FLW-0920] after   setup    28.1 ps, hold    16.0 ps, slew 0, capacitance 0
 
 The whole run on the ECO's database passed every check but ``record``,
-which needs a first row in ``runs/signoff.csv`` (``signoff run --record``).
+which needs a first row in ``runs/signoff.csv``. A second whole run with
+``--record`` wrote that row and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS ddc_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
 The table below gives its figures.
 
 =================================  ==================  =================

@@ -14,15 +14,15 @@ ports and registers in `doc/interface.rst`.
 ![Routed tile](doc/tile_layout.png)
 
 *The routed `ddc_tile` (82.9 x 67.0 um, pins on its north edge), from the
-flow's final routing image (`make tile-layout-png`), run ddc_tile-01,
+flow's final routing image (`make tile-layout-png`), run ddc_tile-02,
 commit 24b9e82. The top level is not routed yet, so it has no picture.*
 
-**Status: not signed off.** The tile passes every check of a whole
-`signoff run` but `record` (its first row in `runs/signoff.csv` is not
-written yet). The top level is placed, has its clock tree and was routed
-globally with no overflow; it has no routed database, so its whole run has
-not been made. Every open item is in `signoff/pending`. The RTL is frozen
-at commit dddb811.
+**Status: not signed off.** The tile `ddc_tile` is signed off: a whole
+`signoff run` gives SIGNOFF PASS (run ddc_tile-02). The top level is
+placed, has its clock tree and was routed globally with no overflow; it
+has no routed database, so its whole run has not been made, and the
+design as a whole is not signed off. Every open item is in
+`signoff/pending`. The RTL is frozen at commit dddb811.
 
 ## Targets and results
 
@@ -33,12 +33,12 @@ made from. Figures before detailed routing are estimates.
 |---|---|---|---|
 | Throughput | 8 pixels/cycle, 9.0 Gpixel/s | 8 pixels/cycle, 9.0 Gpixel/s | bench `test=workload`, fa76c4a |
 | Pixel-to-record latency | at most 14 cycles, equal in all tiles | 13, and 14 for column 511; spread 0 | bench `test=workload`, fa76c4a |
-| Tile setup, SS, 5% OCV, 27 ps | 0 | +28.9 ps (routed, SPEF) | ddc_tile-01, 24b9e82 |
-| Tile hold, FF, both modes | 0 | +16.0 ps | ddc_tile-01, 24b9e82 |
+| Tile setup, SS, 5% OCV, 27 ps | 0 | +28.9 ps (routed, SPEF) | ddc_tile-02, 24b9e82 |
+| Tile hold, FF, both modes | 0 | +16.0 ps | ddc_tile-02, 24b9e82 |
 | Tile setup at placement | no worse than -45 ps | +98.9 ps | ddc_tile-00, 4336b1b |
-| Tile IR drop | 0.8% | 0.21% | ddc_tile-01, 24b9e82 |
-| Tile DRC, LVS, routing | no class beyond a stock block's | pass, 0 router violations | ddc_tile-01, 24b9e82 |
-| Tile whole sign-off | SIGNOFF PASS | every check passes but `record` | ddc_tile-01, 24b9e82 |
+| Tile IR drop | 0.8% | 0.21% | ddc_tile-02, 24b9e82 |
+| Tile DRC, LVS, routing | no class beyond a stock block's | pass, 0 router violations | ddc_tile-02, 24b9e82 |
+| Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS | ddc_tile-02, 24b9e82 |
 | Top setup, SS | 0 | -2.6 ps at global route (estimate) | lagoon_ddc-04, 24b9e82 |
 | Top hold | 0 | +15.0 ps at global route (estimate) | lagoon_ddc-04, 24b9e82 |
 | Top global route overflow | 0 | 0 | lagoon_ddc-04, 24b9e82 |
@@ -58,8 +58,6 @@ made from. Figures before detailed routing are estimates.
 - Top level: detailed routing, GDS, the ECO stage and a whole sign-off
   run. Its flow reached global route on the placed tile's views and was
   restarted on the routed tile's views.
-- `ddc_tile:record`: a run with `--record` writes the tile's first row of
-  `runs/signoff.csv`.
 - Flat timing reads negative hold between spine registers and tile flops
   until the top's tree is balanced to the routed tile's insertion delay.
 - The four-state simulation runs on the RTL as elaborated by Yosys,
