@@ -39,9 +39,9 @@ there with ``repair_design`` and rerouted, but its detailed routing found
 258 violations in its first pass and took 33 minutes to clear them.
 
 Sign-off passed 26 checks. Only ``record`` failed, because runs/signoff.csv
-holds no row for the tile. Run 02 lowers the hold margin to 12 ps and
-repairs slew at global routing with a 20% margin, so that the ECO should
-find nothing.
+held no row for the tile (run 02 records it). Run 03 lowers the hold
+margin to 12 ps and repairs slew at global routing with a 20% margin, so
+that the ECO should find nothing.
 
 The figures of each stage are listed below, setup at WC and hold at BC in
 ps. The routed columns are timed on the extracted SPEF, the tree on its

@@ -3,16 +3,18 @@
 # ===========================================================================
 
 # Tile abstract from make tile-abstract. Another set of the same views can
-# be given with -D tile_views=FOLDER.
+# be given with -D tile_views=FOLDER, and the routed top before its ECO
+# with -D variant=base.
 [vars]
 tile_views = "build/ddc_tile/abstract"
+variant = "eco"
 
 # The final database and GDS are the ECO variant's, which the routed top
 # passes through unchanged when nothing is left to repair
 [files]
 synth = "build/lagoon_ddc/results/asap7/lagoon_ddc/base/1_2_yosys.v"
-odb = "build/lagoon_ddc/results/asap7/lagoon_ddc/eco/6_final.odb"
-gds = "build/lagoon_ddc/results/asap7/lagoon_ddc/eco/6_final.gds"
+odb = "build/lagoon_ddc/results/asap7/lagoon_ddc/$variant/6_final.odb"
+gds = "build/lagoon_ddc/results/asap7/lagoon_ddc/$variant/6_final.gds"
 
 # One SDC for both modes, which it tells apart by SIGNOFF_MODE
 [[mode]]

@@ -107,10 +107,10 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_DIAMETER   = 20
 export CTS_CLUSTER_SIZE       = 24
 
-# Hold is repaired from the tree on. Hold inside the tile reads 4 to 6 ps
-# worse in the top's flat timing, and routing took 4 ps from the margin
-# of global routing, so 12 ps leaves about 8 ps at sign-off. A margin of
-# 20 ps took 2,146 hold buffers, 1,900 of them for the margin alone.
+# Hold is repaired from the tree on. A margin of 20 ps took 2,146 hold
+# buffers, 1,900 of them for the margin alone. Routing takes 4 to 10 ps
+# from the margin of global routing, and the ECO repairs what falls below
+# its own margin.
 export HOLD_SLACK_MARGIN      = 12
 
 # Port budgets follow the clock tree, so the SDC is read again after it
@@ -126,7 +126,8 @@ export TILE_SDC               = $(SDC_FILE)
 export POST_GLOBAL_ROUTE_TCL  = $(TILE_FLOW)/congestion.tcl
 
 # Repair on global routes leaves room for the extracted slew, which broke
-# the limit on one long branch of the scan enable tree
+# the limit on one long branch of the scan enable tree. Placement repair
+# reads the same margins, but only global routing restarts on them.
 export SLEW_MARGIN            = 20
 export CAP_MARGIN             = 20
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -129,8 +129,9 @@ export TOP_SRAM_CLOCK_LEAD    = 40
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
-# Global routing stops on any overflow. ASAP7's LEF has no antenna rules,
-# so the repair rounds find nothing there.
+# Global routing stops on any overflow, and keeps below M6 to the spine.
+# ASAP7's LEF has no antenna rules, so the repair rounds find nothing.
+export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW)/route_guard.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -6,7 +6,7 @@ TOP_WORK       = $(BUILD)/lagoon_ddc
 TOP_RESULTS    = $(TOP_WORK)/results/asap7/lagoon_ddc/base
 TOP_LOGS       = $(TOP_WORK)/logs/asap7/lagoon_ddc/base
 TOP_REPORTS    = $(TOP_WORK)/reports/asap7/lagoon_ddc/base
-TOP_CORES     ?= 4
+TOP_CORES     ?= 8
 
 # Tile abstract from make tile-abstract, or another set of the same views,
 # and the routed tile's layout
@@ -133,7 +133,7 @@ $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_1_fill.odb
 # ---------------------------------------------------------------------------
 # The whole run on the ECO variant, which takes most of an hour at the top
 top-signoff: top-eco
-	signoff run signoff/lagoon_ddc.toml --out $(BUILD)/signoff/lagoon_ddc
+	signoff run signoff/lagoon_ddc.toml -j $(TOP_CORES) --out $(BUILD)/signoff/lagoon_ddc
 
 # A picture of the routed top from its GDS
 top-layout-png:
