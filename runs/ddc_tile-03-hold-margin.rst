@@ -50,7 +50,22 @@ to a new net. The router passes over every net in its first iteration,
 and sign-off's routing and LVS checks found no open or short, but the
 count is not to be trusted.
 
-SIGNOFF_VERDICT
+A whole ``signoff run signoff/ddc_tile.toml -j 6 --record`` at commit
+cd8f853 passed, and wrote this run's figures to runs/signoff.csv in place
+of run 02's:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 195 s
+   PASS  ir           2 of 2 items passed, 762 s
+   PASS  drc          3 of 3 items passed, 872 s
+   SIGNOFF PASS ddc_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+Sign-off's figures: setup +27.6 ps (func, SS), hold +9.9 ps (func and
+shift, FF), IR drop 0.21% on VSS and 0.18% on VDD, workload power
+2.18 mW at TT, clock skew 33.8 ps, insertion delay 222.8 ps at SS (132.1
+ps at FF), clock slew 35.7 ps, 0 router violations and 0 DRC markers
+beyond the stock block's.
 
 The two runs compare as below.
 

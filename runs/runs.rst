@@ -59,6 +59,15 @@ Figures before clock tree synthesis rest on ideal clocks.
      - 0
      - 0 (drc pass)
      - 3,198
+   * - ddc_tile-03-hold-margin
+     - cd8f853
+     - ECO, SIGNOFF PASS (recorded)
+     - +27.6
+     - 0
+     - +9.9
+     - 0
+     - 0 (drc pass)
+     - 3,108
    * - lagoon_ddc-01-placed-views
      - 24b9e82
      - clock tree, repair stopped
