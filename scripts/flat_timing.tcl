@@ -117,7 +117,8 @@ if {[setting FLAT_ROLE ""] eq "time"} {
 file mkdir $work
 
 # The latest stage of a level, unless the environment names a database.
-# 6_final comes after 6_1_fill, and 3_place after 3_5_place_dp.
+# The ECO variant's final database, which sign-off reads, comes first.
+# Otherwise 6_final comes after 6_1_fill, and 3_place after 3_5_place_dp.
 proc stage_key {path} {
   set parts [split [file rootname [file tail $path]] _]
   if {[string is integer -strict [lindex $parts 1]]} {
@@ -127,6 +128,10 @@ proc stage_key {path} {
 }
 proc database {level variable} {
   set path [setting $variable ""]
+  set eco [file join $::root build $level results asap7 $level eco 6_final.odb]
+  if {$path eq "" && [file exists $eco]} {
+    set path $eco
+  }
   if {$path eq ""} {
     set found {}
     foreach candidate [glob -nocomplain -directory [file join $::root build $level results asap7 $level base] {[0-9]*.odb}] {

@@ -30,6 +30,11 @@ proc stage_key {path} {
   return [expr {1000 * [lindex $parts 0] + 100}]
 }
 proc latest_database {level} {
+  # The ECO variant's final database, which sign-off reads, comes first
+  set eco [file join [pwd] build $level results asap7 $level eco 6_final.odb]
+  if {[file exists $eco]} {
+    return $eco
+  }
   set folder [file join [pwd] build $level results asap7 $level base]
   set found {}
   foreach path [glob -nocomplain -directory $folder {[0-9]*.odb}] {

@@ -40,6 +40,10 @@ def stage_key(path):
 
 
 def latest_database(level):
+    # The ECO variant's final database, which sign-off reads, comes first
+    eco = ROOT / "build" / level / "results" / "asap7" / level / "eco" / "6_final.odb"
+    if eco.exists():
+        return eco
     folder = ROOT / "build" / level / "results" / "asap7" / level / "base"
     found = [path for path in folder.glob("[0-9]*.odb")]
     if not found:

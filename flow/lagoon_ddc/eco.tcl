@@ -59,6 +59,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
 
+source [file join [file dirname [info script]] hold_mend.tcl]
+
 # Cells that were there keep their place; only new and resized ones move
 set held {}
 foreach inst [$block getInsts] {

@@ -40,7 +40,7 @@ STAGES = [
     ("base/5_1_grt.odb", ["Routing"], ["flow/lagoon_ddc/route_guard.tcl"]),
     ("base/6_1_fill.odb", ["Finishing"], ["flow/lagoon_ddc/final_rc.tcl"]),
     ("base/6_1_merged.gds", [], ["$TILE_GDS?"]),
-    ("eco/6_1_fill.odb", ["ECO"], ["flow/lagoon_ddc/eco.tcl"]),
+    ("eco/6_1_fill.odb", ["ECO"], ["flow/lagoon_ddc/eco.tcl", "flow/lagoon_ddc/hold_mend.tcl"]),
     ("eco/6_1_merged.gds", [], ["$TILE_GDS?"]),
 ]
 
