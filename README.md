@@ -14,11 +14,11 @@ ports and registers in `doc/interface.rst`.
 ![Routed tile](doc/tile_layout.png)
 
 *The routed `ddc_tile` (82.9 x 67.0 um, pins on its north edge), from the
-flow's final routing image (`make tile-layout-png`), run ddc_tile-02,
-commit 24b9e82. The top level is not routed yet, so it has no picture.*
+flow's final routing image (`make tile-layout-png`), run ddc_tile-03,
+commit cd8f853. The top level is not routed yet, so it has no picture.*
 
 **Status: not signed off.** The tile `ddc_tile` is signed off: a whole
-`signoff run` gives SIGNOFF PASS (run ddc_tile-02). The top level is
+`signoff run --record` gives SIGNOFF PASS (run ddc_tile-03). The top level is
 placed, has its clock tree and was routed globally with no overflow; it
 has no routed database, so its whole run has not been made, and the
 design as a whole is not signed off. Every open item is in
@@ -33,12 +33,12 @@ made from. Figures before detailed routing are estimates.
 |---|---|---|---|
 | Throughput | 8 pixels/cycle, 9.0 Gpixel/s | 8 pixels/cycle, 9.0 Gpixel/s | bench `test=workload`, fa76c4a |
 | Pixel-to-record latency | at most 14 cycles, equal in all tiles | 13, and 14 for column 511; spread 0 | bench `test=workload`, fa76c4a |
-| Tile setup, SS, 5% OCV, 27 ps | 0 | +28.9 ps (routed, SPEF) | ddc_tile-02, 24b9e82 |
-| Tile hold, FF, both modes | 0 | +16.0 ps | ddc_tile-02, 24b9e82 |
+| Tile setup, SS, 5% OCV, 27 ps | 0 | +27.6 ps (routed, SPEF) | ddc_tile-03, cd8f853 |
+| Tile hold, FF, both modes | 0 | +9.9 ps | ddc_tile-03, cd8f853 |
 | Tile setup at placement | no worse than -45 ps | +98.9 ps | ddc_tile-00, 4336b1b |
-| Tile IR drop | 0.8% | 0.21% | ddc_tile-02, 24b9e82 |
-| Tile DRC, LVS, routing | no class beyond a stock block's | pass, 0 router violations | ddc_tile-02, 24b9e82 |
-| Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS | ddc_tile-02, 24b9e82 |
+| Tile IR drop | 0.8% | 0.21% | ddc_tile-03, cd8f853 |
+| Tile DRC, LVS, routing | no class beyond a stock block's | pass, 0 router violations | ddc_tile-03, cd8f853 |
+| Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, recorded in `runs/signoff.csv` | ddc_tile-03, cd8f853 |
 | Top setup, SS | 0 | -2.6 ps at global route (estimate) | lagoon_ddc-04, 24b9e82 |
 | Top hold | 0 | +15.0 ps at global route (estimate) | lagoon_ddc-04, 24b9e82 |
 | Top global route overflow | 0 | 0 | lagoon_ddc-04, 24b9e82 |
