@@ -104,3 +104,12 @@ Figures before clock tree synthesis rest on ideal clocks.
      - 0
      - not run
      - not recorded
+   * - lagoon_ddc-05-east-end-fence
+     - cd8f853
+     - global placement failed (GPL-0304), fence taken out
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not recorded
