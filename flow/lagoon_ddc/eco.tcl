@@ -13,8 +13,8 @@ source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 
 # The final report's extraction, read for each corner on its own
-foreach corner [sta::scenes] {
-  read_spef -corner [$corner name] $::env(TOP_ECO_SPEF)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(TOP_ECO_SPEF)
 }
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
