@@ -13,8 +13,9 @@ import klayout.db as db
 import klayout.lay as lay
 
 # At a width of 800 px a wire is far below a pixel, so the picture shows
-# the macros as filled outlines, the top's own M7 routing and the M8 and
-# M9 mesh as thin lines, and the spine rows as a tint of their M1 rails.
+# the macros as filled outlines, the top's own M7 (signal wires and the
+# grid's straps) as thin lines, and the spine rows as a tint of their M1
+# rails. The M8 and M9 mesh would cover the rest and is left out.
 # Macros without layout (the kit's fakeram) take their size from the LEF.
 DRAWN = [
     # layer, datatype, name, colour, dither (0 solid, 1 hollow)
@@ -22,8 +23,6 @@ DRAWN = [
     (1000, 0, "tiles", "#9fc5e8", 0),
     (1001, 0, "SRAMs", "#f6b26b", 0),
     (70, 0, "M7", "#cc0000", 1),
-    (80, 0, "M8", "#38761d", 1),
-    (90, 0, "M9", "#3d3d3d", 1),
 ]
 
 
@@ -32,7 +31,7 @@ def lef_sizes(folders):
     for folder in folders:
         for path in glob.glob(os.path.join(folder, "*.lef")):
             text = open(path).read()
-            for name, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S):
+            for name, width, height in re.findall(r"^MACRO\s+(\S+)\s*$.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S | re.M):
                 sizes.setdefault(name, (float(width), float(height)))
     return sizes
 
@@ -73,14 +72,14 @@ def main():
         sys.exit(f"layout_png.py: found {counts['tiles']} tiles and {counts['SRAMs']} SRAMs, expected 8 and 10")
 
     view = lay.LayoutView()
-    index = view.insert_layout(layout)
+    index = view.show_layout(layout, False)
     view.select_cell(top.cell_index(), index)
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
     view.set_config("cell-box-visible", "false")
     view.min_hier_levels = 0
-    view.max_hier_levels = 0
+    view.max_hier_levels = 1
     view.clear_layers()
     for number, datatype, name, colour, dither in DRAWN:
         node = lay.LayerPropertiesNode()
