@@ -159,6 +159,8 @@ endif
 # real misses start one.
 export TOP_ECO_SETUP_MARGIN   = 0
 export TOP_ECO_HOLD_MARGIN    = 2
+# Slew and capacitance margin of repair_design in the ECO, in percent
+export TOP_ECO_SLEW_MARGIN    = 15
 
 # ---------------------------------------------------------------------------
 # Timing at every stage

@@ -18,11 +18,13 @@ foreach corner $::env(CORNERS) {
 }
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-utl::info FLW 931 [format "Routed top: worst setup %.1f ps, worst hold %.1f ps, setup TNS %.1f ps." \
-  $setup $hold [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+set slew [sta::max_slew_violation_count]
+set capacitance [sta::max_capacitance_violation_count]
+utl::info FLW 931 [format "Routed top: worst setup %.1f ps, worst hold %.1f ps, setup TNS %.1f ps, %d slew and %d capacitance violations." \
+  $setup $hold [sta::time_sta_ui [sta::total_negative_slack_cmd max]] $slew $capacitance]
 
 # Nothing to repair: the routed database passes through as it is
-if {$setup >= $::env(TOP_ECO_SETUP_MARGIN) && $hold >= $::env(TOP_ECO_HOLD_MARGIN)} {
+if {$setup >= $::env(TOP_ECO_SETUP_MARGIN) && $hold >= $::env(TOP_ECO_HOLD_MARGIN) && $slew == 0 && $capacitance == 0} {
   utl::info FLW 932 "Nothing below the ECO margins, the routed top is taken as it is."
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   exit
@@ -56,6 +58,14 @@ lassign [snapshot] cells_before nets_before
 global_route -start_incremental
 
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Detailed routes carry more capacitance than the global routes that the
+# flow's repair read: sign-off at SS found 45 pins over the 320 ps slew
+# limit of the Liberty views on the routed top (worst 729 ps). The margin
+# leaves room between this extraction and sign-off's.
+repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose
+utl::info FLW 936 [format "After repair_design: %d slew and %d capacitance violations." \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
 
