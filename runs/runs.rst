@@ -113,3 +113,12 @@ Figures before clock tree synthesis rest on ideal clocks.
      - not run
      - not run
      - not recorded
+   * - lagoon_ddc-06-clock-detour
+     - cd8f853
+     - global route (scratch), stopped
+     - -220.7 before repair
+     - -11,815.9 before repair
+     - -219.5 before repair
+     - 0
+     - not run
+     - not recorded
