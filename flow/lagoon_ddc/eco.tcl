@@ -106,6 +106,41 @@ dict for {name pins} $nets_after {
     dict set touched $name 1
   }
 }
+
+# The router stopped with DRT-1231 (no access point) on the SE pin of an
+# untouched flop beside a new cell, whose old wires hemmed the pin in. The
+# signal nets of every cell within 2 um of a new, moved or resized cell
+# are routed again as well; clock nets keep their wires.
+set halo [ord::microns_to_dbu 2.0]
+set boxes {}
+dict for {name entry} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $entry} {
+    set box [[$block findInst $name] getBBox]
+    lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      incr neighbours
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+          dict set touched [$net getName] 1
+        }
+      }
+      break
+    }
+  }
+}
+utl::info FLW 937 "$neighbours cells lie within 2 um of a changed cell."
 foreach name [dict keys $touched] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {

@@ -135,9 +135,10 @@ $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_1_fill.odb
 top-signoff: top-eco
 	signoff run signoff/lagoon_ddc.toml -j $(TOP_CORES) --out $(BUILD)/signoff/lagoon_ddc
 
-# A picture of the routed top from its GDS
+# A picture of the routed top from its GDS, the ECO variant's by default
+TOP_LAYOUT_VARIANT ?= eco
 top-layout-png:
-	$(PYTHON_EXE) scripts/layout_png.py $(TOP_ECO)/6_final.gds doc/layout.png
+	$(PYTHON_EXE) scripts/layout_png.py $(TOP_WORK)/results/asap7/lagoon_ddc/$(TOP_LAYOUT_VARIANT)/6_final.gds doc/layout.png
 
 # CI's check of the top: synthesis, then the constraints against the limits
 top-ci: top-synth
