@@ -63,12 +63,12 @@ The findings of the first review are listed below.
      - Stage F3 held a 30-bit add, the subtraction, the rounding and the saturation, about 800 to 1,050 ps at SS, while U2 was a third full.
      - high
      - m and the rounding constant enter the F2 tree as rows, F3 is one add and saturation, U1 holds the cloned quantized error.
-     - per-stage loop slack and cloning record of the placed tile (runs table)
+     - per-stage loop slack and cloning record of the routed tile after its ECO: F3 +165.2 ps, worst stage F1 +27.6 ps (run ddc_tile-03)
    * - R8
      - A spine column of three SRAMs drops about 2.8% with one source point per bump, against the top's 2.2%.
      - medium
      - Each bump is given to sign-off as source points along the M9 straps under its pad; the M8 and M9 mesh is sized for the spine.
-     - ``ir`` check of the top (open until the top is routed)
+     - ``ir`` check of the routed top: 1.72% on VDD and 1.59% on VSS against 2.2% (run lagoon_ddc-07)
 
 3 Second review
 ===============

@@ -122,3 +122,12 @@ Figures before clock tree synthesis rest on ideal clocks.
      - 0
      - not run
      - not recorded
+   * - lagoon_ddc-07-routed-top
+     - 7051d41
+     - detailed route, GDS, whole sign-off (recorded); ECO attempts
+     - -28.3
+     - -236.1
+     - -25.3
+     - 0
+     - 0 (drc pass)
+     - 4,310
