@@ -71,15 +71,24 @@ repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
 
 source [file join [file dirname [info script]] hold_mend.tcl]
 
-# Cells that were there keep their place; only new and resized ones move
+# Cells that were there keep their place; only new and resized ones move.
+# Those keep a site free on each side: abutted to a new buffer, the SE pin
+# of an untouched flop had no access point left (DRT-1231), twice.
 set held {}
+set moving {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 2] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+    lappend moving [get_cells -quiet $name]
   }
+}
+set moving [lsort -unique [concat {*}$moving]]
+if {[llength $moving]} {
+  set_placement_padding -instances $moving -left 1 -right 1
 }
 detailed_placement
 foreach inst $held {
@@ -87,6 +96,8 @@ foreach inst $held {
 }
 check_placement -verbose
 global_connect
+utl::info FLW 938 "[llength $moving] new or resized cells placed with a site free on each side."
+write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 
 # Wires of every net whose pins changed, moved or were resized go, so that
 # the router makes them again

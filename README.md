@@ -11,18 +11,31 @@ coefficient bank, merges the records into one FIFO and serves AHB-Lite
 registers. The function is specified in `doc/specification.rst`, the
 ports and registers in `doc/interface.rst`.
 
+![Routed top](doc/layout.png)
+
+*The routed top `lagoon_ddc` (363.8 x 202.0 um) from its GDS: the eight
+tiles in two rows (blue, north row mirrored), the ten SRAMs in the spine
+(orange), the spine's rows (grey) and the top's M7 (red); the M8 and M9
+mesh is left out. Made by `make top-layout-png TOP_LAYOUT_VARIANT=base`
+from run lagoon_ddc-07, commit 7051d41.*
+
 ![Routed tile](doc/tile_layout.png)
 
 *The routed `ddc_tile` (82.9 x 67.0 um, pins on its north edge), from the
 flow's final routing image (`make tile-layout-png`), run ddc_tile-03,
-commit cd8f853. The top level is not routed yet, so it has no picture.*
+commit cd8f853.*
 
 **Status: not signed off.** The tile `ddc_tile` is signed off: a whole
-`signoff run --record` gives SIGNOFF PASS (run ddc_tile-03). The top level is
-placed, has its clock tree and was routed globally with no overflow; it
-has no routed database, so its whole run has not been made, and the
-design as a whole is not signed off. Every open item is in
-`signoff/pending`. The RTL is frozen at commit dddb811.
+`signoff run --record` gives SIGNOFF PASS (run ddc_tile-03). The top
+level is routed to GDS with the tiles merged in, and has had whole
+sign-off runs in both modes (run lagoon_ddc-07): every layout check
+passes (placement, macros, grid, routing, DRC, LVS, IR drop, power,
+corners, parasitics), as do the bench, coverage, mutants, goals, levels,
+crossings and structure, but setup, hold, slew and the clock checks miss
+on the routed database before its ECO, and equiv and rtl miss on the
+tiles' rewired scan inputs and on registers that synthesis merged in the
+record merge. Every miss is in `signoff/pending` with its figure. The
+RTL is frozen at commit dddb811.
 
 ## Targets and results
 
@@ -39,27 +52,55 @@ made from. Figures before detailed routing are estimates.
 | Tile IR drop | 0.8% | 0.21% | ddc_tile-03, cd8f853 |
 | Tile DRC, LVS, routing | no class beyond a stock block's | pass, 0 router violations | ddc_tile-03, cd8f853 |
 | Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, recorded in `runs/signoff.csv` | ddc_tile-03, cd8f853 |
-| Top setup, SS | 0 | -2.6 ps at global route (estimate) | lagoon_ddc-04, 24b9e82 |
-| Top hold | 0 | +15.0 ps at global route (estimate) | lagoon_ddc-04, 24b9e82 |
-| Top global route overflow | 0 | 0 | lagoon_ddc-04, 24b9e82 |
-| Top port registers against the mean arrival | 5% of the period or 30 ps | within the 44.5 ps window, both corners | lagoon_ddc-03, 24b9e82 |
-| Top IR drop, DRC, LVS, whole sign-off | 2.2%, clean, PASS | not run: no routed top | |
-| Flat timing across the hierarchy | 0 | hold -163.9 ps (estimate, top before balancing to the routed tile) | `make checks-flat-timing`, 24b9e82 |
+| Top setup, SS | 0 | -28.3 ps (routed, before the ECO; 28 endpoints in the record merge) | lagoon_ddc-07, 7051d41 |
+| Top hold, all corners | 0 | -25.3 ps at FF (rec_ready into rec_valid), -2.8 ps at SS | lagoon_ddc-07, 7051d41 |
+| Top slew | 320 ps (Liberty) | 45 pins over at SS, worst 729 ps | lagoon_ddc-07, 7051d41 |
+| Top port registers against the mean arrival | 5% of the period (44.45 ps) | 52.0 ps, 9 of 253 (record FIFO) | lagoon_ddc-07, 7051d41 |
+| Top clock slew, TT | 60 ps | 117.2 ps, 99 of 5,535 pins | lagoon_ddc-07, 7051d41 |
+| Top IR drop | 2.2% | 1.72% (VDD), 1.59% (VSS) | lagoon_ddc-07, 7051d41 |
+| Top DRC, LVS, routing | clean | pass (DRC on 156 of 777 windows), 0 router violations | lagoon_ddc-07, 7051d41 |
+| Top power, workload at TT | none set | 93.4 mW (SRAMs 79.2 mW) | lagoon_ddc-07, 7051d41 |
+| Top whole sign-off | SIGNOFF PASS | not passed: see `signoff/pending` | lagoon_ddc-07, 7051d41 |
+| Flat timing across the hierarchy | 0 | setup -42.4 ps at SS (into tile 7), hold -25.3 ps at FF; 1,844 drivers without parasitics | `make checks-flat-timing` on run lagoon_ddc-07 (base), 7051d41 |
 | Tile size | 22,000 cells planned | 22,090 at synthesis, `TAPS` = 9 | ddc_tile-00, 4336b1b |
-| Top size | 12,000 cells planned | about 18,700 at synthesis | lagoon_ddc-00, dc3672d |
-| SLVT share | at most 32% per level | tile 14.8%, top 0% | `make checks-level-targets`, 24b9e82 |
+| Top size | 12,000 cells planned, at most 24,000 | 20,180 at synthesis | lagoon_ddc-07, 7051d41 |
+| SLVT share | at most 32% per level | tile 15.6% (routed, after ECO), top 0% (routed) | `make checks-level-targets`, 7051d41 |
 | Tile utilization, aspect | 54% start, at most 1.3:1 | 54.0%, 1.25 | ddc_tile-00, 4336b1b |
-| Channels between tiles | plain, at most 10 um | 8.0 um | `make checks-level-targets`, 24b9e82 |
+| Channels between tiles | plain, at most 10 um | 8.02 um, north row MX | `make checks-level-targets`, 7051d41 |
 | Coverage | 90% of lines and branches | top 100% and 99.7%, tile 100% and 100% | `doc/verification.rst`, fa76c4a |
 | Mutants | 26 of 30, 14 of 20 in control | top 30 and 16, tile 29 and 18 | `doc/verification.rst`, fa76c4a |
 
 ## What is open
 
-- Top level: detailed routing, GDS, the ECO stage and a whole sign-off
-  run. Its flow reached global route on the placed tile's views and was
-  restarted on the routed tile's views.
-- Flat timing reads negative hold between spine registers and tile flops
-  until the top's tree is balanced to the routed tile's insertion delay.
+- Top timing on the routed database: setup -28.3 ps and hold -25.3 ps
+  before the ECO, and 45 pins over the slew limit. The ECO stage's repair
+  meets setup, hold and slew on the flow's own extraction (run
+  lagoon_ddc-07), but its detailed routing stopped twice with DRT-1231
+  (no access point on the SE pin of an untouched flop beside a new
+  cell), so the recorded whole run is of the routed top before its ECO.
+  The ECO now keeps a free site on each side of the cells it moves.
+- Top clock tree: the record FIFO's port registers lie 50 to 52 ps from
+  the mean arrival (limit 44.45 ps), and 99 clock pins see more than
+  60 ps of slew at TT. Both come from leaf nets that the trimming left
+  long: one leaf runs 80 um from line buffer 3 to the record FIFO. The
+  fix is to split those leaves after the tree, which needs one more
+  routing pass.
+- equiv and rtl compare the tiles' scan inputs, which the top's scan
+  stitching rewires (each compute chain is a top-level segment followed
+  by a tile chain), and `[[inserted]]` names top-level ports only. This is
+  a limit of the sign-off command ('tool:' rows); the scan shift
+  simulation stands in and passes all 17 chains of the routed top.
+- rtl: 7 registers' next states differ from the RTL and 35 RTL registers
+  have no partner, all bits 61 to 63 (the source tile) of the record
+  merge's queues and outputs, which synthesis turns into constants or
+  merges with other registers. Not yet diagnosed further; an RTL change
+  here would need the top made again.
+- Flat timing of the routed top before its ECO with the routed tile:
+  setup -42.4 ps at SS, 14 ps worse than the top alone, on a line buffer
+  path into tile 7; hold equals the top alone's (-2.8 ps at SS, -25.3 ps
+  at FF), so the tile's views hide no hold miss at its boundary. Up to
+  1,844 drivers had no parasitics in the SPEF read, so part of the
+  figure is an estimate.
 - The four-state simulation runs on the RTL as elaborated by Yosys,
   because Icarus Verilog 13 cannot read some of the RTL's SystemVerilog
   (unpacked array parameters, variable indices into packed arrays). That
@@ -69,6 +110,8 @@ made from. Figures before detailed routing are estimates.
 - The bank part write in the coefficient controller is coded over constant
   part selects, because the mutant check's netlist reader read the
   variable part select written out by Yosys as zero.
+- Detailed routing of the top takes about two hours on eight threads, and
+  the ECO's routing pass again most of an hour.
 
 ## Tools
 
