@@ -127,8 +127,15 @@ Its repair itself met timing on the flow's extraction:
        final |       0 |      12 |            0 |    +0.0% |   3.113 |   0.000 | u_stream_feeder.pixel_line_start$_SDFF_PN0_/D
    [INFO FLW-0933] 0 hold endpoints below 2 ps after repair_timing.
 
-A fifth attempt keeps a free site on each side of the 94 new or resized
-cells when they are legalized; its result is not part of this record.
+A fifth attempt kept a free site on each side of the 94 new or resized
+cells when they were legalized, and stopped on the same pin. The
+database that the ECO had legalized (``6_0_eco_placed.odb``) holds that
+flop and every cell within 0.6 um of it where the routed database has them,
+with the same masters, so neither a new cell nor a removed wire hems the
+pin in. The pin's own net, ``net4279``, keeps its wires through the ECO.
+Both changes were taken out of ``eco.tcl`` again; unrouting that net is
+the next attempt.
 
-Not checked in this run: a second ECO round on the clock leaves; the
-clock report on the routed database.
+Not checked in this run: the ECO's routed database and its sign-off; a
+second ECO round on the clock leaves; the clock report on the routed
+database.

@@ -71,24 +71,15 @@ repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
 
 source [file join [file dirname [info script]] hold_mend.tcl]
 
-# Cells that were there keep their place; only new and resized ones move.
-# Those keep a site free on each side: abutted to a new buffer, the SE pin
-# of an untouched flop had no access point left (DRT-1231), twice.
+# Cells that were there keep their place; only new and resized ones move
 set held {}
-set moving {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 2] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
-    lappend moving [get_cells -quiet $name]
   }
-}
-set moving [lsort -unique [concat {*}$moving]]
-if {[llength $moving]} {
-  set_placement_padding -instances $moving -left 1 -right 1
 }
 detailed_placement
 foreach inst $held {
@@ -96,8 +87,6 @@ foreach inst $held {
 }
 check_placement -verbose
 global_connect
-utl::info FLW 938 "[llength $moving] new or resized cells placed with a site free on each side."
-write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 
 # Wires of every net whose pins changed, moved or were resized go, so that
 # the router makes them again
@@ -117,41 +106,6 @@ dict for {name pins} $nets_after {
     dict set touched $name 1
   }
 }
-
-# The router stopped with DRT-1231 (no access point) on the SE pin of an
-# untouched flop beside a new cell, whose old wires hemmed the pin in. The
-# signal nets of every cell within 2 um of a new, moved or resized cell
-# are routed again as well; clock nets keep their wires.
-set halo [ord::microns_to_dbu 2.0]
-set boxes {}
-dict for {name entry} $cells_after {
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $entry} {
-    set box [[$block findInst $name] getBBox]
-    lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-                        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  }
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach area $boxes {
-    lassign $area x0 y0 x1 y1
-    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-      incr neighbours
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
-          dict set touched [$net getName] 1
-        }
-      }
-      break
-    }
-  }
-}
-utl::info FLW 937 "$neighbours cells lie within 2 um of a changed cell."
 foreach name [dict keys $touched] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
@@ -164,6 +118,12 @@ utl::info FLW 930 "ECO changed [expr {[dict size $cells_after] - [dict size $cel
 # Reroute and fill
 # ---------------------------------------------------------------------------
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+# Open: on the routed top this stops in its first iteration with DRT-1231
+# (no access point) on the SE pin of an untouched flop,
+# u_rec_merge.gen_first[2].u_merge.gen_side[1].gen_slot[1].value[25], whose
+# neighbourhood the ECO leaves as it was. Unrouting the nets of every cell
+# within 2 um of a changed cell, and a free site beside each moved cell,
+# did not change that (run lagoon_ddc-07).
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 check_placement

@@ -75,10 +75,13 @@ made from. Figures before detailed routing are estimates.
 - Top timing on the routed database: setup -28.3 ps and hold -25.3 ps
   before the ECO, and 45 pins over the slew limit. The ECO stage's repair
   meets setup, hold and slew on the flow's own extraction (run
-  lagoon_ddc-07), but its detailed routing stopped twice with DRT-1231
-  (no access point on the SE pin of an untouched flop beside a new
-  cell), so the recorded whole run is of the routed top before its ECO.
-  The ECO now keeps a free site on each side of the cells it moves.
+  lagoon_ddc-07), but its detailed routing stopped three times with
+  DRT-1231 (no access point on the SE pin of one untouched flop whose
+  neighbours the ECO leaves as they were), so the recorded whole run is of
+  the routed top before its ECO (`signoff run -D variant=base`), and
+  `make top-eco`, and with it `make signoff`, stops at that point. The
+  next step is to unroute that pin's own net, which the ECO does not
+  touch, before detailed routing.
 - Top clock tree: the record FIFO's port registers lie 50 to 52 ps from
   the mean arrival (limit 44.45 ps), and 99 clock pins see more than
   60 ps of slew at TT. Both come from leaf nets that the trimming left
