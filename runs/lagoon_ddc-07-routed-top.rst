@@ -136,6 +136,29 @@ pin in. The pin's own net, ``net4279``, keeps its wires through the ECO.
 Both changes were taken out of ``eco.tcl`` again; unrouting that net is
 the next attempt.
 
-Not checked in this run: the ECO's routed database and its sign-off; a
-second ECO round on the clock leaves; the clock report on the routed
-database.
+Clock report of the routed top
+==============================
+
+``make top-clock-report TOP_CLOCK_STAGE=6_final TOP_CLOCK_VARIANT=base``
+(the routed database with its SPEF) reports 18 misses: the nine record
+FIFO port registers at 49 to 52 ps from the mean, as sign-off finds them,
+and tile 5, whose clock pin now arrives far later than the trimming
+planned:
+
+.. code-block:: text
+
+   clk   WC    5430 registers  mean  602.8  min  575.1  max  673.5  skew   98.3 ps  window 44.5 ps
+     u_tile_5   pin  466.8 + insertion  225.7 =  692.6 ps,  +89.8 from the mean
+   clk   BC    5430 registers  mean  363.2  min  345.0  max  421.3  skew   76.3 ps  window 44.5 ps
+     u_tile_5   pin  299.9 + insertion  137.9 =  437.8 ps,  +74.7 from the mean
+
+The other seven tiles lie within -15.7 to +14.4 ps of the mean. Tile 5
+was the tile whose clock detoured in run 06; the route guard kept global
+routing off the tile rows, but its clock still arrives about 100 ps
+after the other tiles' on the routed database. Sign-off's clocks check
+counts only the top's own registers, so this shows in the project's
+clock report and in flat timing, not in the top's own slack.
+
+Not checked in this run: the ECO's routed database and its sign-off; the
+route of tile 5's clock net on the routed database; a second ECO round
+on the clock leaves.

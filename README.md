@@ -88,6 +88,11 @@ made from. Figures before detailed routing are estimates.
   long: one leaf runs 80 um from line buffer 3 to the record FIFO. The
   fix is to split those leaves after the tree, which needs one more
   routing pass.
+- Tile 5's clock pin arrives 90 ps (WC) and 75 ps (BC) after the mean
+  arrival of the top's registers on the routed database, against -16 to
+  +14 ps for the other tiles (`make top-clock-report`, run
+  lagoon_ddc-07). Sign-off's clocks check counts the top's own registers
+  only, so this shows in the project's clock report and flat timing.
 - equiv and rtl compare the tiles' scan inputs, which the top's scan
   stitching rewires (each compute chain is a top-level segment followed
   by a tile chain), and `[[inserted]]` names top-level ports only. This is
