@@ -28,14 +28,17 @@ commit cd8f853.*
 **Status: not signed off.** The tile `ddc_tile` is signed off: a whole
 `signoff run --record` gives SIGNOFF PASS (run ddc_tile-03). The top
 level is routed to GDS with the tiles merged in, and has had whole
-sign-off runs in both modes (run lagoon_ddc-07): every layout check
+sign-off runs in both modes (run lagoon_ddc-07; the second, with
+`--record`, gives SIGNOFF OPEN with 24 checks passed): every layout check
 passes (placement, macros, grid, routing, DRC, LVS, IR drop, power,
 corners, parasitics), as do the bench, coverage, mutants, goals, levels,
 crossings and structure, but setup, hold, slew and the clock checks miss
 on the routed database before its ECO, and equiv and rtl miss on the
 tiles' rewired scan inputs and on registers that synthesis merged in the
-record merge. Every miss is in `signoff/pending` with its figure. The
-RTL is frozen at commit dddb811.
+record merge. The ECO stage repairs timing and slew on the flow's
+extraction but its detailed routing stops (DRT-1231), so the recorded run
+is of the routed top before the ECO. Every miss is in `signoff/pending`
+with its figure. The RTL is frozen at commit dddb811.
 
 ## Targets and results
 
@@ -60,7 +63,7 @@ made from. Figures before detailed routing are estimates.
 | Top IR drop | 2.2% | 1.72% (VDD), 1.59% (VSS) | lagoon_ddc-07, 7051d41 |
 | Top DRC, LVS, routing | clean | pass (DRC on 156 of 777 windows), 0 router violations | lagoon_ddc-07, 7051d41 |
 | Top power, workload at TT | none set | 93.4 mW (SRAMs 79.2 mW) | lagoon_ddc-07, 7051d41 |
-| Top whole sign-off | SIGNOFF PASS | not passed: see `signoff/pending` | lagoon_ddc-07, 7051d41 |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 passed; equiv, rtl, slack, clocks, electrical open (`signoff/pending`); recorded in `runs/signoff.csv` | lagoon_ddc-07 (base variant), 7051d41 |
 | Flat timing across the hierarchy | 0 | setup -42.4 ps at SS (into tile 7), hold -25.3 ps at FF; 1,844 drivers without parasitics | `make checks-flat-timing` on run lagoon_ddc-07 (base), 7051d41 |
 | Tile size | 22,000 cells planned | 22,090 at synthesis, `TAPS` = 9 | ddc_tile-00, 4336b1b |
 | Top size | 12,000 cells planned, at most 24,000 | 20,180 at synthesis | lagoon_ddc-07, 7051d41 |
