@@ -43,7 +43,7 @@ signoff:
 	$(MAKE) --no-print-directory tile-eco
 	$(MAKE) --no-print-directory tile-abstract
 	$(MAKE) --no-print-directory tile-signoff
-	$(MAKE) --no-print-directory top-eco
+	$(MAKE) --no-print-directory top-final
 	$(MAKE) --no-print-directory top-signoff
 	$(MAKE) --no-print-directory checks
 

@@ -134,7 +134,8 @@ flop and every cell within 0.6 um of it where the routed database has them,
 with the same masters, so neither a new cell nor a removed wire hems the
 pin in. The pin's own net, ``net4279``, keeps its wires through the ECO.
 Both changes were taken out of ``eco.tcl`` again; unrouting that net is
-the next attempt.
+the next attempt. Sign-off's configuration and ``make signoff`` read the
+routed top's base variant until the ECO routes.
 
 Clock report of the routed top
 ==============================

@@ -3,14 +3,15 @@
 # ===========================================================================
 
 # Tile abstract from make tile-abstract. Another set of the same views can
-# be given with -D tile_views=FOLDER, and the routed top before its ECO
-# with -D variant=base.
+# be given with -D tile_views=FOLDER, and the ECO variant of the top with
+# -D variant=eco.
 [vars]
 tile_views = "build/ddc_tile/abstract"
-variant = "eco"
+variant = "base"
 
-# The final database and GDS are the ECO variant's, which the routed top
-# passes through unchanged when nothing is left to repair
+# The final database and GDS are the routed top's (base variant), which
+# the recorded run read: the ECO variant's detailed routing stops with
+# DRT-1231 (run lagoon_ddc-07)
 [files]
 synth = "build/lagoon_ddc/results/asap7/lagoon_ddc/base/1_2_yosys.v"
 odb = "build/lagoon_ddc/results/asap7/lagoon_ddc/$variant/6_final.odb"

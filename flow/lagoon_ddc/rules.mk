@@ -131,9 +131,11 @@ $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_1_fill.odb
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-# The whole run on the ECO variant, which takes most of an hour at the top
-top-signoff: top-eco
-	signoff run signoff/lagoon_ddc.toml -j $(TOP_CORES) --out $(BUILD)/signoff/lagoon_ddc
+# The whole run on the routed top, which takes about an hour. The ECO
+# variant is read with TOP_SIGNOFF_VARIANT=eco once its routing completes.
+TOP_SIGNOFF_VARIANT ?= base
+top-signoff: $(if $(filter eco,$(TOP_SIGNOFF_VARIANT)),top-eco,top-final)
+	signoff run signoff/lagoon_ddc.toml -D variant=$(TOP_SIGNOFF_VARIANT) -j $(TOP_CORES) --out $(BUILD)/signoff/lagoon_ddc
 
 # A picture of the routed top from its GDS, the ECO variant's by default
 TOP_LAYOUT_VARIANT ?= eco

@@ -81,10 +81,10 @@ made from. Figures before detailed routing are estimates.
   lagoon_ddc-07), but its detailed routing stopped three times with
   DRT-1231 (no access point on the SE pin of one untouched flop whose
   neighbours the ECO leaves as they were), so the recorded whole run is of
-  the routed top before its ECO (`signoff run -D variant=base`), and
-  `make top-eco`, and with it `make signoff`, stops at that point. The
-  next step is to unroute that pin's own net, which the ECO does not
-  touch, before detailed routing.
+  the routed top before its ECO (the base variant, which
+  `signoff/lagoon_ddc.impl.toml` and `make signoff` now read), and
+  `make top-eco` stops at that point. The next step is to unroute that
+  pin's own net, which the ECO does not touch, before detailed routing.
 - Top clock tree: the record FIFO's port registers lie 50 to 52 ps from
   the mean arrival (limit 44.45 ps), and 99 clock pins see more than
   60 ps of slew at TT. Both come from leaf nets that the trimming left
