@@ -137,10 +137,11 @@ picture only) and Python 3 with pytest.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, case freshness, function sign-off of both levels (lock, design, bench, coverage, mutants), the tile's flow through global placement with its checks, and `signoff run --early` on both levels |
-| `make signoff` | both levels from a clean checkout to GDS, then their sign-off runs and `make checks` |
+| `make signoff` | both levels from a clean checkout to GDS (the tile through its ECO, the top through its final stage), then their sign-off runs and `make checks`; about six hours on eight threads, not yet run end to end from a clean checkout |
 | `make checks`, `make checks-selftest` | the project's own scripts, and each on its bad input |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make tile-place`, `make tile-eco`, `make top-place`, `make top-route` | a level through a stage, a database per stage in `build/` |
+| `make tile-place`, `make tile-eco`, `make top-place`, `make top-route`, `make top-final`, `make top-eco` | a level through a stage, a database per stage in `build/` (`top-eco` stops in detailed routing, see above) |
+| `make top-clock-report`, `make top-layout-png` | the top's clock report (skew, insertion, port registers, tiles and SRAMs against the mean arrival) and its picture, on a chosen stage and variant |
 
 `build/` is a link to a folder outside the checkout, made by hand. Stages
 are made again when the content of their inputs changes.
