@@ -4,7 +4,6 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] paths.tcl]
-source [file join [file dirname [info script]] stage.tcl]
 set stage $::env(TOP_REPORT_STAGE)
 set parasitics [load_stage $stage]
 puts "\nStage $stage, $parasitics"

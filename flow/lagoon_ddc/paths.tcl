@@ -17,8 +17,8 @@ proc load_stage {stage} {
 
   set spef $::env(RESULTS_DIR)/$stage.spef
   if {[file exists $spef]} {
-    foreach corner [sta::scenes] {
-      read_spef -corner [$corner name] $spef
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
     }
     return "$stage.spef"
   }
@@ -27,8 +27,8 @@ proc load_stage {stage} {
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     set spef $::env(OBJECTS_DIR)/report_$stage.spef
     write_spef $spef
-    foreach corner [sta::scenes] {
-      read_spef -corner [$corner name] $spef
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
     }
     return "extraction"
   }

@@ -4,7 +4,6 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file join [file dirname [info script]] paths.tcl]
-source [file join [file dirname [info script]] stage.tcl]
 set parasitics [load_stage $::env(TOP_REPORT_STAGE)]
 
 # ---------------------------------------------------------------------------
