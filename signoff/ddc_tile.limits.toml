@@ -23,3 +23,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: the synthesized tile at 54% starting
+# utilization, 82.944 x 66.960 um
+[[goal]]
+figure = "die_area_um2"
+max = 5560

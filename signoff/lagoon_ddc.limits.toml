@@ -75,3 +75,9 @@ max = 14
 [[goal]]
 figure = "bench_latency_spread_cycles"
 max = 0
+
+# outline at RTL freeze: two rows of four tiles with channels of at most
+# 10 um and the SRAM spine, 363.8 x 202.0 um
+[[goal]]
+figure = "die_area_um2"
+max = 73500
