@@ -1,20 +1,27 @@
 // ===========================================================================
 // merge_stage.sv : 2:1 record merge with input queues
 // ===========================================================================
+// Each stage appends the input that it served as the new top bit of its
+// output, so that the source-tile field is formed where it varies and no
+// queue holds a constant bit: M1 forms bit 61 of the record, M2 bit 62 and
+// M3 bit 63.
 
 module merge_stage
   import ddc_pkg::*;
+#(
+  parameter int IN_W = DET_W
+)
 (
   input  logic                      clk,
   input  logic                      reset_n,
   input  logic                      scan_en,
 
   input  logic [1:0]                in_valid,
-  input  logic [1:0][REC_W-1:0]     in_data,
+  input  logic [1:0][IN_W-1:0]      in_data,
   output logic [1:0]                in_full,
 
   output logic                      out_valid,
-  output logic [REC_W-1:0]          out_data,
+  output logic [IN_W:0]             out_data,
   input  logic                      out_ready
 );
 
@@ -22,14 +29,14 @@ module merge_stage
   // Input queues
   // ===========================================================================
 
-  logic [1:0][1:0][REC_W-1:0] entry;
+  logic [1:0][1:0][IN_W-1:0]  entry;
   logic [1:0][1:0]            count;
   logic [1:0]                 read_pointer;
   logic [1:0]                 write_pointer;
   logic [1:0]                 arrive;
   logic [1:0]                 holding;
   logic [1:0]                 candidate;
-  logic [1:0][REC_W-1:0]      candidate_data;
+  logic [1:0][IN_W-1:0]       candidate_data;
   logic [1:0]                 serve;
   logic [1:0]                 dequeue;
   logic [1:0]                 enqueue;
@@ -105,7 +112,7 @@ module merge_stage
   );
 
   always_ff @(posedge out_clock) begin
-    out_data <= serve[1] ? candidate_data[1] : candidate_data[0];
+    out_data <= {serve[1], serve[1] ? candidate_data[1] : candidate_data[0]};
   end
 
   for (genvar side = 0; side < 2; side++) begin : gen_side
@@ -119,7 +126,7 @@ module merge_stage
         .gated_clk   (slot_clock)
       );
 
-      logic [REC_W-1:0] value;
+      logic [IN_W-1:0] value;
 
       always_ff @(posedge slot_clock) begin
         value <= in_data[side];
