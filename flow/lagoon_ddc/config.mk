@@ -100,15 +100,29 @@ export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(TOP_ROOT)/flow/ddc_tile/connect.tcl
 export POST_DETAIL_PLACE_TCL  = $(TOP_ROOT)/flow/ddc_tile/connect.tcl
 
+# Detailed routes carry more capacitance than the estimates that repair
+# reads: the routed top of run lagoon_ddc-07 had 45 pins over the 320 ps
+# slew limit at SS, worst 729 ps at 45 fF. Repair in placement and after
+# global routing keeps a margin, in percent.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
+
 # ---------------------------------------------------------------------------
 # Clock tree
 # ---------------------------------------------------------------------------
-# An LVT BUFx12 tree, estimated on M5 by wire_rc.tcl. The tree builder
-# balances the spine registers against the tiles' insertion delay, which
-# it reads from the tile's timing model.
+# An LVT BUFx12 tree, estimated on M5 by wire_rc.tcl. clock_trunk.tcl
+# lays a trunk from the west clk pin along the spine to a node in each of
+# the four tile columns, with buffers at most a span (um) apart. Each node
+# drives its two tile pins and, through a delay line for the tiles'
+# insertion delay less the spine tree's own insertion, the column's spine
+# tree, which the tree builder makes. The estimate (ps) is the latest
+# branch below a spine root on the placed top, the stream feeder's gated
+# tree at 211 ps; the other branches are trimmed up to it.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_DIAMETER   = 20
 export CTS_CLUSTER_SIZE       = 24
+export TOP_TRUNK_SPAN         = 100
+export TOP_SPINE_TREE_ESTIMATE = 200
 
 # The SRAMs' clock pins are cut before the tree is built and hung on the
 # register tree after it. The port budgets then follow the built tree, so
@@ -161,6 +175,9 @@ export TOP_ECO_SETUP_MARGIN   = 0
 export TOP_ECO_HOLD_MARGIN    = 2
 # Slew and capacitance margin of repair_design in the ECO, in percent
 export TOP_ECO_SLEW_MARGIN    = 15
+# Detailed routing runs again, with the wires of the pins that it could not
+# reach removed, at most this many times (eco.tcl)
+export TOP_ECO_ROUTE_TRIES    = 4
 
 # ---------------------------------------------------------------------------
 # Timing at every stage

@@ -118,13 +118,50 @@ utl::info FLW 930 "ECO changed [expr {[dict size $cells_after] - [dict size $cel
 # Reroute and fill
 # ---------------------------------------------------------------------------
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-# Open: on the routed top this stops in its first iteration with DRT-1231
-# (no access point) on the SE pin of an untouched flop,
-# u_rec_merge.gen_first[2].u_merge.gen_side[1].gen_slot[1].value[25], whose
-# neighbourhood the ECO leaves as it was. Unrouting the nets of every cell
-# within 2 um of a changed cell, and a free site beside each moved cell,
-# did not change that (run lagoon_ddc-07).
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# The router can stop with DRT-1231 (a pin without an access point) on a
+# pin of a net that the ECO did not touch, as it did on the SE pin of a
+# record merge flop beside a hold buffer of the routed top (run
+# lagoon_ddc-07): the untouched net keeps its old wire and access, and
+# once the router rips it up near new wires it finds no access pattern for
+# that pin. Such nets lose their wires too and the route runs again, up to
+# TOP_ECO_ROUTE_TRIES times. The pins are read from this stage's log.
+set tries 0
+set done_pins {}
+while 1 {
+  incr tries
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} error]} {
+    break
+  }
+  if {$error ne "DRT-1231" || $tries >= $::env(TOP_ECO_ROUTE_TRIES)} {
+    error "eco.tcl: detailed_route stopped ($error) in attempt $tries of $::env(TOP_ECO_ROUTE_TRIES)"
+  }
+  set log [open $::env(TOP_ECO_LOG)]
+  set found [regexp -all -inline -- {Pin (\S+) does not have access point} [read $log]]
+  close $log
+  set nets {}
+  foreach {line pin} $found {
+    if {[lsearch -exact $done_pins $pin] >= 0} {
+      continue
+    }
+    lappend done_pins $pin
+    # The log gives the name as the database keeps it, escapes included
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco.tcl: DRT-1231 names $pin, whose cell is not in the database"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend nets [$net getName]
+  }
+  if {![llength $nets]} {
+    error "eco.tcl: DRT-1231 without a new pin in the log"
+  }
+  utl::info FLW 939 "Attempt $tries of detailed_route stopped with DRT-1231; unrouted [llength $nets] nets of its pins ([join $nets {, }]) and routing again."
+}
+utl::info FLW 940 "ECO detailed_route completed in attempt $tries."
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect

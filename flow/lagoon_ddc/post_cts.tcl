@@ -176,13 +176,102 @@ proc mean_arrival {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# The column of a branch: the index of the spine root that its clock
+# comes from, or -1 for the tiles and the fabric clock
+set ::spine_names [lmap net $::spine_roots {$net getName}]
+proc spine_column {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set index [lsearch -exact $::spine_names [$net getName]]
+    if {$index >= 0} {
+      return $index
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return -1
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|ICG)} $master]} {
+      return -1
+    }
+    set net [[$inst findITerm [expr {[string match ICG* $master] ? "CLK" : "A"}]] getNet]
+  }
+  return -1
+}
+
+# Latest arrival less offset over the branches, leaving out the SRAMs
+proc trim_target {current arrivals} {
+  set target -1e9
+  dict for {name entry} $current {
+    if {[lindex $entry 1] != -$::lead} {
+      set target [expr {max($target, [dict get $arrivals $name] - [lindex $entry 1])}]
+    }
+  }
+  return $target
+}
+
+# A column whose every branch is early by a step or more first gets the
+# shortfall of its earliest-needing branch as buffers ahead of its delay
+# line, shared by the whole column, before each branch is trimmed
+set step $::env(TOP_TRIM_STEP)
+set added 0
+for {set round 1} {$round <= 4} {incr round} {
+  set current [branches]
+  set arrivals [dict create]
+  dict for {name entry} $current {
+    dict set arrivals $name [mean_arrival [lindex $entry 2]]
+  }
+  set target [trim_target $current $arrivals]
+  set shifts [dict create]
+  dict for {name entry} $current {
+    set column [spine_column [lindex $entry 0 0]]
+    if {$column < 0} {
+      continue
+    }
+    set missing [expr {$target + [lindex $entry 1] - [dict get $arrivals $name]}]
+    if {![dict exists $shifts $column] || $missing < [dict get $shifts $column]} {
+      dict set shifts $column $missing
+    }
+  }
+  set moved 0
+  dict for {column shift} $shifts {
+    set count [expr {int($shift / $step)}]
+    utl::info FLW 944 [format "Column round %d: target %.1f ps, column %d may move %.1f ps, %d buffers." \
+      $round $target $column $shift $count]
+    if {$count < 1} {
+      continue
+    }
+    set head [[[lindex $::spine_roots $column] getFirstOutput] getInst]
+    while {[string match clock_line_* [$head getName]]} {
+      set above [[[$head findITerm A] getNet] getFirstOutput]
+      if {$above eq "NULL" || ![string match clock_line_* [[$above getInst] getName]]} {
+        break
+      }
+      set head [$above getInst]
+    }
+    set points [list [$head findITerm A]]
+    for {set chain 0} {$chain < $count} {incr chain} {
+      set buffer [new_buffer "clock_line_${column}_extra_$added" [[lindex $points 0] getNet] $points [$head getLocation]]
+      set points [list [$buffer findITerm A]]
+      incr added
+    }
+    incr moved
+  }
+  if {!$moved} {
+    break
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+utl::info FLW 945 "Delay lines lengthened by $added buffers."
+
 # The target is the latest arrival before trimming, over the flop
 # branches and the tiles' clock pins plus their insertion. Each round adds
 # to every short branch as many buffers as the shortfall holds chain steps
 # of TOP_TRIM_STEP ps, rounded down, so that no branch overshoots. The
 # first buffer ahead of a shared net can gain less than a step, since it
 # unloads the driver, and the next round makes up for it.
-set step $::env(TOP_TRIM_STEP)
 set added 0
 set target ""
 for {set round 1} {$round <= 6} {incr round} {
@@ -192,12 +281,7 @@ for {set round 1} {$round <= 6} {incr round} {
     dict set arrivals $name [mean_arrival [lindex $entry 2]]
   }
   if {$target eq ""} {
-    set target -1e9
-    dict for {name entry} $current {
-      if {[lindex $entry 1] != -$::lead} {
-        set target [expr {max($target, [dict get $arrivals $name] - [lindex $entry 1])}]
-      }
-    }
+    set target [trim_target $current $arrivals]
   }
   set short 0
   set count 0

@@ -21,3 +21,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 utl::info FLW 920 "Took [llength $::sram_clocks] SRAM clock pins off the clock net."
+
+# The trunk to the tiles and the spine columns, and the nets the tree
+# builder is given
+source [file join [file dirname [info script]] clock_trunk.tcl]

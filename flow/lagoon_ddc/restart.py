@@ -36,7 +36,8 @@ STAGES = [
     # the same LEF restart here.
     ("base/4_1_cts.odb", ["Clock tree"],
      ["$TILE_LIB_SS", "$TILE_LIB_FF", "flow/lagoon_ddc/pre_cts.tcl",
-      "flow/lagoon_ddc/post_cts.tcl", "flow/lagoon_ddc/paths.tcl"]),
+      "flow/lagoon_ddc/clock_trunk.tcl", "flow/lagoon_ddc/post_cts.tcl",
+      "flow/lagoon_ddc/paths.tcl"]),
     ("base/5_1_grt.odb", ["Routing"], ["flow/lagoon_ddc/route_guard.tcl"]),
     ("base/6_1_fill.odb", ["Finishing"], ["flow/lagoon_ddc/final_rc.tcl"]),
     ("base/6_1_merged.gds", [], ["$TILE_GDS?"]),

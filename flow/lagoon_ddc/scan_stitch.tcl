@@ -259,6 +259,15 @@ proc link {flops port} {
   return $net
 }
 
+# Link the flops from net, and return the net of the last flop
+proc link_net {flops net} {
+  foreach flop $flops {
+    [$flop findITerm SI] connect $net
+    set net [pin_net [$flop findITerm QN] "[$flop getName]_scan"]
+  }
+  return $net
+}
+
 # Move an output port from its tie cell onto a buffer of net
 proc drive_port {port net} {
   set block [ord::get_db_block]
@@ -274,7 +283,10 @@ proc drive_port {port net} {
 # ---------------------------------------------------------------------------
 # Compute chains
 # ---------------------------------------------------------------------------
-# Chain j is a top segment followed by chain j mod 2 of tile j/2. The spine
+# Chain j enters its tile first: scan_in[j] drives chain j mod 2 of tile
+# j/2, as the RTL connects it, and the tile's scan output then runs
+# through a segment of spine flops to scan_out[j]. Only top-level flops are
+# stitched, so the tiles' scan inputs keep their RTL drivers. The spine
 # flops go to the tile whose column and row they are nearest, in eight
 # groups of equal size: four columns by x, each halved by y between the
 # south tile and the north one. Each group gives two segments, by x.
@@ -308,15 +320,16 @@ for {set column 0} {$column < 4} {incr column} {
     set inst [dict get $tiles $tile]
     foreach part {0 1} segment [split_even [lsort -command by_x $group] 2] {
       set chain [expr {2 * $tile + $part}]
-      set tile_in [$inst findITerm "scan_in\[$part\]"]
-      set old [$tile_in getNet]
-      $tile_in disconnect
-      drop_if_unloaded $old
-
-      set flops [order $segment [pin_location [$tile_in getBBox]]]
-      $tile_in connect [link $flops "scan_in\[$chain\]"]
-      drive_port "scan_out\[$chain\]" [pin_net [$inst findITerm "scan_out\[$part\]"] "[$inst getName]_scan_out_$part"]
-      utl::info FLW 913 "Chain $chain: [llength $flops] spine flops, then chain $part of [$inst getName]."
+      # The tile's scan input must still hang on its own port
+      set tile_in [[$inst findITerm "scan_in\[$part\]"] getNet]
+      if {$tile_in eq "NULL"} {
+        error "scan_stitch.tcl: [$inst getName]/scan_in\[$part\] is on no net"
+      }
+      set out [$block findBTerm "scan_out\[$chain\]"]
+      set flops [order $segment [pin_location [$out getBBox]]]
+      set tile_out [pin_net [$inst findITerm "scan_out\[$part\]"] "[$inst getName]_scan_out_$part"]
+      drive_port "scan_out\[$chain\]" [link_net $flops $tile_out]
+      utl::info FLW 913 "Chain $chain: chain $part of [$inst getName], then [llength $flops] spine flops."
     }
   }
 }
