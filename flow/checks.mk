@@ -71,3 +71,39 @@ checks-selftest:
 	@test $$(grep -c -E "^MISS  (ddc_tile SLVT share|u_tile_4 in the north row is R0|channel of [0-9.]+ um between u_tile_4 and u_tile_5)" \
 	  $(CHECKS_BAD)/level_targets.log) = 3
 	@echo "checks-selftest: every check refused its bad input"
+
+# ---------------------------------------------------------------------------
+# Analyses of the signed-off tile
+# ---------------------------------------------------------------------------
+# Both write their tables into doc/tile_timing.rst. The run and commit are
+# those of the signed-off tile, which the scripts check against sign-off's
+# own run.
+TILE_ANALYSIS_RUN    := ddc_tile-03
+TILE_ANALYSIS_COMMIT := cd8f853
+TILE_ANALYSIS_WORK   := $(CHECKS_WORK)/tile_analysis
+TILE_ANALYSIS_BAD    := $(TILE_ANALYSIS_WORK)/bad
+TILE_ANALYSIS_ARGS    = --run $(TILE_ANALYSIS_RUN) --commit $(TILE_ANALYSIS_COMMIT)
+
+.PHONY: tile-analysis tile-analysis-selftest
+
+tile-analysis:
+	$(PYTHON) scripts/cloning_record.py $(TILE_ANALYSIS_ARGS) --work $(TILE_ANALYSIS_WORK) --doc doc/tile_timing.rst
+	$(PYTHON) scripts/loop_stages.py $(TILE_ANALYSIS_ARGS) --work $(TILE_ANALYSIS_WORK) --doc doc/tile_timing.rst
+
+# A missing record, a missing database and a stage whose pattern matches no
+# register must each stop the scripts
+tile-analysis-selftest:
+	@mkdir -p $(TILE_ANALYSIS_BAD)
+	@if $(PYTHON) scripts/cloning_record.py $(TILE_ANALYSIS_ARGS) --work $(TILE_ANALYSIS_BAD) --record $(TILE_ANALYSIS_BAD)/clone_record.rpt \
+	    > $(TILE_ANALYSIS_BAD)/no_record.log 2>&1; then \
+	  echo "tile-analysis-selftest: cloning-record passed without the cloning record"; exit 1; fi
+	@grep "^cloning-record: FAIL, the cloning step's record is missing" $(TILE_ANALYSIS_BAD)/no_record.log
+	@if $(PYTHON) scripts/loop_stages.py $(TILE_ANALYSIS_ARGS) --work $(TILE_ANALYSIS_BAD) --placed $(TILE_ANALYSIS_BAD)/3_place.odb \
+	    > $(TILE_ANALYSIS_BAD)/no_database.log 2>&1; then \
+	  echo "tile-analysis-selftest: loop-stages passed without the placed database"; exit 1; fi
+	@grep "^loop-stages: FAIL, the placed database is missing" $(TILE_ANALYSIS_BAD)/no_database.log
+	@if $(PYTHON) scripts/loop_stages.py $(TILE_ANALYSIS_ARGS) --work $(TILE_ANALYSIS_BAD) --stage 'F2=^u_filter\.f2_sum\[' \
+	    > $(TILE_ANALYSIS_BAD)/empty_stage.log 2>&1; then \
+	  echo "tile-analysis-selftest: loop-stages passed a stage with no register"; exit 1; fi
+	@grep "^loop-stages: FAIL, stage F2 has no register" $(TILE_ANALYSIS_BAD)/empty_stage.log
+	@echo "tile-analysis-selftest: both scripts refused every bad input"
