@@ -34,6 +34,7 @@ ci:
 include flow/ddc_tile/rules.mk
 include flow/lagoon_ddc/rules.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 # ---------------------------------------------------------------------------
 # Both levels from a clean checkout to GDS, then sign-off and own checks

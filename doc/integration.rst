@@ -11,75 +11,298 @@ Lagoon-DDC integration notes
 
 ``lagoon_ddc`` is one comparator of the mask inspection ASIC, for one
 sensor quadrant. It is delivered as a hard block with its GDS, LEF, Liberty
-at SS and FF, netlist, SPEF and SDC. The eight ``ddc_tile`` instances are
-hardened once and placed as macros inside it.
+at SS and FF, netlist, SPEF and SDC, all written by ``make handoff``
+(section 9). The eight ``ddc_tile`` instances are hardened once and placed
+as macros inside it, with the ten SRAMs in the spine between the two tile
+rows.
 
-2 Ports by edge
-===============
+The figures below name the run that made them. The top's figures are
+those of run lagoon_ddc-07 (routed top, base variant, commit 7051d41),
+and the tile's those of run ddc_tile-03 (commit cd8f853). They will be
+renewed from the top's final build.
 
-The ports are grouped on two edges, as listed below. Their functions are
-given in the Lagoon-DDC interface description, section 1.
+2 Outline and pins
+==================
 
-=====  ================================  ===========================================================
-Edge   Interface                         Ports
-=====  ================================  ===========================================================
-west   compute clock and reset           ``clk``, ``rst_n``
-west   pixel stream from the neighbour   ``pix_valid``, ``pix_line_start``, ``pix_swath_start``,
-                                         ``pix_meas[79:0]``, ``pix_ref[79:0]``
-east   defect records                    ``rec_valid``, ``rec_ready``, ``rec_data[63:0]``
-east   AHB-Lite slave                    ``hclk``, ``hresetn``, ``hsel``, ``haddr[11:0]``,
-                                         ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``,
-                                         ``hwdata[31:0]``, ``hready``, ``hrdata[31:0]``,
-                                         ``hreadyout``, ``hresp``
-east   scan                              ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``
-=====  ================================  ===========================================================
+The block is a rectangle of 363.798 x 201.960 um (73,472.6 um2), with its
+origin at the lower left corner, as read from the final database of run
+lagoon_ddc-07. Every signal pin lies on M4, on the west or the east edge,
+as listed below. Their functions are given in the Lagoon-DDC interface
+description, section 1. The north and south edges have no signal pins.
 
-3 Port budgets
+=====  ================================  ============================================  ====
+Edge   Interface                         Ports                                         Pins
+=====  ================================  ============================================  ====
+west   compute clock and reset           ``clk``, ``rst_n``                            2
+west   pixel stream from the neighbour   ``pix_valid``, ``pix_line_start``,            163
+                                         ``pix_swath_start``, ``pix_meas[79:0]``,
+                                         ``pix_ref[79:0]``
+east   defect records                    ``rec_valid``, ``rec_ready``,                 66
+                                         ``rec_data[63:0]``
+east   AHB-Lite slave                    ``hclk``, ``hresetn``, ``hsel``,              88
+                                         ``haddr[11:0]``, ``htrans[1:0]``,
+                                         ``hwrite``, ``hsize[2:0]``,
+                                         ``hwdata[31:0]``, ``hready``,
+                                         ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+east   scan                              ``scan_en``, ``scan_in[16:0]``,               35
+                                         ``scan_out[16:0]``
+=====  ================================  ============================================  ====
+
+The west pins span y = 77.3 to 124.6 um and the east pins y = 73.9 to
+128.0 um.
+
+The block routes signals on M1 to M7 and carries power on M8 and M9. The
+LEF blocks every layer over the whole outline, so nothing of the chip may
+be routed over the block, and the chip's supply is connected on the M9
+straps only (section 6).
+
+The eight tiles (82.944 x 66.960 um each) lie in two rows of four with
+8 um channels. The south row (tiles 0 to 3, west to east) is placed in R0,
+and the north row (tiles 4 to 7) is mirrored about the x axis (MX), so
+that every tile's pins face the central spine.
+
+3 Clocks
+========
+
+``clk`` is the compute clock at 1.125 GHz (889 ps) and ``hclk`` the fabric
+clock at 250 MHz (4 ns). They are asynchronous, and the only crossing
+between them is the AHB handshake inside the block. In scan shift mode
+both run at 200 MHz (5 ns). The SDC takes 27 ps of setup and 8 ps of hold
+uncertainty on each clock, and 5% OCV derates on cells and nets.
+
+The insertion delay below is the mean clock arrival at the block's own
+registers from the clock pin, with a BUFx4 driving the pin. The skew is
+that between those registers. The figures of ``clk`` come from the clock
+report of the routed database with its SPEF (run lagoon_ddc-07), and those
+of ``hclk`` at TT and the figures at TT of ``clk`` from that run's whole
+sign-off run with ``--record``.
+
+======  ==========  ========================  =========================  =========  ==========
+Clock   Registers   Insertion SS / TT / FF    Min to max, SS             Skew, SS   Skew, FF
+======  ==========  ========================  =========================  =========  ==========
+clk     5,430       602.8 / 449.6 / 363.2 ps  575.1 to 673.5 ps          98.3 ps    76.3 ps
+hclk    105         123.9 / 91.3 / 73.2 ps    119.9 to 126.0 ps          6.1 ps     6.9 ps
+======  ==========  ========================  =========================  =========  ==========
+
+The chip clock should reach ``clk`` balanced against the 602.8 ps (SS) and
+363.2 ps (FF) insertion, because the port budgets of section 5 count from
+that mean arrival. The block's Liberty gives ``min_clock_tree_path`` and
+``max_clock_tree_path`` as ``write_timing_model`` computes them over every
+clock pin, the tiles' and SRAMs' included. Those values (439 ps rising at
+SS for ``clk``) lie below the register mean and are not to be used for
+balancing. The tile's own insertion is 222.8 ps at SS and 132.1 ps at FF,
+with 33.8 ps of skew (run ddc_tile-03).
+
+4 Resets
+========
+
+``rst_n`` (compute, on the west edge) and ``hresetn`` (fabric, on the east
+edge) are active low and asynchronous at the pins. Each passes through its
+own two-flop synchronizer and then acts as a synchronous reset, two or
+three cycles of its own clock after the pin changes. Both clocks must run
+during reset. No order is required between the two. Each may be asserted
+and released at any time, alone, as the Lagoon-DDC specification,
+section 9.2, describes.
+
+For a start from power-up, each reset is held low for at least three
+cycles of its own clock, with both clocks running, and the two are then
+released in either order. The block then reports ``STATUS.IDLE``.
+Register accesses to compute-side state end with ERROR while ``rst_n`` is
+low, so the coefficient bank is programmed and ``RUN`` set only after both
+resets have ended. The block accepts pixels once ``STATUS.READY`` is set.
+
+In timing, each reset pin is bounded by one compute period (889 ps,
+``set_max_delay -ignore_clock_latency``) to the first stage of its
+synchronizer and has no hold check.
+
+5 Port budgets
 ==============
 
-The budgets below are the specification's limits, counted from the mean
-clock arrival at the block's registers. The pixel inputs and the record
-outputs go straight into and out of flops at the block edge.
+The budgets below are the specification's limits, set by the block's SDC.
+Each is the external delay that the chip may use, counted from the mean
+clock arrival at the block's registers (section 3), and the minimum delay
+is 0 on every port. The pixel inputs and the record outputs go straight
+into and out of flops at the block edge.
 
-===========================  ========  ======  ======
-Ports                        Clock     Input   Output
-===========================  ========  ======  ======
-``pix_*``                    ``clk``   355 ps  none
-``rec_ready``                ``clk``   445 ps  none
-``rec_valid``, ``rec_data``  ``clk``   none    445 ps
-AHB-Lite ``h*``              ``hclk``  1.8 ns  2.0 ns
-===========================  ========  ======  ======
+===============================================  ========  =================  =================
+Ports                                            Clock     Functional mode    Scan shift mode
+===============================================  ========  =================  =================
+``pix_*`` inputs                                 ``clk``   355 ps             2.0 ns
+``rec_ready`` input                              ``clk``   445 ps             2.0 ns
+``rec_valid``, ``rec_data`` outputs              ``clk``   445 ps             2.0 ns
+AHB-Lite inputs (``hsel`` to ``hready``)         ``hclk``  1.8 ns             2.0 ns
+AHB-Lite outputs (``hrdata``, ``hreadyout``,     ``hclk``  2.0 ns             2.0 ns
+``hresp``)
+``scan_in[15:0]``, ``scan_out[15:0]``            ``clk``   355.6 ps (40%)     2.0 ns (40%)
+``scan_in[16]``, ``scan_out[16]``                ``hclk``  1.6 ns (40%)       2.0 ns (40%)
+``rst_n``, ``hresetn``                           none      889 ps, no hold    889 ps, no hold
+``scan_en``                                      ``clk``   held at 0          held at 1
+===============================================  ========  =================  =================
 
-4 Clocks and resets
-===================
+Every input, both clocks included, is timed as driven by a
+``BUFx4_ASAP7_75t_R`` of the neighbouring block. Each output is timed with
+a load of 4 fF (``rec_*`` and ``scan_out``) or 8 fF (``hrdata``,
+``hreadyout`` and ``hresp``, which feed the fabric's read mux).
 
-``clk`` runs at 1.125 GHz (889 ps) and ``hclk`` at 250 MHz. They are
-asynchronous, and the only crossing between them is the AHB handshake
-inside the block. Both run during reset. ``rst_n`` and ``hresetn`` are
-active low and may be asserted and released at any time, each alone. The
-behaviour of each reset alone is given in section 9.2 of the
-specification. After ``rst_n`` is released the block reports
-``STATUS.IDLE`` and needs its coefficient bank programmed and ``RUN`` set
-before it accepts pixels.
-
-In scan shift mode both clocks run at 200 MHz with ``scan_en`` high. The
-block has sixteen compute chains and one fabric chain (``scan_in[16]`` to
-``scan_out[16]``). The SDO of each chain is inverted with respect to its
-SDI because the ASAP7 scan flop has only an inverting output.
-
-5 Power
+6 Power
 =======
 
-The block uses one supply pair, ``VDD`` and ``VSS``, on M8 and M9 straps.
-Static IR drop is held to 3% per rail, of which 2.2% is the top level's and
-0.8% each tile's. The ten SRAMs are assumed at 3 mW each. Power enters from
-bumps 50 um apart for each rail.
+The block has one supply pair, ``VDD`` and ``VSS`` (0.7 V at TT). Its grid
+ends in an M8 and M9 mesh of straps 1.6 um wide at a pitch of 10.8 um,
+with VSS and VDD 1.6 um apart. The straps below are the block's supply
+pins, and the chip connects to them on M9 only.
 
-6 Tiles
+=====  =====  ==========  ====================================  ====================
+Net    Layer  Direction   Centre lines                          Straps
+=====  =====  ==========  ====================================  ====================
+VDD    M9     vertical    x = 5.2 + 10.8 k um (5.2 to 361.6)    34, full height
+VSS    M9     vertical    x = 2.0 + 10.8 k um (2.0 to 358.4)    34, full height
+VDD    M8     horizontal  y = 5.2 + 10.8 k um (5.2 to 199.6)    19, full width
+VSS    M8     horizontal  y = 2.0 + 10.8 k um (2.0 to 196.4)    19, full width
+=====  =====  ==========  ====================================  ====================
+
+The M8 straps are joined by vias to every M9 strap of their net. In the
+LEF, M8 shows as pin shapes only at the west and east edges, and the lower
+grid (M1, M2 and M6) is listed as pin geometry too, under the obstruction.
+
+The IR analysis feeds each rail from bumps 50 um apart in x and y, the
+ground array offset by 25 um in x: 28 bumps per rail, VDD at x = 25 +
+50 i, VSS at x = 50 + 50 i (i = 0 to 6) and both at y = 25 + 50 j (j = 0
+to 3). Each bump is a 16 um pad over the M9 straps of its rail and feeds
+each strap under it at three points, 6 um apart in y, 132 points per rail.
+The block's IR figures assume a feed of the M9 straps at least as dense
+as this.
+
+The analysis takes the workload power at TT, 93.4 mW, about 133 mA per
+rail at 0.7 V (run lagoon_ddc-07). Of this, 79.2 mW is in the macros: each
+of the eight tiles at its own run's 2.18 mW (run ddc_tile-03), and each of
+the ten SRAMs at 6.15 to 6.21 mW. The SRAM figure is the 3.2 mW that the
+fakeram Liberty gives for the workload plus the 3 mW per SRAM that the
+specification's limits add to each instance of both SRAM macros. The drop
+is 1.72% on VDD (12.0 mV) and 1.59% on VSS, against the block's share of
+2.2% of the 3% per rail. The tiles' own share is 0.8%, and they read 0.18% (VDD) and
+0.21% (VSS) in run ddc_tile-03.
+
+7 Scan and test mode
+====================
+
+Every flop but the reset synchronizers' is a scan flop (``SDFH``), and
+every clock gate is an ASAP7 ICG cell with ``SE`` tied to ``scan_en``. The
+block has 17 chains, each of one clock domain, as listed below.
+
+=====  =================================  ========  ==========================================
+Chain  Ports                              Clock     Path
+=====  =================================  ========  ==========================================
+0-15   ``scan_in[j]``, ``scan_out[j]``    ``clk``   chain (j mod 2) of tile floor(j/2), then a
+                                                    segment of spine flops beside that tile
+16     ``scan_in[16]``, ``scan_out[16]``  ``hclk``  the AHB slave's flops on ``hclk``
+=====  =================================  ========  ==========================================
+
+There is no separate test-mode pin. ``scan_en`` high selects shift, and
+the SDC holds it by case analysis, at 0 in functional timing (which also
+covers capture) and at 1 in shift timing. In shift both clocks run at
+200 MHz. The SDO of each chain is inverted with respect to its SDI,
+because the ASAP7 scan flop has only an inverting output. The length of
+each chain is reported by the project's scan shift simulation (``make
+checks-scan-sim``), which shifts every chain of the final database.
+
+8 Timing and sign-off figures
+=============================
+
+The figures below are those of the last whole sign-off run of each level,
+with ``--record`` (runs lagoon_ddc-07 and ddc_tile-03). Setup is at SS and
+hold at FF unless stated, with the derates and uncertainty of section 3.
+
+============================  ===========================  ==================
+Figure                        Top (lagoon_ddc-07, base)    Tile (ddc_tile-03)
+============================  ===========================  ==================
+verdict                       SIGNOFF OPEN                 SIGNOFF PASS
+setup WNS, functional         -28.3 ps                     +27.6 ps
+hold WNS                      -25.3 ps (FF), -2.8 ps (SS)  +9.9 ps
+setup WNS, scan shift         +457.9 ps                    +2,274.5 ps
+slew over the Liberty limit   45 pins, worst 729 ps        0
+port registers from the mean  52.0 ps (limit 44.45 ps)     within limit
+clock slew at TT              117.2 ps (limit 60 ps)       35.7 ps
+IR drop VDD / VSS             1.72% / 1.59%                0.18% / 0.21%
+power, workload at TT         93.4 mW                      2.18 mW
+cell area                     4,310 um2                    3,108 um2
+cells at synthesis            20,180                       22,090
+throughput                    8 pixels per cycle           not applicable
+pixel-to-record latency       14 cycles at most            not applicable
+============================  ===========================  ==================
+
+Flat timing of the routed top with the routed tile (``make
+checks-flat-timing`` on run lagoon_ddc-07) reads setup -42.4 ps at SS, on
+a line buffer path into tile 7, and the same hold as the top alone.
+
+9 Views
 =======
 
-The eight tiles are identical. The south row (tiles 0 to 3, west to east)
-is placed in R0, and the north row (tiles 4 to 7) is mirrored about the x
-axis (MX), so that every tile's pins face the central spine. A third of
-each tile's M6 tracks is kept free in east-west stripes for the top's
-buses.
+``make handoff`` writes every view into ``build/handoff/`` from the final
+databases that sign-off reads: the tile's ECO variant and the top's
+variant named in its sign-off configuration (base until the ECO routes).
+``HANDOFF_TILE_ODB`` and ``HANDOFF_TOP_ODB`` name other databases. The
+target lists each view with its size, and fails if a view is missing,
+empty or does not name its design.
+
+===================================  ======  ================================================
+View                                 Corner  Content
+===================================  ======  ================================================
+``ddc_tile/ddc_tile.lef``            none    abstract, with the reserved M6 bands open
+``ddc_tile/ddc_tile_ss.lib``         SS      timing model, from the final SPEF
+``ddc_tile/ddc_tile_ff.lib``         FF      timing model, from the final SPEF
+``ddc_tile/ddc_tile.gds``            none    layout
+``ddc_tile/ddc_tile.v``              none    netlist, without physical-only cells
+``ddc_tile/ddc_tile.spef``           all     the flow's final extraction, one RC set
+``lagoon_ddc/lagoon_ddc.lef``        none    abstract, every layer blocked
+``lagoon_ddc/lagoon_ddc_ss.lib``     SS      timing model, from its own extraction
+``lagoon_ddc/lagoon_ddc_ff.lib``     FF      timing model, from its own extraction
+``lagoon_ddc/lagoon_ddc.gds``        none    layout with the tiles' GDS merged in
+``lagoon_ddc/lagoon_ddc.v``          none    netlist, without physical-only cells
+``lagoon_ddc/lagoon_ddc_ss.spef``    SS      extraction of the final database
+``lagoon_ddc/lagoon_ddc_ff.spef``    FF      extraction of the final database
+``lagoon_ddc/lagoon_ddc_func.sdc``   both    functional mode, as read with its reference pins
+``lagoon_ddc/lagoon_ddc_shift.sdc``  both    scan shift mode, as read with its reference pins
+===================================  ======  ================================================
+
+Each timing model is written in an OpenROAD session of its one corner,
+with the block's SDC less its ``set_driving_cell``, because the model
+would otherwise count the driver's delay into every arc. The models are
+of the flow's mode, with functional clocks and ``scan_en`` free, so that
+they hold both the functional and the shift arcs. The SDC of each mode is
+written by ``write_sdc`` after the block's SDC has been read with that
+mode set, with both corners loaded. Its port delays refer to the register
+nearest the mean clock arrival (``-reference_pin``). ASAP7 has one set of
+extraction rules, so the SS and FF SPEF files hold the same RC. The SRAMs
+have a typical view only, which stands in at both corners with the SDC's
+10% derate, and the SRAM cells in the GDS are empty because the kit's
+fakeram views have no layout.
+
+10 Not checked
+==============
+
+The top is not signed off. The items below are open in the sign-off
+pending list or are not covered by any check.
+
+* Setup (-28.3 ps) and hold (-25.3 ps at FF) miss on the routed top, and
+  45 pins exceed the slew limit. The ECO stage meets all three on the
+  flow's extraction, but its detailed routing stops (DRT-1231), so the
+  views are of the routed top before its ECO (run lagoon_ddc-07).
+* The clocks check misses: nine record FIFO port registers lie 50 to 52 ps
+  from the mean arrival, and 99 clock pins see more than 60 ps of slew at
+  TT. Tile 5's clock pin arrives 90 ps (WC) after the register mean,
+  which that check does not count.
+* Equivalence and the RTL comparison are open on the tiles' scan inputs,
+  which the scan stitching rewires and which the sign-off command cannot
+  yet take as inserted. The scan shift simulation stands in for them.
+* The record merge was changed after run lagoon_ddc-07 (commit 78da2cd),
+  so that no merge queue stores a constant tile bit. The figures of this
+  note predate that change.
+* The hand-off views have not been read back by a chip flow. No check
+  compares the block's timing models with flat timing, and the models'
+  clock-tree-path values are not the register insertion (section 3).
+* The scan order of section 7 (tile chain first) is that of the current
+  flow. The database of run lagoon_ddc-07 stitches the top-level segment
+  first, and no run record covers the new order yet.
+* SRAM timing and power rest on the kit's typical fakeram views, so every
+  figure that involves them is an estimate.
