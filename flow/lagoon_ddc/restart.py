@@ -125,7 +125,10 @@ def main():
     hashes = os.path.join(options.work, "hashes")
     os.makedirs(hashes, exist_ok=True)
 
-    # Stage by stage: a new hash removes the stage's result
+    # Stage by stage: a new hash removes the stage's result and every
+    # later one, which the touch below would otherwise make look newer
+    # than a stage that was made again
+    earliest = len(ORDER)
     for result, names, patterns in STAGES:
         settings = []
         for name in names:
@@ -140,13 +143,20 @@ def main():
         if new != old:
             if os.path.exists(target):
                 print(f"restart.py: the inputs of {result} changed, so it is made again")
-                if not options.dry_run:
-                    os.remove(target)
+            if result in ORDER:
+                earliest = min(earliest, ORDER.index(result))
+            elif not options.dry_run and os.path.exists(target):
+                os.remove(target)
             if not options.dry_run:
                 with open(stored, "w") as handle:
                     handle.write(new + "\n")
     if options.dry_run:
         return
+    for name in ORDER[earliest:]:
+        folder = options.logs if "@" in name else options.results
+        path = os.path.join(folder, name.replace("@", ""))
+        if os.path.exists(path):
+            os.remove(path)
 
     # What stays is made newer than any input, in flow order
     now = time.time()
