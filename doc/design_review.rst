@@ -110,3 +110,55 @@ and is fixed in the specification.
      - medium
      - ``reset_sync`` is two flops with no asynchronous pin, synchronizing both edges.
      - equivalence and structure checks of the netlist (no asynchronous reset pin); ``reset_compute``
+
+4 Closure review
+================
+
+The committed run records of the first full pass (run lagoon_ddc-07) were
+read once more, without new runs, before closure. Each finding below gives
+the failing case, the fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The top's tree was the stock builder's, trimmed to the tiles' pins plus their insertion: mean arrival 603 ps at SS, skew 98 ps, 117 ps of clock slew at TT on leaf nets that trimming left long, record FIFO port registers 52 ps from the mean (hold -25.3 ps from ``rec_ready`` into ``rec_valid``) and tile 5's pin 90 ps late.
+     - high
+     - A trunk laid by script (``clock_trunk.tcl``) from the west ``clk`` pin along the spine to a node in each tile column, which drives the column's two tile pins and, through a one-buffer delay line, the column's spine tree. Branches are then trimmed as before. The ECO stage moves leaf buffers that stand far from their flops.
+     - ``make top-clock-report`` at the clock tree and on the routed top; ``clocks`` check (run lagoon_ddc-08)
+   * - C2
+     - The compute chains ran through a top-level segment into the tile, so stitching rewired the tiles' scan inputs, which the ``equiv`` and ``rtl`` checks count as macro inputs that differ from the RTL.
+     - medium
+     - Each compute chain enters its tile first (port, tile chain, spine segment, port), as the architecture now gives, so the tiles' scan inputs keep their RTL drivers.
+     - ``equiv`` and ``rtl`` checks, scan shift simulation of all 17 chains (run lagoon_ddc-08)
+   * - C3
+     - The record merge stored the constant tile bits 61 to 63 in its queues. Synthesis removed or merged them, and with those registers listed as retimed 19 registers stayed unproved.
+     - medium
+     - Each merge stage appends the side it served as its new top bit, so no stage stores a constant bit. The 19 were diagnosed on the old netlist: the check left them unmatched (not differing) because the 16 rewired tile scan inputs (C2) stopped its random runs, and a side-by-side simulation of the old RTL and netlist over 16 seeds of 100,000 cycles found no difference at the ports.
+     - ``rtl`` check of the new synthesis; bench, coverage and mutants again (commit 78da2cd)
+   * - C4
+     - Flat timing read 1,844 drivers without parasitics and missed by 42.4 ps into tile 7 where the top, through the tile's view, read 28.3 ps.
+     - medium
+     - Flat timing must annotate every net at both corners and fails otherwise; the view's optimism at the tile inputs is traced term by term.
+     - ``make checks-flat-timing`` (run lagoon_ddc-08)
+   * - C5
+     - The routed top missed setup by 28.3 ps on the record merge and had 45 pins over the 320 ps slew limit, up to 729 ps at 45 fF.
+     - medium
+     - Repair in placement and after global routing keeps a 20% slew and capacitance margin. The trunk brings the mean arrival from 643 to 500 ps at the clock tree, so less of each path's clock is derated.
+     - ``slack`` and ``electrical`` checks of the routed top (run lagoon_ddc-08)
+   * - C6
+     - The ECO's detailed routing stopped with DRT-1231 on the SE pin of a flop that the ECO had not touched.
+     - medium
+     - On DRT-1231 the ECO stage removes the wires of the nets of the pins named in its log and routes again, at most four times.
+     - ECO of the routed top of run lagoon_ddc-07 and of run lagoon_ddc-08
+   * - C7
+     - The coefficient loop holds F1 at +27.6 ps while F2 and F3 hold +147 and +165 ps.
+     - low
+     - The tile was not rebuilt, so the F1/F2 boundary stays; the stage table shows that F1's worst path starts in the window's kernel-set select and loses 13.8 ps to the clock.
+     - ``make tile-analysis`` (run ddc_tile-03)
