@@ -2,16 +2,16 @@
 # flat_timing.tcl : flat timing of the top with all eight tiles
 # ===========================================================================
 
-set root [pwd]
-set work [file join $root build checks flat_timing]
-set platform [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms asap7]
-
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
   }
   return $default
 }
+
+set root [pwd]
+set work [file normalize [setting FLAT_WORK [file join $root build checks flat_timing]]]
+set platform [file join [setting FLOW_HOME /opt/orfs/flow] platforms asap7]
 
 # ---------------------------------------------------------------------------
 # Timing of one mode and corner
@@ -56,28 +56,79 @@ if {[setting FLAT_ROLE ""] eq "time"} {
     }
     read_spef {*}$args $path
   }
-  if {$::env(FLAT_TOP_SPEF) ne ""} {
-    read_parasitics $::env(FLAT_TOP_SPEF)
-  }
+  # The top's SPEF is read first. A tile's SPEF joins each of its port nets
+  # to the top's network of that net, which a later read of the top's SPEF
+  # would replace.
+  read_parasitics $::env(FLAT_TOP_SPEF)
   if {$::env(FLAT_TILE_SPEF) ne ""} {
     foreach tile [get_cells * -filter "ref_name == ddc_tile"] {
       read_parasitics $::env(FLAT_TILE_SPEF) -path [get_full_name $tile]
     }
   }
-  if {$::env(FLAT_TOP_SPEF) ne "" || $::env(FLAT_TILE_SPEF) ne ""} {
-    sta::redirect_string_begin
-    report_parasitic_annotation
-    set annotation [sta::redirect_string_end]
-    puts $annotation
-    if {[regexp {Found (\d+) unannotated drivers} $annotation -> missing] && $missing > 0} {
-      puts "flat-timing-unannotated $missing"
+
+  # Parasitics of every driver
+  # A driver without a net or without a load (the open outputs of the tree's
+  # dummy loads, unused SRAM read bits, tie cells and inputs that drive
+  # nothing) has no wire that an extractor could write, so it is counted
+  # apart. Every other unannotated driver, and one whose name can't be
+  # found again, is a miss.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set unannotated {}
+  set partial {}
+  set unloaded 0
+  set section ""
+  foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ unannotated drivers} $line]} {
+      set section whole
+      continue
+    } elseif {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+      set section partial
+      continue
+    }
+    set name [string trim $line]
+    if {$name eq ""} {
+      continue
+    }
+    if {$section eq "partial"} {
+      lappend partial $name
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin]} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $name]]} {
+      set net [get_nets -quiet $name]
+    } else {
+      lappend unannotated $name
+      continue
+    }
+    set loads 0
+    if {[llength $net] && $net ne "NULL"} {
+      foreach other [get_pins -quiet -of_objects $net] {
+        if {[get_property $other is_hierarchical] || [get_property $other direction] ne "output"} {
+          incr loads
+        }
+      }
+      incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {$loads} {
+      lappend unannotated $name
+    } else {
+      incr unloaded
     }
   }
-
-  # The SDC propagates the clocks once the tree is built
-  if {$::env(FLAT_TREE) eq "1"} {
-    set ::clock_tree_built 1
+  puts "flat-timing-annotation [llength $unannotated] [llength $partial] $unloaded"
+  foreach name [lrange $unannotated 0 9] {
+    puts "flat-timing-unannotated $name"
   }
+  foreach name [lrange $partial 0 9] {
+    puts "flat-timing-partial $name"
+  }
+
+  # The SDC propagates the clocks of the built tree
+  set ::clock_tree_built 1
 
   # The tiles' registers are hidden from the SDC while it is read, so that
   # port budgets count from the mean clock arrival at the top's own
@@ -108,6 +159,73 @@ if {[setting FLAT_ROLE ""] eq "time"} {
   report_checks -path_delay max -digits 1
   report_checks -path_delay min -digits 1
   puts "flat-timing-result [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]"
+
+  # Worst paths across a tile's pins
+  # The flat run names the tile pin that its worst setup and hold paths into
+  # and out of a tile cross. The run of the top alone then times the same
+  # pins through the tile's view.
+  if {[setting FLAT_BOUNDARY ""] eq ""} {
+    set pins {input {} output {}}
+    foreach tile $tiles {
+      foreach pin [get_pins -of_objects [get_cells $tile]] {
+        set direction [get_property $pin direction]
+        if {[get_property $pin name] ne "clk" && [dict exists $pins $direction]} {
+          dict lappend pins $direction $pin
+        }
+      }
+    }
+    foreach {side delay} {setup max hold min} {
+      foreach direction {input output} {
+        set end [lindex [find_timing_paths -path_delay $delay -through [dict get $pins $direction] -group_path_count 1] 0]
+        if {$end eq "" || ![$end is_check]} {
+          continue
+        }
+        # The path's pins run from its end back to its clock. The data
+        # crosses the tile's edge where the tile of a pin changes.
+        set path [lmap pin [[$end path] pins] {get_full_name $pin}]
+        set inner [lindex [split [lindex $path 0] /] 0]
+        set outer 1
+        if {[lsearch -exact $tiles $inner] < 0} {
+          set outer 0
+        }
+        for {set index 1} {$index < [llength $path]} {incr index} {
+          set here [lindex [split [lindex $path $index] /] 0]
+          if {($outer && $here ne $inner) || (!$outer && [lsearch -exact $tiles $here] >= 0)} {
+            break
+          }
+        }
+        set tile [expr {$outer ? $inner : [lindex [split [lindex $path $index] /] 0]}]
+        set outside [lindex $path [expr {$outer ? $index : $index - 1}]]
+        set crossing ""
+        foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $outside]]] {
+          if {[get_property $pin is_hierarchical] && [string match $tile/* [get_full_name $pin]]} {
+            set crossing [get_full_name $pin]
+            break
+          }
+        }
+        if {$crossing ne ""} {
+          puts [format "flat-timing-boundary %s %s %s %.2f %s" $side $direction $crossing \
+            [sta::time_sta_ui [$end slack]] [get_full_name [$end pin]]]
+          report_checks -path_delay $delay -through [get_pins $outside] -to [$end pin] \
+            -format full_clock_expanded -fields {slew cap input_pins} -digits 2
+        }
+      }
+    }
+  } else {
+    foreach {side direction crossing} $::env(FLAT_BOUNDARY) {
+      set delay [dict get {setup max hold min} $side]
+      if {$direction eq "input"} {
+        set end [lindex [find_timing_paths -path_delay $delay -to [get_pins $crossing] -group_path_count 1] 0]
+      } else {
+        set end [lindex [find_timing_paths -path_delay $delay -through [get_pins $crossing] -group_path_count 1] 0]
+      }
+      if {$end ne "" && [$end is_check]} {
+        puts [format "flat-timing-view %s %s %s %.2f" $side $direction $crossing [sta::time_sta_ui [$end slack]]]
+        report_checks -path_delay $delay [expr {$direction eq "input" ? "-to" : "-through"}] [get_pins $crossing] \
+          -format full_clock_expanded -fields {slew cap input_pins} -digits 2
+      }
+    }
+  }
   exit 0
 }
 
@@ -143,6 +261,10 @@ proc database {level variable} {
     }
     set path [lindex [lsort -integer -index 0 $found] end 1]
   }
+  if {![file exists $path]} {
+    puts "flat-timing: FAIL, $variable names $path, which does not exist"
+    exit 1
+  }
   return [file normalize $path]
 }
 
@@ -161,31 +283,55 @@ proc netlist {level odb} {
   return $netlist
 }
 
-# Parasitics belong only to a routed database. Sign-off's extraction of the
-# corner is taken first, then the flow's own.
-proc parasitics {level odb corner} {
-  if {[file tail $odb] ne "6_final.odb"} {
-    return ""
+# Parasitics of a level at a corner, from a folder of CORNER.spef files
+# that the environment names. Otherwise sign-off's extraction is taken from
+# the latest sign-off run whose report records this database, and failing
+# that the flow's own SPEF beside it. A sign-off run of another database
+# would leave nets unannotated or, worse, annotate them with stale wires.
+proc parasitics {level odb variable corner} {
+  set folder [setting $variable ""]
+  if {$folder ne ""} {
+    return [file normalize [file join $folder $corner.spef]]
   }
-  foreach path [list [file join $::root build signoff $level parasitics $corner.spef] \
-                     [file join [file dirname $odb] 6_final.spef]] {
-    if {[file exists $path]} {
-      return $path
+  set digest [lindex [exec sha256sum $odb] 0]
+  set found {}
+  foreach report [glob -nocomplain [file join $::root build signoff * report.json]] {
+    set spef [file join [file dirname $report] parasitics $corner.spef]
+    set file [open $report]
+    set text [read $file]
+    close $file
+    if {[file exists $spef] && [regexp "\"\[^\"\]*\\.odb\": \"$digest\"" $text]} {
+      lappend found [list [file mtime $spef] $spef]
     }
   }
-  return ""
+  if {[llength $found]} {
+    return [file normalize [lindex [lsort -integer -index 0 $found] end 1]]
+  }
+  return [file normalize [file join [file dirname $odb] 6_final.spef]]
 }
 
 set tile_odb [database ddc_tile FLAT_TILE_ODB]
 set top_odb [database lagoon_ddc FLAT_TOP_ODB]
-set tile_netlist [netlist ddc_tile $tile_odb]
-set top_netlist [netlist lagoon_ddc $top_odb]
-set tree [expr {[stage_key $tile_odb] >= 4000 && [stage_key $top_odb] >= 4000}]
 puts "flat-timing: tile $tile_odb"
 puts "flat-timing: top  $top_odb"
-if {!$tree} {
-  puts "flat-timing: clocks are ideal, since a database has no clock tree yet"
+
+# Parasitics of each corner
+set modes [setting FLAT_MODES {func shift}]
+set corners [setting FLAT_CORNERS {SS FF}]
+foreach corner $corners {
+  dict set spefs $corner top [parasitics lagoon_ddc $top_odb FLAT_TOP_PARASITICS $corner]
+  dict set spefs $corner tile [parasitics ddc_tile $tile_odb FLAT_TILE_PARASITICS $corner]
+  foreach level {top tile} {
+    if {![file exists [dict get $spefs $corner $level]]} {
+      puts "flat-timing: FAIL, no $corner parasitics of the $level, [dict get $spefs $corner $level] is missing"
+      exit 1
+    }
+  }
+  dict set sources $corner "$corner SPEF of the tile [dict get $spefs $corner tile], of the top [dict get $spefs $corner top]"
 }
+
+set tile_netlist [netlist ddc_tile $tile_odb]
+set top_netlist [netlist lagoon_ddc $top_odb]
 
 # ---------------------------------------------------------------------------
 # Libraries of each corner
@@ -221,12 +367,12 @@ proc libraries {corner} {
 set views [setting TOP_TILE_VIEWS [file join $root build ddc_tile abstract]]
 set view_of {SS ss FF ff}
 set misses {}
-set estimate 0
-set unannotated 0
-set sources {}
+set bare 0
 set rows {}
+set crossings {}
 
-proc run {name corner libraries netlists top_spef tile_spef} {
+# One sta session; its result, boundary and annotation lines
+proc run {name corner libraries netlists top_spef tile_spef boundary} {
   set log [file join $::work $name.log]
   set ::env(FLAT_ROLE) time
   set ::env(FLAT_CORNER) $corner
@@ -234,73 +380,107 @@ proc run {name corner libraries netlists top_spef tile_spef} {
   set ::env(FLAT_NETLISTS) $netlists
   set ::env(FLAT_TOP_SPEF) $top_spef
   set ::env(FLAT_TILE_SPEF) $tile_spef
-  set ::env(FLAT_TREE) $::tree
+  set ::env(FLAT_BOUNDARY) $boundary
   catch {exec sta -no_init -no_splash -exit -threads 3 [info script] >& $log}
   unset ::env(FLAT_ROLE)
   set file [open $log]
   set text [read $file]
   close $file
-  if {![regexp {flat-timing-result (\S+) (\S+)} $text -> setup hold]} {
-    return {}
+  set result [dict create name $name lines $text]
+  if {[regexp {flat-timing-result (\S+) (\S+)} $text -> setup hold]} {
+    dict set result setup $setup
+    dict set result hold $hold
+  } else {
+    lappend ::misses "the $name run ended without a result, see $log"
   }
-  if {[regexp {flat-timing-unannotated (\d+)} $text -> missing]} {
-    set ::unannotated [expr {max($::unannotated, $missing)}]
+  if {![regexp {flat-timing-annotation (\d+) (\d+) (\d+)} $text -> missing partial unloaded]} {
+    lappend ::misses "the $name run reported no parasitic annotation, see $log"
+  } else {
+    dict set result unloaded $unloaded
+    if {$missing > 0 || $partial > 0} {
+      incr ::bare
+    }
+    if {$missing > 0} {
+      regexp -line {^flat-timing-unannotated (\S+)} $text -> first
+      lappend ::misses "$name: $missing loaded drivers have no parasitics, first $first"
+    }
+    if {$partial > 0} {
+      regexp -line {^flat-timing-partial (\S+)} $text -> first
+      lappend ::misses "$name: $partial drivers have loads outside their parasitics, first $first"
+    }
   }
-  return [list $setup $hold]
+  return $result
 }
 
-proc figure {value marked} {
-  if {$value eq "none"} {
+proc figure {result side} {
+  if {![dict exists $result $side]} {
     return "no result"
+  }
+  set value [dict get $result $side]
+  if {$value eq "n/a"} {
+    return $value
   }
   if {![string is double -strict $value] || abs($value) > 1e6} {
     return "untimed"
   }
-  return [format "%.1f%s" $value [expr {$marked ? " est" : ""}]]
+  return [format "%.1f" $value]
 }
 
-foreach mode [setting FLAT_MODES {func shift}] {
+foreach mode $modes {
   set ::env(FLAT_MODE) $mode
-  foreach corner [setting FLAT_CORNERS {SS FF}] {
-    set top_spef [parasitics lagoon_ddc $top_odb $corner]
-    set tile_spef [parasitics ddc_tile $tile_odb $corner]
-    dict set sources $corner [format "%s SPEF of the tile %s, of the top %s" $corner \
-      [expr {$tile_spef eq "" ? "none" : $tile_spef}] [expr {$top_spef eq "" ? "none" : $top_spef}]]
-    set marked [expr {$top_spef eq "" || $tile_spef eq ""}]
-    if {$marked} {
-      set estimate 1
-    }
+  foreach corner $corners {
     set corner_libraries [libraries $corner]
+    set top_spef [dict get $spefs $corner top]
+    set tile_spef [dict get $spefs $corner tile]
 
-    set flat [run flat_${mode}_$corner $corner $corner_libraries [list $tile_netlist $top_netlist] $top_spef $tile_spef]
-    if {![llength $flat]} {
-      lappend misses "the $mode $corner run ended without a result, see flat_${mode}_$corner.log"
-      set flat {none none}
-    }
-    lassign $flat setup hold
-    foreach {side value} [list setup $setup hold $hold] {
-      if {$value eq "none"} {
+    set flat [run flat_${mode}_$corner $corner $corner_libraries [list $tile_netlist $top_netlist] $top_spef $tile_spef ""]
+    foreach side {setup hold} {
+      if {![dict exists $flat $side]} {
         continue
-      } elseif {![string is double -strict $value] || abs($value) > 1e6} {
+      }
+      set value [dict get $flat $side]
+      if {![string is double -strict $value] || abs($value) > 1e6} {
         lappend misses "$mode $corner $side is untimed"
       } elseif {$value < 0} {
         lappend misses [format "$mode $corner $side slack is %.1f ps" $value]
       }
     }
+    set boundary {}
+    set flat_crossing {}
+    foreach {-> side direction pin slack end} [regexp -all -inline -line \
+        {^flat-timing-boundary (\S+) (\S+) (\S+) (\S+) (.*)$} [dict get $flat lines]] {
+      lappend boundary $side $direction $pin
+      dict set flat_crossing $side,$direction [list $pin $slack $end]
+    }
 
     # The top alone, with the tile's own timing view
     set view [file join $views ddc_tile_[dict get $view_of $corner].lib]
-    set alone {n/a n/a}
+    set alone {setup n/a hold n/a}
     if {[file exists $view]} {
-      set result [run top_${mode}_$corner $corner [concat $corner_libraries [list $view]] [list $top_netlist] $top_spef ""]
-      if {[llength $result]} {
-        set alone $result
+      set alone [run top_${mode}_$corner $corner [concat $corner_libraries [list $view]] [list $top_netlist] $top_spef "" $boundary]
+      set seen {}
+      foreach {-> side direction pin slack} [regexp -all -inline -line \
+          {^flat-timing-view (\S+) (\S+) (\S+) (\S+)$} [dict get $alone lines]] {
+        dict set seen $side,$direction,$pin $slack
+      }
+      dict for {key crossing} $flat_crossing {
+        lassign $crossing pin slack end
+        lassign [split $key ,] side direction
+        set top_slack "no path"
+        set gap "n/a"
+        if {[dict exists $seen $side,$direction,$pin]} {
+          set top_slack [format "%.1f" [dict get $seen $side,$direction,$pin]]
+          set gap [format "%+.1f" [expr {$top_slack - $slack}]]
+        }
+        lappend crossings [format "%-6s %-6s %-6s %-7s %-32s %10.1f %10s %8s" $mode $corner $side \
+          [dict get {input into output "out of"} $direction] $pin $slack $top_slack $gap]
       }
     }
-    lassign $alone top_setup top_hold
-    lappend rows [format "%-6s %-6s %12s %12s %12s %12s" $mode $corner [figure $setup $marked] [figure $hold $marked] \
-      [expr {[string is double -strict $top_setup] ? [figure $top_setup $marked] : $top_setup}] \
-      [expr {[string is double -strict $top_hold] ? [figure $top_hold $marked] : $top_hold}]]
+    lappend rows [format "%-6s %-6s %12s %12s %12s %12s" $mode $corner [figure $flat setup] [figure $flat hold] \
+      [figure $alone setup] [figure $alone hold]]
+    if {[dict exists $flat unloaded]} {
+      set unloaded [dict get $flat unloaded]
+    }
   }
 }
 
@@ -317,11 +497,17 @@ puts "       Slack in ps, the worst of each mode and corner. Top is the top alon
 if {![file exists [file join $views ddc_tile_ss.lib]]} {
   puts "       The top alone is not timed, since $views holds no tile views."
 }
-if {$estimate} {
-  puts "       An estimate (est) lacks the wire parasitics of a level without a routed 6_final database and its SPEF."
+if {[info exists unloaded] && !$bare} {
+  puts "       Every loaded driver has parasitics. $unloaded drivers have no load and no wire (open outputs, tie cells, unused inputs)."
+} elseif {$bare} {
+  puts "       Loaded drivers lack parasitics in $bare of the runs, see the misses below."
 }
-if {$unannotated} {
-  puts "       Up to $unannotated drivers had no parasitics in the SPEF read, see the run logs."
+if {[llength $crossings]} {
+  puts ""
+  puts [format "%-6s %-6s %-6s %-7s %-32s %10s %10s %8s" mode corner check path "tile pin" flat "top" "view"]
+  puts [join $crossings \n]
+  puts "       Slack in ps of the worst flat path across a tile pin, and of the top alone at the same pin."
+  puts "       View is the top's slack less the flat one, so a positive figure is optimism of the tile's view."
 }
 if {[llength $misses]} {
   foreach miss $misses {
@@ -334,4 +520,4 @@ if {[llength $misses]} {
   }
   exit 1
 }
-puts "flat-timing: pass, no negative flat slack in [llength $rows] runs[expr {$estimate ? ", estimates without parasitics" : ""}]"
+puts "flat-timing: pass, no negative flat slack and every loaded driver annotated in [llength $rows] runs"
