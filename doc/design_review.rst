@@ -145,8 +145,8 @@ the failing case, the fix and the run that covers it.
    * - C4
      - Flat timing read 1,844 drivers without parasitics and missed by 42.4 ps into tile 7 where the top, through the tile's view, read 28.3 ps.
      - medium
-     - Flat timing must annotate every net at both corners and fails otherwise; the view's optimism at the tile inputs is traced term by term.
-     - ``make checks-flat-timing`` (run lagoon_ddc-08)
+     - Flat timing fails on any loaded driver without parasitics; the 1,844 had no load and no wire. The view's optimism at that input was traced term by term: 38.7 ps, of which 28.0 ps from characterising the view at an ideal input slew and 14.2 ps from the SDC's derates, which the view leaves out. A view written at 90 ps of input slew with derated margins agreed within 0.9 ps; it is not adopted yet, because new views restart the top at its clock tree.
+     - ``make checks-flat-timing`` (run lagoon_ddc-08); the view trial is in the run record
    * - C5
      - The routed top missed setup by 28.3 ps on the record merge and had 45 pins over the 320 ps slew limit, up to 729 ps at 45 fF.
      - medium

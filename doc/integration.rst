@@ -278,6 +278,29 @@ have a typical view only, which stands in at both corners with the SDC's
 10% derate, and the SRAM cells in the GDS are empty because the kit's
 fakeram views have no layout.
 
+The tile's timing models were compared with flat timing of the routed
+top of run lagoon_ddc-07 with every net's parasitics (``make
+checks-flat-timing``). Their figures are optimistic at the tile boundary
+by the amounts below. At the worst input, ``write_timing_model``
+characterises the check at an ideal data slew and leaves the SDC's 5%
+derates out; the other rows were measured but not traced term by term. A
+top that times the tile through these views must keep the margins listed.
+
+=========================================  ===================  =========================
+Crossing                                   View against flat    Cause
+=========================================  ===================  =========================
+setup into a tile input, SS                38.7 ps optimistic   input slew 28.0 ps,
+                                           (``u_tile_7``)       derates 14.2 ps
+setup out of a tile output, SS             7.5 ps optimistic    not traced
+hold into a tile input, FF                 8.8 ps optimistic    not traced
+hold out of a tile output, SS              11.0 ps optimistic   one late arrival per
+                                                                output arc
+=========================================  ===================  =========================
+
+Views written at 90 ps of input slew with derated margins agreed with flat
+timing within 0.9 ps at the worst tile input in a trial, but are not the
+views of this release.
+
 10 Not checked
 ==============
 
