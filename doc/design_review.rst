@@ -130,7 +130,7 @@ the failing case, the fix and the run that covers it.
    * - C1
      - The top's tree was the stock builder's, trimmed to the tiles' pins plus their insertion: mean arrival 603 ps at SS, skew 98 ps, 117 ps of clock slew at TT on leaf nets that trimming left long, record FIFO port registers 52 ps from the mean (hold -25.3 ps from ``rec_ready`` into ``rec_valid``) and tile 5's pin 90 ps late.
      - high
-     - A trunk laid by script (``clock_trunk.tcl``) from the west ``clk`` pin along the spine to a node in each tile column, which drives the column's two tile pins and, through a one-buffer delay line, the column's spine tree. Branches are then trimmed as before. The ECO stage moves leaf buffers that stand far from their flops.
+     - A trunk laid by script (``clock_trunk.tcl``) from the west ``clk`` pin along the spine to a node in each tile column, which drives the column's two tile pins and, through a one-buffer delay line, the column's spine tree. Branches are then trimmed as before.
      - ``make top-clock-report`` at the clock tree and on the routed top; ``clocks`` check (run lagoon_ddc-08)
    * - C2
      - The compute chains ran through a top-level segment into the tile, so stitching rewired the tiles' scan inputs, which the ``equiv`` and ``rtl`` checks count as macro inputs that differ from the RTL.

@@ -178,9 +178,6 @@ export TOP_ECO_SLEW_MARGIN    = 15
 # Detailed routing runs again, with the wires of the pins that it could not
 # reach removed, at most this many times (eco.tcl)
 export TOP_ECO_ROUTE_TRIES    = 4
-# A clock leaf buffer farther than this (um) from the centre of its flops
-# moves there
-export TOP_ECO_LEAF_DISTANCE  = 20
 
 # ---------------------------------------------------------------------------
 # Timing at every stage

@@ -23,58 +23,8 @@ set capacitance [sta::max_capacitance_violation_count]
 utl::info FLW 931 [format "Routed top: worst setup %.1f ps, worst hold %.1f ps, setup TNS %.1f ps, %d slew and %d capacitance violations." \
   $setup $hold [sta::time_sta_ui [sta::total_negative_slack_cmd max]] $slew $capacitance]
 
-# Clock leaves whose buffer stands far from its flops. Where the spine's
-# SRAMs leave no row beside a cluster, legalisation put the leaf buffer
-# across the macro: the stream feeder's leaves run 49 um over the line
-# buffer SRAMs to the pixel registers at the west edge, and their flops
-# read 61 ps of clock slew at TT on the placed top, against 60. Such a
-# buffer moves to the centre of its flops, and the net above it takes the
-# distance, with one load.
-set far_leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    continue
-  }
-  # A leaf feeds flops only, beside the tree builder's dummy loads
-  set sum_x 0
-  set sum_y 0
-  set flops 0
-  set others 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-      set box [$inst getBBox]
-      incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-      incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      incr flops
-    } elseif {![string match clkload* [$inst getName]]} {
-      incr others
-    }
-  }
-  if {!$flops || $others} {
-    continue
-  }
-  set buffer [$driver getInst]
-  set box [$buffer getBBox]
-  set x [expr {$sum_x / $flops - ([$box xMax] - [$box xMin]) / 2}]
-  set y [expr {$sum_y / $flops - ([$box yMax] - [$box yMin]) / 2}]
-  set distance [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]
-  if {$distance > [ord::microns_to_dbu $::env(TOP_ECO_LEAF_DISTANCE)]} {
-    lappend far_leaves [list $buffer $x $y $distance]
-  }
-}
-utl::info FLW 946 "[llength $far_leaves] clock leaf buffers stand more than $::env(TOP_ECO_LEAF_DISTANCE) um from the centre of their flops."
-
 # Nothing to repair: the routed database passes through as it is
-if {$setup >= $::env(TOP_ECO_SETUP_MARGIN) && $hold >= $::env(TOP_ECO_HOLD_MARGIN) && $slew == 0 && $capacitance == 0
-    && ![llength $far_leaves]} {
+if {$setup >= $::env(TOP_ECO_SETUP_MARGIN) && $hold >= $::env(TOP_ECO_HOLD_MARGIN) && $slew == 0 && $capacitance == 0} {
   utl::info FLW 932 "Nothing below the ECO margins, the routed top is taken as it is."
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   exit
@@ -107,12 +57,6 @@ remove_fillers
 lassign [snapshot] cells_before nets_before
 global_route -start_incremental
 
-foreach leaf $far_leaves {
-  lassign $leaf buffer x y distance
-  $buffer setLocation $x $y
-  utl::info FLW 947 [format "Moved %s %.1f um to the centre of its flops." [$buffer getName] [ord::dbu_to_microns $distance]]
-}
-
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Detailed routes carry more capacitance than the global routes that the
@@ -127,12 +71,11 @@ repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
 
 source [file join [file dirname [info script]] hold_mend.tcl]
 
-# Cells that were there keep their place; only new, moved and resized
-# ones are legalised
+# Cells that were there keep their place; only new and resized ones move
 set held {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 2] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
