@@ -126,3 +126,15 @@ lies between 110.6 and 313.5 ps (``tile_report_eco_6_final.rpt``).
 
 Not checked in this run: the top's flat timing with this tile's netlist
 and SPEF.
+
+F1 and F2 boundary
+==================
+
+F1 holds +27.6 ps while F2 and F3 hold +147.3 and +165.2 ps, so moving one
+compressor level from F1 into F2 could narrow the spread. The tile was not
+rebuilt after this run, and the boundary stays. The stage table of
+``make tile-analysis`` (``doc/tile_timing.rst``) shows why a level would
+gain less than the spread suggests: F1's worst path starts at the window's
+kernel-set select ``u_window.operand_set``, not in the compressor tree,
+and 13.8 ps of its loss is clock skew less reconvergence credit. The move
+is to be judged at placement if the tile is made again.
