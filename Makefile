@@ -40,12 +40,13 @@ include flow/handoff.mk
 # Both levels from a clean checkout to GDS, then sign-off and own checks
 # ---------------------------------------------------------------------------
 # The tile is signed off first, since the top's levels check reads its run.
+# Both runs are recorded in runs/signoff.csv.
 signoff:
 	$(MAKE) --no-print-directory tile-eco
 	$(MAKE) --no-print-directory tile-abstract
-	$(MAKE) --no-print-directory tile-signoff
-	$(MAKE) --no-print-directory top-final
-	$(MAKE) --no-print-directory top-signoff
+	$(MAKE) --no-print-directory tile-signoff SIGNOFF_ARGS=--record
+	$(MAKE) --no-print-directory top-eco
+	$(MAKE) --no-print-directory top-signoff SIGNOFF_ARGS=--record
 	$(MAKE) --no-print-directory checks
 
 # Small picture of the routed tile for the README, from the flow's own

@@ -240,7 +240,7 @@ a line buffer path into tile 7, and the same hold as the top alone.
 
 ``make handoff`` writes every view into ``build/handoff/`` from the final
 databases that sign-off reads: the tile's ECO variant and the top's
-variant named in its sign-off configuration (base until the ECO routes).
+variant named in its sign-off configuration (the ECO variant).
 ``HANDOFF_TILE_ODB`` and ``HANDOFF_TOP_ODB`` name other databases. The
 target lists each view with its size, and fails if a view is missing,
 empty or does not name its design.

@@ -3,15 +3,12 @@
 # ===========================================================================
 
 # Tile abstract from make tile-abstract. Another set of the same views can
-# be given with -D tile_views=FOLDER, and the ECO variant of the top with
-# -D variant=eco.
+# be given with -D tile_views=FOLDER, and the base variant of the top (the
+# routed database before its ECO) with -D variant=base.
 [vars]
 tile_views = "build/ddc_tile/abstract"
-variant = "base"
+variant = "eco"
 
-# The final database and GDS are the routed top's (base variant), which
-# the recorded run read: the ECO variant's detailed routing stops with
-# DRT-1231 (run lagoon_ddc-07)
 [files]
 synth = "build/lagoon_ddc/results/asap7/lagoon_ddc/base/1_2_yosys.v"
 odb = "build/lagoon_ddc/results/asap7/lagoon_ddc/$variant/6_final.odb"

@@ -220,7 +220,7 @@ tile-report: $(if $(filter $(TILE_FINAL_ODB),$(TILE_REPORT_ODB)),tile-eco,tile-r
 # ---------------------------------------------------------------------------
 # Every check on the final tile. A whole run takes a while.
 tile-signoff: tile-eco
-	signoff run signoff/ddc_tile.toml -j 8 --out $(BUILD)/signoff/ddc_tile
+	signoff run signoff/ddc_tile.toml -j 8 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ddc_tile
 
 tile-clean:
 	rm -rf $(TILE_WORK)
