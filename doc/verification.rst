@@ -60,7 +60,9 @@ relied on the output holding failed ``gaps`` with 384 record errors.
 
 The figures below come from ``signoff run --only coverage,mutants``, for
 the top at commit fa76c4a and for the tile at commit dddb811 (the tile's
-RTL and draw are the same at both).
+RTL and draw are the same at both). After the record merge change of
+commit 78da2cd the top's run gave the same figures and the same four
+surviving control mutants.
 
 ==========================  ==============  ================================
 Check                       Result          Bar

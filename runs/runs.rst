@@ -131,3 +131,12 @@ Figures before clock tree synthesis rest on ideal clocks.
      - 0
      - 0 (drc pass)
      - 4,310
+   * - lagoon_ddc-08-clock-trunk
+     - e45037d
+     - clock trunk, detailed route, GDS, whole sign-off (recorded, base); ECO
+     - -27.8
+     - -82.4
+     - +7.2
+     - 0
+     - 0 (drc pass)
+     - 3,967
