@@ -17,7 +17,7 @@ ports and registers in `doc/interface.rst`.
 tiles in two rows (blue, north row mirrored), the ten SRAMs in the spine
 (orange), the spine's rows (grey) and the top's M7 (red); the M8 and M9
 mesh is left out. Made by `make top-layout-png TOP_LAYOUT_VARIANT=base`
-from run lagoon_ddc-07, commit 7051d41.*
+from run lagoon_ddc-08, commit 20b57c4.*
 
 ![Routed tile](doc/tile_layout.png)
 
@@ -26,19 +26,22 @@ flow's final routing image (`make tile-layout-png`), run ddc_tile-03,
 commit cd8f853.*
 
 **Status: not signed off.** The tile `ddc_tile` is signed off: a whole
-`signoff run --record` gives SIGNOFF PASS (run ddc_tile-03). The top
-level is routed to GDS with the tiles merged in, and has had whole
-sign-off runs in both modes (run lagoon_ddc-07; the second, with
-`--record`, gives SIGNOFF OPEN with 24 checks passed): every layout check
-passes (placement, macros, grid, routing, DRC, LVS, IR drop, power,
-corners, parasitics), as do the bench, coverage, mutants, goals, levels,
-crossings and structure, but setup, hold, slew and the clock checks miss
-on the routed database before its ECO, and equiv and rtl miss on the
-tiles' rewired scan inputs and on registers that synthesis merged in the
-record merge. The ECO stage repairs timing and slew on the flow's
-extraction but its detailed routing stops (DRT-1231), so the recorded run
-is of the routed top before the ECO. Every miss is in `signoff/pending`
-with its figure. The RTL is frozen at commit dddb811.
+`signoff run --record` gives SIGNOFF PASS on its database of run
+ddc_tile-03, run again at commit 20b57c4 because the RTL list changed. The top
+level was made again from synthesis with its own clock trunk, chains that
+enter their tile first and a record merge that stores no constant bit (run
+lagoon_ddc-08). Its whole sign-off run on the routed database before the
+ECO, with `--record`, passes every check but `slack` and `electrical`,
+which are open in `signoff/pending` (setup -27.8 ps at SS on 5 endpoints,
+one pin at 323.6 ps against 320), and `levels`, which failed on the tile's
+run made stale by the RTL change and passes since the tile's run was made
+again (`--only levels`). `equiv`, `rtl` and `clocks`, open in run 07, now
+pass. The ECO stage repairs both misses on the flow's extraction (+0.3 ps,
+no slew violation) and its detailed routing now gets past DRT-1231, but it
+was still routing when these figures were written, so no sign-off run of
+the ECO variant exists yet. Flat timing still misses (see below). The RTL
+is frozen at commit dddb811, with one later change listed in the
+specification.
 
 ## Targets and results
 
@@ -47,71 +50,62 @@ made from. Figures before detailed routing are estimates.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Throughput | 8 pixels/cycle, 9.0 Gpixel/s | 8 pixels/cycle, 9.0 Gpixel/s | bench `test=workload`, fa76c4a |
-| Pixel-to-record latency | at most 14 cycles, equal in all tiles | 13, and 14 for column 511; spread 0 | bench `test=workload`, fa76c4a |
-| Tile setup, SS, 5% OCV, 27 ps | 0 | +27.6 ps (routed, SPEF) | ddc_tile-03, cd8f853 |
+| Throughput | 8 pixels/cycle, 9.0 Gpixel/s | 8 pixels/cycle, 9.0 Gpixel/s | bench `test=workload`, lagoon_ddc-08, 20b57c4 |
+| Pixel-to-record latency | at most 14 cycles, equal in all tiles | 13, and 14 for column 511; spread 0 | bench `test=workload`, lagoon_ddc-08, 20b57c4 |
+| Tile setup, SS, 5% OCV, 27 ps | 0 | +27.6 ps (routed, SPEF) | ddc_tile-03, cd8f853; signed off again at 20b57c4 |
 | Tile hold, FF, both modes | 0 | +9.9 ps | ddc_tile-03, cd8f853 |
 | Tile setup at placement | no worse than -45 ps | +98.9 ps | ddc_tile-00, 4336b1b |
 | Tile IR drop | 0.8% | 0.21% | ddc_tile-03, cd8f853 |
 | Tile DRC, LVS, routing | no class beyond a stock block's | pass, 0 router violations | ddc_tile-03, cd8f853 |
-| Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, recorded in `runs/signoff.csv` | ddc_tile-03, cd8f853 |
-| Top setup, SS | 0 | -28.3 ps (routed, before the ECO; 28 endpoints in the record merge) | lagoon_ddc-07, 7051d41 |
-| Top hold, all corners | 0 | -25.3 ps at FF (rec_ready into rec_valid), -2.8 ps at SS | lagoon_ddc-07, 7051d41 |
-| Top slew | 320 ps (Liberty) | 45 pins over at SS, worst 729 ps | lagoon_ddc-07, 7051d41 |
-| Top port registers against the mean arrival | 5% of the period (44.45 ps) | 52.0 ps, 9 of 253 (record FIFO) | lagoon_ddc-07, 7051d41 |
-| Top clock slew, TT | 60 ps | 117.2 ps, 99 of 5,535 pins | lagoon_ddc-07, 7051d41 |
-| Top IR drop | 2.2% | 1.72% (VDD), 1.59% (VSS) | lagoon_ddc-07, 7051d41 |
-| Top DRC, LVS, routing | clean | pass (DRC on 156 of 777 windows), 0 router violations | lagoon_ddc-07, 7051d41 |
-| Top power, workload at TT | none set | 93.4 mW (SRAMs 79.2 mW) | lagoon_ddc-07, 7051d41 |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF OPEN: 24 passed; equiv, rtl, slack, clocks, electrical open (`signoff/pending`); recorded in `runs/signoff.csv` | lagoon_ddc-07 (base variant), 7051d41 |
-| Flat timing across the hierarchy | 0 | setup -42.4 ps at SS (into tile 7), hold -25.3 ps at FF; 1,844 drivers without parasitics | `make checks-flat-timing` on run lagoon_ddc-07 (base), 7051d41 |
+| Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, recorded in `runs/signoff.csv` | ddc_tile-03 database, run at 20b57c4 |
+| Top setup, SS / TT / FF | 0 | -27.8 / +134.2 / +200.6 ps (routed, before the ECO; 5 endpoints in the record merge, TNS -82.4 ps) | lagoon_ddc-08 (base), 20b57c4 |
+| Top hold, SS / TT / FF | 0 | +35.6 / +19.0 / +7.2 ps | lagoon_ddc-08 (base), 20b57c4 |
+| Top slew | 320 ps (Liberty) | 1 pin over at SS, 323.6 ps | lagoon_ddc-08 (base), 20b57c4 |
+| Top clock latency, skew | none set | mean arrival 493.0 ps at SS (602.8 ps in run 07), skew 44.0 ps | lagoon_ddc-08 (base), 20b57c4 |
+| Top port registers against the mean arrival | 5% of the period (44.45 ps) | 22.0 ps | lagoon_ddc-08 (base), 20b57c4 |
+| Top clock slew, TT | 60 ps | 39.5 ps | lagoon_ddc-08 (base), 20b57c4 |
+| Top IR drop | 2.2% | 1.64% (VDD) | lagoon_ddc-08 (base), 20b57c4 |
+| Top DRC, LVS, routing | clean | pass, 0 router violations | lagoon_ddc-08 (base), 20b57c4 |
+| Top power, workload at TT | none set | 90.8 mW (SRAMs 79.2 mW) | lagoon_ddc-08 (base), 20b57c4 |
+| Top outline | at most 73,500 um2 | 363.8 x 202.0 um, 73,473 um2 | lagoon_ddc-08, 20b57c4 |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; slack and electrical open (`signoff/pending`); levels failed on the tile's stale run, since passed again; recorded in `runs/signoff.csv` | lagoon_ddc-08 (base), 20b57c4 |
+| Flat timing across the hierarchy | 0 | setup -28.5 ps at SS (the record merge, as the top alone reads -27.8 ps), hold +7.2 ps at FF; worst tile crossing -14.5 ps at SS into `u_tile_0/scan_in[1]`, where the tile's view is 73.1 ps optimistic; every loaded driver annotated | `make checks-flat-timing` on lagoon_ddc-08 (base), 20b57c4 |
+| Scan shift simulation | every chain shifts | 17 chains of 103 to 1,527 flops pass | `make checks-scan-sim` on lagoon_ddc-08 (base), 20b57c4 |
+| Four-state reset simulation | no unknown control output | 36 outputs known over 391 samples | `make checks-xprop-sim`, 20b57c4 |
 | Tile size | 22,000 cells planned | 22,090 at synthesis, `TAPS` = 9 | ddc_tile-00, 4336b1b |
-| Top size | 12,000 cells planned, at most 24,000 | 20,180 at synthesis | lagoon_ddc-07, 7051d41 |
-| SLVT share | at most 32% per level | tile 15.6% (routed, after ECO), top 0% (routed) | `make checks-level-targets`, 7051d41 |
-| Tile utilization, aspect | 54% start, at most 1.3:1 | 54.0%, 1.25 | ddc_tile-00, 4336b1b |
-| Channels between tiles | plain, at most 10 um | 8.02 um, north row MX | `make checks-level-targets`, 7051d41 |
-| Coverage | 90% of lines and branches | top 100% and 99.7%, tile 100% and 100% | `doc/verification.rst`, fa76c4a |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 and 16, tile 29 and 18 | `doc/verification.rst`, fa76c4a |
+| Top size | 12,000 cells planned, at most 24,000 | 20,252 at synthesis, by unit in the specification's section 13.1 | lagoon_ddc-08, 20b57c4 |
+| SLVT share | at most 32% per level | tile 15.6%, top 0% (routed) | `make checks-level-targets`, 20b57c4 |
+| Tile utilization, aspect | 54% start, at most 1.3:1 | 54.0%, 1.247 | `make checks-level-targets`, 20b57c4 |
+| Channels between tiles | plain, at most 10 um | 8.02 um, north row MX | `make checks-level-targets`, 20b57c4 |
+| Coverage | 90% of lines and branches | top 100% and 99.7%, tile 100% and 100% | lagoon_ddc-08, 20b57c4 |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 and 16, tile 29 and 18 | lagoon_ddc-08, 20b57c4 |
 
 ## What is open
 
-- Top timing on the routed database: setup -28.3 ps and hold -25.3 ps
-  before the ECO, and 45 pins over the slew limit. The ECO stage's repair
-  meets setup, hold and slew on the flow's own extraction (run
-  lagoon_ddc-07), but its detailed routing stopped three times with
-  DRT-1231 (no access point on the SE pin of one untouched flop whose
-  neighbours the ECO leaves as they were), so the recorded whole run is of
-  the routed top before its ECO (the base variant, which
-  `signoff/lagoon_ddc.impl.toml` and `make signoff` now read), and
-  `make top-eco` stops at that point. The next step is to unroute that
-  pin's own net, which the ECO does not touch, before detailed routing.
-- Top clock tree: the record FIFO's port registers lie 50 to 52 ps from
-  the mean arrival (limit 44.45 ps), and 99 clock pins see more than
-  60 ps of slew at TT. Both come from leaf nets that the trimming left
-  long: one leaf runs 80 um from line buffer 3 to the record FIFO. The
-  fix is to split those leaves after the tree, which needs one more
-  routing pass.
-- Tile 5's clock pin arrives 90 ps (WC) and 75 ps (BC) after the mean
-  arrival of the top's registers on the routed database, against -16 to
-  +14 ps for the other tiles (`make top-clock-report`, run
-  lagoon_ddc-07). Sign-off's clocks check counts the top's own registers
-  only, so this shows in the project's clock report and flat timing.
-- equiv and rtl compare the tiles' scan inputs, which the top's scan
-  stitching rewires (each compute chain is a top-level segment followed
-  by a tile chain), and `[[inserted]]` names top-level ports only. This is
-  a limit of the sign-off command ('tool:' rows); the scan shift
-  simulation stands in and passes all 17 chains of the routed top.
-- rtl: 7 registers' next states differ from the RTL and 35 RTL registers
-  have no partner, all bits 61 to 63 (the source tile) of the record
-  merge's queues and outputs, which synthesis turns into constants or
-  merges with other registers. Not yet diagnosed further; an RTL change
-  here would need the top made again.
-- Flat timing of the routed top before its ECO with the routed tile:
-  setup -42.4 ps at SS, 14 ps worse than the top alone, on a line buffer
-  path into tile 7; hold equals the top alone's (-2.8 ps at SS, -25.3 ps
-  at FF), so the tile's views hide no hold miss at its boundary. Up to
-  1,844 drivers had no parasitics in the SPEF read, so part of the
-  figure is an estimate.
+- The ECO variant of run lagoon_ddc-08: its repair clears the 5 setup
+  endpoints and the one slew pin on the flow's extraction; its detailed
+  routing stopped once on DRT-1231 (SE pin of a record merge flop), had
+  that net unrouted and routed again, converging slowly (1,150 and 817
+  violations after its first two iterations, about 20 minutes each). The
+  whole sign-off run of that variant, which `make signoff` now reads,
+  has not been made.
+- Flat timing of the routed top (base) with the routed tile: setup
+  -28.5 ps at SS on the record merge, the top's own miss; the worst tile
+  crossing, -14.5 ps at SS from the `scan_in[1]` port into
+  `u_tile_0/scan_in[1]`, which the top alone reads +58.6 ps. The tile's
+  timing views are optimistic at its inputs because `write_timing_model`
+  characterises the checks at an ideal input slew and leaves out the SDC's
+  derates (traced at `u_tile_7`: 28.0 and 14.2 ps). Views written at
+  90 ps of input slew with derated margins agreed with flat timing within
+  0.9 ps in a trial; they change the top's clock tree inputs, so they
+  wait for the next build of the top.
+- Hold at the pixel input registers is met by hold buffers on the port
+  paths, not by the tree alone: at BC the trimmed branches run faster than
+  the stream feeder's gated tree, which ends up 13.8 ps from the mean
+  against a port reference 7.6 ps before it (run lagoon_ddc-08 record).
+- `make signoff` from a clean checkout (about six hours) has not been run
+  end to end; the recorded runs come from stage-by-stage builds of the
+  same committed flow.
 - The four-state simulation runs on the RTL as elaborated by Yosys,
   because Icarus Verilog 13 cannot read some of the RTL's SystemVerilog
   (unpacked array parameters, variable indices into packed arrays). That
@@ -121,6 +115,8 @@ made from. Figures before detailed routing are estimates.
 - The bank part write in the coefficient controller is coded over constant
   part selects, because the mutant check's netlist reader read the
   variable part select written out by Yosys as zero.
+- Release 1.0 is not made: `signoff run --release` needs nothing open at
+  either level.
 - Detailed routing of the top takes about two hours on eight threads, and
   the ECO's routing pass again most of an hour.
 
@@ -137,10 +133,12 @@ picture only) and Python 3 with pytest.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, case freshness, function sign-off of both levels (lock, design, bench, coverage, mutants), the tile's flow through global placement with its checks, and `signoff run --early` on both levels |
-| `make signoff` | both levels from a clean checkout to GDS (the tile through its ECO, the top through its final stage), then their sign-off runs and `make checks`; about six hours on eight threads, not yet run end to end from a clean checkout |
-| `make checks`, `make checks-selftest` | the project's own scripts, and each on its bad input |
+| `make signoff` | both levels from a clean checkout to GDS (the tile and the top each through its ECO), then their sign-off runs and `make checks`; about six hours on eight threads, not yet run end to end from a clean checkout |
+| `make checks`, `make checks-selftest` | the project's own scripts (scan shift simulation, four-state reset simulation, flat timing, level targets), and each on its bad input |
+| `make tile-analysis`, `make tile-analysis-selftest` | the signed-off tile's cloning record and coefficient-loop stage slack, written into `doc/tile_timing.rst` |
+| `make handoff` | every hand-off view of both levels into `build/handoff/` from the databases that sign-off reads (see `doc/integration.rst`) |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make tile-place`, `make tile-eco`, `make top-place`, `make top-route`, `make top-final`, `make top-eco` | a level through a stage, a database per stage in `build/` (`top-eco` stops in detailed routing, see above) |
+| `make tile-place`, `make tile-eco`, `make top-place`, `make top-cts`, `make top-route`, `make top-final`, `make top-eco` | a level through a stage, a database per stage in `build/` |
 | `make top-clock-report`, `make top-layout-png` | the top's clock report (skew, insertion, port registers, tiles and SRAMs against the mean arrival) and its picture, on a chosen stage and variant |
 
 `build/` is a link to a folder outside the checkout, made by hand. Stages
