@@ -17,16 +17,18 @@ as macros inside it, with the ten SRAMs in the spine between the two tile
 rows.
 
 The figures below name the run that made them. The top's figures are
-those of run lagoon_ddc-07 (routed top, base variant, commit 7051d41),
-and the tile's those of run ddc_tile-03 (commit cd8f853). They will be
-renewed from the top's final build.
+those of run lagoon_ddc-08, taken on its routed database before the ECO
+(base variant), whose whole sign-off run was recorded at commit 20b57c4.
+The tile's figures are those of run ddc_tile-03 (commit cd8f853), signed
+off again at commit 20b57c4. They will be renewed once the top's ECO
+variant has its own sign-off run.
 
 2 Outline and pins
 ==================
 
 The block is a rectangle of 363.798 x 201.960 um (73,472.6 um2), with its
-origin at the lower left corner, as read from the final database of run
-lagoon_ddc-07. Every signal pin lies on M4, on the west or the east edge,
+origin at the lower left corner, as read from the routed database of run
+lagoon_ddc-08. Every signal pin lies on M4, on the west or the east edge,
 as listed below. Their functions are given in the Lagoon-DDC interface
 description, section 1. The north and south edges have no signal pins.
 
@@ -49,7 +51,7 @@ east   scan                              ``scan_en``, ``scan_in[16:0]``,        
 =====  ================================  ============================================  ====
 
 The west pins span y = 77.3 to 124.6 um and the east pins y = 73.9 to
-128.0 um.
+128.0 um (run lagoon_ddc-08).
 
 The block routes signals on M1 to M7 and carries power on M8 and M9. The
 LEF blocks every layer over the whole outline, so nothing of the chip may
@@ -70,28 +72,58 @@ between them is the AHB handshake inside the block. In scan shift mode
 both run at 200 MHz (5 ns). The SDC takes 27 ps of setup and 8 ps of hold
 uncertainty on each clock, and 5% OCV derates on cells and nets.
 
+Inside the block, ``clk`` runs as a trunk from its pin on the west edge
+along the spine (``clock_trunk.tcl``), with a BUFx12 at most 100 um apart.
+The trunk splits into four column nodes at x = 56.5, 147.4, 238.3 and
+329.3 um. Each node drives the clock pins of its two tiles directly and,
+through one delay-line buffer, the tree of the spine registers in its
+column. The ``hclk`` registers lie at the east end, from x = 254.2 to
+361.3 um.
+
 The insertion delay below is the mean clock arrival at the block's own
 registers from the clock pin, with a BUFx4 driving the pin. The skew is
-that between those registers. The figures of ``clk`` come from the clock
-report of the routed database with its SPEF (run lagoon_ddc-07), and those
-of ``hclk`` at TT and the figures at TT of ``clk`` from that run's whole
-sign-off run with ``--record``.
+that between those registers. The figures at SS and FF come from the
+project's clock report of the routed database with its SPEF (``make
+top-clock-report``, run lagoon_ddc-08, base variant), and those at TT from
+that run's whole sign-off run with ``--record`` (commit 20b57c4).
 
 ======  ==========  ========================  =========================  =========  ==========
 Clock   Registers   Insertion SS / TT / FF    Min to max, SS             Skew, SS   Skew, FF
 ======  ==========  ========================  =========================  =========  ==========
-clk     5,430       602.8 / 449.6 / 363.2 ps  575.1 to 673.5 ps          98.3 ps    76.3 ps
-hclk    105         123.9 / 91.3 / 73.2 ps    119.9 to 126.0 ps          6.1 ps     6.9 ps
+clk     5,430       493.0 / 375.5 / 308.5 ps  474.0 to 514.1 ps          40.1 ps    44.0 ps
+hclk    105         127.2 / 93.7 / 75.4 ps    123.6 to 129.6 ps          5.9 ps     5.7 ps
 ======  ==========  ========================  =========================  =========  ==========
 
-The chip clock should reach ``clk`` balanced against the 602.8 ps (SS) and
-363.2 ps (FF) insertion, because the port budgets of section 5 count from
+The chip clock should reach ``clk`` balanced against the 493.0 ps (SS) and
+308.5 ps (FF) insertion, because the port budgets of section 5 count from
 that mean arrival. The block's Liberty gives ``min_clock_tree_path`` and
 ``max_clock_tree_path`` as ``write_timing_model`` computes them over every
-clock pin, the tiles' and SRAMs' included. Those values (439 ps rising at
-SS for ``clk``) lie below the register mean and are not to be used for
+clock pin, the tiles' and SRAMs' included. In the views written from the
+database of run lagoon_ddc-07, those values (439 ps rising at SS for
+``clk``) lay below the register mean, and they are not to be used for
 balancing. The tile's own insertion is 222.8 ps at SS and 132.1 ps at FF,
 with 33.8 ps of skew (run ddc_tile-03).
+
+The clock pins of the port registers, the tiles and the SRAMs arrive as
+follows against the register mean of ``clk`` (clock report, run
+lagoon_ddc-08). A tile's figure is its pin arrival plus the insertion of
+its timing view (225.7 ps at SS, 137.9 ps at FF).
+
+========================================  ===================  ===================
+Clock pins                                SS                   FF
+========================================  ===================  ===================
+worst port register, east edge            +16.7 ps             +22.0 ps
+worst port register, west edge            -19.0 ps             -13.8 ps
+tile pin plus insertion                   -14.1 to -3.4 ps     -5.4 to +3.6 ps
+SRAM clock pins                           -60.1 to -28.5 ps    -37.2 to -11.8 ps
+========================================  ===================  ===================
+
+Every port register and every tile lies within the 44.45 ps window (5% of
+the period) at both corners, and the ``hclk`` port registers lie within
+2.8 ps of their own mean. At FF the trimmed branches run faster than the
+stream feeder's gated tree, so hold at the pixel inputs is met by hold
+buffers on the port paths (up to eight BUFx2 on ``pix_ref[78]``), not by
+the tree alone (run lagoon_ddc-08).
 
 4 Resets
 ========
@@ -173,77 +205,98 @@ each strap under it at three points, 6 um apart in y, 132 points per rail.
 The block's IR figures assume a feed of the M9 straps at least as dense
 as this.
 
-The analysis takes the workload power at TT, 93.4 mW, about 133 mA per
-rail at 0.7 V (run lagoon_ddc-07). Of this, 79.2 mW is in the macros: each
+The analysis takes the workload power at TT, 90.8 mW, about 130 mA per
+rail at 0.7 V (run lagoon_ddc-08). Of this, 79.2 mW is in the macros: each
 of the eight tiles at its own run's 2.18 mW (run ddc_tile-03), and each of
 the ten SRAMs at 6.15 to 6.21 mW. The SRAM figure is the 3.2 mW that the
 fakeram Liberty gives for the workload plus the 3 mW per SRAM that the
 specification's limits add to each instance of both SRAM macros. The drop
-is 1.72% on VDD (12.0 mV) and 1.59% on VSS, against the block's share of
-2.2% of the 3% per rail. The tiles' own share is 0.8%, and they read 0.18% (VDD) and
-0.21% (VSS) in run ddc_tile-03.
+is 1.64% on VDD (11.5 mV) and 1.53% on VSS (run lagoon_ddc-08), against
+the block's share of 2.2% of the 3% per rail. The tiles' own share is
+0.8%, and they read 0.18% (VDD) and 0.21% (VSS) in run ddc_tile-03.
 
 7 Scan and test mode
 ====================
 
 Every flop but the reset synchronizers' is a scan flop (``SDFH``), and
 every clock gate is an ASAP7 ICG cell with ``SE`` tied to ``scan_en``. The
-block has 17 chains, each of one clock domain, as listed below.
+block has 17 chains, each of one clock domain, as listed below with their
+lengths in run lagoon_ddc-08. Each compute chain enters its tile's chain
+first.
 
-=====  =================================  ========  ==========================================
-Chain  Ports                              Clock     Path
-=====  =================================  ========  ==========================================
-0-15   ``scan_in[j]``, ``scan_out[j]``    ``clk``   chain (j mod 2) of tile floor(j/2), then a
-                                                    segment of spine flops beside that tile
-16     ``scan_in[16]``, ``scan_out[16]``  ``hclk``  the AHB slave's flops on ``hclk``
-=====  =================================  ========  ==========================================
+=====  =================================  ========  ==========================================  ==============
+Chain  Ports                              Clock     Path                                        Flops
+=====  =================================  ========  ==========================================  ==============
+0-15   ``scan_in[j]``, ``scan_out[j]``    ``clk``   chain (j mod 2) of tile floor(j/2), then a  1,479 to 1,527
+                                                    segment of 339 or 340 spine flops beside
+                                                    that tile
+16     ``scan_in[16]``, ``scan_out[16]``  ``hclk``  the AHB slave's flops on ``hclk``           103
+=====  =================================  ========  ==========================================  ==============
+
+The tile's chains hold 1,187 flops (even j) and 1,140 flops (odd j).
 
 There is no separate test-mode pin. ``scan_en`` high selects shift, and
 the SDC holds it by case analysis, at 0 in functional timing (which also
 covers capture) and at 1 in shift timing. In shift both clocks run at
-200 MHz. The SDO of each chain is inverted with respect to its SDI,
-because the ASAP7 scan flop has only an inverting output. The length of
-each chain is reported by the project's scan shift simulation (``make
-checks-scan-sim``), which shifts every chain of the final database.
+200 MHz. The ASAP7 scan flop has only an inverting output, so every flop
+inverts the shifted data, and the SDO of a chain is its SDI inverted when
+the chain holds an odd number of flops. The project's scan shift
+simulation (``make checks-scan-sim``) shifts every chain of the final
+database. On the routed database of run lagoon_ddc-08 all 17 chains pass,
+and every pattern comes out after exactly its chain length.
 
 8 Timing and sign-off figures
 =============================
 
 The figures below are those of the last whole sign-off run of each level,
-with ``--record`` (runs lagoon_ddc-07 and ddc_tile-03). Setup is at SS and
-hold at FF unless stated, with the derates and uncertainty of section 3.
+with ``--record`` (runs lagoon_ddc-08 and ddc_tile-03, both at commit
+20b57c4). Setup is at SS and hold at FF unless stated, with the derates
+and uncertainty of section 3.
 
-============================  ===========================  ==================
-Figure                        Top (lagoon_ddc-07, base)    Tile (ddc_tile-03)
-============================  ===========================  ==================
-verdict                       SIGNOFF OPEN                 SIGNOFF PASS
-setup WNS, functional         -28.3 ps                     +27.6 ps
-hold WNS                      -25.3 ps (FF), -2.8 ps (SS)  +9.9 ps
-setup WNS, scan shift         +457.9 ps                    +2,274.5 ps
-slew over the Liberty limit   45 pins, worst 729 ps        0
-port registers from the mean  52.0 ps (limit 44.45 ps)     within limit
-clock slew at TT              117.2 ps (limit 60 ps)       35.7 ps
-IR drop VDD / VSS             1.72% / 1.59%                0.18% / 0.21%
-power, workload at TT         93.4 mW                      2.18 mW
-cell area                     4,310 um2                    3,108 um2
-cells at synthesis            20,180                       22,090
-throughput                    8 pixels per cycle           not applicable
-pixel-to-record latency       14 cycles at most            not applicable
-============================  ===========================  ==================
+============================  ==================================  ==================
+Figure                        Top (lagoon_ddc-08, base)           Tile (ddc_tile-03)
+============================  ==================================  ==================
+verdict                       SIGNOFF FAIL (``levels``), open:    SIGNOFF PASS
+                              ``slack``, ``electrical``
+setup WNS, functional         -27.8 ps (5 endpoints)              +27.6 ps
+hold WNS                      +7.2 ps (FF), +35.6 ps (SS)         +9.9 ps
+setup WNS, scan shift         +454.2 ps                           +2,274.5 ps
+slew over the Liberty limit   1 pin, 323.6 ps                     0
+port registers from the mean  22.0 ps (limit 44.45 ps)            18.4 ps
+clock slew at TT              39.5 ps (limit 60 ps)               35.7 ps
+IR drop VDD / VSS             1.64% / 1.53%                       0.18% / 0.21%
+power, workload at TT         90.8 mW                             2.18 mW
+cell area                     3,967 um2                           3,108 um2
+cells at synthesis            20,252                              22,090
+throughput                    8 pixels per cycle                  not applicable
+pixel-to-record latency       14 cycles at most                   not applicable
+============================  ==================================  ==================
+
+The top's recorded run failed ``levels`` only because the tile's own
+sign-off run had gone stale when the record merge changed the RTL list
+that it reads. The tile's run was made again at commit 20b57c4 with the
+same verdict, after which ``levels`` alone passes on the top.
 
 Flat timing of the routed top with the routed tile (``make
-checks-flat-timing`` on run lagoon_ddc-07) reads setup -42.4 ps at SS, on
-a line buffer path into tile 7, and the same hold as the top alone.
+checks-flat-timing`` on run lagoon_ddc-08, base variant, with both levels'
+sign-off SPEF and every loaded driver annotated) reads setup -28.5 ps at
+SS on the record merge, within 0.7 ps of the top alone, and hold +7.2 ps
+at FF, the same as the top alone. Its worst tile crossing is -14.5 ps at
+SS into ``u_tile_0/scan_in[1]`` (section 9).
 
 9 Views
 =======
 
 ``make handoff`` writes every view into ``build/handoff/`` from the final
 databases that sign-off reads: the tile's ECO variant and the top's
-variant named in its sign-off configuration (the ECO variant).
-``HANDOFF_TILE_ODB`` and ``HANDOFF_TOP_ODB`` name other databases. The
-target lists each view with its size, and fails if a view is missing,
-empty or does not name its design.
+variant named in its sign-off configuration, which is now the ECO variant.
+The ECO variant of run lagoon_ddc-08 was still in detailed routing when
+these notes were written and has no sign-off run, so no views have been
+written from it. The views described here were written and tested on the
+routed database of run lagoon_ddc-07. ``HANDOFF_TILE_ODB`` and
+``HANDOFF_TOP_ODB`` name other databases. The target lists each view with
+its size, and fails if a view is missing, empty or does not name its
+design.
 
 ===================================  ======  ================================================
 View                                 Corner  Content
@@ -279,53 +332,64 @@ have a typical view only, which stands in at both corners with the SDC's
 fakeram views have no layout.
 
 The tile's timing models were compared with flat timing of the routed
-top of run lagoon_ddc-07 with every net's parasitics (``make
-checks-flat-timing``). Their figures are optimistic at the tile boundary
-by the amounts below. At the worst input, ``write_timing_model``
-characterises the check at an ideal data slew and leaves the SDC's 5%
-derates out; the other rows were measured but not traced term by term. A
-top that times the tile through these views must keep the margins listed.
+top with every net's parasitics (``make checks-flat-timing``), on run
+lagoon_ddc-07 and again on run lagoon_ddc-08 (base variant). Their figures
+are optimistic at the tile boundary by the amounts below. At the worst
+input of run lagoon_ddc-07, ``write_timing_model`` characterises the check
+at an ideal data slew and leaves the SDC's 5% derates out. The other rows
+were measured but not traced term by term. A top that times the tile
+through these views must keep the larger margin of the two runs.
 
-=========================================  ===================  =========================
-Crossing                                   View against flat    Cause
-=========================================  ===================  =========================
-setup into a tile input, SS                38.7 ps optimistic   input slew 28.0 ps,
-                                           (``u_tile_7``)       derates 14.2 ps
-setup out of a tile output, SS             7.5 ps optimistic    not traced
-hold into a tile input, FF                 8.8 ps optimistic    not traced
-hold out of a tile output, SS              11.0 ps optimistic   one late arrival per
-                                                                output arc
-=========================================  ===================  =========================
+=================================  ===================  =================================  ====================
+Crossing                           Run lagoon_ddc-07    Run lagoon_ddc-08                  Cause (run 07)
+=================================  ===================  =================================  ====================
+setup into a tile input, SS        38.7 ps optimistic   73.1 ps optimistic                 input slew 28.0 ps,
+                                   (``u_tile_7``)       (``u_tile_0/scan_in[1]``)          derates 14.2 ps
+setup out of a tile output, SS     7.5 ps optimistic    15.9 ps optimistic                 not traced
+                                                        (``u_tile_3/det_valid``)
+hold into a tile input, FF         8.8 ps optimistic    14.8 ps optimistic                 not traced
+                                                        (``u_tile_3/scan_in[0]``)
+hold out of a tile output          11.0 ps optimistic   2.2 ps optimistic at FF            one late arrival per
+                                   at SS                (``u_tile_4/det_data[32]``),       output arc
+                                                        4.9 ps at SS
+=================================  ===================  =================================  ====================
+
+In run lagoon_ddc-08 the worst crossing is the scan input of tile 0. With
+the tile chain first, ``scan_in[1]`` runs from its port on the east edge
+across the die straight into the tile, and flat timing reads -14.5 ps at
+SS where the top alone reads +58.6 ps.
 
 Views written at 90 ps of input slew with derated margins agreed with flat
-timing within 0.9 ps at the worst tile input in a trial, but are not the
-views of this release.
+timing within 0.9 ps at the worst tile input in a trial on the database
+of run lagoon_ddc-07, but are not the views that ``make handoff`` writes.
+They change the top's clock-tree inputs, so they wait for the next build
+of the top.
 
 10 Not checked
 ==============
 
 The top is not signed off. The items below are open in the sign-off
-pending list or are not covered by any check.
+pending list, failed in the recorded run, or are not covered by any
+check.
 
-* Setup (-28.3 ps) and hold (-25.3 ps at FF) miss on the routed top, and
-  45 pins exceed the slew limit. The ECO stage meets all three on the
-  flow's extraction, but its detailed routing stops (DRT-1231), so the
-  views are of the routed top before its ECO (run lagoon_ddc-07).
-* The clocks check misses: nine record FIFO port registers lie 50 to 52 ps
-  from the mean arrival, and 99 clock pins see more than 60 ps of slew at
-  TT. Tile 5's clock pin arrives 90 ps (WC) after the register mean,
-  which that check does not count.
-* Equivalence and the RTL comparison are open on the tiles' scan inputs,
-  which the scan stitching rewires and which the sign-off command cannot
-  yet take as inserted. The scan shift simulation stands in for them.
-* The record merge was changed after run lagoon_ddc-07 (commit 78da2cd),
-  so that no merge queue stores a constant tile bit. The figures of this
-  note predate that change.
-* The hand-off views have not been read back by a chip flow. No check
-  compares the block's timing models with flat timing, and the models'
-  clock-tree-path values are not the register insertion (section 3).
-* The scan order of section 7 (tile chain first) is that of the current
-  flow. The database of run lagoon_ddc-07 stitches the top-level segment
-  first, and no run record covers the new order yet.
+* On the routed top before its ECO (run lagoon_ddc-08), setup misses by
+  -27.8 ps at SS on 5 endpoints of the record merge (TNS -82.4 ps), and
+  one pin exceeds the 320 ps slew limit at SS (323.6 ps). Both are open in
+  the pending list. Hold is met at every corner. The ECO stage meets both
+  on the flow's extraction, and its detailed routing now gets past
+  DRT-1231, but it was still routing when these figures were taken, so
+  the ECO variant has no sign-off run.
+* The recorded run of the top ended in SIGNOFF FAIL on ``levels``, which
+  read the tile's stale sign-off run. The tile's run has since been made
+  again and ``levels`` alone passes, but no whole run of the top has been
+  recorded since.
+* Flat timing misses by -28.5 ps at SS on the record merge, the top's own
+  miss. Its worst tile crossing is -14.5 ps at SS into
+  ``u_tile_0/scan_in[1]``, where the tile's view is 73.1 ps optimistic
+  (run lagoon_ddc-08, section 9).
+* The hand-off views have not been read back by a chip flow, and none has
+  been written from run lagoon_ddc-08. No check compares the block's
+  timing models with flat timing, and the models' clock-tree-path values
+  are not the register insertion (section 3).
 * SRAM timing and power rest on the kit's typical fakeram views, so every
   figure that involves them is an estimate.

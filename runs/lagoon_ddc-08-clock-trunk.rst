@@ -114,7 +114,7 @@ SRAM clock pins from the mean             -60.1 to -28.5 ps   -37.2 to -11.8 ps
 Every port register and tile lies inside the 44.45 ps window at both
 corners. The scan shift simulation (``scripts/scan_sim.py lagoon_ddc``)
 passes all 17 chains of the routed top: each compute chain now holds its
-tile chain of 1,140 or 1,187 flops first, then 339 to 341 spine flops.
+tile chain of 1,140 or 1,187 flops first, then 339 or 340 spine flops.
 
 Sign-off of the routed top before its ECO
 =========================================
