@@ -289,11 +289,10 @@ SS into ``u_tile_0/scan_in[1]`` (section 9).
 
 ``make handoff`` writes every view into ``build/handoff/`` from the final
 databases that sign-off reads: the tile's ECO variant and the top's
-variant named in its sign-off configuration, which is now the ECO variant.
-The ECO variant of run lagoon_ddc-08 was still in detailed routing when
-these notes were written and has no sign-off run, so no views have been
-written from it. The views described here were written and tested on the
-routed database of run lagoon_ddc-07. ``HANDOFF_TILE_ODB`` and
+variant named in its sign-off configuration, the routed database before
+its ECO (base variant), since the ECO variant's detailed routing stops
+with DRT-1231 (run lagoon_ddc-08). The views described here were written
+and tested on the routed database of run lagoon_ddc-07. ``HANDOFF_TILE_ODB`` and
 ``HANDOFF_TOP_ODB`` name other databases. The target lists each view with
 its size, and fails if a view is missing, empty or does not name its
 design.
@@ -376,9 +375,9 @@ check.
   -27.8 ps at SS on 5 endpoints of the record merge (TNS -82.4 ps), and
   one pin exceeds the 320 ps slew limit at SS (323.6 ps). Both are open in
   the pending list. Hold is met at every corner. The ECO stage meets both
-  on the flow's extraction, and its detailed routing now gets past
-  DRT-1231, but it was still routing when these figures were taken, so
-  the ECO variant has no sign-off run.
+  on the flow's extraction, but its detailed routing stops with DRT-1231
+  on pins of nets that it did not touch, so the ECO variant has no
+  sign-off run.
 * The recorded run of the top ended in SIGNOFF FAIL on ``levels``, which
   read the tile's stale sign-off run. The tile's run has since been made
   again and ``levels`` alone passes, but no whole run of the top has been

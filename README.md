@@ -37,9 +37,9 @@ one pin at 323.6 ps against 320), and `levels`, which failed on the tile's
 run made stale by the RTL change and passes since the tile's run was made
 again (`--only levels`). `equiv`, `rtl` and `clocks`, open in run 07, now
 pass. The ECO stage repairs both misses on the flow's extraction (+0.3 ps,
-no slew violation) and its detailed routing now gets past DRT-1231, but it
-was still routing when these figures were written, so no sign-off run of
-the ECO variant exists yet. Flat timing still misses (see below). The RTL
+no slew violation), but its detailed routing stops with DRT-1231 on pins
+of nets that it did not touch, so sign-off and `make signoff` read the
+routed top before its ECO. Flat timing still misses (see below). The RTL
 is frozen at commit dddb811, with one later change listed in the
 specification.
 
@@ -82,13 +82,17 @@ made from. Figures before detailed routing are estimates.
 
 ## What is open
 
-- The ECO variant of run lagoon_ddc-08: its repair clears the 5 setup
-  endpoints and the one slew pin on the flow's extraction; its detailed
-  routing stopped once on DRT-1231 (SE pin of a record merge flop), had
-  that net unrouted and routed again, converging slowly (1,150 and 817
-  violations after its first two iterations, about 20 minutes each). The
-  whole sign-off run of that variant, which `make signoff` now reads,
-  has not been made.
+- The ECO of run lagoon_ddc-08: its repair clears the 5 setup endpoints
+  and the one slew pin on the flow's extraction, but its detailed routing
+  stops with DRT-1231 (a pin without an access point) on pins of nets
+  that it did not touch. The stage now unroutes the named pin's net and
+  routes again: its first attempt stopped on the SE pin of a record merge
+  flop, the second got past it and through two iterations (1,150 and 817
+  violations, about 20 minutes each) and stopped on the SI pin of a line
+  buffer flop, and a third was still running at the end of the session.
+  Unrouting one net at a time does not converge in the time a run has;
+  the next attempt is to reroute every signal net from the kept guides.
+  Sign-off, `make signoff` and the hand-off views read the base variant.
 - Flat timing of the routed top (base) with the routed tile: setup
   -28.5 ps at SS on the record merge, the top's own miss; the worst tile
   crossing, -14.5 ps at SS from the `scan_in[1]` port into
