@@ -221,3 +221,33 @@ another record merge flop); there the second attempt also routed past it,
 through three iterations (3,657, 1,861 and 1,828 violations) before it
 was stopped to free the cores. In both cases the pin is on a
 ``scan_en`` net that the ECO did not touch.
+
+The second attempt got past that pin and through two iterations (1,150
+and 817 violations, about 20 minutes each), then stopped on another
+untouched pin:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin gen_lane\[3\].u_lb_unit/current_word\[55\]$_DFF_P_/SI does not have access point
+   [INFO FLW-0939] Attempt 2 of detailed_route stopped with DRT-1231; unrouted 1 nets of its pins (gen_lane\[3\].u_lb_unit/_075_) and routing again.
+
+A third attempt was stopped unfinished. Unrouting one net at a time moves
+the stop to another scan pin and costs a whole pass each time, so the
+sign-off configuration, ``make signoff`` and the hand-off views read the
+base variant. The next attempt is to remove every signal wire and route
+again from the kept guides, which took 20 minutes on a smaller block
+elsewhere on this kit and would take close to the two hours of a full
+detailed route here.
+
+Not checked in this run
+=======================
+
+* No sign-off run of the ECO variant, so the setup and slew repair is
+  shown on the flow's extraction only (+0.3 ps, no slew violation).
+* The hold buffers that the repair after the tree put on the pixel input
+  paths stay, although on the routed top the stream feeder's registers
+  lie 13.8 to 19.0 ps before the mean arrival; hold at those port
+  registers is therefore not shown to come from the tree alone.
+* The tile's views were not written again with input slew and derates, so
+  the crossing figures above stand.
+* ``make signoff`` was not run end to end from a clean checkout.

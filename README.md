@@ -89,7 +89,7 @@ made from. Figures before detailed routing are estimates.
   routes again: its first attempt stopped on the SE pin of a record merge
   flop, the second got past it and through two iterations (1,150 and 817
   violations, about 20 minutes each) and stopped on the SI pin of a line
-  buffer flop, and a third was still running at the end of the session.
+  buffer flop, and a third attempt was stopped unfinished.
   Unrouting one net at a time does not converge in the time a run has;
   the next attempt is to reroute every signal net from the kept guides.
   Sign-off, `make signoff` and the hand-off views read the base variant.
@@ -103,10 +103,12 @@ made from. Figures before detailed routing are estimates.
   90 ps of input slew with derated margins agreed with flat timing within
   0.9 ps in a trial; they change the top's clock tree inputs, so they
   wait for the next build of the top.
-- Hold at the pixel input registers is met by hold buffers on the port
-  paths, not by the tree alone: at BC the trimmed branches run faster than
-  the stream feeder's gated tree, which ends up 13.8 ps from the mean
-  against a port reference 7.6 ps before it (run lagoon_ddc-08 record).
+- Hold at the pixel input registers is not shown to be met by the tree
+  alone. After the clock tree, with the placement estimate, the stream
+  feeder's gated tree ran 16.9 ps after the mean at BC, and hold repair put
+  delay cells on the pixel input paths (up to eight on `pix_ref[78]`). On
+  the routed top those registers lie 13.8 to 19.0 ps before the mean, but
+  the delay cells stay (run lagoon_ddc-08 record).
 - `make signoff` from a clean checkout (about six hours) has not been run
   end to end; the recorded runs come from stage-by-stage builds of the
   same committed flow.
@@ -119,10 +121,13 @@ made from. Figures before detailed routing are estimates.
 - The bank part write in the coefficient controller is coded over constant
   part selects, because the mutant check's netlist reader read the
   variable part select written out by Yosys as zero.
-- Release 1.0 is not made: `signoff run --release` needs nothing open at
-  either level.
 - Detailed routing of the top takes about two hours on eight threads, and
   the ECO's routing pass again most of an hour.
+
+## Release
+
+Release 1.0 is not made: `signoff run --release` needs nothing open at
+either level, and the top has `slack` and `electrical` open.
 
 ## Tools
 
