@@ -99,9 +99,9 @@ The chip clock should reach ``clk`` balanced against the 493.0 ps (SS) and
 that mean arrival. The block's Liberty gives ``min_clock_tree_path`` and
 ``max_clock_tree_path`` as ``write_timing_model`` computes them over every
 clock pin, the tiles' and SRAMs' included. In the views written from the
-database of run lagoon_ddc-07, those values (439 ps rising at SS for
-``clk``) lay below the register mean, and they are not to be used for
-balancing. The tile's own insertion is 222.8 ps at SS and 132.1 ps at FF,
+database of run lagoon_ddc-08, ``max_clock_tree_path`` of ``clk`` is
+515.1 ps rising at SS, above the register mean of 493.0 ps, so those
+values are not to be used for balancing. The tile's own insertion is 222.8 ps at SS and 132.1 ps at FF,
 with 33.8 ps of skew (run ddc_tile-03).
 
 The clock pins of the port registers, the tiles and the SRAMs arrive as
@@ -291,8 +291,9 @@ SS into ``u_tile_0/scan_in[1]`` (section 9).
 databases that sign-off reads: the tile's ECO variant and the top's
 variant named in its sign-off configuration, the routed database before
 its ECO (base variant), since the ECO variant's detailed routing stops
-with DRT-1231 (run lagoon_ddc-08). The views described here were written
-and tested on the routed database of run lagoon_ddc-07. ``HANDOFF_TILE_ODB`` and
+with DRT-1231 (run lagoon_ddc-08). ``make handoff`` wrote all 15 views
+from that database and the signed-off tile (0 of 15 missing or empty,
+commit a5b22a8). ``HANDOFF_TILE_ODB`` and
 ``HANDOFF_TOP_ODB`` name other databases. The target lists each view with
 its size, and fails if a view is missing, empty or does not name its
 design.
@@ -386,8 +387,8 @@ check.
   miss. Its worst tile crossing is -14.5 ps at SS into
   ``u_tile_0/scan_in[1]``, where the tile's view is 73.1 ps optimistic
   (run lagoon_ddc-08, section 9).
-* The hand-off views have not been read back by a chip flow, and none has
-  been written from run lagoon_ddc-08. No check compares the block's
+* The hand-off views have not been read back by a chip flow. No check
+  compares the block's
   timing models with flat timing, and the models' clock-tree-path values
   are not the register insertion (section 3).
 * SRAM timing and power rest on the kit's typical fakeram views, so every

@@ -235,9 +235,9 @@ A third attempt was stopped unfinished. Unrouting one net at a time moves
 the stop to another scan pin and costs a whole pass each time, so the
 sign-off configuration, ``make signoff`` and the hand-off views read the
 base variant. The next attempt is to remove every signal wire and route
-again from the kept guides, which took 20 minutes on a smaller block
-elsewhere on this kit and would take close to the two hours of a full
-detailed route here.
+again from the kept guides, which ``signoff help closing`` reports at
+20 minutes for a smaller ASAP7 block and which would take close to the
+two hours of a full detailed route here.
 
 Not checked in this run
 =======================
