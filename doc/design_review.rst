@@ -131,12 +131,12 @@ the failing case, the fix and the run that covers it.
      - The top's tree was the stock builder's, trimmed to the tiles' pins plus their insertion: mean arrival 603 ps at SS, skew 98 ps, 117 ps of clock slew at TT on leaf nets that trimming left long, record FIFO port registers 52 ps from the mean (hold -25.3 ps from ``rec_ready`` into ``rec_valid``) and tile 5's pin 90 ps late.
      - high
      - A trunk laid by script (``clock_trunk.tcl``) from the west ``clk`` pin along the spine to a node in each tile column, which drives the column's two tile pins and, through a one-buffer delay line, the column's spine tree. Branches are then trimmed as before.
-     - ``make top-clock-report`` at the clock tree and on the routed top; ``clocks`` check (run lagoon_ddc-08)
+     - ``clocks`` check of the routed top: clock slew 39.5 ps at TT, port registers 22.0 ps from the mean, skew 44.0 ps, latency 493.0 ps at SS; ``make top-clock-report``: tiles' pin plus insertion -14.1 to -3.4 ps from the mean (run lagoon_ddc-08)
    * - C2
      - The compute chains ran through a top-level segment into the tile, so stitching rewired the tiles' scan inputs, which the ``equiv`` and ``rtl`` checks count as macro inputs that differ from the RTL.
      - medium
      - Each compute chain enters its tile first (port, tile chain, spine segment, port), as the architecture now gives, so the tiles' scan inputs keep their RTL drivers.
-     - ``equiv`` and ``rtl`` checks, scan shift simulation of all 17 chains (run lagoon_ddc-08)
+     - ``equiv`` 6 of 6 and ``rtl`` 6 of 6 items, scan shift simulation of all 17 chains (run lagoon_ddc-08); both 'tool:' rows removed
    * - C3
      - The record merge stored the constant tile bits 61 to 63 in its queues. Synthesis removed or merged them, and with those registers listed as retimed 19 registers stayed unproved.
      - medium
@@ -151,12 +151,12 @@ the failing case, the fix and the run that covers it.
      - The routed top missed setup by 28.3 ps on the record merge and had 45 pins over the 320 ps slew limit, up to 729 ps at 45 fF.
      - medium
      - Repair in placement and after global routing keeps a 20% slew and capacitance margin. The trunk brings the mean arrival from 643 to 500 ps at the clock tree, so less of each path's clock is derated.
-     - ``slack`` and ``electrical`` checks of the routed top (run lagoon_ddc-08)
+     - ``slack`` and ``electrical`` checks of the routed top before its ECO: setup -27.8 ps on 5 endpoints (28 in run 07), 1 pin at 323.6 ps (45 up to 729 ps); hold met at every corner (run lagoon_ddc-08); still open
    * - C6
      - The ECO's detailed routing stopped with DRT-1231 on the SE pin of a flop that the ECO had not touched.
      - medium
      - On DRT-1231 the ECO stage removes the wires of the nets of the pins named in its log and routes again, at most four times.
-     - ECO of the routed top of run lagoon_ddc-07 and of run lagoon_ddc-08
+     - ECO of runs lagoon_ddc-07 and -08: the retry gets past each named pin, but the stop recurs on other untouched scan pins (SE, then SI) in later iterations; still open
    * - C7
      - The coefficient loop holds F1 at +27.6 ps while F2 and F3 hold +147 and +165 ps.
      - low
