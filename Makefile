@@ -45,7 +45,7 @@ signoff:
 	$(MAKE) --no-print-directory tile-eco
 	$(MAKE) --no-print-directory tile-abstract
 	$(MAKE) --no-print-directory tile-signoff SIGNOFF_ARGS=--record
-	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory top-eco
 	$(MAKE) --no-print-directory top-signoff SIGNOFF_ARGS=--record
 	$(MAKE) --no-print-directory checks
 

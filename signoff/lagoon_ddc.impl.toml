@@ -3,11 +3,11 @@
 # ===========================================================================
 
 # Tile abstract from make tile-abstract. Another set of the same views can
-# be given with -D tile_views=FOLDER, and the ECO variant of the top with
-# -D variant=eco.
+# be given with -D tile_views=FOLDER, and the routed top before its ECO
+# with -D variant=base.
 [vars]
 tile_views = "build/ddc_tile/abstract"
-variant = "base"
+variant = "eco"
 
 [files]
 synth = "build/lagoon_ddc/results/asap7/lagoon_ddc/base/1_2_yosys.v"

@@ -30,6 +30,62 @@ if {$setup >= $::env(TOP_ECO_SETUP_MARGIN) && $hold >= $::env(TOP_ECO_HOLD_MARGI
   exit
 }
 
+# ---------------------------------------------------------------------------
+# Threshold voltage swaps
+# ---------------------------------------------------------------------------
+# ASAP7's flavours share their layout, so an RVT cell on a failing setup
+# path, or driving a pin over its slew limit, can become its LVT twin
+# without a new wire. When that meets every margin, the routed database is
+# kept with no routing pass, which on this top also avoids DRT-1231.
+proc lvt_twin {name} {
+  return [regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L}]
+}
+proc swap_to_lvt {instance} {
+  set cell [get_cells $instance]
+  set master [lindex [split [get_full_name [get_lib_cells -of_objects $cell]] /] end]
+  set twin [lvt_twin $master]
+  if {$twin eq $master || [[ord::get_db] findMaster $twin] eq "NULL"} {
+    return 0
+  }
+  replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+  return 1
+}
+
+set_dont_use $::env(DONT_USE_CELLS)
+set swapped 0
+for {set round 1} {$round <= 8} {incr round} {
+  set cells [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max $::env(TOP_ECO_SETUP_MARGIN) -sort_by_slack] {
+    foreach point [get_property $path points] {
+      dict set cells [get_full_name [get_cells -of_objects [get_property $point pin]]] 1
+    }
+  }
+  set count 0
+  foreach instance [dict keys $cells] {
+    incr count [swap_to_lvt $instance]
+  }
+  incr swapped $count
+  if {!$count} {
+    break
+  }
+}
+with_output_to_variable violators { report_check_types -max_slew -violators }
+foreach {line instance} [regexp -all -inline -line {^(\S+)/\S+\s+[\d.]+\s+[\d.]+\s+-[\d.]+} $violators] {
+  incr swapped [swap_to_lvt $instance]
+}
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set slew [sta::max_slew_violation_count]
+set capacitance [sta::max_capacitance_violation_count]
+utl::info FLW 948 [format "After %d swaps to LVT: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations." \
+  $swapped $setup $hold $slew $capacitance]
+if {$setup >= $::env(TOP_ECO_SETUP_MARGIN) && $hold >= $::env(TOP_ECO_HOLD_MARGIN) && $slew == 0 && $capacitance == 0} {
+  utl::info FLW 949 "The swaps meet every margin, so the routing is kept as it is."
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  exit
+}
+
 # Every cell's place and master, and every net's pins, before the edits
 proc snapshot {} {
   set cells [dict create]

@@ -85,9 +85,9 @@ top-report:
 
 # Skew, insertion delay and the port registers against the mean arrival,
 # with the feeder and record buses, on the final database of the routed
-# top (base variant) by default
+# top after its ECO by default
 TOP_CLOCK_STAGE   ?= 6_final
-TOP_CLOCK_VARIANT ?= base
+TOP_CLOCK_VARIANT ?= eco
 top-clock-report:
 	$(TOP_ORFS) run FLOW_VARIANT=$(TOP_CLOCK_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lagoon_ddc/clock_report.tcl \
 	  RUN_LOG_NAME_STEM=top_clock_$(TOP_CLOCK_STAGE) TOP_REPORT_STAGE=$(TOP_CLOCK_STAGE)
@@ -132,14 +132,14 @@ $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_1_fill.odb
 # ---------------------------------------------------------------------------
 # Sign-off
 # ---------------------------------------------------------------------------
-# The whole run on the routed top, which takes about an hour. The ECO
-# variant is read with TOP_SIGNOFF_VARIANT=eco once its routing completes.
-TOP_SIGNOFF_VARIANT ?= base
+# The whole run on the routed top after its ECO, which takes about an
+# hour. TOP_SIGNOFF_VARIANT=base reads the routed top before the ECO.
+TOP_SIGNOFF_VARIANT ?= eco
 top-signoff: $(if $(filter eco,$(TOP_SIGNOFF_VARIANT)),top-eco,top-final)
 	signoff run signoff/lagoon_ddc.toml -D variant=$(TOP_SIGNOFF_VARIANT) -j $(TOP_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/lagoon_ddc
 
-# A picture of the routed top from its GDS, the base variant's by default
-TOP_LAYOUT_VARIANT ?= base
+# A picture of the routed top from its GDS, the ECO variant's by default
+TOP_LAYOUT_VARIANT ?= eco
 top-layout-png:
 	$(PYTHON_EXE) scripts/layout_png.py $(TOP_WORK)/results/asap7/lagoon_ddc/$(TOP_LAYOUT_VARIANT)/6_final.gds doc/layout.png
 
