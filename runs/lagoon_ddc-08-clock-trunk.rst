@@ -231,19 +231,68 @@ untouched pin:
    [ERROR DRT-1231] Pin gen_lane\[3\].u_lb_unit/current_word\[55\]$_DFF_P_/SI does not have access point
    [INFO FLW-0939] Attempt 2 of detailed_route stopped with DRT-1231; unrouted 1 nets of its pins (gen_lane\[3\].u_lb_unit/_075_) and routing again.
 
-A third attempt was stopped unfinished. Unrouting one net at a time moves
-the stop to another scan pin and costs a whole pass each time, so the
-sign-off configuration, ``make signoff`` and the hand-off views read the
-base variant. The next attempt is to remove every signal wire and route
-again from the kept guides, which ``signoff help closing`` reports at
-20 minutes for a smaller ASAP7 block and which would take close to the
-two hours of a full detailed route here.
+A third attempt was stopped unfinished: unrouting one net at a time moves
+the stop to another scan pin and costs a whole pass each time. This was
+the third approach to DRT-1231, after unrouting every net within 2 um of
+a changed cell and keeping a free site beside each moved cell (run 07).
+
+The repair itself needed no new cell. Its setup fix was four threshold
+voltage swaps, and ASAP7's RVT and LVT cells share their layout, so the
+ECO stage now first swaps every RVT cell on a path below the setup margin,
+and every RVT driver of a pin over the slew limit, to its LVT twin, and
+keeps the routing when that meets every margin:
+
+.. code-block:: text
+
+   [INFO FLW-0931] Routed top: worst setup -27.8 ps, worst hold 7.2 ps, setup TNS -84.5 ps, 1 slew and 0 capacitance violations.
+   [INFO FLW-0948] After 26 swaps to LVT: worst setup 9.7 ps, worst hold 7.2 ps, 0 slew and 0 capacitance violations.
+   [INFO FLW-0949] The swaps meet every margin, so the routing is kept as it is.
+
+The ECO variant then went through the final report and the GDS merge
+(``make top-eco``, 3 minutes), with no detailed routing pass, so DRT-1231
+does not arise. A miss that needs new cells would still take the routing
+pass and its retries.
+
+The whole run of the ECO variant with ``--record`` signs the top off:
+
+.. code-block:: text
+
+   signoff run signoff/lagoon_ddc.toml -D variant=eco -j 14 --record   (commit 2c03bd5)
+   PASS  slack        ...
+   PASS  electrical   ...
+   PASS  clocks       ...
+   PASS  drc          3 of 3 items passed, 1661 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS lagoon_ddc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+========================================  ==================  ==================
+Figure (sign-off)                         run 08, base        run 08, ECO
+========================================  ==================  ==================
+setup WNS, SS / TT / FF                   -27.8 / +134.2 /    +9.7 / +141.6 /
+                                          +200.6 ps           +205.1 ps
+hold WNS, SS / TT / FF                    +35.6 / +19.0 /     +35.6 / +19.0 /
+                                          +7.2 ps             +7.2 ps
+slew over the 320 ps limit, SS            1 pin, 323.6 ps     none
+clock skew / latency, SS                  44.0 / 493.0 ps     44.0 / 493.0 ps
+port registers from the mean              22.0 ps             22.0 ps
+clock slew, TT                            39.5 ps             39.5 ps
+IR drop VDD                               1.64%               1.64%
+power, workload at TT                     90.8 mW             90.8 mW
+========================================  ==================  ==================
+
+On the ECO variant the scan shift simulation passes all 17 chains, the
+level targets pass, the clock report puts every port register inside its
+window, and flat timing misses only at the tile crossing above:
+
+.. code-block:: text
+
+   mode   corner   flat setup    flat hold    top setup     top hold
+   func   SS            -14.5         31.4          9.7         35.6
+   func   FF            163.2          7.2        204.8          7.2
 
 Not checked in this run
 =======================
 
-* No sign-off run of the ECO variant, so the setup and slew repair is
-  shown on the flow's extraction only (+0.3 ps, no slew violation).
 * The hold buffers that the repair after the tree put on the pixel input
   paths stay, although on the routed top the stream feeder's registers
   lie 13.8 to 19.0 ps before the mean arrival; hold at those port

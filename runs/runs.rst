@@ -140,3 +140,12 @@ Figures before clock tree synthesis rest on ideal clocks.
      - 0
      - 0 (drc pass)
      - 3,967
+   * - lagoon_ddc-08-clock-trunk (ECO)
+     - 2c03bd5
+     - ECO by threshold-voltage swaps, whole sign-off, SIGNOFF PASS (recorded)
+     - +9.7
+     - 0
+     - +7.2
+     - 0
+     - 0 (drc pass)
+     - 3,967

@@ -29,8 +29,8 @@ lagoon_ddc,exceptions,8
 lagoon_ddc,hold_slack_ns,0.007238
 lagoon_ddc,max_delays_ns,0.889
 lagoon_ddc,period_ns,0.889
-lagoon_ddc,power_mw,90.7636
-lagoon_ddc,setup_slack_ns,-0.027824
+lagoon_ddc,power_mw,90.7638
+lagoon_ddc,setup_slack_ns,0.009713
 lagoon_ddc,synth_cells,20252
 lagoon_ddc,throughput_gpixel_s,8.99888
 lagoon_ddc,timed_endpoints,26062
