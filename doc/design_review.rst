@@ -151,12 +151,12 @@ the failing case, the fix and the run that covers it.
      - The routed top missed setup by 28.3 ps on the record merge and had 45 pins over the 320 ps slew limit, up to 729 ps at 45 fF.
      - medium
      - Repair in placement and after global routing keeps a 20% slew and capacitance margin. The trunk brings the mean arrival from 643 to 500 ps at the clock tree, so less of each path's clock is derated.
-     - ``slack`` and ``electrical`` checks of the routed top before its ECO: setup -27.8 ps on 5 endpoints (28 in run 07), 1 pin at 323.6 ps (45 up to 729 ps); hold met at every corner (run lagoon_ddc-08); still open
+     - ``slack`` and ``electrical`` checks: before the ECO setup -27.8 ps on 5 endpoints (28 in run 07) and 1 pin at 323.6 ps (45 up to 729 ps); after the ECO's 26 threshold-voltage swaps both pass, with the whole run's SIGNOFF PASS (run lagoon_ddc-08)
    * - C6
      - The ECO's detailed routing stopped with DRT-1231 on the SE pin of a flop that the ECO had not touched.
      - medium
-     - On DRT-1231 the ECO stage removes the wires of the nets of the pins named in its log and routes again, at most four times.
-     - ECO of runs lagoon_ddc-07 and -08: the retry gets past each named pin, but the stop recurs on other untouched scan pins (SE, then SI) in later iterations; still open
+     - On DRT-1231 the ECO stage removes the wires of the nets of the pins named in its log and routes again, at most four times. Before any routing it swaps RVT cells on failing paths and slew drivers to their LVT twins, which share the layout.
+     - ECO of runs lagoon_ddc-07 and -08: the retry gets past each named pin, but the stop recurs on other untouched scan pins (SE, then SI); the ECO stage now swaps threshold voltages first and keeps the routing when that meets every margin, which run 08 did. A routing ECO is still exposed
    * - C7
      - The coefficient loop holds F1 at +27.6 ps while F2 and F3 hold +147 and +165 ps.
      - low

@@ -17,11 +17,12 @@ as macros inside it, with the ten SRAMs in the spine between the two tile
 rows.
 
 The figures below name the run that made them. The top's figures are
-those of run lagoon_ddc-08, taken on its routed database before the ECO
-(base variant), whose whole sign-off run was recorded at commit 20b57c4.
+those of run lagoon_ddc-08, whose ECO variant was signed off by a whole
+run recorded at commit 2c03bd5. The ECO changed only threshold voltages,
+so the clock, power and layout figures taken on its routed database
+before the ECO (base variant, recorded at commit 20b57c4) hold for it.
 The tile's figures are those of run ddc_tile-03 (commit cd8f853), signed
-off again at commit 20b57c4. They will be renewed once the top's ECO
-variant has its own sign-off run.
+off again at commit 20b57c4.
 
 2 Outline and pins
 ==================
@@ -249,19 +250,18 @@ and every pattern comes out after exactly its chain length.
 =============================
 
 The figures below are those of the last whole sign-off run of each level,
-with ``--record`` (runs lagoon_ddc-08 and ddc_tile-03, both at commit
-20b57c4). Setup is at SS and hold at FF unless stated, with the derates
-and uncertainty of section 3.
+with ``--record``: run lagoon_ddc-08's ECO variant at commit 2c03bd5 and
+ddc_tile-03's database at commit 20b57c4. Setup is at SS and hold at FF
+unless stated, with the derates and uncertainty of section 3.
 
 ============================  ==================================  ==================
-Figure                        Top (lagoon_ddc-08, base)           Tile (ddc_tile-03)
+Figure                        Top (lagoon_ddc-08, ECO)            Tile (ddc_tile-03)
 ============================  ==================================  ==================
-verdict                       SIGNOFF FAIL (``levels``), open:    SIGNOFF PASS
-                              ``slack``, ``electrical``
-setup WNS, functional         -27.8 ps (5 endpoints)              +27.6 ps
+verdict                       SIGNOFF PASS (29 checks)            SIGNOFF PASS
+setup WNS, functional         +9.7 ps                             +27.6 ps
 hold WNS                      +7.2 ps (FF), +35.6 ps (SS)         +9.9 ps
 setup WNS, scan shift         +454.2 ps                           +2,274.5 ps
-slew over the Liberty limit   1 pin, 323.6 ps                     0
+slew over the Liberty limit   0                                   0
 port registers from the mean  22.0 ps (limit 44.45 ps)            18.4 ps
 clock slew at TT              39.5 ps (limit 60 ps)               35.7 ps
 IR drop VDD / VSS             1.64% / 1.53%                       0.18% / 0.21%
@@ -272,28 +272,24 @@ throughput                    8 pixels per cycle                  not applicable
 pixel-to-record latency       14 cycles at most                   not applicable
 ============================  ==================================  ==================
 
-The top's recorded run failed ``levels`` only because the tile's own
-sign-off run had gone stale when the record merge changed the RTL list
-that it reads. The tile's run was made again at commit 20b57c4 with the
-same verdict, after which ``levels`` alone passes on the top.
+Before its ECO, the routed top missed setup by 27.8 ps on 5 endpoints of
+the record merge and one slew limit by 3.6 ps; 26 swaps of RVT cells to
+their LVT twins closed both without touching the routing.
 
 Flat timing of the routed top with the routed tile (``make
-checks-flat-timing`` on run lagoon_ddc-08, base variant, with both levels'
-sign-off SPEF and every loaded driver annotated) reads setup -28.5 ps at
-SS on the record merge, within 0.7 ps of the top alone, and hold +7.2 ps
-at FF, the same as the top alone. Its worst tile crossing is -14.5 ps at
-SS into ``u_tile_0/scan_in[1]`` (section 9).
+checks-flat-timing`` on run lagoon_ddc-08's ECO variant, every loaded
+driver annotated) reads hold +7.2 ps at FF, the same as the top alone,
+and setup -14.5 ps at SS on one tile crossing, into
+``u_tile_0/scan_in[1]``, where the top alone reads +58.6 ps (section 9).
 
 9 Views
 =======
 
 ``make handoff`` writes every view into ``build/handoff/`` from the final
 databases that sign-off reads: the tile's ECO variant and the top's
-variant named in its sign-off configuration, the routed database before
-its ECO (base variant), since the ECO variant's detailed routing stops
-with DRT-1231 (run lagoon_ddc-08). ``make handoff`` wrote all 15 views
-from that database and the signed-off tile (0 of 15 missing or empty,
-commit a5b22a8). ``HANDOFF_TILE_ODB`` and
+variant named in its sign-off configuration, the ECO variant of run
+lagoon_ddc-08. ``make handoff`` wrote all 15 views from it and the
+signed-off tile (0 of 15 missing or empty, commit d988fe1). ``HANDOFF_TILE_ODB`` and
 ``HANDOFF_TOP_ODB`` name other databases. The target lists each view with
 its size, and fails if a view is missing, empty or does not name its
 design.
@@ -368,25 +364,13 @@ of the top.
 10 Not checked
 ==============
 
-The top is not signed off. The items below are open in the sign-off
-pending list, failed in the recorded run, or are not covered by any
-check.
+Both levels are signed off. The items below are not covered by the
+sign-off command, or are open in the project's own checks.
 
-* On the routed top before its ECO (run lagoon_ddc-08), setup misses by
-  -27.8 ps at SS on 5 endpoints of the record merge (TNS -82.4 ps), and
-  one pin exceeds the 320 ps slew limit at SS (323.6 ps). Both are open in
-  the pending list. Hold is met at every corner. The ECO stage meets both
-  on the flow's extraction, but its detailed routing stops with DRT-1231
-  on pins of nets that it did not touch, so the ECO variant has no
-  sign-off run.
-* The recorded run of the top ended in SIGNOFF FAIL on ``levels``, which
-  read the tile's stale sign-off run. The tile's run has since been made
-  again and ``levels`` alone passes, but no whole run of the top has been
-  recorded since.
-* Flat timing misses by -28.5 ps at SS on the record merge, the top's own
-  miss. Its worst tile crossing is -14.5 ps at SS into
+* Flat timing misses by -14.5 ps at SS on one tile crossing, into
   ``u_tile_0/scan_in[1]``, where the tile's view is 73.1 ps optimistic
-  (run lagoon_ddc-08, section 9).
+  (run lagoon_ddc-08, section 9). The chip's own timing of this block
+  should allow the margins of section 9 at the tile boundary.
 * The hand-off views have not been read back by a chip flow. No check
   compares the block's
   timing models with flat timing, and the models' clock-tree-path values
