@@ -16,15 +16,23 @@ set block [ord::get_db_block]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(TOP_ECO_SPEF)
 }
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set slew [sta::max_slew_violation_count]
-set capacitance [sta::max_capacitance_violation_count]
+# Worst setup and hold in ps and the slew and capacitance violations, and
+# whether they meet the ECO's margins
+proc figures {} {
+  return [list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+proc margins_met {setup hold slew capacitance} {
+  return [expr {$setup >= $::env(TOP_ECO_SETUP_MARGIN) && $hold >= $::env(TOP_ECO_HOLD_MARGIN)
+                && $slew == 0 && $capacitance == 0}]
+}
+
+lassign [figures] setup hold slew capacitance
 utl::info FLW 931 [format "Routed top: worst setup %.1f ps, worst hold %.1f ps, setup TNS %.1f ps, %d slew and %d capacitance violations." \
   $setup $hold [sta::time_sta_ui [sta::total_negative_slack_cmd max]] $slew $capacitance]
 
 # Nothing to repair: the routed database passes through as it is
-if {$setup >= $::env(TOP_ECO_SETUP_MARGIN) && $hold >= $::env(TOP_ECO_HOLD_MARGIN) && $slew == 0 && $capacitance == 0} {
+if {[margins_met $setup $hold $slew $capacitance]} {
   utl::info FLW 932 "Nothing below the ECO margins, the routed top is taken as it is."
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   exit
@@ -41,7 +49,13 @@ proc lvt_twin {name} {
   return [regsub {_ASAP7_75t_R$} $name {_ASAP7_75t_L}]
 }
 proc swap_to_lvt {instance} {
+  # Clock cells stay as they are, so that the tree keeps its balance
   set cell [get_cells $instance]
+  foreach iterm [[sta::sta_to_db_inst $cell] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
   set master [lindex [split [get_full_name [get_lib_cells -of_objects $cell]] /] end]
   set twin [lvt_twin $master]
   if {$twin eq $master || [[ord::get_db] findMaster $twin] eq "NULL"} {
@@ -70,17 +84,20 @@ for {set round 1} {$round <= 8} {incr round} {
     break
   }
 }
+# Drivers of the pins over their slew limit, from the violator report,
+# which must name as many pins as the count
 with_output_to_variable violators { report_check_types -max_slew -violators }
-foreach {line instance} [regexp -all -inline -line {^(\S+)/\S+\s+[\d.]+\s+[\d.]+\s+-[\d.]+} $violators] {
+set drivers [regexp -all -inline -line {^(\S+)/\S+\s+[\d.]+\s+[\d.]+\s+-[\d.]+} $violators]
+if {[llength $drivers] / 2 != [sta::max_slew_violation_count]} {
+  error "eco.tcl: the slew report names [expr {[llength $drivers] / 2}] pins, not [sta::max_slew_violation_count]"
+}
+foreach {line instance} $drivers {
   incr swapped [swap_to_lvt $instance]
 }
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set slew [sta::max_slew_violation_count]
-set capacitance [sta::max_capacitance_violation_count]
+lassign [figures] setup hold slew capacitance
 utl::info FLW 948 [format "After %d swaps to LVT: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations." \
   $swapped $setup $hold $slew $capacitance]
-if {$setup >= $::env(TOP_ECO_SETUP_MARGIN) && $hold >= $::env(TOP_ECO_HOLD_MARGIN) && $slew == 0 && $capacitance == 0} {
+if {[margins_met $setup $hold $slew $capacitance]} {
   utl::info FLW 949 "The swaps meet every margin, so the routing is kept as it is."
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   exit
