@@ -140,6 +140,15 @@ Figures before clock tree synthesis rest on ideal clocks.
      - 0
      - 0 (drc pass)
      - 3,967
+   * - ddc_tile-03-hold-margin (sign-off again)
+     - 20b57c4
+     - whole sign-off of the same database after the RTL list changed, SIGNOFF PASS (recorded)
+     - +27.6
+     - 0
+     - +9.9
+     - 0
+     - 0 (drc pass)
+     - 3,108
    * - lagoon_ddc-08-clock-trunk (ECO)
      - 2c03bd5
      - ECO by threshold-voltage swaps, whole sign-off, SIGNOFF PASS (recorded)

@@ -69,7 +69,7 @@ made from. Figures before detailed routing are estimates.
 | Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed, recorded in `runs/signoff.csv` | lagoon_ddc-08 (ECO), 2c03bd5 |
 | Flat timing across the hierarchy | 0 | setup -14.5 ps at SS into `u_tile_0/scan_in[1]` (the top alone reads +58.6 ps there, +9.7 ps worst), hold +7.2 ps at FF; every loaded driver annotated | `make checks-flat-timing` on lagoon_ddc-08 (ECO), 2c03bd5 |
 | Scan shift simulation | every chain shifts | 17 chains of 103 to 1,527 flops pass | `make checks-scan-sim` on lagoon_ddc-08, 2c03bd5 |
-| Four-state reset simulation | no unknown control output | 36 outputs known over 391 samples | `make checks-xprop-sim`, 2c03bd5 |
+| Four-state reset simulation | no unknown control output | 36 outputs known over 391 samples | `make checks-xprop-sim`, 20b57c4 |
 | Tile size | 22,000 cells planned | 22,090 at synthesis, `TAPS` = 9 | ddc_tile-00, 4336b1b |
 | Top size | 12,000 cells planned, at most 24,000 | 20,252 at synthesis, by unit in the specification's section 13.1 | lagoon_ddc-08, 2c03bd5 |
 | SLVT share | at most 32% per level | tile 15.6%, top 0% (routed) | `make checks-level-targets`, 2c03bd5 |
