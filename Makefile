@@ -39,15 +39,64 @@ include flow/handoff.mk
 # ---------------------------------------------------------------------------
 # Both levels from a clean checkout to GDS, then sign-off and own checks
 # ---------------------------------------------------------------------------
-# The tile is signed off first, since the top's levels check reads its run.
-# Both runs are recorded in runs/signoff.csv.
+# Steps that share no build folder and read none of each other's results
+# run side by side, each with a pinned thread count: the top's synthesis
+# and the four-state simulation beside the tile's flow, the tile's sign-off
+# and scan simulation beside the top's flow, and the top's checks beside
+# its sign-off. Flat timing and the hand-off views read sign-off's
+# extraction, so they come last. The tile is signed off before the top,
+# whose levels check reads its run. Both runs are recorded in
+# runs/signoff.csv. build/steps/steps.txt gives each step's time and peak
+# memory, and memory.txt the machine's memory in use.
+SIGNOFF_JOBS  ?= 4
+STEPS         := $(BUILD)/steps
+step           = scripts/step.sh $(STEPS) $(1) $(MAKE) --no-print-directory $(2)
+
+.PHONY: step-tile-flow step-top-synth step-xprop step-tile-views step-tile-signoff step-tile-scan \
+        step-top-flow step-top-signoff step-top-scan step-top-levels step-top-clock step-top-hold step-flat-timing \
+        step-handoff signoff-steps
+
 signoff:
-	$(MAKE) --no-print-directory tile-eco
-	$(MAKE) --no-print-directory tile-abstract
-	$(MAKE) --no-print-directory tile-signoff SIGNOFF_ARGS=--record
-	$(MAKE) --no-print-directory top-eco
-	$(MAKE) --no-print-directory top-signoff SIGNOFF_ARGS=--record
-	$(MAKE) --no-print-directory checks
+	@rm -rf $(STEPS) && mkdir -p $(STEPS)
+	@scripts/memory_watch.sh $(STEPS)/memory.txt & watcher=$$!; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) signoff-steps; status=$$?; \
+	kill $$watcher; cat $(STEPS)/steps.txt; \
+	awk '$$2 > peak {peak = $$2} END {printf "signoff: peak memory in use %.1f GB\n", peak / 1024}' $(STEPS)/memory.txt; \
+	exit $$status
+
+signoff-steps: step-xprop step-tile-scan step-top-scan step-top-levels step-top-clock step-top-hold step-flat-timing step-handoff
+
+step-tile-flow:
+	$(call step,tile-flow,tile-eco TILE_CORES=8)
+step-top-synth:
+	$(call step,top-synth,top-synth TOP_CORES=10)
+step-xprop:
+	$(call step,xprop-sim,checks-xprop-sim)
+
+step-tile-views: step-tile-flow
+	$(call step,tile-views,tile-abstract TILE_CORES=8 TILE_BUILT=1)
+step-tile-signoff: step-tile-flow
+	$(call step,tile-signoff,tile-signoff TILE_BUILT=1 TILE_SIGNOFF_JOBS=4 SIGNOFF_ARGS=--record)
+step-tile-scan: step-tile-flow
+	$(call step,tile-scan-sim,checks-scan-sim SCAN_LEVELS=ddc_tile)
+
+step-top-flow: step-top-synth step-tile-views
+	$(call step,top-flow,top-eco TOP_CORES=10)
+step-top-signoff: step-top-flow step-tile-signoff
+	$(call step,top-signoff,top-signoff TOP_BUILT=1 TOP_CORES=12 SIGNOFF_ARGS=--record)
+step-top-scan: step-top-flow
+	$(call step,top-scan-sim,checks-scan-sim SCAN_LEVELS=lagoon_ddc)
+step-top-levels: step-top-flow
+	$(call step,level-targets,checks-level-targets)
+step-top-clock: step-top-flow
+	$(call step,clock-report,top-clock-report TOP_CORES=2)
+step-top-hold: step-top-flow
+	$(call step,port-hold,top-port-hold TOP_CORES=2)
+
+step-flat-timing: step-top-signoff
+	$(call step,flat-timing,checks-flat-timing)
+step-handoff: step-top-signoff
+	$(call step,handoff,handoff)
 
 # Small picture of the routed tile for the README, from the flow's own
 # routing image of the final stage (ImageMagick)

@@ -505,6 +505,18 @@ supply pins on M6. The top routes signals on M1 to M7 and carries power on
 M8 and M9. The static IR drop of 3% per rail is shared as 0.8% inside a
 tile and 2.2% from the bumps to the tile pins and spine cells.
 
+The top is timed through the tile's SS and FF timing models, which are
+also hand-off views. At every tile crossing of the routed top they may be
+at most 5 ps optimistic against flat timing of both levels with every
+net's extraction, for setup and hold in func and shift modes. The models
+carry the tile's derates in their checks and take setup at an input slew
+of 90 ps at SS and 60 ps at FF, which they declare as each input's
+maximum transition, so that the top's repair keeps every tile input
+within it. The clock pin is characterised at 45 ps at SS and 25 ps at FF,
+the slews of the top's column nodes. Each output has a second, earlier
+clock arc for its earliest arrival, since the model's own arc follows the
+latest. Setup checks and the later arcs carry 5 ps of model margin.
+
 The sizes below are derived from trial synthesis in section 13.
 
 13 Trial synthesis and sizes

@@ -23,9 +23,9 @@ checks:
 # ---------------------------------------------------------------------------
 # Checks on the latest database of each level
 # ---------------------------------------------------------------------------
+SCAN_LEVELS ?= ddc_tile lagoon_ddc
 checks-scan-sim:
-	$(PYTHON) scripts/scan_sim.py ddc_tile
-	$(PYTHON) scripts/scan_sim.py lagoon_ddc
+	for level in $(SCAN_LEVELS); do $(PYTHON) scripts/scan_sim.py $$level || exit 1; done
 
 checks-xprop-sim:
 	scripts/xprop_sim.sh
@@ -57,12 +57,15 @@ checks-selftest:
 	@grep "^xprop-sim: FAIL" $(CHECKS_BAD)/xprop_sim.log
 
 	@tclsh tests/cases/flat_timing_bad/drop_net.tcl $(BUILD)/ddc_tile/results/asap7/ddc_tile/eco/6_final.spef $(CHECKS_BAD)/flat_spef/SS.spef
+	@tclsh tests/cases/flat_timing_bad/optimistic_view.tcl $(BUILD)/ddc_tile/abstract $(CHECKS_BAD)/flat_views
 	@if FLAT_MODES=func FLAT_CORNERS=SS FLAT_EXTRA_SDC=$(abspath tests/cases/flat_timing_bad/late_capture.sdc) \
 	    FLAT_TILE_PARASITICS=$(abspath $(CHECKS_BAD))/flat_spef FLAT_WORK=$(abspath $(CHECKS_BAD))/flat_timing \
+	    TOP_TILE_VIEWS=$(abspath $(CHECKS_BAD))/flat_views \
 	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECKS_BAD)/flat_timing.log 2>&1; then \
-	  echo "checks-selftest: flat-timing passed a negative setup slack and a net without parasitics"; exit 1; fi
+	  echo "checks-selftest: flat-timing passed a negative setup slack, a net without parasitics and an optimistic view"; exit 1; fi
 	@grep "^MISS  func SS setup slack is -" $(CHECKS_BAD)/flat_timing.log
 	@grep "^MISS  flat_func_SS: 8 loaded drivers have no parasitics" $(CHECKS_BAD)/flat_timing.log
+	@grep -m 1 "^MISS  func SS setup: the view is [0-9.]* ps optimistic at u_tile_[0-7]/col_eval " $(CHECKS_BAD)/flat_timing.log
 
 	@LEVEL_TILE_ODB=$(CHECKS_TILE_RESULTS)/3_place.odb LEVEL_TOP_ODB=$(CHECKS_TOP_RESULTS)/3_place.odb \
 	  LEVEL_BAD_TILE=$(CHECKS_BAD)/level_tile.odb LEVEL_BAD_TOP=$(CHECKS_BAD)/level_top.odb \

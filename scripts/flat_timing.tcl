@@ -160,72 +160,54 @@ if {[setting FLAT_ROLE ""] eq "time"} {
   report_checks -path_delay min -digits 1
   puts "flat-timing-result [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]"
 
-  # Worst paths across a tile's pins
-  # The flat run names the tile pin that its worst setup and hold paths into
-  # and out of a tile cross. The run of the top alone then times the same
-  # pins through the tile's view.
-  if {[setting FLAT_BOUNDARY ""] eq ""} {
-    set pins {input {} output {}}
-    foreach tile $tiles {
-      foreach pin [get_pins -of_objects [get_cells $tile]] {
-        set direction [get_property $pin direction]
-        if {[get_property $pin name] ne "clk" && [dict exists $pins $direction]} {
-          dict lappend pins $direction $pin
-        }
+  # Slack at every tile crossing
+  # Every path across a tile's edge runs through the leaf pins of the
+  # crossing's net on the far side: inside the tile for an input, outside
+  # it for an output. The top alone times an input at the tile's own pin.
+  set alone [expr {$::env(FLAT_TILE_SPEF) eq ""}]
+  set file [open $::env(FLAT_CROSSINGS) w]
+  foreach tile $tiles {
+    foreach pin [get_pins -of_objects [get_cells $tile]] {
+      set name [get_full_name $pin]
+      set direction [get_property $pin direction]
+      if {[get_property $pin name] eq "clk" || $direction ni {input output}} {
+        continue
       }
-    }
-    foreach {side delay} {setup max hold min} {
-      foreach direction {input output} {
-        set end [lindex [find_timing_paths -path_delay $delay -through [dict get $pins $direction] -group_path_count 1] 0]
-        if {$end eq "" || ![$end is_check]} {
-          continue
-        }
-        # The path's pins run from its end back to its clock. The data
-        # crosses the tile's edge where the tile of a pin changes.
-        set path [lmap pin [[$end path] pins] {get_full_name $pin}]
-        set inner [lindex [split [lindex $path 0] /] 0]
-        set outer 1
-        if {[lsearch -exact $tiles $inner] < 0} {
-          set outer 0
-        }
-        for {set index 1} {$index < [llength $path]} {incr index} {
-          set here [lindex [split [lindex $path $index] /] 0]
-          if {($outer && $here ne $inner) || (!$outer && [lsearch -exact $tiles $here] >= 0)} {
-            break
-          }
-        }
-        set tile [expr {$outer ? $inner : [lindex [split [lindex $path $index] /] 0]}]
-        set outside [lindex $path [expr {$outer ? $index : $index - 1}]]
-        set crossing ""
-        foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $outside]]] {
-          if {[get_property $pin is_hierarchical] && [string match $tile/* [get_full_name $pin]]} {
-            set crossing [get_full_name $pin]
-            break
-          }
-        }
-        if {$crossing ne ""} {
-          puts [format "flat-timing-boundary %s %s %s %.2f %s" $side $direction $crossing \
-            [sta::time_sta_ui [$end slack]] [get_full_name [$end pin]]]
-          report_checks -path_delay $delay -through [get_pins $outside] -to [$end pin] \
-            -format full_clock_expanded -fields {slew cap input_pins} -digits 2
-        }
-      }
-    }
-  } else {
-    foreach {side direction crossing} $::env(FLAT_BOUNDARY) {
-      set delay [dict get {setup max hold min} $side]
-      if {$direction eq "input"} {
-        set end [lindex [find_timing_paths -path_delay $delay -to [get_pins $crossing] -group_path_count 1] 0]
+      if {$direction eq "input" && $alone} {
+        set loads [list $pin]
       } else {
-        set end [lindex [find_timing_paths -path_delay $delay -through [get_pins $crossing] -group_path_count 1] 0]
+        set net [get_nets -quiet [expr {$direction eq "input" ? $name : [get_full_name [get_nets -of_objects $pin]]}]]
+        set loads {}
+        if {[llength $net]} {
+          foreach other [get_pins -quiet -of_objects $net] {
+            if {![get_property $other is_hierarchical] && [get_property $other direction] eq "input"} {
+              lappend loads $other
+            }
+          }
+          lappend loads {*}[get_ports -quiet -of_objects $net -filter "direction == output"]
+        }
       }
-      if {$end ne "" && [$end is_check]} {
-        puts [format "flat-timing-view %s %s %s %.2f" $side $direction $crossing [sta::time_sta_ui [$end slack]]]
-        report_checks -path_delay $delay [expr {$direction eq "input" ? "-to" : "-through"}] [get_pins $crossing] \
-          -format full_clock_expanded -fields {slew cap input_pins} -digits 2
+      set slacks {}
+      foreach property {slack_max slack_min} {
+        set worst INF
+        foreach load $loads {
+          set value [get_property $load $property]
+          if {$value ne "INF" && ($worst eq "INF" || $value < $worst)} {
+            set worst $value
+          }
+        }
+        lappend slacks $worst
       }
+      set slew 0
+      foreach load $loads {
+        if {![catch {get_property $load slew_max} value] && [string is double -strict $value] && $value > $slew} {
+          set slew $value
+        }
+      }
+      puts $file [list $name $direction [llength $loads] {*}$slacks $slew]
     }
   }
+  close $file
   exit 0
 }
 
@@ -369,10 +351,14 @@ set view_of {SS ss FF ff}
 set misses {}
 set bare 0
 set rows {}
-set crossings {}
+set errors {}
 
-# One sta session; its result, boundary and annotation lines
-proc run {name corner libraries netlists top_spef tile_spef boundary} {
+# The tile's views may be optimistic by at most this much at any crossing,
+# in ps (specification, section 12)
+set bound [setting FLAT_VIEW_BOUND 5.0]
+
+# One sta session; its result and annotation lines, and its crossings
+proc run {name corner libraries netlists top_spef tile_spef} {
   set log [file join $::work $name.log]
   set ::env(FLAT_ROLE) time
   set ::env(FLAT_CORNER) $corner
@@ -380,13 +366,14 @@ proc run {name corner libraries netlists top_spef tile_spef boundary} {
   set ::env(FLAT_NETLISTS) $netlists
   set ::env(FLAT_TOP_SPEF) $top_spef
   set ::env(FLAT_TILE_SPEF) $tile_spef
-  set ::env(FLAT_BOUNDARY) $boundary
+  set ::env(FLAT_CROSSINGS) [file join $::work $name.crossings]
+  file delete $::env(FLAT_CROSSINGS)
   catch {exec sta -no_init -no_splash -exit -threads 3 [info script] >& $log}
   unset ::env(FLAT_ROLE)
   set file [open $log]
   set text [read $file]
   close $file
-  set result [dict create name $name lines $text]
+  set result [dict create name $name lines $text crossings {}]
   if {[regexp {flat-timing-result (\S+) (\S+)} $text -> setup hold]} {
     dict set result setup $setup
     dict set result hold $hold
@@ -409,6 +396,20 @@ proc run {name corner libraries netlists top_spef tile_spef boundary} {
       lappend ::misses "$name: $partial drivers have loads outside their parasitics, first $first"
     }
   }
+  if {![file exists $::env(FLAT_CROSSINGS)]} {
+    lappend ::misses "the $name run wrote no tile crossings, see $log"
+    return $result
+  }
+  set file [open $::env(FLAT_CROSSINGS)]
+  foreach line [split [string trim [read $file]] \n] {
+    if {[llength $line] != 6 || [lindex $line 2] == 0} {
+      lappend ::misses "$name: crossing line '$line' has no loads or does not parse"
+      continue
+    }
+    lassign $line pin direction count setup hold slew
+    dict set result crossings $pin [list $direction $setup $hold $slew]
+  }
+  close $file
   return $result
 }
 
@@ -433,7 +434,7 @@ foreach mode $modes {
     set top_spef [dict get $spefs $corner top]
     set tile_spef [dict get $spefs $corner tile]
 
-    set flat [run flat_${mode}_$corner $corner $corner_libraries [list $tile_netlist $top_netlist] $top_spef $tile_spef ""]
+    set flat [run flat_${mode}_$corner $corner $corner_libraries [list $tile_netlist $top_netlist] $top_spef $tile_spef]
     foreach side {setup hold} {
       if {![dict exists $flat $side]} {
         continue
@@ -445,35 +446,42 @@ foreach mode $modes {
         lappend misses [format "$mode $corner $side slack is %.1f ps" $value]
       }
     }
-    set boundary {}
-    set flat_crossing {}
-    foreach {-> side direction pin slack end} [regexp -all -inline -line \
-        {^flat-timing-boundary (\S+) (\S+) (\S+) (\S+) (.*)$} [dict get $flat lines]] {
-      lappend boundary $side $direction $pin
-      dict set flat_crossing $side,$direction [list $pin $slack $end]
-    }
 
-    # The top alone, with the tile's own timing view
+    # The top alone, with the tile's own timing view, at every crossing.
+    # A crossing that flat timing times and the view does not is a miss.
     set view [file join $views ddc_tile_[dict get $view_of $corner].lib]
     set alone {setup n/a hold n/a}
-    if {[file exists $view]} {
-      set alone [run top_${mode}_$corner $corner [concat $corner_libraries [list $view]] [list $top_netlist] $top_spef "" $boundary]
-      set seen {}
-      foreach {-> side direction pin slack} [regexp -all -inline -line \
-          {^flat-timing-view (\S+) (\S+) (\S+) (\S+)$} [dict get $alone lines]] {
-        dict set seen $side,$direction,$pin $slack
-      }
-      dict for {key crossing} $flat_crossing {
-        lassign $crossing pin slack end
-        lassign [split $key ,] side direction
-        set top_slack "no path"
-        set gap "n/a"
-        if {[dict exists $seen $side,$direction,$pin]} {
-          set top_slack [format "%.1f" [dict get $seen $side,$direction,$pin]]
-          set gap [format "%+.1f" [expr {$top_slack - $slack}]]
+    if {![file exists $view]} {
+      lappend misses "no $corner view of the tile in $views"
+    } else {
+      set alone [run top_${mode}_$corner $corner [concat $corner_libraries [list $view]] [list $top_netlist] $top_spef ""]
+      set compared 0
+      dict for {pin crossing} [dict get $flat crossings] {
+        lassign $crossing direction flat_setup flat_hold slew
+        if {![dict exists $alone crossings $pin]} {
+          lappend misses "$mode $corner: the top alone has no crossing $pin"
+          continue
         }
-        lappend crossings [format "%-6s %-6s %-6s %-7s %-32s %10.1f %10s %8s" $mode $corner $side \
-          [dict get {input into output "out of"} $direction] $pin $slack $top_slack $gap]
+        lassign [dict get $alone crossings $pin] -> view_setup view_hold
+        foreach side {setup hold} flat_slack [list $flat_setup $flat_hold] view_slack [list $view_setup $view_hold] {
+          if {$flat_slack eq "INF"} {
+            continue
+          }
+          incr compared
+          if {$view_slack eq "INF"} {
+            lappend misses "$mode $corner $side: the view does not time $pin, flat [format %.1f $flat_slack] ps"
+            continue
+          }
+          set error [expr {$view_slack - $flat_slack}]
+          lappend errors [list $error $mode $corner $side $direction $pin $flat_slack $view_slack $slew]
+          if {$error > $bound} {
+            lappend misses [format "%s %s %s: the view is %.1f ps optimistic at %s (flat %.1f, top %.1f)" \
+              $mode $corner $side $error $pin $flat_slack $view_slack]
+          }
+        }
+      }
+      if {!$compared} {
+        lappend misses "$mode $corner: no tile crossing was timed"
       }
     }
     lappend rows [format "%-6s %-6s %12s %12s %12s %12s" $mode $corner [figure $flat setup] [figure $flat hold] \
@@ -502,12 +510,31 @@ if {[info exists unloaded] && !$bare} {
 } elseif {$bare} {
   puts "       Loaded drivers lack parasitics in $bare of the runs, see the misses below."
 }
-if {[llength $crossings]} {
+if {[llength $errors]} {
+  set file [open [file join $work crossings.txt] w]
+  puts $file [format "%-6s %-6s %-6s %-7s %-32s %10s %10s %8s %8s" mode corner check side "tile pin" flat top view slew]
+  foreach row [lsort -real -decreasing -index 0 $errors] {
+    lassign $row error mode corner side direction pin flat_slack view_slack slew
+    set line [format "%-6s %-6s %-6s %-7s %-32s %10.1f %10.1f %+8.1f %8.1f" $mode $corner $side $direction $pin $flat_slack $view_slack $error $slew]
+    puts $file $line
+    lappend lines $line
+  }
+  close $file
   puts ""
-  puts [format "%-6s %-6s %-6s %-7s %-32s %10s %10s %8s" mode corner check path "tile pin" flat "top" "view"]
-  puts [join $crossings \n]
-  puts "       Slack in ps of the worst flat path across a tile pin, and of the top alone at the same pin."
-  puts "       View is the top's slack less the flat one, so a positive figure is optimism of the tile's view."
+  puts "Tile crossings with the most optimistic view, of [llength $errors] timed in flat and alone:"
+  puts [format "%-6s %-6s %-6s %-7s %-32s %10s %10s %8s %8s" mode corner check side "tile pin" flat top view slew]
+  puts [join [lrange $lines 0 4] \n]
+  puts ""
+  puts "Tile crossings with the least flat slack:"
+  puts [format "%-6s %-6s %-6s %-7s %-32s %10s %10s %8s %8s" mode corner check side "tile pin" flat top view slew]
+  foreach row [lrange [lsort -real -increasing -index 6 $errors] 0 4] {
+    lassign $row error mode corner side direction pin flat_slack view_slack slew
+    puts [format "%-6s %-6s %-6s %-7s %-32s %10.1f %10.1f %+8.1f %8.1f" $mode $corner $side $direction $pin $flat_slack $view_slack $error $slew]
+  }
+  puts "       Slack in ps at a tile crossing, flat and in the top alone with the tile's view. View is the"
+  puts "       top's slack less the flat one, so a positive figure is optimism of the view (bound $bound ps)."
+  puts "       Slew is the flat run's worst slew in ps at the leaf pins beyond the tile's edge."
+  puts "       Every crossing is in [file join $work crossings.txt]."
 }
 if {[llength $misses]} {
   foreach miss $misses {
@@ -520,4 +547,4 @@ if {[llength $misses]} {
   }
   exit 1
 }
-puts "flat-timing: pass, no negative flat slack and every loaded driver annotated in [llength $rows] runs"
+puts "flat-timing: pass, no negative flat slack, every loaded driver annotated and every view within $bound ps at [llength $errors] crossing checks in [llength $rows] runs"

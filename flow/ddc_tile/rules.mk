@@ -191,7 +191,9 @@ TILE_VIEW_DIR      := $(TILE_WORK)/abstract
 TILE_ABSTRACT_ODB  ?= $(TILE_FINAL_ODB)
 TILE_ABSTRACT_SPEF  = $(wildcard $(TILE_ABSTRACT_ODB:.odb=.spef))
 
-tile-abstract: $(if $(filter $(TILE_FINAL_ODB),$(TILE_ABSTRACT_ODB)),tile-eco,tile-restart)
+# TILE_BUILT=1 leaves out the flow ahead of a target, for steps that run
+# side by side once the tile is built (make signoff)
+tile-abstract: $(if $(TILE_BUILT),,$(if $(filter $(TILE_FINAL_ODB),$(TILE_ABSTRACT_ODB)),tile-eco,tile-restart))
 	@rm -f $(TILE_VIEW_DIR)/ddc_tile*
 	for corner in WC TC BC; do \
 	  $(TILE_ORFS) run CORNERS=$$corner RUN_SCRIPT=$(abspath $(TILE_FLOW_DIR)/abstract.tcl) \
@@ -219,8 +221,9 @@ tile-report: $(if $(filter $(TILE_FINAL_ODB),$(TILE_REPORT_ODB)),tile-eco,tile-r
 # Sign-off
 # ---------------------------------------------------------------------------
 # Every check on the final tile. A whole run takes a while.
-tile-signoff: tile-eco
-	signoff run signoff/ddc_tile.toml -j 8 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ddc_tile
+TILE_SIGNOFF_JOBS ?= 8
+tile-signoff: $(if $(TILE_BUILT),,tile-eco)
+	signoff run signoff/ddc_tile.toml -j $(TILE_SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ddc_tile
 
 tile-clean:
 	rm -rf $(TILE_WORK)

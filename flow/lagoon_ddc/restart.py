@@ -17,25 +17,24 @@ import time
 
 # Stage result, settings sections of config.mk, input files. A glob that
 # matches nothing is an error. A name after $ is a view given by --view,
-# and one that ends in ? may be missing.
+# and one that ends in ? may be missing without a note.
 STAGES = [
     ("base/1_1_yosys_canonicalize.rtlil", ["Synthesis"],
      ["rtl/ddc_pkg.sv", "rtl/lib/*.sv", "rtl/top/*.sv", "rtl/tile/*.sv",
       "flow/ddc_tile/clock_gate_icg.sv", "flow/lagoon_ddc/synth_keep.tcl",
       "constraints/lagoon_ddc.sdc"]),
+    # The tile's views give the slew limits of its inputs, which repair
+    # reads from the floorplan on
     ("base/2_1_floorplan.odb", ["Views of the macros", "Floorplan", "Timing at every stage"],
-     ["$TILE_LEF", "flow/lagoon_ddc/pins.tcl", "flow/lagoon_ddc/scan_swap.tcl",
-      "flow/lagoon_ddc/wire_rc.tcl"]),
+     ["$TILE_LEF", "$TILE_LIB_SS", "$TILE_LIB_FF", "flow/lagoon_ddc/pins.tcl",
+      "flow/lagoon_ddc/scan_swap.tcl", "flow/lagoon_ddc/wire_rc.tcl"]),
     ("base/2_2_floorplan_macro.odb", [], ["flow/lagoon_ddc/macros.tcl"]),
     ("base/2_3_floorplan_tapcell.odb", [], ["flow/lagoon_ddc/tapcell.tcl"]),
     ("base/2_4_floorplan_pdn.odb", [], ["flow/lagoon_ddc/pdn.tcl"]),
     ("base/3_1_place_gp_skip_io.odb", ["Placement"], []),
     ("base/3_3_place_gp.odb", [], ["flow/lagoon_ddc/scan_stitch.tcl"]),
-    # Placement reads only the tile's pin timing, which routing moves by a
-    # few ps. The tree is balanced to its insertion delay, so new views of
-    # the same LEF restart here.
     ("base/4_1_cts.odb", ["Clock tree"],
-     ["$TILE_LIB_SS", "$TILE_LIB_FF", "flow/lagoon_ddc/pre_cts.tcl",
+     ["flow/lagoon_ddc/pre_cts.tcl",
       "flow/lagoon_ddc/clock_trunk.tcl", "flow/lagoon_ddc/post_cts.tcl",
       "flow/lagoon_ddc/paths.tcl"]),
     ("base/5_1_grt.odb", ["Routing"], ["flow/lagoon_ddc/route_guard.tcl"]),
@@ -92,7 +91,11 @@ def files(pattern, root, views):
             return [(pattern[1:], path)]
         if optional:
             return []
-        sys.exit(f"restart.py: {pattern[1:]} {path} does not exist")
+        # Synthesis can run before the tile's views exist. The stages that
+        # read a missing view are keyed as such, so that they are made again
+        # once it exists, and ORFS stops on the missing file if asked for one.
+        print(f"restart.py: {pattern[1:]} {path} does not exist yet")
+        return [(pattern[1:] + " missing", os.devnull)]
     matched = sorted(glob.glob(os.path.join(root, pattern)))
     if not matched:
         sys.exit(f"restart.py: {pattern} matches no file")

@@ -25,7 +25,7 @@ TOP_ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 .PHONY: top-restart top-synth top-place top-cts top-route top-final \
-        top-report top-clock-report top-clock-bad top-bumps top-eco top-signoff \
+        top-report top-clock-report top-port-hold top-clock-bad top-bumps top-eco top-signoff \
         top-layout-png top-ci
 
 # ---------------------------------------------------------------------------
@@ -92,6 +92,12 @@ top-clock-report:
 	$(TOP_ORFS) run FLOW_VARIANT=$(TOP_CLOCK_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lagoon_ddc/clock_report.tcl \
 	  RUN_LOG_NAME_STEM=top_clock_$(TOP_CLOCK_STAGE) TOP_REPORT_STAGE=$(TOP_CLOCK_STAGE)
 
+# Hold delay cells on each input port's path at the fast corner, and
+# whether the path would meet hold without them
+top-port-hold:
+	$(TOP_ORFS) run FLOW_VARIANT=$(TOP_CLOCK_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/lagoon_ddc/port_hold.tcl \
+	  RUN_LOG_NAME_STEM=top_port_hold_$(TOP_CLOCK_STAGE) TOP_REPORT_STAGE=$(TOP_CLOCK_STAGE)
+
 # The clock check must refuse a database whose clocks are ideal
 top-clock-bad:
 	@if $(TOP_ORFS) run FLOW_VARIANT=base RUN_SCRIPT=$(CURDIR)/flow/lagoon_ddc/clock_report.tcl \
@@ -135,7 +141,8 @@ $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_1_fill.odb
 # The whole run on the routed top after its ECO, which takes about an
 # hour. TOP_SIGNOFF_VARIANT=base reads the routed top before the ECO.
 TOP_SIGNOFF_VARIANT ?= eco
-top-signoff: $(if $(filter eco,$(TOP_SIGNOFF_VARIANT)),top-eco,top-final)
+# TOP_BUILT=1 leaves out the flow ahead of it (make signoff)
+top-signoff: $(if $(TOP_BUILT),,$(if $(filter eco,$(TOP_SIGNOFF_VARIANT)),top-eco,top-final))
 	signoff run signoff/lagoon_ddc.toml -D variant=$(TOP_SIGNOFF_VARIANT) -j $(TOP_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/lagoon_ddc
 
 # A picture of the routed top from its GDS, the ECO variant's by default
