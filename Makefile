@@ -47,10 +47,14 @@ include flow/handoff.mk
 # extraction, so they come last. The tile is signed off before the top,
 # whose levels check reads its run. Both runs are recorded in
 # runs/signoff.csv. build/steps/steps.txt gives each step's time and peak
-# memory, and memory.txt the machine's memory in use.
+# memory, and memory.txt the machine's memory in use. Inside a step, make
+# runs one job at a time and stops at the first error (-j1 -S): the flow's
+# own Makefile is not safe in parallel, since its floorplan step writes
+# 2_1_floorplan.sdc without a rule, so a parallel make asks for that file
+# before the floorplan has run.
 SIGNOFF_JOBS  ?= 4
 STEPS         := $(BUILD)/steps
-step           = scripts/step.sh $(STEPS) $(1) $(MAKE) --no-print-directory $(2)
+step           = scripts/step.sh $(STEPS) $(1) $(MAKE) --no-print-directory -j1 -S $(2)
 
 .PHONY: step-tile-flow step-top-synth step-xprop step-tile-views step-tile-signoff step-tile-scan \
         step-top-flow step-top-signoff step-top-scan step-top-levels step-top-clock step-top-hold step-flat-timing \
@@ -67,7 +71,7 @@ signoff:
 signoff-steps: step-xprop step-tile-scan step-top-scan step-top-levels step-top-clock step-top-hold step-flat-timing step-handoff
 
 step-tile-flow:
-	$(call step,tile-flow,tile-eco TILE_CORES=8)
+	$(call step,tile-flow,tile-eco TILE_CORES=12)
 step-top-synth:
 	$(call step,top-synth,top-synth TOP_CORES=10)
 step-xprop:
