@@ -158,3 +158,12 @@ Figures before clock tree synthesis rest on ideal clocks.
      - 0
      - 0 (drc pass)
      - 3,967
+   * - ddc_tile-04-timing-views
+     - 802ff39
+     - timing views written again from the database of ddc_tile-03 and compared with flat timing of lagoon_ddc-08 (ECO); no database changed
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 3,108

@@ -37,8 +37,13 @@ and one slew limit by 3.6 ps, and the ECO closed both with 26
 threshold-voltage swaps that keep the routing. The project's scan shift
 simulation, four-state reset simulation and level targets pass on the
 same databases; flat timing across the hierarchy misses by 14.5 ps on one
-tile crossing, which the tile's timing views do not show (see below, and
-`signoff/pending`). The RTL is frozen at commit dddb811, with one later
+tile crossing, which the tile's timing views of run ddc_tile-03 do not
+show (see below, and `signoff/pending`). The view script was rewritten at
+commit 802ff39 so that a view is at most 5 ps optimistic at any tile
+crossing whose slew is within its limits (run ddc_tile-04, a trial on the
+existing databases); the top has not yet been built on those views, and
+the clean `make signoff` on which release 1.0 is to rest has not run end
+to end. The RTL is frozen at commit dddb811, with one later
 change listed in the specification.
 
 ## Targets and results
@@ -67,6 +72,7 @@ made from. Figures before detailed routing are estimates.
 | Top power, workload at TT | none set | 90.8 mW (SRAMs and tiles 79.2 mW) | lagoon_ddc-08 (ECO), 2c03bd5 |
 | Top outline | at most 73,500 um2 | 363.8 x 202.0 um, 73,473 um2 | lagoon_ddc-08, 2c03bd5 |
 | Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed, recorded in `runs/signoff.csv` | lagoon_ddc-08 (ECO), 2c03bd5 |
+| Tile views against flat timing | at most 5 ps optimistic at any crossing (specification, section 12) | old views: 2,299 of 3,792 crossing checks over at SS, worst 121.3 ps; new views on the same top: none over where the slew is within their limits (worst 3.9 ps SS, 0.8 ps FF), 651 SS and 385 FF over those limits | ddc_tile-04 on lagoon_ddc-08 (ECO), 802ff39 |
 | Flat timing across the hierarchy | 0 | setup -14.5 ps at SS into `u_tile_0/scan_in[1]` (the top alone reads +58.6 ps there, +9.7 ps worst), hold +7.2 ps at FF; every loaded driver annotated | `make checks-flat-timing` on lagoon_ddc-08 (ECO), 2c03bd5 |
 | Scan shift simulation | every chain shifts | 17 chains of 103 to 1,527 flops pass | `make checks-scan-sim` on lagoon_ddc-08, 2c03bd5 |
 | Four-state reset simulation | no unknown control output | 36 outputs known over 391 samples | `make checks-xprop-sim`, 20b57c4 |
@@ -86,11 +92,14 @@ made from. Figures before detailed routing are estimates.
   chain first, that scan input runs from its east-edge port across the
   die straight into the tile, and the tile's timing views are optimistic
   at their inputs, because `write_timing_model` characterises the checks
-  at an ideal input slew and leaves out the SDC's derates (traced at
-  `u_tile_7` on run 07: 28.0 and 14.2 ps). Views written at 90 ps of input
-  slew with derated margins agreed with flat timing within 0.9 ps in a
-  trial; they change the top's clock-tree inputs and wait for the next
-  build of the top. Listed in `signoff/pending`.
+  at an ideal input slew and leaves out the SDC's derates. The view script
+  of commit 802ff39 adds the derates, an input slew limit, an earlier
+  output arc and 5 ps of setup margin, and `make checks-flat-timing` now
+  fails wherever a view is more than 5 ps optimistic at any crossing
+  (run ddc_tile-04). On the top of run 08, built on the old views, 651
+  crossing checks at SS exceed the new views' slew limit; the top must be
+  built again from its floorplan on the new views. Listed in
+  `signoff/pending`.
 - The ECO's routing pass, which a miss that needs new cells still takes,
   stops with DRT-1231 (a pin without an access point) on pins of nets that
   it did not touch. Unrouting the named pin's net and routing again gets
@@ -102,10 +111,20 @@ made from. Figures before detailed routing are estimates.
   feeder's gated tree ran 16.9 ps after the mean at BC, and hold repair put
   delay cells on the pixel input paths (up to eight on `pix_ref[78]`). On
   the routed top those registers lie 13.8 to 19.0 ps before the mean, but
-  the delay cells stay (run lagoon_ddc-08 record).
-- `make signoff` from a clean checkout (about six hours) has not been run
-  end to end; the recorded runs come from stage-by-stage builds of the
-  same committed flow.
+  the delay cells stay (run lagoon_ddc-08 record). On that routed top,
+  115 of the 178 port paths with delay cells need them at FF (a pixel
+  path's slack of about +50 ps would be about -29 ps without) and 63
+  would meet hold without them (run ddc_tile-04, `make top-port-hold`).
+- `make signoff` from a clean checkout has not been run end to end; the
+  recorded runs come from stage-by-stage builds of the same committed
+  flow. It now runs independent steps side by side (tile flow beside the
+  top's synthesis, the tile's sign-off beside the top's flow, the top's
+  checks beside its sign-off) and writes each step's time and peak memory
+  to `build/steps/steps.txt`; the serial path (tile flow, views, top flow,
+  top sign-off, flat timing) is about five and a half hours by the stage
+  times of the recorded runs. A first attempt stopped
+  in the tile's floorplan because the flow's own Makefile is not safe in
+  parallel; each step's make now runs one job at a time (commit e0a3d89).
 - The four-state simulation runs on the RTL as elaborated by Yosys,
   because Icarus Verilog 13 cannot read some of the RTL's SystemVerilog
   (unpacked array parameters, variable indices into packed arrays). That
@@ -121,7 +140,9 @@ made from. Figures before detailed routing are estimates.
 
 Release 1.0 is not made. Both levels give SIGNOFF PASS, but the release
 is to rest on one clean `make signoff`, which has not been run end to
-end, and the project's flat timing still misses on one tile crossing.
+end, and the project's flat timing still misses: on one crossing by
+14.5 ps with the old views, and against the 5 ps bound at the crossings
+whose slew exceeds the new views' limits until the top is built on them.
 
 ## Tools
 
