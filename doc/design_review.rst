@@ -162,3 +162,40 @@ the failing case, the fix and the run that covers it.
      - low
      - The tile was not rebuilt, so the F1/F2 boundary stays; the stage table shows that F1's worst path starts in the window's kernel-set select and loses 13.8 ps to the clock.
      - ``make tile-analysis`` (run ddc_tile-03)
+
+5 Release review
+================
+
+The committed run records, reports, scripts and layout picture of the two
+signed-off databases (runs ddc_tile-03 and lagoon_ddc-08, ECO variant)
+were read once more, without new runs, before release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Flat timing misses by 14.5 ps at SS into ``u_tile_0/scan_in[1]``, where the top through the tile's SS view reads +58.6 ps; the views are optimistic elsewhere too (15.9 ps setup out of an output, 14.8 ps hold into an input, 11.0 ps hold out of an output).
+     - high
+     - The view script writes derated checks at a data slew of 90 ps (SS) and 60 ps (FF), that slew as each input's ``max_transition``, a 5 ps setup guard and an earlier clock-to-output arc per output; the specification bounds the views' optimism at 5 ps, and flat timing compares every crossing against that bound. The top is to be built again from its floorplan on the new views.
+     - ``make checks-flat-timing`` and its self-test (an optimistic view fails, 57.8 ps); run ddc_tile-04: no crossing within the slew limit over the bound on the top of run 08 (worst 3.9 ps SS), 651 SS crossing checks over the limit. Open until the top is built on the new views
+   * - R2
+     - ``make signoff`` runs its steps one after another and takes about six hours, with no margin within a working session.
+     - medium
+     - Independent steps run side by side with pinned thread counts; each step's make runs one job at a time, because the flow's Makefile is not safe in parallel; each step's time and peak memory are written to ``build/steps/steps.txt``.
+     - Open: not yet run end to end. A first attempt stopped in the tile's floorplan (the parallel make), which commit e0a3d89 fixed
+   * - R3
+     - Hold repair after the tree put delay cells on the pixel input paths (up to eight on ``pix_ref[78]``) from a clock estimate that ran late.
+     - medium
+     - Measured: the placement estimate of clock wire capacitance is above the routed value (0.795 of it on the pixel clock nets), so the estimate runs late; on the routed top 115 of 178 port paths with delay cells need them at FF and 63 do not.
+     - ``make top-port-hold`` on run lagoon_ddc-08 (ECO), run ddc_tile-04. Open: the spare cells stay until the repair reads a better estimate
+   * - R4
+     - The ECO's routing pass stops with DRT-1231 on scan pins that it did not touch, so an ECO that adds cells does not route.
+     - medium
+     - Not fixed; the cause (what the ECO session's pin access differs in from the main route's) is not found.
+     - Open; C6 gives the attempts

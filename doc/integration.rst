@@ -355,11 +355,19 @@ the tile chain first, ``scan_in[1]`` runs from its port on the east edge
 across the die straight into the tile, and flat timing reads -14.5 ps at
 SS where the top alone reads +58.6 ps.
 
-Views written at 90 ps of input slew with derated margins agreed with flat
-timing within 0.9 ps at the worst tile input in a trial on the database
-of run lagoon_ddc-07, but are not the views that ``make handoff`` writes.
-They change the top's clock-tree inputs, so they wait for the next build
-of the top.
+Since commit 802ff39 the view script, which ``make tile-abstract`` and
+``make handoff`` both run, writes the checks with the SDC's derates at a
+data slew of 90 ps (SS) and 60 ps (FF), that slew as ``max_transition``
+on every input but ``clk``, a 5 ps setup guard and an earlier
+clock-to-output arc per output; the specification's section 12 bounds
+the views' optimism at 5 ps. Against flat timing of the same routed top
+of run lagoon_ddc-08 (ECO variant) these views are at most 3.9 ps
+optimistic at SS and 0.8 ps at FF wherever the flat slew at the crossing
+is within the new limit, and more where it is not (651 crossing checks at
+SS, 385 at FF, on a top that was built without that limit); run
+ddc_tile-04 gives the tables. ``make checks-flat-timing`` now compares
+every crossing against the bound and fails above it. The top has not yet
+been built on these views.
 
 10 Not checked
 ==============
@@ -371,9 +379,9 @@ sign-off command, or are open in the project's own checks.
   ``u_tile_0/scan_in[1]``, where the tile's view is 73.1 ps optimistic
   (run lagoon_ddc-08, section 9). The chip's own timing of this block
   should allow the margins of section 9 at the tile boundary.
-* The hand-off views have not been read back by a chip flow. No check
-  compares the block's
-  timing models with flat timing, and the models' clock-tree-path values
-  are not the register insertion (section 3).
+* The hand-off views have not been read back by a chip flow. The tile's
+  timing models are compared with flat timing at every crossing by
+  ``make checks-flat-timing``; the top's models are not, and the models'
+  clock-tree-path values are not the register insertion (section 3).
 * SRAM timing and power rest on the kit's typical fakeram views, so every
   figure that involves them is an estimate.
