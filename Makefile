@@ -48,10 +48,11 @@ include flow/handoff.mk
 # whose levels check reads its run. Both runs are recorded in
 # runs/signoff.csv. build/steps/steps.txt gives each step's time and peak
 # memory, and memory.txt the machine's memory in use. Inside a step, make
-# runs one job at a time and stops at the first error (-j1 -S): the flow's
-# own Makefile is not safe in parallel, since its floorplan step writes
-# 2_1_floorplan.sdc without a rule, so a parallel make asks for that file
-# before the floorplan has run.
+# runs one job at a time and stops at the first error (-j1 -S), so that a
+# step does the same work in the same order as alone. Every call of the
+# flow's own Makefile is -j1 besides (TILE_ORFS, TOP_ORFS): its floorplan
+# step writes 2_1_floorplan.sdc without a rule, so a parallel make asks for
+# that file before the floorplan has run.
 SIGNOFF_JOBS  ?= 4
 STEPS         := $(BUILD)/steps
 step           = scripts/step.sh $(STEPS) $(1) $(MAKE) --no-print-directory -j1 -S $(2)

@@ -27,10 +27,10 @@ HANDOFF_TILE_GDS    ?= $(HANDOFF_TILE_ODB:.odb=.gds)
 HANDOFF_TILE_SPEF   ?= $(HANDOFF_TILE_ODB:.odb=.spef)
 HANDOFF_TOP_GDS     ?= $(HANDOFF_TOP_ODB:.odb=.gds)
 
-HANDOFF_TILE_ORFS   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile run \
+HANDOFF_TILE_ORFS   = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile run \
                       DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(HANDOFF_WORK)/ddc_tile \
                       NUM_CORES=$(HANDOFF_CORES)
-HANDOFF_TOP_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile run \
+HANDOFF_TOP_ORFS    = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile run \
                       DESIGN_CONFIG=$(CURDIR)/flow/lagoon_ddc/config.mk WORK_HOME=$(HANDOFF_WORK)/lagoon_ddc \
                       NUM_CORES=$(HANDOFF_CORES)
 HANDOFF_TILE_LOGS   = $(HANDOFF_WORK)/ddc_tile/logs/asap7/ddc_tile/base

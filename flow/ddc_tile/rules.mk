@@ -17,7 +17,7 @@ TILE_CORES     ?= 8
 TILE_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
 # Yosys's ABC can hang without a terminal when TMPDIR is a long path
-TILE_ORFS       = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TILE_ORFS       = TMPDIR=/tmp $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) \
                   NUM_CORES=$(TILE_CORES) DONT_USE_CELLS='$(TILE_DONT_USE)'
 

@@ -18,7 +18,7 @@ export TOP_TILE_GDS   ?= $(CURDIR)/$(BUILD)/ddc_tile/results/asap7/ddc_tile/eco/
 # usable, so that repair can size the scan flops.
 TOP_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
-TOP_ORFS       = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ORFS       = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(CURDIR)/flow/lagoon_ddc/config.mk \
                  WORK_HOME=$(abspath $(TOP_WORK)) \
                  NUM_CORES=$(TOP_CORES) \
