@@ -115,6 +115,22 @@ estimated against 504.7 ps routed at SS; global routing's estimate is
 further off (562 ps). The 63 spare paths carry cells that the routed top
 does not need; how many of them this error put in was not measured.
 
+How the figures were made
+=========================
+
+The views of commit 802ff39 come from ``make tile-abstract`` on the
+routed tile of run ddc_tile-03; the views "before" are those that run
+ddc_tile-03 wrote. Each comparison is ``make checks-flat-timing`` on the
+ECO variant of run lagoon_ddc-08 with ``TOP_TILE_VIEWS`` naming the views,
+which writes every crossing with its slack through the view, its flat
+slack and its flat slew to ``crossings.txt`` in its work folder. The split
+of the crossings by whether their flat slew lies within the views'
+``max_transition`` was read from that file; no committed script makes it.
+The port hold figures come from ``make top-port-hold`` on the same
+database. The databases of both runs are not kept, so these figures can
+be made again only after the two runs have been rebuilt
+(``make tile-eco`` and ``make top-eco`` at their commits).
+
 What is open
 ============
 

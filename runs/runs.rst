@@ -167,3 +167,12 @@ Figures before clock tree synthesis rest on ideal clocks.
      - not run
      - not run
      - 3,108
+   * - make signoff, clean checkout (first attempt, no record of its own)
+     - 802ff39
+     - failed in the tile's floorplan after 4.6 min: the flow's Makefile, made in parallel, asked for 2_1_floorplan.sdc before the floorplan ran (fixed at e0a3d89 and 50d1dce); the second attempt at e0a3d89 reached the tile's detailed routing before the working session ended
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
