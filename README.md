@@ -124,7 +124,8 @@ made from. Figures before detailed routing are estimates.
   top sign-off, flat timing) is about five and a half hours by the stage
   times of the recorded runs. A first attempt stopped
   in the tile's floorplan because the flow's own Makefile is not safe in
-  parallel; each step's make now runs one job at a time (commit e0a3d89).
+  parallel; each step's make, and every call of the flow's Makefile, now
+  runs one job at a time (commits e0a3d89 and 50d1dce).
 - The four-state simulation runs on the RTL as elaborated by Yosys,
   because Icarus Verilog 13 cannot read some of the RTL's SystemVerilog
   (unpacked array parameters, variable indices into packed arrays). That
