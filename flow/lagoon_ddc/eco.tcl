@@ -191,13 +191,38 @@ utl::info FLW 930 "ECO changed [expr {[dict size $cells_after] - [dict size $cel
 # Reroute and fill
 # ---------------------------------------------------------------------------
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-# The router can stop with DRT-1231 (a pin without an access point) on a
-# pin of a net that the ECO did not touch, as it did on the SE pin of a
-# record merge flop beside a hold buffer of the routed top (run
-# lagoon_ddc-07): the untouched net keeps its old wire and access, and
-# once the router rips it up near new wires it finds no access pattern for
-# that pin. Such nets lose their wires too and the route runs again, up to
-# TOP_ECO_ROUTE_TRIES times. The pins are read from this stage's log.
+
+# Clock tree synthesis gives the roots of the clock trees non-default
+# rules (160 nets on this top). The main route leaves them clean in its own
+# session, but a new session of the detailed router that reads the routed
+# database back reports 552 spacing markers under those rules' wider
+# spacing, every one of them on such a clock net, most against the M1 and
+# M2 rails; with the rules cleared it reports none (routed top of commit
+# 25d3b98, the unchanged database routed again for one iteration). Those
+# markers sent the ECO's repair iterations ripping up nets round the clock
+# roots until the router stopped with DRT-1231 on scan inputs of flops
+# that the ECO had not touched. The ECO changes no clock net, so the rules
+# are set aside while it routes and set back on the same nets after.
+set ruled_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL"} {
+    continue
+  }
+  if {[dict exists $touched [$net getName]]} {
+    error "eco.tcl: the ECO rerouting net [$net getName], which has the non-default rule [$rule getName]"
+  }
+  lappend ruled_nets $net $rule
+  $net setNonDefaultRule NULL
+}
+utl::info FLW 937 "Set aside the non-default rules of [expr {[llength $ruled_nets] / 2}] untouched nets for the ECO's detailed routing."
+
+# The router can still stop with DRT-1231 (a pin without an access point)
+# on a pin of a net that the ECO did not touch: the untouched net keeps
+# its old wire, and once the router rips it up it may find no access
+# pattern for that pin. Such nets lose their wires too and the route runs
+# again, up to TOP_ECO_ROUTE_TRIES times. The pins are read from this
+# stage's log.
 set tries 0
 set done_pins {}
 while 1 {
@@ -235,6 +260,10 @@ while 1 {
   utl::info FLW 939 "Attempt $tries of detailed_route stopped with DRT-1231; unrouted [llength $nets] nets of its pins ([join $nets {, }]) and routing again."
 }
 utl::info FLW 940 "ECO detailed_route completed in attempt $tries."
+foreach {net rule} $ruled_nets {
+  $net setNonDefaultRule $rule
+}
+utl::info FLW 938 "Set the non-default rules of [expr {[llength $ruled_nets] / 2}] nets back."
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
