@@ -117,3 +117,108 @@ the sign-off DRC and the extracted timing of the result are what count.
 The retry loop on DRT-1231 stays as it was. Its second call in one
 session began with twice the markers of the first (390 against 195 on
 M1), so it cannot be counted on once the markers are there.
+
+Build at commit b93e21f
+=======================
+
+Started at 03:50 from a fresh clone (folder ``bb93e21f_build``); it ended
+at 05:45, when flat timing failed on the views' 5 ps bound, after both
+levels had given SIGNOFF PASS. From ``build/steps/steps.txt`` (peak
+memory in use on the machine 15.8 GB):
+
+.. code-block:: text
+
+   xprop-sim            03:50:50 03:50:56     0.1 min    0.2 GB  exit 0
+   top-synth            03:50:50 03:51:14     0.4 min    0.3 GB  exit 0
+   tile-flow            03:50:50 04:29:25    38.6 min   11.3 GB  exit 0
+   tile-scan-sim        04:29:25 04:29:54     0.5 min    0.4 GB  exit 0
+   tile-views           04:29:25 04:31:12     1.8 min    0.7 GB  exit 0
+   tile-signoff         04:29:25 04:40:17    10.9 min    4.6 GB  exit 0
+   top-flow             04:31:12 05:25:02    53.8 min   15.5 GB  exit 0
+   level-targets        05:25:02 05:25:04     0.0 min    0.4 GB  exit 0
+   clock-report         05:25:02 05:25:50     0.8 min    1.1 GB  exit 0
+   port-hold            05:25:02 05:25:51     0.8 min    1.0 GB  exit 0
+   top-scan-sim         05:25:02 05:27:46     2.7 min    2.1 GB  exit 0
+   top-signoff          05:25:04 05:38:48    13.7 min    7.2 GB  exit 0
+   handoff              05:38:48 05:42:06     3.3 min    1.0 GB  exit 0
+   flat-timing          05:38:48 05:45:51     7.0 min    2.5 GB  exit 2
+
+The serial path (tile flow, views, top flow, top sign-off, flat timing)
+took 1 h 55 min.
+
+Tile
+----
+
+``SIGNOFF PASS ddc_tile: 26 passed``, every figure equal to the committed
+record of run ddc_tile-03 (setup +27.6 ps, hold +9.9 ps, 3,108.3 um2 of
+cells, 2.18 mW, 22,090 cells at synthesis); ``--record`` left
+``runs/signoff.csv`` unchanged. The views' script wrote the same views as
+in run lagoon_ddc-09 (500 derated checks at 90 ps and 60 ps input slew,
+136 input slew limits, 113 early output arcs, 5.0 ps of setup margin).
+
+Top
+---
+
+Every stage up to the routed top gave the figures of the stopped attempt
+above (the flow's inputs differ only in the ECO script). The ECO::
+
+   [INFO FLW-0931] Routed top: worst setup 3.5 ps, worst hold 6.0 ps, setup TNS 0.0 ps, 1 slew and 0 capacitance violations.
+   [INFO FLW-0948] After 0 swaps to LVT: worst setup 3.5 ps, worst hold 6.0 ps, 1 slew and 0 capacitance violations.
+   [INFO FLW-0936] After repair_design: 0 slew and 0 capacitance violations.
+   [INFO FLW-0933] 0 hold endpoints below 2 ps after repair_timing.
+   [INFO FLW-0930] ECO changed 14 cells net, rerouting 28 nets.
+   [INFO FLW-0937] Set aside the non-default rules of 160 untouched nets for the ECO's detailed routing.
+   [INFO FLW-0940] ECO detailed_route completed in attempt 1.
+   [INFO FLW-0938] Set the non-default rules of 160 nets back.
+
+The ECO's detailed routing took three iterations (295, 3 and 0
+violations), as in the trial on the stopped attempt's database.
+
+Sign-off (``--record``)::
+
+   SIGNOFF PASS lagoon_ddc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   figures: ... synth_cells=20252 die_area_um2=73473 core_area_um2=73473 cell_area_um2=4097.9 wire_length_um=3.198e+05 power_mw=90.825 period_ns=0.889 setup_slack_ns=0.001488 hold_slack_ns=0.006661 timed_endpoints=26062 ...
+
+===========================  =======================  ===========================
+Figure                       This build               Run lagoon_ddc-08 (ECO)
+===========================  =======================  ===========================
+setup, SS                    +1.5 ps                  +9.7 ps
+hold, FF                     +6.7 ps                  +7.2 ps
+IR drop, VDD / VSS           1.42% / 1.55%            1.64% (VDD)
+cell area                    4,097.9 um2              3,966.5 um2
+power, workload at TT        90.82 mW                 90.76 mW
+wire length                  319,798 um               319,064 um
+worst slew at SS             74.9 ps, at a tile pin   no pin over
+clock slew, TT               52.8 ps (limit 60)       39.5 ps
+port registers, SS           30.9 ps (limit 44.45)    22.0 ps
+===========================  =======================  ===========================
+
+The worst setup path runs from the ``scan_in[1]`` port into
+``u_tile_0/scan_in[1]`` (timed through the tile's SS view); the worst
+hold path from ``u_tile_3/det_data[26]`` into a merge stage flop. The IR
+drop of run lagoon_ddc-09 (2.83% on VSS) is gone: the worst VDD drop is
+9.94 mV at ``clock_line_0_extra_0`` (51.1, 98.6) and the worst VSS drop
+10.8 mV at ``clock_root`` (1.7, 101.0). The DRC deck ran on 156 of the
+die's 777 windows. The rows of ``runs/signoff.csv`` were committed from
+this run.
+
+Project checks
+--------------
+
+* Scan shift simulation: 17 chains of the top (103 to 1,527 flops) and
+  both of the tile (1,140 and 1,187) pass, every pattern out after its
+  chain length.
+* Four-state reset simulation: 36 control outputs known over 391 samples,
+  on the RTL as elaborated by Yosys.
+* Level targets: every target met (SLVT 15.6% tile, 0% top; tile start
+  utilization 54.0%, aspect 1.247; channels at most 8.02 um).
+* Clock report: mean arrival at the 5,430 registers 498.6 ps at SS
+  (505.5 ps in run 09), skew 45.5 ps SS and 37.2 ps FF; every port
+  register within its 44.5 ps window (worst -30.9 ps, west end); tiles
+  -12.4 to -4.8 ps from the mean at SS; SRAM clock pins -58.7 to
+  -27.3 ps at SS.
+* Port hold (``make top-port-hold``): 775 delay cells on 178 input port
+  paths, of which 167 need them at FF and 11 would meet hold without
+  them, against 822 cells on 178 paths, 115 and 63, in run 08 (806 on
+  179, 162 and 17, in run 09).
+* Hand-off views: ``make handoff`` wrote them in 3.3 minutes.

@@ -21,17 +21,17 @@ lagoon_ddc,bench_latency_spread_cycles,0
 lagoon_ddc,bench_pixels_per_cycle,8
 lagoon_ddc,bench_stream_end_ns,12272.2
 lagoon_ddc,bench_stream_start_ns,8155.24
-lagoon_ddc,cell_area_um2,3966.52
+lagoon_ddc,cell_area_um2,4097.94
 lagoon_ddc,core_area_um2,73472.6
 lagoon_ddc,die_area_um2,73472.6
 lagoon_ddc,excepted_endpoints,332
 lagoon_ddc,exceptions,8
-lagoon_ddc,hold_slack_ns,0.007238
+lagoon_ddc,hold_slack_ns,0.006661
 lagoon_ddc,max_delays_ns,0.889
 lagoon_ddc,period_ns,0.889
-lagoon_ddc,power_mw,90.7638
-lagoon_ddc,setup_slack_ns,0.009713
+lagoon_ddc,power_mw,90.8247
+lagoon_ddc,setup_slack_ns,0.001488
 lagoon_ddc,synth_cells,20252
 lagoon_ddc,throughput_gpixel_s,8.99888
 lagoon_ddc,timed_endpoints,26062
-lagoon_ddc,wire_length_um,319064
+lagoon_ddc,wire_length_um,319798
