@@ -170,7 +170,8 @@ Rows R1 to R4 come from reading the committed run records, reports,
 scripts and layout picture of the two signed-off databases (runs
 ddc_tile-03 and lagoon_ddc-08, ECO variant) once more, without new runs,
 before release 1.0. Rows R5 to R7 come from the clean builds of run
-lagoon_ddc-09, the first top built on the tile views of commit 802ff39.
+lagoon_ddc-09, the first top built on the tile views of commit 802ff39,
+and row R8 from the clean builds of run lagoon_ddc-10.
 
 .. list-table::
    :header-rows: 1
@@ -185,7 +186,7 @@ lagoon_ddc-09, the first top built on the tile views of commit 802ff39.
      - Flat timing misses by 14.5 ps at SS into ``u_tile_0/scan_in[1]``, where the top through the tile's SS view reads +58.6 ps; the views are optimistic elsewhere too (15.9 ps setup out of an output, 14.8 ps hold into an input, 11.0 ps hold out of an output).
      - high
      - The view script writes derated checks at a data slew of 90 ps (SS) and 60 ps (FF), that slew as each input's ``max_transition``, a 5 ps setup guard and an earlier clock-to-output arc per output; the specification bounds the views' optimism at 5 ps, and flat timing compares every crossing against that bound. The top is to be built again from its floorplan on the new views.
-     - ``make checks-flat-timing`` and its self-test (an optimistic view fails, 57.8 ps); run ddc_tile-04 on the top of run 08; run lagoon_ddc-09, the first top built on the new views: flat setup +5.0 ps, hold +4.8 ps, every tile input within the slew limit, 2 of 15,168 crossing checks over the bound (R7). Open until R7's fix is built
+     - ``make checks-flat-timing`` and its self-test (an optimistic view fails, 57.8 ps); run ddc_tile-04 on the top of run 08; run lagoon_ddc-09, the first top built on the new views: flat setup +5.0 ps, hold +4.8 ps, every tile input within the slew limit, 2 of 15,168 crossing checks over the bound (R7); run lagoon_ddc-10: flat setup +2.2 ps, hold +9.0 ps, the worst of run 09 within the bound (2.4 ps), 2 crossing checks over it by the check's pin slacks (R8). Open until R8's fix passes in a clean build
    * - R2
      - ``make signoff`` runs its steps one after another and takes about six hours, with no margin within a working session.
      - medium
@@ -199,8 +200,8 @@ lagoon_ddc-09, the first top built on the tile views of commit 802ff39.
    * - R4
      - The ECO's routing pass stops with DRT-1231 on scan pins that it did not touch, so an ECO that adds cells does not route.
      - medium
-     - Not fixed; the cause (what the ECO session's pin access differs in from the main route's) is not found.
-     - Open; C6 gives the attempts. In run lagoon_ddc-09 the ECO took its routing pass (2 hold and 8 slew-margin buffers, 25 nets) and routed in its first attempt without DRT-1231, so the stop was not met again and its cause is still not found
+     - Cause found in run lagoon_ddc-10: clock tree synthesis gives 160 clock nets non-default rules, and a new router session that reads the routed top back reports 552 spacing markers on those nets (0 with the rules cleared); the ECO's repair iterations ripped up nets round them until DRT-1231. The ECO sets those nets' rules aside while it routes and back after (commit b93e21f); it stops if it would reroute such a net. Pin access and layer settings were compared and are the same in both sessions.
+     - Closed: the clean build of run lagoon_ddc-10 at b93e21f routed the ECO's 28 nets in its first attempt (3 iterations, 0 violations), where the same database stopped twice at 25d3b98; the top then gave SIGNOFF PASS (DRC, LVS, routing pass)
    * - R5
      - The top's repair leaves nets into the tiles over the views' input slew limit: five tile scan inputs at 230 to 300 ps against 90 ps (SS) and 60 ps (FF), over 180 um wires on M2, and setup -11.5 ps at global route into ``u_tile_4/scan_in[0]`` (clean build at 73fd1d4).
      - high
@@ -210,10 +211,15 @@ lagoon_ddc-09, the first top built on the tile views of commit 802ff39.
      - The spine's M5 straps stop at the SRAM grid's 1.08 um halo, so the rail of the row next to an SRAM has no via for 43.2 um; sign-off read a 2.83% VSS drop there (limit 2.2%) on the clean build at 8fe0da0, where run 08 read 1.64% on the same grid.
      - high
      - The halo is 0.54 um at the SRAMs' lower and upper edges; the floorplan stops on any rail with more than 12 um between vias (``scripts/rail_gaps.tcl``).
-     - The check on the old grid finds the five rails (43.2 um), on the new grid none over 6 um; ``make top-rail-gaps-selftest`` sees it fail on a damaged grid. Open until a clean build's sign-off passes IR
+     - The check on the old grid finds the five rails (43.2 um), on the new grid none over 6 um; ``make top-rail-gaps-selftest`` sees it fail on a damaged grid. Closed: the clean build of run lagoon_ddc-10 passes ``ir`` with 1.42% on VDD and 1.55% on VSS
    * - R7
      - A tile output that drives a long wire is timed later in flat timing than through the view, whose arcs are characterised for a lumped load: 6.9 ps at FF out of ``u_tile_7/coef_wb_data[17]`` (slew 156 ps at its far loads), over the 5 ps bound (run lagoon_ddc-09).
      - medium
      - The tile-pin repeaters of R5 cover the outputs too (commit 490b946).
-     - Open until the next clean build's flat timing
+     - Closed: in run lagoon_ddc-10 the worst ``coef_wb_data`` crossing is 2.4 ps optimistic (``u_tile_7/coef_wb_data[40]``, FF)
+   * - R8
+     - Flat timing's crossing check reads the SS view 6.9 ps optimistic at setup out of ``u_tile_2/det_valid`` (run lagoon_ddc-10), where the same output of the other seven tiles reads 4.1 to 6.5 ps pessimistic.
+     - medium
+     - Path reports of the same sessions: the worst flat path through the load that sets the figure has 178.3 ps of slack, the flat pin slack that the check reads 166.0 ps, the top alone 172.9 ps by both; by path the view is 5.4 ps pessimistic. The check is to measure the crossings that it flags by path slack.
+     - Open: not yet changed; listed in ``signoff/pending`` with the figures
 

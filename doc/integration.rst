@@ -403,17 +403,33 @@ these views should put a repeater near any tile output or input whose
 wire is long; the top's flow does so at 80 um of wire (commit 490b946 for
 the outputs).
 
+The clean build of run lagoon_ddc-10 (commit b93e21f), whose top has
+those repeaters at outputs too, was compared the same way. Flat timing
+meets setup (+2.2 ps, SS) and hold (+9.0 ps, FF) in both modes, every
+tile input is within the views' slew limit (worst 75.5 ps SS, 50.2 ps
+FF), and the worst ``coef_wb_data`` crossing is 2.4 ps optimistic. One
+crossing reads over the bound: setup at SS out of ``u_tile_2/det_valid``,
+6.9 ps by the check's pin slacks. Path reports of the same sessions give
+the worst flat path through that crossing 178.3 ps of slack against
+172.9 ps through the view, 5.4 ps pessimistic, so that figure comes from
+the flat pin slack (166.0 ps), which lies 12.3 ps below every path
+through the pin, and not from the view (the run's record gives both
+reports).
+
 10 Not checked
 ==============
 
-Both levels are signed off (runs ddc_tile-03 and lagoon_ddc-08). The items below are not covered by the
-sign-off command, or are open in the project's own checks.
+Both levels are signed off on the clean build of run lagoon_ddc-10
+(commit b93e21f). The items below are not covered by the sign-off
+command, or are open in the project's own checks.
 
-* Flat timing of the clean build at commit 8fe0da0 (run lagoon_ddc-09)
-  has two crossing checks over the 5 ps bound, 6.9 ps at FF on a tile
-  output with a long wire (section 9); the flow's fix is not yet built.
-  The hand-off views of that build were not written, since its top did
-  not pass sign-off (IR drop, 2.83% against 2.2%).
+* Flat timing of that build has two crossing checks over the 5 ps bound,
+  6.9 ps at SS out of ``u_tile_2/det_valid`` by the check's pin slacks,
+  5.4 ps pessimistic by path (section 9); the check is open until it
+  measures such crossings by path and a clean build passes with it. That
+  build wrote its hand-off views (``make handoff``, 3.3 minutes); they
+  were not compared with the views of an earlier build, and release 1.0,
+  whose views they are to be, is not made.
 * The hand-off views have not been read back by a chip flow. The tile's
   timing models are compared with flat timing at every crossing by
   ``make checks-flat-timing``; the top's models are not, and the models'

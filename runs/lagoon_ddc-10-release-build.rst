@@ -222,3 +222,105 @@ Project checks
   them, against 822 cells on 178 paths, 115 and 63, in run 08 (806 on
   179, 162 and 17, in run 09).
 * Hand-off views: ``make handoff`` wrote them in 3.3 minutes.
+
+Flat timing
+-----------
+
+``make checks-flat-timing`` (a step of ``make signoff``) on the routed
+top and tile, with sign-off's extraction of each:
+
+.. code-block:: text
+
+   mode   corner   flat setup    flat hold    top setup     top hold
+   func   SS              2.2         31.4          1.9         26.7
+   func   FF            180.5          9.0        180.7          6.7
+   shift  SS            485.0         31.4        485.0         26.7
+   shift  FF            686.8          9.0        686.8          6.7
+
+   Tile crossings with the most optimistic view, of 15168 timed in flat and alone:
+   mode   corner check  side    tile pin                               flat        top     view     slew
+   func   SS     setup  output  u_tile_2/det_valid                    166.0      172.9     +6.9     89.6
+   shift  SS     setup  output  u_tile_2/det_valid                   4277.0     4283.9     +6.9     89.6
+   shift  FF     setup  output  u_tile_7/coef_wb_data[40]            4700.5     4702.9     +2.4    110.3
+   func   FF     setup  output  u_tile_7/coef_wb_data[40]             589.5      591.9     +2.4    110.3
+   func   FF     setup  output  u_tile_7/coef_wb_data[29]             612.7      614.2     +1.5     74.0
+
+   MISS  func SS setup: the view is 6.9 ps optimistic at u_tile_2/det_valid (flat 166.0, top 172.9)
+   MISS  shift SS setup: the view is 6.9 ps optimistic at u_tile_2/det_valid (flat 4277.0, top 4283.9)
+   flat-timing: FAIL, 2 misses, first: func SS setup: the view is 6.9 ps optimistic at u_tile_2/det_valid (flat 166.0, top 172.9)
+
+Flat timing meets setup and hold in both modes at both corners (worst
+setup +2.2 ps at SS, into ``gen_lane[6].u_lb_unit/bottom_repl``, a path
+of the top alone; worst hold +9.0 ps at FF), and every loaded driver is
+annotated. Of the 15,168 crossing checks, 16 read the view as
+optimistic at all, and two as more than the 5 ps bound: setup at SS out
+of ``u_tile_2/det_valid``, 6.9 ps, on a crossing with 166 ps of slack.
+The coefficient write-back outputs of run lagoon_ddc-09 (6.9 ps at FF
+out of ``u_tile_7/coef_wb_data[17]``) are within the bound now (worst
+2.4 ps), with the repeaters of commit 490b946 on them.
+
+The worst slews beyond the tile's edge, by the split of
+``crossings.txt`` (read with awk):
+
+==========  ======  ============  ==============================
+Side        Corner  Worst slew    View's limit
+==========  ======  ============  ==============================
+input       SS      75.5 ps       90 ps ``max_transition``
+input       FF      50.2 ps       60 ps ``max_transition``
+output      SS      187.8 ps      none (lumped-load arcs)
+output      FF      123.8 ps      none (lumped-load arcs)
+==========  ======  ============  ==============================
+
+Every tile input is within the views' slew limit (worst
+``u_tile_5/coef_ld_data[46]``). Against the five worst crossings of run
+ddc_tile-04 (old views on run 08: up to 121.3 ps at SS into
+``u_tile_0/cfg_thresh[6]``; new views on run 08: 3.9 ps at SS where the
+slew was within the limit), the worst optimism is now 6.9 ps, at SS, on
+an output, and the next four are 2.4 ps or less.
+
+The miss at ``u_tile_2/det_valid``
+----------------------------------
+
+The same output of the seven other tiles reads the SS view 4.1 to
+6.5 ps *pessimistic*, so the figure of ``u_tile_2`` stands out. The check
+takes the slack at a crossing as OpenSTA's pin slack (``slack_max``) at
+the leaf loads of the crossing's net. Path reports of the same flat and
+top-alone sessions, run by hand through the check's ``FLAT_EXTRA_SDC``
+hook, give for the NAND2 load ``_22534_/B`` that sets the figure:
+
+==================================  ==========  ==========
+Measure                             flat        top alone
+==================================  ==========  ==========
+pin slack (what the check reads)    166.0 ps    172.9 ps
+worst path through the pin          178.3 ps    172.9 ps
+that path's CRPR credit             28.7 ps     28.4 ps
+==================================  ==========  ==========
+
+Both worst paths run from the tile's ``u_detector.det_valid`` flop to
+``u_reg_file.record_drop_count[88]``. By the path, the view is 5.4 ps
+*pessimistic* there, as at the other tiles; the flat pin slack lies
+12.3 ps below the slack of every path through that pin, while in the
+top alone the two agree. The gap is consistent with the flat pin slack
+carrying only part of the path's clock reconvergence credit (28.7 ps),
+whose launch clock runs on through the tile's own tree; OpenSTA's code
+was not read to confirm it. The check thus compares a flat figure
+without part of that credit with a top-alone figure that has it, and the
+miss lies in the check's measure, not in the view; it stays listed in
+``signoff/pending`` until the check measures the crossings that it
+flags by path slack and a clean build passes with it.
+
+The scan input path of run lagoon_ddc-08
+----------------------------------------
+
+The func-mode path from ``scan_in[1]`` into ``u_tile_0/scan_in[1]``,
+which missed by 14.5 ps in run lagoon_ddc-08, ends inside the tile at
+the SI pin of ``u_detector.det_data[50]$_DFF_P_`` (SDFHx1), the first
+flop of the tile's chain 1, behind four buffers, three of them hold
+buffers. It is timed in func mode although the top holds ``scan_en`` at
+0 by case analysis, because the kit's Liberty gives SDFHx1's SI a setup
+and a hold check with no condition beside the two that carry
+``when : "(D * SE)"`` and ``when : "(!D * SE)"``, and OpenSTA applies the
+unconditional check whatever SE is. In this build it is the top's worst
+setup path through the SS view (+1.5 ps in sign-off, +1.9 ps in the
+check's top-alone run) and reads +20.4 ps flat: the view is 18.6 ps
+pessimistic there (slew 43.0 ps at the flop).

@@ -212,3 +212,21 @@ Figures before clock tree synthesis rest on ideal clocks.
      - 0
      - not run
      - not read
+   * - lagoon_ddc-10-release-build (make signoff at 25d3b98)
+     - 25d3b98
+     - tile SIGNOFF PASS; the top to its ECO with the trial's figures; the ECO's detailed routing stopped twice on DRT-1231 with 552 spacing markers on the clock nets that carry CTS non-default rules, and the build was stopped
+     - +3.5 (routed)
+     - 0
+     - +6.0 (routed)
+     - 0
+     - not run
+     - not read
+   * - lagoon_ddc-10-release-build (make signoff from a clean checkout)
+     - b93e21f
+     - both levels to GDS in 1 h 55 min on the serial path; the ECO routed 28 nets in its first attempt; SIGNOFF PASS at both levels (tile with the figures of ddc_tile-03); flat timing meets setup (+2.2 ps) and hold (+9.0 ps), 2 of 15,168 crossing checks over the 5 ps bound by the check's pin slacks (6.9 ps at SS out of u_tile_2/det_valid; 5.4 ps pessimistic by path)
+     - +1.5
+     - 0
+     - +6.7
+     - 0
+     - 0 (drc pass)
+     - 4,098

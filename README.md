@@ -18,103 +18,99 @@ tiles in two rows (blue, north row mirrored), the ten SRAMs in the spine
 (orange), the spine's rows (grey) and the top's M7 (red); the M8 and M9
 mesh is left out. Made by `scripts/layout_png.py` (the script of `make
 top-layout-png`) from the ECO variant of the clean build of run
-lagoon_ddc-09, commit 8fe0da0, which failed sign-off on IR drop only.*
+lagoon_ddc-10, commit b93e21f, which gave SIGNOFF PASS at both levels.*
 
 ![Routed tile](doc/tile_layout.png)
 
 *The routed `ddc_tile` (82.9 x 67.0 um, pins on its north edge), from the
 flow's final routing image (`make tile-layout-png`), run ddc_tile-03,
-commit cd8f853.*
-
-**Status: the signed-off databases are those of runs ddc_tile-03 and
-lagoon_ddc-08; the clean build for release 1.0 is open.** A whole
-`signoff run --record` gave SIGNOFF PASS for the tile `ddc_tile` (run
-ddc_tile-03, run again at commit 20b57c4) and for the top `lagoon_ddc`
-(the ECO variant of run lagoon_ddc-08, commit 2c03bd5). Release 1.0 is to
-rest on one `make signoff` from a clean checkout, which ran end to end for
-the first time at commit 8fe0da0 (run lagoon_ddc-09, 1 h 55 min on the
-serial path): the tile gave SIGNOFF PASS with every figure of run
-ddc_tile-03, and the top, the first built on the tile views of commit
-802ff39, passed every sign-off check but IR drop (VSS 2.83% against 2.2%,
-on a rail that the straps skipped beside two SRAMs). Flat timing of that
-build meets setup (+5.0 ps) and hold (+4.8 ps) in both modes, and the
--14.5 ps of run 08 is gone, but 2 of 15,168 tile crossing checks are
-6.9 ps optimistic against the 5 ps bound. Both causes are fixed in the
-flow (commits 63d59dc and 490b946, below) and wait for the next clean
-build. The RTL is frozen at commit dddb811, with one later change listed
-in the specification.
+commit cd8f853; the clean build of run lagoon_ddc-10 made the same tile
+(every sign-off figure equal).*
 
 ## Targets and results
 
-Each figure names the run (`runs/`) and the commit of the files it was
-made from. Figures before detailed routing are estimates.
+Unless a row names another run, each figure comes from the clean build of
+run lagoon_ddc-10: `make signoff` from a fresh checkout of commit b93e21f
+into an empty build folder (record `runs/lagoon_ddc-10-release-build.rst`).
+Figures before detailed routing are estimates.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Throughput | 8 pixels/cycle, 9.0 Gpixel/s | 8 pixels/cycle, 9.0 Gpixel/s | bench `test=workload`, lagoon_ddc-08, 2c03bd5 |
-| Pixel-to-record latency | at most 14 cycles, equal in all tiles | 13, and 14 for column 511; spread 0 | bench `test=workload`, lagoon_ddc-08, 2c03bd5 |
-| Tile setup, SS, 5% OCV, 27 ps | 0 | +27.6 ps (routed, SPEF) | ddc_tile-03, cd8f853 |
-| Tile hold, FF, both modes | 0 | +9.9 ps | ddc_tile-03, cd8f853 |
+| Throughput | 8 pixels/cycle, 9.0 Gpixel/s | 8 pixels/cycle, 9.0 Gpixel/s | bench `test=workload`, lagoon_ddc-10, b93e21f |
+| Pixel-to-record latency | at most 14 cycles, equal in all tiles | 13, and 14 for column 511; spread 0 | bench `test=workload`, lagoon_ddc-10, b93e21f |
+| Tile setup, SS, 5% OCV, 27 ps | 0 | +27.6 ps (routed, SPEF) | lagoon_ddc-10, b93e21f (equal to ddc_tile-03) |
+| Tile hold, FF, both modes | 0 | +9.9 ps | lagoon_ddc-10, b93e21f |
 | Tile setup at placement | no worse than -45 ps | +98.9 ps | ddc_tile-00, 4336b1b |
-| Tile IR drop | 0.8% | 0.21% | ddc_tile-03, cd8f853 |
-| Tile DRC, LVS, routing | no class beyond a stock block's | pass, 0 router violations | ddc_tile-03, cd8f853 |
-| Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, recorded in `runs/signoff.csv` | database of ddc_tile-03, run at 20b57c4 |
-| Top setup, SS / TT / FF | 0 | +9.7 / +141.6 / +205.1 ps | lagoon_ddc-08 (ECO), 2c03bd5 |
-| Top hold, SS / TT / FF | 0 | +35.6 / +19.0 / +7.2 ps | lagoon_ddc-08 (ECO), 2c03bd5 |
-| Top slew and capacitance | Liberty limits (320 ps) | no pin over | lagoon_ddc-08 (ECO), 2c03bd5 |
-| Top clock latency, skew | none set | mean arrival 493.0 ps at SS (602.8 ps in run 07), skew 44.0 ps | lagoon_ddc-08 (ECO), 2c03bd5 |
-| Top port registers against the mean arrival | 5% of the period (44.45 ps) | 22.0 ps | lagoon_ddc-08 (ECO), 2c03bd5 |
-| Top clock slew, TT | 60 ps | 39.5 ps | lagoon_ddc-08 (ECO), 2c03bd5 |
-| Top IR drop | 2.2% | 1.64% (VDD) | lagoon_ddc-08 (ECO), 2c03bd5 |
-| Top DRC, LVS, routing | clean | pass (DRC in 1,661 s), 0 router violations | lagoon_ddc-08 (ECO), 2c03bd5 |
-| Top power, workload at TT | none set | 90.8 mW (SRAMs and tiles 79.2 mW) | lagoon_ddc-08 (ECO), 2c03bd5 |
-| Top outline | at most 73,500 um2 | 363.8 x 202.0 um, 73,473 um2 | lagoon_ddc-08, 2c03bd5 |
-| Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed, recorded in `runs/signoff.csv` | lagoon_ddc-08 (ECO), 2c03bd5 |
-| Tile views against flat timing | at most 5 ps optimistic at any crossing (specification, section 12) | 2 of 15,168 crossing checks over: 6.9 ps at FF, setup out of `u_tile_7/coef_wb_data[17]`; every tile input within the views' slew limit (worst 75.5 ps SS, 51.0 ps FF) | lagoon_ddc-09, 8fe0da0 |
-| Flat timing across the hierarchy | 0 | setup +5.0 ps at SS, hold +4.8 ps at FF, both modes; every loaded driver annotated | `make checks-flat-timing`, lagoon_ddc-09, 8fe0da0 |
-| Clean build, top sign-off | SIGNOFF PASS | SIGNOFF FAIL on `ir` only: VSS 2.83% (limit 2.2%); setup +5.0 ps, hold +5.1 ps; 27 checks passed | lagoon_ddc-09, 8fe0da0 |
-| Clean build, tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 passed, figures equal to ddc_tile-03 | lagoon_ddc-09, 8fe0da0 |
-| Scan shift simulation | every chain shifts | 17 chains of 103 to 1,527 flops pass | `make checks-scan-sim` on lagoon_ddc-08, 2c03bd5 |
-| Four-state reset simulation | no unknown control output | 36 outputs known over 391 samples | `make checks-xprop-sim`, 20b57c4 |
-| Tile size | 22,000 cells planned | 22,090 at synthesis, `TAPS` = 9 | ddc_tile-00, 4336b1b |
-| Top size | 12,000 cells planned, at most 24,000 | 20,252 at synthesis, by unit in the specification's section 13.1 | lagoon_ddc-08, 2c03bd5 |
-| SLVT share | at most 32% per level | tile 15.6%, top 0% (routed) | `make checks-level-targets`, 2c03bd5 |
-| Tile utilization, aspect | 54% start, at most 1.3:1 | 54.0%, 1.247 | `make checks-level-targets`, 2c03bd5 |
-| Channels between tiles | plain, at most 10 um | 8.02 um, north row MX | `make checks-level-targets`, 2c03bd5 |
-| Coverage | 90% of lines and branches | top 100% and 99.7%, tile 100% and 100% | lagoon_ddc-08, 2c03bd5 |
-| Mutants | 26 of 30, 14 of 20 in control | top 30 and 16, tile 29 and 18 | lagoon_ddc-08, 2c03bd5 |
+| Tile IR drop | 0.8% | 0.21% (VSS) | lagoon_ddc-10, b93e21f |
+| Tile DRC, LVS, routing | no class beyond a stock block's | pass, 0 router violations | lagoon_ddc-10, b93e21f |
+| Tile whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 passed; `runs/signoff.csv` unchanged by `--record` | lagoon_ddc-10, b93e21f |
+| Top setup, SS / TT / FF | 0 | +1.5 / +121.2 / +180.7 ps | lagoon_ddc-10 (ECO), b93e21f |
+| Top hold, SS / TT / FF | 0 | +26.7 / +16.9 / +6.7 ps | lagoon_ddc-10 (ECO), b93e21f |
+| Top slew and capacitance | Liberty limits, the tile views' 90 ps (SS) and 60 ps (FF) at tile inputs | no pin over; worst 74.9 ps at SS into `u_tile_5/coef_ld_data[46]` | lagoon_ddc-10 (ECO), b93e21f |
+| Top clock latency, skew | none set | mean arrival 498.6 ps at SS, skew 45.5 ps | `make top-clock-report`, lagoon_ddc-10, b93e21f |
+| Top port registers against the mean arrival | 5% of the period (44.45 ps) | 30.9 ps | lagoon_ddc-10 (ECO), b93e21f |
+| Top clock slew, TT | 60 ps | 52.8 ps | lagoon_ddc-10 (ECO), b93e21f |
+| Top IR drop | 2.2% | 1.55% (VSS), 1.42% (VDD) | lagoon_ddc-10 (ECO), b93e21f |
+| Top DRC, LVS, routing | clean | pass (DRC in 820 s, 156 of 777 windows), 0 router violations | lagoon_ddc-10 (ECO), b93e21f |
+| Top power, workload at TT | none set | 90.8 mW | lagoon_ddc-10 (ECO), b93e21f |
+| Top outline | at most 73,500 um2 | 363.8 x 202.0 um, 73,473 um2 | lagoon_ddc-10, b93e21f |
+| Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed, recorded in `runs/signoff.csv` | lagoon_ddc-10 (ECO), b93e21f |
+| Flat timing across the hierarchy | 0 | setup +2.2 ps at SS, hold +9.0 ps at FF, both modes; every loaded driver annotated | `make checks-flat-timing`, lagoon_ddc-10, b93e21f |
+| Tile views against flat timing | at most 5 ps optimistic at any crossing (specification, section 12) | **missed by the check**: 2 of 15,168 crossing checks over, 6.9 ps at SS out of `u_tile_2/det_valid` by pin slack; by path the view is 5.4 ps pessimistic there (below). Every tile input within the views' slew limit (worst 75.5 ps SS, 50.2 ps FF) | `make checks-flat-timing`, lagoon_ddc-10, b93e21f |
+| Scan shift simulation | every chain shifts | 17 chains of 103 to 1,527 flops pass, and both of the tile | lagoon_ddc-10, b93e21f |
+| Four-state reset simulation | no unknown control output | 36 outputs known over 391 samples | lagoon_ddc-10, b93e21f |
+| Tile size | 22,000 cells planned | 22,090 at synthesis, `TAPS` = 9 | lagoon_ddc-10, b93e21f |
+| Top size | 12,000 cells planned, at most 24,000 | 20,252 at synthesis, by unit in the specification's section 13.1 | lagoon_ddc-10, b93e21f |
+| SLVT share | at most 32% per level | tile 15.6%, top 0% (routed) | `make checks-level-targets`, lagoon_ddc-10, b93e21f |
+| Tile utilization, aspect | 54% start, at most 1.3:1 | 54.0%, 1.247 | `make checks-level-targets`, lagoon_ddc-10, b93e21f |
+| Channels between tiles | plain, at most 10 um | 8.02 um, north row MX | `make checks-level-targets`, lagoon_ddc-10, b93e21f |
+| Coverage | 90% of lines and branches | top 100% and 99.7%, tile 100% and 100% | lagoon_ddc-10, b93e21f |
+| Mutants | 26 of 30, 14 of 20 in control | top 30 and 16, tile 29 and 18 | lagoon_ddc-10, b93e21f |
+
+## State
+
+**Both levels are signed off on the clean build of run lagoon_ddc-10
+(commit b93e21f); release 1.0 is not made, because one of the project's
+checks, flat timing's bound on the tile views, still fails.** `make
+signoff` from a clean checkout built both levels to GDS in 1 h 55 min on
+the serial path and gave SIGNOFF PASS for the tile `ddc_tile` (every
+figure of run ddc_tile-03) and for the top `lagoon_ddc` (setup +1.5 ps,
+hold +6.7 ps, IR drop 1.55%). The top's IR drop miss of run lagoon_ddc-09
+is closed by the rail halo of commit 63d59dc, and the ECO's DRT-1231 stop
+by commit b93e21f (below). Flat timing meets setup and hold in both modes,
+but its crossing check reads the SS view 6.9 ps optimistic at one output
+against the 5 ps bound; path reports show that the check's measure, not
+the view, makes that figure. The RTL is frozen at commit dddb811, with one
+later change listed in the specification.
 
 ## What is open
 
-- IR drop of the top in the clean build at 8fe0da0: 2.83% on VSS (limit
-  2.2%), on the rail of the row just below the lane 0 and lane 4 SRAMs.
-  The spine's M5 straps stopped at the SRAM grid's 1.08 um halo, so five
-  rails beside the SRAMs had no via for 43.2 um. Commit 63d59dc sets the
-  halo to 0.54 um at the SRAMs' lower and upper edges; on the new grid no
-  rail has more than 6 um between vias, and the floorplan now stops on a
-  gap over 12 um (`scripts/rail_gaps.tcl`, self-test `make
-  top-rail-gaps-selftest`). Not yet built through sign-off; listed in
-  `signoff/pending`.
-- Flat timing's 5 ps bound: setup at FF out of
-  `u_tile_7/coef_wb_data[17]` is 6.9 ps later flat than through the FF
-  view, because the output drives a long wire (156 ps slew at its far
-  loads) and the view's arcs are characterised for a lumped load. Commit
-  490b946 puts repeaters on the nets at the tiles' outputs as it already
-  did at their inputs. Not yet built; listed in `signoff/pending`.
-- The clean build for the release: `make signoff` at a commit with both
-  fixes, then `signoff run --release` on both levels, `make handoff`,
-  `make tile-analysis` and the release section below.
-- The ECO's routing pass stopped with DRT-1231 (a pin without an access
-  point) on pins of nets that it did not touch in run lagoon_ddc-08; its
-  cause is not found. In the clean build of run lagoon_ddc-09 the ECO took
-  its routing pass (2 hold and 8 slew-margin buffers) and routed in its
-  first attempt, but in the trial of commit 490b946 it stopped again on an
-  untouched SI pin, so the stop lies on the release path. The ECO's own
-  session runs its incremental global route without the platform's
-  routing-layer settings, which the main route has; that difference is
-  the first to examine.
-- Hold delay cells on input port paths: 806 cells on 179 paths in run
-  lagoon_ddc-09, of which 17 paths would meet hold at FF without them
+- Flat timing's 5 ps bound on the tile views (in `signoff/pending`): in
+  run lagoon_ddc-10 two crossing checks (setup at SS out of
+  `u_tile_2/det_valid`, func and shift mode) read the view 6.9 ps
+  optimistic. The check takes OpenSTA's pin slack at the crossing's
+  loads; the flat pin slack there is 166.0 ps, while the worst flat path
+  through that pin has 178.3 ps with 28.7 ps of clock reconvergence
+  credit, and the top alone reads 172.9 ps by both measures, so by path
+  the view is 5.4 ps pessimistic, as the pin slacks read at the other
+  seven tiles. The next step is for the check to measure the crossings
+  that it flags by path slack, and a clean build to pass with it. This is
+  the second attempt on the bound: the first clean build (run
+  lagoon_ddc-09) missed by 6.9 ps at FF out of `u_tile_7/coef_wb_data[17]`,
+  which the output repeaters of commit 490b946 closed (2.4 ps now).
+- The release runs (`signoff run --release` on both levels,
+  `make tile-analysis`, `make handoff` from the release build, the unit
+  table) wait for a clean build whose checks all pass.
+- The ECO sets aside the non-default rules that clock tree synthesis
+  gives 160 clock nets while it routes: a new router session reads the
+  main route's wires on those nets with 552 spacing markers under the
+  rules (none with them cleared), and its repair iterations then stopped
+  on DRT-1231. The ECO's own new wires are therefore routed to the kit's
+  rules, not to those nets' wider spacing; the sign-off DRC and the
+  extracted timing of the result pass. Why the main route's own session
+  reports no such markers was not traced.
+- Hold delay cells on input port paths: 775 cells on 178 paths in run
+  lagoon_ddc-10, of which 11 paths would meet hold at FF without them
   (63 of 178 in run 08); the clock-wire estimate that the repair reads
   after the tree is high (routed/estimate 0.795 on the pixel clock nets,
   run ddc_tile-04).
@@ -130,12 +126,13 @@ made from. Figures before detailed routing are estimates.
 
 ## Release
 
-Release 1.0 is not made. Both levels have been signed off (runs
-ddc_tile-03 and lagoon_ddc-08), but the release is to rest on one clean
-`make signoff` that passes at both levels with the project's checks; the
-first one that ran end to end (run lagoon_ddc-09, commit 8fe0da0) missed
-the top's IR drop and the flat-timing bound at two crossings, whose fixes
-are committed and not yet built.
+Release 1.0 is not made. Both levels are signed off on the clean build of
+run lagoon_ddc-10 (commit b93e21f, `runs/signoff.csv` rows committed from
+its `--record` runs), but the release is to rest on one clean `make
+signoff` that passes at both levels with every one of the project's
+checks, and that build's flat timing failed the views' 5 ps bound at one
+output by the check's pin-slack measure (above). `signoff run --release`
+was not run.
 
 ## Tools
 
@@ -150,7 +147,7 @@ picture only) and Python 3 with pytest.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: model tests, case freshness, function sign-off of both levels (lock, design, bench, coverage, mutants), the tile's flow through global placement with its checks, and `signoff run --early` on both levels |
-| `make signoff` | both levels from a clean checkout to GDS (the tile and the top each through its ECO), then their sign-off runs with `--record`, the project's checks and the hand-off views; 1 h 55 min on the serial path on 15 cores (run lagoon_ddc-09), with each step's time and peak memory in `build/steps/steps.txt` |
+| `make signoff` | both levels from a clean checkout to GDS (the tile and the top each through its ECO), then their sign-off runs with `--record`, the project's checks and the hand-off views; 1 h 55 min on the serial path on 15 cores (run lagoon_ddc-10), with each step's time and peak memory in `build/steps/steps.txt` |
 | `make checks`, `make checks-selftest` | the project's own scripts (scan shift simulation, four-state reset simulation, flat timing, level targets), and each on its bad input |
 | `make top-tile-pin-paths` | the worst path into the tiles' scan inputs and every pin over its slew limit on a top stage, by default global routing run again (`TOP_PROBE_RESISTANCE_AWARE=1` as the flow routes); a probe, a few ps off the flow's own routes |
 | `make top-rail-gaps-selftest` | the floorplan's rail check on the top's grid, and on a grid with one rail's vias removed, where it must fail |
