@@ -220,6 +220,6 @@ and row R8 from the clean builds of run lagoon_ddc-10.
    * - R8
      - Flat timing's crossing check reads the SS view 6.9 ps optimistic at setup out of ``u_tile_2/det_valid`` (run lagoon_ddc-10), where the same output of the other seven tiles reads 4.1 to 6.5 ps pessimistic.
      - medium
-     - Path reports of the same sessions: the worst flat path through the load that sets the figure has 178.3 ps of slack, the flat pin slack that the check reads 166.0 ps, the top alone 172.9 ps by both; by path the view is 5.4 ps pessimistic. The check is to measure the crossings that it flags by path slack.
+     - Path reports of the same sessions: the worst flat path through the load that sets the figure has 178.3 ps of slack, the flat pin slack that the check reads 166.0 ps, the top alone 172.9 ps by both; by path the view is 5.4 ps pessimistic. On 90 pins of two tiles the two measures differ by -42.8 to +12.3 ps flat and up to 11.6 ps either way in the top alone, so the check needs a path measure at every crossing (about an hour per run) or another sound method.
      - Open: not yet changed; listed in ``signoff/pending`` with the figures
 

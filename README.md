@@ -93,9 +93,12 @@ later change listed in the specification.
   through that pin has 178.3 ps with 28.7 ps of clock reconvergence
   credit, and the top alone reads 172.9 ps by both measures, so by path
   the view is 5.4 ps pessimistic, as the pin slacks read at the other
-  seven tiles. The next step is for the check to measure the crossings
-  that it flags by path slack, and a clean build to pass with it. This is
-  the second attempt on the bound: the first clean build (run
+  seven tiles. A probe of 90 pins found the two measures apart by -42.8
+  to +12.3 ps in flat timing and by up to 11.6 ps either way in the top
+  alone, so the check's pin-slack measure cannot decide a 5 ps bound; the
+  third attempt is a measure by path at every crossing (about an hour per
+  run with `find_timing_paths`) or another sound method, then a clean
+  build. This is the second attempt on the bound: the first clean build (run
   lagoon_ddc-09) missed by 6.9 ps at FF out of `u_tile_7/coef_wb_data[17]`,
   which the output repeaters of commit 490b946 closed (2.4 ps now).
 - The release runs (`signoff run --release` on both levels,
