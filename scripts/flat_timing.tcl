@@ -160,6 +160,18 @@ if {[setting FLAT_ROLE ""] eq "time"} {
   report_checks -path_delay min -digits 1
   puts "flat-timing-result [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]"
 
+  # The crossings are timed without clock reconvergence pessimism removal.
+  # With it, OpenSTA's pin slack in the flat session carries only part of
+  # the credit of the paths through the pin (u_tile_2/det_valid in run
+  # lagoon_ddc-10: pin slack 166.0 ps, every path through it at least
+  # 178.3 ps), and on 90 tile pins the two part by -42.8 to +12.3 ps flat
+  # and by up to 11.6 ps in the top alone; without it they are equal in
+  # both sessions. The credit lies on the top's clock tree above a tile's
+  # branch, which launch and capture share in both sessions (28.7 and
+  # 28.4 ps on that path), so leaving it out of both leaves the view's
+  # error. The worst slacks above keep it.
+  sta::set_crpr_enabled 0
+
   # Slack at every tile crossing
   # Every path across a tile's edge runs through the leaf pins of the
   # crossing's net on the far side: inside the tile for an input, outside
@@ -531,8 +543,9 @@ if {[llength $errors]} {
     lassign $row error mode corner side direction pin flat_slack view_slack slew
     puts [format "%-6s %-6s %-6s %-7s %-32s %10.1f %10.1f %+8.1f %8.1f" $mode $corner $side $direction $pin $flat_slack $view_slack $error $slew]
   }
-  puts "       Slack in ps at a tile crossing, flat and in the top alone with the tile's view. View is the"
-  puts "       top's slack less the flat one, so a positive figure is optimism of the view (bound $bound ps)."
+  puts "       Slack in ps at a tile crossing, flat and in the top alone with the tile's view, both without"
+  puts "       clock reconvergence pessimism removal. View is the top's slack less the flat one, so a"
+  puts "       positive figure is optimism of the view (bound $bound ps)."
   puts "       Slew is the flat run's worst slew in ps at the leaf pins beyond the tile's edge."
   puts "       Every crossing is in [file join $work crossings.txt]."
 }
