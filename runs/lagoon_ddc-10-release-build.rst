@@ -321,6 +321,47 @@ path search costs about 0.45 s per pin in the flat session (27 pins in
 measure at the 5 ps bound therefore needs another method, which is the
 third attempt on this bound.
 
+Third attempt: crossings without reconvergence removal
+------------------------------------------------------
+
+The same probe with OpenSTA's clock reconvergence pessimism removal
+turned off (``sta::set_crpr_enabled 0``) found the pin slack and the
+worst path slack equal at every one of the 352 flat and 344 top-alone
+checks (largest difference 0.00 ps). The credit that the removal gives
+lies on the top's clock tree above a tile's branch, which launch and
+capture share in both sessions (28.7 ps flat and 28.4 ps in the top alone
+on the ``det_valid`` path above), so leaving it out of both sessions
+leaves the view's error. Commit 57287bb times the crossings that way and
+keeps the removal for the worst flat and top-alone slacks. On this
+build's databases, run by hand in its clone:
+
+.. code-block:: text
+
+   mode   corner   flat setup    flat hold    top setup     top hold
+   func   SS              2.2         31.4          1.9         26.7
+   func   FF            180.5          9.0        180.7          6.7
+   shift  SS            485.0         31.4        485.0         26.7
+   shift  FF            686.8          9.0        686.8          6.7
+
+   Tile crossings with the most optimistic view, of 15168 timed in flat and alone:
+   mode   corner check  side    tile pin                               flat        top     view     slew
+   shift  FF     setup  output  u_tile_2/coef_wb_data[17]            4758.8     4761.8     +3.0     95.8
+   func   FF     setup  output  u_tile_2/coef_wb_data[17]             647.8      650.8     +3.0     95.8
+   func   FF     setup  output  u_tile_7/coef_wb_data[40]             579.2      581.6     +2.4    110.3
+   shift  FF     setup  output  u_tile_7/coef_wb_data[40]            4690.2     4692.6     +2.4    110.3
+   func   FF     setup  output  u_tile_7/coef_wb_data[29]             602.4      603.9     +1.5     74.0
+
+   flat-timing: pass, no negative flat slack, every loaded driver annotated and every view within 5.0 ps at 15168 crossing checks in 4 runs
+
+``make checks-selftest``, run in the same clone, still sees every check
+fail on its bad input; the view made 30 ps optimistic at ``col_eval``
+now reads 5.8 to 12.4 ps over the bound at seven of the eight tiles
+(57.8 ps at the first tile in run ddc_tile-04, with the removal on). The
+change is a change of the check only, so the databases above are what a
+build at commit 57287bb makes; the clean build of that commit, started
+at 06:31, is the one that counts, and until it passes the item stays in
+``signoff/pending``.
+
 The scan input path of run lagoon_ddc-08
 ----------------------------------------
 

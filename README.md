@@ -56,7 +56,7 @@ Figures before detailed routing are estimates.
 | Top outline | at most 73,500 um2 | 363.8 x 202.0 um, 73,473 um2 | lagoon_ddc-10, b93e21f |
 | Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed, recorded in `runs/signoff.csv` | lagoon_ddc-10 (ECO), b93e21f |
 | Flat timing across the hierarchy | 0 | setup +2.2 ps at SS, hold +9.0 ps at FF, both modes; every loaded driver annotated | `make checks-flat-timing`, lagoon_ddc-10, b93e21f |
-| Tile views against flat timing | at most 5 ps optimistic at any crossing (specification, section 12) | **missed by the check**: 2 of 15,168 crossing checks over, 6.9 ps at SS out of `u_tile_2/det_valid` by pin slack; by path the view is 5.4 ps pessimistic there (below). Every tile input within the views' slew limit (worst 75.5 ps SS, 50.2 ps FF) | `make checks-flat-timing`, lagoon_ddc-10, b93e21f |
+| Tile views against flat timing | at most 5 ps optimistic at any crossing (specification, section 12) | **missed by the check of that build**: 2 of 15,168 crossing checks over, 6.9 ps at SS out of `u_tile_2/det_valid` by pin slack; by path the view is 5.4 ps pessimistic there (below). The corrected check of commit 57287bb on the same databases: every view within 3.0 ps (run by hand, not yet a clean build). Every tile input within the views' slew limit (worst 75.5 ps SS, 50.2 ps FF) | `make checks-flat-timing`, lagoon_ddc-10, b93e21f and 57287bb |
 | Scan shift simulation | every chain shifts | 17 chains of 103 to 1,527 flops pass, and both of the tile | lagoon_ddc-10, b93e21f |
 | Four-state reset simulation | no unknown control output | 36 outputs known over 391 samples | lagoon_ddc-10, b93e21f |
 | Tile size | 22,000 cells planned | 22,090 at synthesis, `TAPS` = 9 | lagoon_ddc-10, b93e21f |
@@ -70,8 +70,9 @@ Figures before detailed routing are estimates.
 ## State
 
 **Both levels are signed off on the clean build of run lagoon_ddc-10
-(commit b93e21f); release 1.0 is not made, because one of the project's
-checks, flat timing's bound on the tile views, still fails.** `make
+(commit b93e21f); release 1.0 is not made: that build's flat timing
+failed the bound on the tile views by the check's old measure, and the
+clean build of the corrected check (commit 57287bb) has not yet passed.** `make
 signoff` from a clean checkout built both levels to GDS in 1 h 55 min on
 the serial path and gave SIGNOFF PASS for the tile `ddc_tile` (every
 figure of run ddc_tile-03) and for the top `lagoon_ddc` (setup +1.5 ps,
@@ -80,7 +81,10 @@ is closed by the rail halo of commit 63d59dc, and the ECO's DRT-1231 stop
 by commit b93e21f (below). Flat timing meets setup and hold in both modes,
 but its crossing check reads the SS view 6.9 ps optimistic at one output
 against the 5 ps bound; path reports show that the check's measure, not
-the view, makes that figure. The RTL is frozen at commit dddb811, with one
+the view, makes that figure. Commit 57287bb times the crossings without
+clock reconvergence pessimism removal, where pin and path slacks agree;
+on that build's databases the check then passes (every view within
+3.0 ps). The RTL is frozen at commit dddb811, with one
 later change listed in the specification.
 
 ## What is open
@@ -95,10 +99,13 @@ later change listed in the specification.
   the view is 5.4 ps pessimistic, as the pin slacks read at the other
   seven tiles. A probe of 90 pins found the two measures apart by -42.8
   to +12.3 ps in flat timing and by up to 11.6 ps either way in the top
-  alone, so the check's pin-slack measure cannot decide a 5 ps bound; the
-  third attempt is a measure by path at every crossing (about an hour per
-  run with `find_timing_paths`) or another sound method, then a clean
-  build. This is the second attempt on the bound: the first clean build (run
+  alone, so the check's pin-slack measure cannot decide a 5 ps bound.
+  With clock reconvergence pessimism removal off the two are equal in
+  both sessions, and the removal's credit lies on the top's tree above
+  the tile's branch in both; commit 57287bb times the crossings that way
+  (the third attempt), and on the databases of run lagoon_ddc-10 the
+  check passes with every view within 3.0 ps. It stays listed until the
+  clean build of commit 57287bb passes. The earlier attempts on the bound: the first clean build (run
   lagoon_ddc-09) missed by 6.9 ps at FF out of `u_tile_7/coef_wb_data[17]`,
   which the output repeaters of commit 490b946 closed (2.4 ps now).
 - The release runs (`signoff run --release` on both levels,
@@ -134,8 +141,9 @@ run lagoon_ddc-10 (commit b93e21f, `runs/signoff.csv` rows committed from
 its `--record` runs), but the release is to rest on one clean `make
 signoff` that passes at both levels with every one of the project's
 checks, and that build's flat timing failed the views' 5 ps bound at one
-output by the check's pin-slack measure (above). `signoff run --release`
-was not run.
+output by the check's pin-slack measure (above). The clean build of
+commit 57287bb, which corrects the check and changes nothing else, is
+the candidate for the release. `signoff run --release` was not run.
 
 ## Tools
 
