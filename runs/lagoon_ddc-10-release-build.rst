@@ -222,6 +222,14 @@ Project checks
   them, against 822 cells on 178 paths, 115 and 63, in run 08 (806 on
   179, 162 and 17, in run 09).
 * Hand-off views: ``make handoff`` wrote them in 3.3 minutes.
+* Analyses, run by hand in the build's clone afterwards: ``make
+  tile-report`` and ``make tile-analysis`` (with this run's name and
+  commit) on the tile's databases give the cloning table (46 registers)
+  and the loop-stage table of ``doc/tile_timing.rst`` with every figure
+  unchanged, only the run and commit labels differing; ``python3
+  scripts/unit_sizes.py --update`` on this build's synthesis netlists
+  leaves both tables of the specification's section 13.1 unchanged
+  (22,090 and 20,252 cells).
 
 Flat timing
 -----------
