@@ -385,3 +385,56 @@ unconditional check whatever SE is. In this build it is the top's worst
 setup path through the SS view (+1.5 ps in sign-off, +1.9 ps in the
 check's top-alone run) and reads +20.4 ps flat: the view is 18.6 ps
 pessimistic there (slew 43.0 ps at the flop).
+
+Build at commit 57287bb
+=======================
+
+The clean build of the corrected check: started at 06:31 from a fresh
+clone (folder ``b57287bb_build``), with nothing changed against commit
+b93e21f but the flat timing check and the records. From
+``build/steps/steps.txt``:
+
+.. code-block:: text
+
+   xprop-sim            06:31:00 06:31:07     0.1 min    0.2 GB  exit 0
+   top-synth            06:31:00 06:31:27     0.5 min    0.3 GB  exit 0
+   tile-flow            06:31:00 07:10:30    39.5 min   11.4 GB  exit 0
+   tile-scan-sim        07:10:30 07:10:59     0.5 min    0.4 GB  exit 0
+   tile-views           07:10:30 07:12:09     1.6 min    0.7 GB  exit 0
+   tile-signoff         07:10:30 07:23:59    13.5 min    4.6 GB  exit 0
+   top-flow             07:12:09 08:10:42    58.5 min   15.7 GB  exit 0
+   level-targets        08:10:42 08:10:44     0.0 min    0.4 GB  exit 0
+   port-hold            08:10:42 08:11:30     0.8 min    1.0 GB  exit 0
+   clock-report         08:10:42 08:11:31     0.8 min    1.1 GB  exit 0
+   top-scan-sim         08:10:42 08:14:12     3.5 min    2.1 GB  exit 0
+   top-signoff          08:10:44 08:24:17    13.6 min    7.1 GB  exit 0
+
+Both levels gave SIGNOFF PASS with every figure of the build at b93e21f
+(``SIGNOFF PASS ddc_tile: 26 passed``; ``SIGNOFF PASS lagoon_ddc: 28
+passed``, setup_slack_ns=0.001488, hold_slack_ns=0.006661,
+cell_area_um2=4097.9, power_mw=90.825), and ``--record`` left
+``runs/signoff.csv`` unchanged. The ECO again changed 14 cells, set
+aside the rules of 160 nets and routed 28 nets in its first attempt.
+
+The rest of the build, from the same file::
+
+   handoff              08:24:17 08:27:17     3.0 min    1.0 GB  exit 0
+   flat-timing          08:24:17 08:31:13     6.9 min    2.5 GB  exit 0
+
+``make signoff`` ended with every step at exit 0 (peak memory in use on
+the machine 16.2 GB); the serial path took 2 h 00 min. Flat timing, with
+the crossings timed without reconvergence removal::
+
+   func   SS              2.2         31.4          1.9         26.7
+   func   FF            180.5          9.0        180.7          6.7
+   shift  SS            485.0         31.4        485.0         26.7
+   shift  FF            686.8          9.0        686.8          6.7
+   shift  FF     setup  output  u_tile_2/coef_wb_data[17]            4758.8     4761.8     +3.0     95.8
+   func   FF     setup  output  u_tile_2/coef_wb_data[17]             647.8      650.8     +3.0     95.8
+   func   FF     setup  output  u_tile_7/coef_wb_data[40]             579.2      581.6     +2.4    110.3
+   flat-timing: pass, no negative flat slack, every loaded driver annotated and every view within 5.0 ps at 15168 crossing checks in 4 runs
+
+This is the first clean ``make signoff`` that passes at both levels with
+every one of the project's checks; the ``flat_timing`` row was removed
+from ``signoff/pending``, which is now empty, and this build is the one
+that release 1.0 rests on.
