@@ -84,8 +84,8 @@ checks-selftest:
 # Both write their tables into doc/tile_timing.rst. The run and commit are
 # those of the signed-off tile, which the scripts check against sign-off's
 # own run.
-TILE_ANALYSIS_RUN    := ddc_tile-03
-TILE_ANALYSIS_COMMIT := cd8f853
+TILE_ANALYSIS_RUN    := lagoon_ddc-10
+TILE_ANALYSIS_COMMIT := 57287bb
 TILE_ANALYSIS_WORK   := $(CHECKS_WORK)/tile_analysis
 TILE_ANALYSIS_BAD    := $(TILE_ANALYSIS_WORK)/bad
 TILE_ANALYSIS_ARGS    = --run $(TILE_ANALYSIS_RUN) --commit $(TILE_ANALYSIS_COMMIT)

@@ -438,3 +438,13 @@ This is the first clean ``make signoff`` that passes at both levels with
 every one of the project's checks; the ``flat_timing`` row was removed
 from ``signoff/pending``, which is now empty, and this build is the one
 that release 1.0 rests on.
+
+Release runs and analyses
+-------------------------
+
+``make tile-report`` and ``make tile-analysis`` (now with this run's name
+and commit 57287bb as the Makefile's defaults) on this build's tile give
+the cloning and loop-stage tables of ``doc/tile_timing.rst`` with every
+figure equal to those of run ddc_tile-03, which were compared; only the
+run and commit labels changed. ``make handoff`` wrote the hand-off views
+as a step of the build (3.0 minutes).
