@@ -69,8 +69,10 @@ Figures before detailed routing are estimates.
 
 ## State
 
-**Both levels are signed off, and every one of the project's checks
-passes, on the clean build of commit 57287bb (run lagoon_ddc-10).** `make
+**Release 1.0 is made (commit 9915e18, below): both levels are signed
+off, and every one of the project's checks passes, on the clean build of
+commit 57287bb (run lagoon_ddc-10), and `signoff run --release` passes on
+both levels.** `make
 signoff` from a fresh checkout into an empty build folder built both
 levels to GDS in 2 h 00 min on the serial path and gave SIGNOFF PASS for
 the tile `ddc_tile` (every figure of run ddc_tile-03) and for the top
@@ -85,28 +87,22 @@ later change listed in the specification.
 
 ## What is open
 
-- Flat timing's 5 ps bound on the tile views (in `signoff/pending`): in
-  run lagoon_ddc-10 two crossing checks (setup at SS out of
-  `u_tile_2/det_valid`, func and shift mode) read the view 6.9 ps
-  optimistic. The check takes OpenSTA's pin slack at the crossing's
-  loads; the flat pin slack there is 166.0 ps, while the worst flat path
-  through that pin has 178.3 ps with 28.7 ps of clock reconvergence
-  credit, and the top alone reads 172.9 ps by both measures, so by path
-  the view is 5.4 ps pessimistic, as the pin slacks read at the other
-  seven tiles. A probe of 90 pins found the two measures apart by -42.8
-  to +12.3 ps in flat timing and by up to 11.6 ps either way in the top
-  alone, so the check's pin-slack measure cannot decide a 5 ps bound.
-  With clock reconvergence pessimism removal off the two are equal in
-  both sessions, and the removal's credit lies on the top's tree above
-  the tile's branch in both; commit 57287bb times the crossings that way
-  (the third attempt), and on the databases of run lagoon_ddc-10 the
-  check passes with every view within 3.0 ps. It stays listed until the
-  clean build of commit 57287bb passes. The earlier attempts on the bound: the first clean build (run
-  lagoon_ddc-09) missed by 6.9 ps at FF out of `u_tile_7/coef_wb_data[17]`,
-  which the output repeaters of commit 490b946 closed (2.4 ps now).
-- The release runs (`signoff run --release` on both levels,
-  `make tile-analysis`, `make handoff` from the release build, the unit
-  table) wait for a clean build whose checks all pass.
+- Closed in this release, for the record of how: flat timing's 5 ps
+  bound on the tile views. The build of b93e21f read two crossing checks
+  (setup at SS out of `u_tile_2/det_valid`) 6.9 ps optimistic by
+  OpenSTA's pin slack, which in the flat session lacked part of the clock
+  reconvergence credit (pin slack 166.0 ps, every path through the pin
+  at least 178.3 ps; by path the view is 5.4 ps pessimistic). On 90 pins
+  the two measures parted by -42.8 to +12.3 ps flat and by up to 11.6 ps
+  in the top alone, and agree with the removal off; commit 57287bb times
+  the crossings without it in both sessions (the third attempt on the
+  bound, after the output repeaters of commit 490b946 closed the 6.9 ps
+  of run lagoon_ddc-09), and its clean build passes with every view
+  within 3.0 ps. The crossings are thus compared without the credit that
+  the removal gives on the top's tree above a tile's branch, which both
+  sessions share (28.7 and 28.4 ps on the `det_valid` path).
+- The README has not yet been read through by running each of its
+  commands on the release build.
 - The ECO sets aside the non-default rules that clock tree synthesis
   gives 160 clock nets while it routes: a new router session reads the
   main route's wires on those nets with 552 spacing markers under the
@@ -132,14 +128,27 @@ later change listed in the specification.
 
 ## Release
 
-Release 1.0 is not made. Both levels are signed off on the clean build of
-run lagoon_ddc-10 (commit b93e21f, `runs/signoff.csv` rows committed from
-its `--record` runs), but the release is to rest on one clean `make
-signoff` that passes at both levels with every one of the project's
-checks, and that build's flat timing failed the views' 5 ps bound at one
-output by the check's pin-slack measure (above). The clean build of
-commit 57287bb, which corrects the check and changes nothing else, is
-the candidate for the release. `signoff run --release` was not run.
+**Release 1.0 is commit 9915e18**, on the databases of the clean build
+of commit 57287bb (run lagoon_ddc-10; the commits between them change
+records only). `make signoff` from a fresh checkout into an empty build
+folder passed every step: SIGNOFF PASS at both levels with `--record`
+(`runs/signoff.csv` unchanged against the rows committed from the build
+of b93e21f), scan shift and four-state simulation, level targets, clock
+report, port hold, flat timing and the hand-off views. `signoff run
+--release` then ran on both levels side by side, in a clone of commit
+9915e18 beside the specification's locked limits (so the lock was
+compared) and with its build folder linked to that build's:
+
+```
+SIGNOFF PASS ddc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+SIGNOFF PASS lagoon_ddc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+```
+
+`make tile-analysis` from the same build gave the tables of
+`doc/tile_timing.rst` with every figure unchanged (compared), and the
+unit tables of the specification's section 13.1 were compared unchanged
+on the build of b93e21f, whose netlists are the same. The README was not
+yet read through by running each of its commands on this build.
 
 ## Tools
 
