@@ -186,7 +186,7 @@ and row R8 from the clean builds of run lagoon_ddc-10.
      - Flat timing misses by 14.5 ps at SS into ``u_tile_0/scan_in[1]``, where the top through the tile's SS view reads +58.6 ps; the views are optimistic elsewhere too (15.9 ps setup out of an output, 14.8 ps hold into an input, 11.0 ps hold out of an output).
      - high
      - The view script writes derated checks at a data slew of 90 ps (SS) and 60 ps (FF), that slew as each input's ``max_transition``, a 5 ps setup guard and an earlier clock-to-output arc per output; the specification bounds the views' optimism at 5 ps, and flat timing compares every crossing against that bound. The top is to be built again from its floorplan on the new views.
-     - ``make checks-flat-timing`` and its self-test (an optimistic view fails, 57.8 ps); run ddc_tile-04 on the top of run 08; run lagoon_ddc-09, the first top built on the new views: flat setup +5.0 ps, hold +4.8 ps, every tile input within the slew limit, 2 of 15,168 crossing checks over the bound (R7); run lagoon_ddc-10: flat setup +2.2 ps, hold +9.0 ps, the worst of run 09 within the bound (2.4 ps), 2 crossing checks over it by the check's pin slacks (R8). Open until R8's fix passes in a clean build (the check passes on run 10's databases)
+     - ``make checks-flat-timing`` and its self-test (an optimistic view fails, 57.8 ps); run ddc_tile-04 on the top of run 08; run lagoon_ddc-09, the first top built on the new views: flat setup +5.0 ps, hold +4.8 ps, every tile input within the slew limit, 2 of 15,168 crossing checks over the bound (R7); run lagoon_ddc-10: flat setup +2.2 ps, hold +9.0 ps, the worst of run 09 within the bound (2.4 ps), 2 crossing checks over it by the check's pin slacks (R8). Closed: the clean build of commit 57287bb passes flat timing with every view within 3.0 ps
    * - R2
      - ``make signoff`` runs its steps one after another and takes about six hours, with no margin within a working session.
      - medium
@@ -221,5 +221,5 @@ and row R8 from the clean builds of run lagoon_ddc-10.
      - Flat timing's crossing check reads the SS view 6.9 ps optimistic at setup out of ``u_tile_2/det_valid`` (run lagoon_ddc-10), where the same output of the other seven tiles reads 4.1 to 6.5 ps pessimistic.
      - medium
      - Path reports of the same sessions: the worst flat path through the load that sets the figure has 178.3 ps of slack, the flat pin slack that the check reads 166.0 ps, the top alone 172.9 ps by both; by path the view is 5.4 ps pessimistic. On 90 pins of two tiles the two measures differ by -42.8 to +12.3 ps flat and up to 11.6 ps either way in the top alone, and are equal with clock reconvergence pessimism removal off. The check times the crossings without that removal (commit 57287bb), whose credit lies on the top's tree above the tile's branch in both sessions.
-     - On the databases of run lagoon_ddc-10 the check passes (every view within 3.0 ps) and its self-test still fails on the 30 ps optimistic view. Open until the clean build of commit 57287bb passes
+     - Closed: the clean build of commit 57287bb passes flat timing (every view within 3.0 ps at 15,168 crossing checks), and the self-test still fails on the 30 ps optimistic view
 

@@ -428,9 +428,9 @@ command, or are open in the project's own checks.
   5.4 ps pessimistic by path (section 9). The check's pin slacks and
   path slacks part by up to about 12 ps (43 ps at one hold check) with
   clock reconvergence pessimism removal on, and agree with it off; the
-  check now times the crossings without it (commit 57287bb) and passes
-  on that build's databases (every view within 3.0 ps), and is open until
-  the clean build of that commit passes. That
+  check now times the crossings without it (commit 57287bb), and the
+  clean build of that commit passes it (every view within 3.0 ps); the
+  hand-off views of release 1.0 come from that build. That
   build wrote its hand-off views (``make handoff``, 3.3 minutes); they
   were not compared with the views of an earlier build, and release 1.0,
   whose views they are to be, is not made.

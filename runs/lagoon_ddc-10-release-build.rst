@@ -448,3 +448,16 @@ the cloning and loop-stage tables of ``doc/tile_timing.rst`` with every
 figure equal to those of run ddc_tile-03, which were compared; only the
 run and commit labels changed. ``make handoff`` wrote the hand-off views
 as a step of the build (3.0 minutes).
+
+``signoff run --release`` on both levels side by side (tile with 4 jobs,
+top on 10 threads, from 08:31), in a clone of commit 9915e18 (this build's
+commit with the records and an empty ``signoff/pending``) placed beside
+the specification's locked limits, so that the lock was compared, and
+with its build folder linked to this build's::
+
+   SIGNOFF PASS ddc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lagoon_ddc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``lock`` passed (2 of 2 items) and ``record`` passed at both levels (19
+and 21 figures within 2% of ``runs/signoff.csv``); the figures are those
+of the ``--record`` runs above.
