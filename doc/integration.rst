@@ -419,21 +419,18 @@ reports).
 10 Not checked
 ==============
 
-Both levels are signed off on the clean build of run lagoon_ddc-10
-(commit b93e21f). The items below are not covered by the sign-off
-command, or are open in the project's own checks.
+Both levels are signed off, and release 1.0 is made, on the clean build
+of commit 57287bb (run lagoon_ddc-10), whose ``make signoff`` wrote the
+hand-off views (``make handoff``, 3.0 minutes). The items below are not
+covered by the sign-off command, or are open in the project's own checks.
 
-* Flat timing of that build has two crossing checks over the 5 ps bound,
-  6.9 ps at SS out of ``u_tile_2/det_valid`` by the check's pin slacks,
-  5.4 ps pessimistic by path (section 9). The check's pin slacks and
-  path slacks part by up to about 12 ps (43 ps at one hold check) with
-  clock reconvergence pessimism removal on, and agree with it off; the
-  check now times the crossings without it (commit 57287bb), and the
-  clean build of that commit passes it (every view within 3.0 ps); the
-  hand-off views of release 1.0 come from that build. That
-  build wrote its hand-off views (``make handoff``, 3.3 minutes); they
-  were not compared with the views of an earlier build, and release 1.0,
-  whose views they are to be, is not made.
+* The crossing check of flat timing compares the views with flat timing
+  without clock reconvergence pessimism removal (commit 57287bb), since
+  with it OpenSTA's pin slacks and the path slacks part by up to about
+  12 ps (43 ps at one hold check); the credit lies on the top's tree
+  above a tile's branch in both sessions (section 9). The release
+  build passes it with every view within 3.0 ps. The hand-off views were
+  not compared file by file with those of an earlier build.
 * The hand-off views have not been read back by a chip flow. The tile's
   timing models are compared with flat timing at every crossing by
   ``make checks-flat-timing``; the top's models are not, and the models'
