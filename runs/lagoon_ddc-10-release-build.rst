@@ -461,3 +461,23 @@ with its build folder linked to this build's::
 ``lock`` passed (2 of 2 items) and ``record`` passed at both levels (19
 and 21 figures within 2% of ``runs/signoff.csv``); the figures are those
 of the ``--record`` runs above.
+
+README read-through
+-------------------
+
+The README's commands were run in the release clone (commit 2a894e5,
+build folder linked to this build's) after the release runs: ``make
+cases`` (11 cases in 8.7 s, ``tests/cases`` unchanged), ``make
+tile-analysis-selftest`` (27 s, both scripts refuse every bad input),
+``make top-rail-gaps-selftest`` (2.6 s, the check fails on the damaged
+grid), ``make checks-selftest`` (143 s, every check refuses its bad
+input), ``make top-layout-png`` (the picture equal, byte for byte, to
+``doc/layout.png``) and ``make top-clock-report`` (every port register
+within its window). ``make checks``, ``make handoff`` and the stage
+targets ran as steps of the build above. Not run in the read-through:
+``make ci`` (its last local run, through ``.ci/run`` with an empty HOME at
+commit 199eb07, before the check change, passed 8 of 8 steps in 9
+minutes; the check change and the later commits touch no file that it
+runs),
+``make top-tile-pin-paths`` (a probe that routes the top again) and
+``make tile-layout-png``.

@@ -101,8 +101,10 @@ later change listed in the specification.
   within 3.0 ps. The crossings are thus compared without the credit that
   the removal gives on the top's tree above a tile's branch, which both
   sessions share (28.7 and 28.4 ps on the `det_valid` path).
-- The README has not yet been read through by running each of its
-  commands on the release build.
+- The README's read-through on the release build ran `make cases`, the
+  three self-tests, `make top-layout-png` and `make top-clock-report`;
+  `make ci`, `make top-tile-pin-paths` and `make tile-layout-png` were not
+  run in it (the run record says why).
 - The ECO sets aside the non-default rules that clock tree synthesis
   gives 160 clock nets while it routes: a new router session reads the
   main route's wires on those nets with 552 spacing markers under the
@@ -147,8 +149,8 @@ SIGNOFF PASS lagoon_ddc: 30 passed; not applicable: frozen, antenna, rebuilt, fa
 `make tile-analysis` from the same build gave the tables of
 `doc/tile_timing.rst` with every figure unchanged (compared), and the
 unit tables of the specification's section 13.1 were compared unchanged
-on the build of b93e21f, whose netlists are the same. The README was not
-yet read through by running each of its commands on this build.
+on the build of b93e21f, whose netlists are the same. The README's
+commands were then run on this build, except three (see What is open).
 
 ## Tools
 
