@@ -477,7 +477,9 @@ within its window). ``make checks``, ``make handoff`` and the stage
 targets ran as steps of the build above. Not run in the read-through:
 ``make ci`` (its last local run, through ``.ci/run`` with an empty HOME at
 commit 199eb07, before the check change, passed 8 of 8 steps in 9
-minutes; the check change and the later commits touch no file that it
-runs),
+minutes; of the files that it reads, the later commits change only
+``signoff/pending``, now empty, with which ``signoff run --only
+lock,design`` passes at both levels, and two default values in
+``flow/checks.mk``; CI runs it on the landed commit),
 ``make top-tile-pin-paths`` (a probe that routes the top again) and
 ``make tile-layout-png``.
