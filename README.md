@@ -32,7 +32,9 @@ commit cd8f853; the clean build of run lagoon_ddc-10 made the same tile
 Unless a row names another run, each figure comes from the clean build of
 run lagoon_ddc-10: `make signoff` from a fresh checkout of commit b93e21f
 into an empty build folder (record `runs/lagoon_ddc-10-release-build.rst`).
-Figures before detailed routing are estimates.
+The release build of commit 57287bb, which changes only the flat timing
+check, made the same databases and every sign-off figure again; its flat
+timing row is marked. Figures before detailed routing are estimates.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
