@@ -58,7 +58,7 @@ timing row is marked. Figures before detailed routing are estimates.
 | Top outline | at most 73,500 um2 | 363.8 x 202.0 um, 73,473 um2 | lagoon_ddc-10, b93e21f |
 | Top whole sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed, recorded in `runs/signoff.csv` | lagoon_ddc-10 (ECO), b93e21f |
 | Flat timing across the hierarchy | 0 | setup +2.2 ps at SS, hold +9.0 ps at FF, both modes; every loaded driver annotated | `make checks-flat-timing`, lagoon_ddc-10, b93e21f |
-| Tile views against flat timing | at most 5 ps optimistic at any crossing (specification, section 12) | **missed by the check of that build**: 2 of 15,168 crossing checks over, 6.9 ps at SS out of `u_tile_2/det_valid` by pin slack; by path the view is 5.4 ps pessimistic there (below). The corrected check of commit 57287bb on the same databases: every view within 3.0 ps (run by hand, not yet a clean build). Every tile input within the views' slew limit (worst 75.5 ps SS, 50.2 ps FF) | `make checks-flat-timing`, lagoon_ddc-10, b93e21f and 57287bb |
+| Tile views against flat timing | at most 5 ps optimistic at any crossing (specification, section 12) | **missed by the check of that build**: 2 of 15,168 crossing checks over, 6.9 ps at SS out of `u_tile_2/det_valid` by pin slack; by path the view is 5.4 ps pessimistic there (below). The corrected check of commit 57287bb on the same databases: every view within 3.0 ps, by hand and again in the clean release build of 57287bb, which passes. Every tile input within the views' slew limit (worst 75.5 ps SS, 50.2 ps FF) | `make checks-flat-timing`, lagoon_ddc-10, b93e21f and 57287bb |
 | Scan shift simulation | every chain shifts | 17 chains of 103 to 1,527 flops pass, and both of the tile | lagoon_ddc-10, b93e21f |
 | Four-state reset simulation | no unknown control output | 36 outputs known over 391 samples | lagoon_ddc-10, b93e21f |
 | Tile size | 22,000 cells planned | 22,090 at synthesis, `TAPS` = 9 | lagoon_ddc-10, b93e21f |
