@@ -113,3 +113,26 @@ tile-analysis-selftest:
 	  echo "tile-analysis-selftest: loop-stages passed a stage with no register"; exit 1; fi
 	@grep "^loop-stages: FAIL, stage F2 has no register" $(TILE_ANALYSIS_BAD)/empty_stage.log
 	@echo "tile-analysis-selftest: both scripts refused every bad input"
+
+# ---------------------------------------------------------------------------
+# Probes of run lagoon_ddc-10
+# ---------------------------------------------------------------------------
+# The router's markers on the routed top read back in a new session, with
+# the non-default rules kept and cleared (about 12 minutes each on 7 threads)
+probe-ndr-markers:
+	mkdir -p $(CHECKS_WORK)
+	for clear in 0 1; do \
+	  PROBE_ODB=$(abspath $(BUILD))/lagoon_ddc/results/asap7/lagoon_ddc/base/6_final.odb \
+	  PROBE_OUT=$(abspath $(CHECKS_WORK))/ndr_markers_$$clear PROBE_THREADS=7 PROBE_CLEAR_NDR=$$clear \
+	  openroad -exit -no_init -no_splash scripts/probes/ndr_markers.tcl > $(CHECKS_WORK)/ndr_markers_$$clear.log 2>&1 || exit 1; \
+	  grep -A8 "DRT-0199" $(CHECKS_WORK)/ndr_markers_$$clear.log | head -n 9; done
+
+# Pin slack against path slack at tile crossings, with and without
+# reconvergence removal (func mode, SS)
+probe-crossing-gap:
+	mkdir -p $(CHECKS_WORK)
+	for crpr in 1 0; do \
+	  PROBE_CRPR=$$crpr FLAT_MODES=func FLAT_CORNERS=SS FLAT_EXTRA_SDC=$(abspath scripts/probes/crossing_gap.sdc) \
+	  FLAT_WORK=$(abspath $(CHECKS_WORK))/crossing_gap_$$crpr sta -no_init -no_splash -exit scripts/flat_timing.tcl \
+	    > $(CHECKS_WORK)/crossing_gap_$$crpr.log 2>&1; \
+	  grep -h "^crossing-gap" $(CHECKS_WORK)/crossing_gap_$$crpr/*.log || exit 1; done

@@ -70,9 +70,10 @@ where they came from.
 Cause
 -----
 
-Each figure below is from the detailed router run by hand on that
-build's ``6_final.odb`` with the fillers removed and nothing else
-changed, for two iterations:
+Each figure below is from the detailed router run on that build's
+``6_final.odb`` with the fillers removed and nothing else changed, for
+two iterations (``make probe-ndr-markers``, ``scripts/probes/ndr_markers.tcl``,
+for the first and last rows; the middle row added ``-no_pin_access``):
 
 =========================================  ===========  ===========
 Session                                    M1 spacing   all markers
@@ -316,8 +317,9 @@ without part of that credit with a top-alone figure that has it, and the
 miss lies in the check's measure, not in the view; it stays listed in
 ``signoff/pending``.
 
-A third probe of the same kind asked how far the two measures part in
-general. At 90 pins of ``u_tile_2`` and ``u_tile_5`` (their first 30 and
+A third probe (``make probe-crossing-gap``,
+``scripts/probes/crossing_gap.sdc``) asked how far the two measures part
+in general. At 90 pins of ``u_tile_2`` and ``u_tile_5`` (their first 30 and
 last 60, setup and hold), the worst path slack through a crossing's
 loads (``find_timing_paths -through``, one path per group) differs from
 the pin slack that the check reads by -42.8 to +12.3 ps in the flat
@@ -325,7 +327,7 @@ session (352 checks) and by -11.6 to +11.6 ps in the top alone (344
 checks). Neither measure bounds the other, so measuring again by path
 only the crossings that the pin slacks flag would not be sound, and a
 path search costs about 0.45 s per pin in the flat session (27 pins in
-12.1 s), about an hour for the 3,792 crossings of one run. The check's
+12.1 s, timed by hand), about an hour for the 3,792 crossings of one run. The check's
 measure at the 5 ps bound therefore needs another method, which is the
 third attempt on this bound.
 

@@ -230,3 +230,12 @@ Figures before clock tree synthesis rest on ideal clocks.
      - 0
      - 0 (drc pass)
      - 4,098
+   * - lagoon_ddc-10-release-build (release build, make signoff at 57287bb, release runs at 9915e18)
+     - 57287bb
+     - every step of make signoff passed; SIGNOFF PASS at both levels with the figures of b93e21f; flat timing passes with the crossings timed without reconvergence removal (every view within 3.0 ps); signoff run --release passes on both levels (28 and 30 passed, lock and record compared): release 1.0
+     - +1.5
+     - 0
+     - +6.7
+     - 0
+     - 0 (drc pass)
+     - 4,098
