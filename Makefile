@@ -35,6 +35,7 @@ include flow/ddc_tile/rules.mk
 include flow/lagoon_ddc/rules.mk
 include flow/checks.mk
 include flow/handoff.mk
+include eco/rec_high/rules.mk
 
 # ---------------------------------------------------------------------------
 # Both levels from a clean checkout to GDS, then sign-off and own checks

@@ -101,6 +101,8 @@ Offset   Name           Access  Content
 ...      ...            RO      one register per tile, 4 bytes apart
 0x03C    ``REC_DROP7``  RO      records of tile 7 dropped in the merge tree
 0x040    ``REC_COUNT``  RO      records transferred at ``rec_*`` since the start
+0x044    ``REC_HIGH``   RO      most records held at once by the record FIFO since the start,
+                                9 bits (release 1.1)
 0x800    ``BANK``       RW      coefficient bank window, to 0xFFF
 =======  =============  ======  ============================================================
 
@@ -110,6 +112,23 @@ Reset values: ``CTRL``, ``ADAPT`` and ``NOISE`` are zero, ``STATUS`` reads
 ``STATUS.READY`` is high while the block runs with its kernels loaded.
 ``STATUS.IDLE`` is high while it is stopped and every write-back has ended.
 Both are low while it starts or stops.
+
+``REC_HIGH`` is added in release 1.1. It holds the largest number of
+records that the record FIFO has held at once: records accepted from the
+merge tree and not yet transferred at ``rec_*``, counting the flop queue,
+the SRAM spill, the output register and a read from the SRAM in flight.
+The FIFO holds at most 265 records (8 + 256 + 1), so the register is 9
+bits wide and bits 31 to 9 read as zero. It resets to zero and is cleared
+with the counters when ``RUN`` is set.
+
+The occupancy is counted from the FIFO's registers. A record accepted from
+the merge tree at a rising edge of ``clk`` is counted from that edge, and
+``REC_HIGH`` takes the new occupancy at the next rising edge. A record
+transferred at ``rec_*`` leaves the count at the edge that transfers it.
+A read returns ``REC_HIGH`` as it stands in the compute cycle in which the
+access is performed, so a read that meets an update returns the value
+before the update. A clear by ``RUN`` wins over an update at the same
+edge, and the occupancy at the clear is taken at the next edge.
 
 4.3 Coefficient bank window
 ---------------------------
@@ -128,7 +147,8 @@ The cases below end with ERROR and change nothing. Every other transfer
 ends with OKAY.
 
 * an address outside the map, a size other than a word, or an unaligned
-  address;
+  address (0x044 lies outside the map in release 1.0, and answers OKAY
+  from release 1.1);
 * an access to compute-side state while the compute domain is in reset,
   or that was outstanding when a compute reset began and had not been
   acknowledged;
@@ -165,6 +185,8 @@ AHB access during fabric reset                 none: the master is in the same r
 AHB transfer in the first cycle after          captured, held in wait states, then performed
 ``hresetn`` rises
 completed access and compute reset             the acknowledge wins: OKAY, and the access stands
+``REC_HIGH``: read and update in one cycle     the read returns the value before the update
+``REC_HIGH``: clear by ``RUN`` and update      the clear wins; the occupancy is taken at the next edge
 =============================================  ==================================================================
 
 6 Tile ports

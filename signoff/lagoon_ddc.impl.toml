@@ -1,18 +1,6 @@
 # ===========================================================================
-# lagoon_ddc.impl.toml : files, modes, ports and crossings
+# lagoon_ddc.impl.toml : modes, ports, power and crossings
 # ===========================================================================
-
-# Tile abstract from make tile-abstract. Another set of the same views can
-# be given with -D tile_views=FOLDER, and the routed top before its ECO
-# with -D variant=base.
-[vars]
-tile_views = "build/ddc_tile/abstract"
-variant = "eco"
-
-[files]
-synth = "build/lagoon_ddc/results/asap7/lagoon_ddc/base/1_2_yosys.v"
-odb = "build/lagoon_ddc/results/asap7/lagoon_ddc/$variant/6_final.odb"
-gds = "build/lagoon_ddc/results/asap7/lagoon_ddc/$variant/6_final.gds"
 
 # One SDC for both modes, which it tells apart by SIGNOFF_MODE
 [[mode]]
