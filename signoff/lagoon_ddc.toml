@@ -5,19 +5,8 @@
 include = [
   "signoff/lagoon_ddc.limits.toml",
   "signoff/lagoon_ddc.function.toml",
+  "signoff/lagoon_ddc.checks.toml",
   "signoff/lagoon_ddc.impl.toml",
 ]
 design = "designs/lagoon_ddc.json"
 patience = 4
-
-# Tile abstract from make tile-abstract. Another set of the same views can
-# be given with -D tile_views=FOLDER, and the routed top before its ECO
-# with -D variant=base.
-[vars]
-tile_views = "build/ddc_tile/abstract"
-variant = "eco"
-
-[files]
-synth = "build/lagoon_ddc/results/asap7/lagoon_ddc/base/1_2_yosys.v"
-odb = "build/lagoon_ddc/results/asap7/lagoon_ddc/$variant/6_final.odb"
-gds = "build/lagoon_ddc/results/asap7/lagoon_ddc/$variant/6_final.gds"

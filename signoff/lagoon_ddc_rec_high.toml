@@ -5,7 +5,7 @@
 include = [
   "signoff/lagoon_ddc.limits.toml",
   "signoff/lagoon_ddc.function.toml",
-  "signoff/lagoon_ddc.impl.toml",
+  "signoff/lagoon_ddc.checks.toml",
 ]
 design = "designs/lagoon_ddc_rec_high.json"
 patience = 4
