@@ -31,12 +31,21 @@ function_checks=lock,design,bench,coverage,mutants
 } &
 function_pid=$!
 
+# The REC_HIGH ECO's patched sources, model and bench
+{
+  run_step rec_high_source make -s rec-high-source
+  run_step rec_high_model python3 -m pytest -q build/rec_high/src/model
+  run_step function_rec_high signoff run signoff/lagoon_ddc_rec_high.toml --only lock,design,bench -j 2 \
+    --out build/ci/function_rec_high
+} &
+eco_pid=$!
+
 # Tile through global placement, its constraints, then the top's
 run_step tile_flow make -s tile-ci
 run_step tile_early make -s tile-early
 run_step tile_views make -s tile-abstract-ci
 run_step top_early make -s top-ci
-wait "$function_pid"
+wait "$function_pid" "$eco_pid"
 
 # Summary
 passed=0

@@ -1,0 +1,402 @@
+# ===========================================================================
+# eco.tcl : REC_HIGH logic added to the routed top
+# ===========================================================================
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+package require json
+
+read_db $::env(ECO_START_ODB)
+set block [ord::get_db_block]
+set_thread_count $::env(NUM_CORES)
+
+# The flow's own mode leaves scan_en free, so that shift paths are timed
+# for hold beside the functional ones
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_START_SPEF)
+}
+
+proc report_slack {stage} {
+  utl::info FLW 951 [format "%s: worst setup %.1f ps, worst hold %.1f ps." $stage \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+report_slack "Release 1.0 top"
+
+# ---------------------------------------------------------------------------
+# Patch from the synthesis difference
+# ---------------------------------------------------------------------------
+set file [open $::env(ECO_PATCH)]
+set patch [json::json2dict [read $file]]
+close $file
+set prefix [dict get $patch prefix]
+
+proc db_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+  }
+  return $net
+}
+
+# Every cell's place and master, and every net's pins, before the edits
+proc snapshot {} {
+  set cells [dict create]
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $cells $nets]
+}
+
+remove_fillers
+lassign [snapshot] cells_before nets_before
+global_route -start_incremental
+
+# New gates and registers. The registers are scan flops like every other
+# register of the top, so that they can join a chain.
+set added {}
+set registers {}
+foreach cell [dict get $patch cells] {
+  set master [dict get $cell master]
+  if {[dict get $cell register]} {
+    set master $::env(ECO_SCAN_FLOP)
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] [dict get $cell name]]
+  if {$inst eq "NULL"} {
+    error "eco.tcl: could not create [dict get $cell name] ($master)"
+  }
+  dict for {pin name} [dict get $cell pins] {
+    if {$pin eq "CLK" && [dict get $cell register]} {
+      continue
+    }
+    [$inst findITerm $pin] connect [db_net $name]
+  }
+  lappend added $inst
+  if {[dict get $cell register]} {
+    lappend registers $inst
+  }
+}
+
+# Changed registers and pins take their new input net
+foreach change [dict get $patch changed] {
+  lassign [split [dict get $change pin] /] name pin
+  set slash [string last / [dict get $change pin]]
+  set name [string range [dict get $change pin] 0 [expr {$slash - 1}]]
+  set pin [string range [dict get $change pin] [expr {$slash + 1}] end]
+  set iterm [[$block findInst $name] findITerm $pin]
+  if {[[$iterm getNet] getName] ne [dict get $change old_net]} {
+    error "eco.tcl: $name/$pin is on [[$iterm getNet] getName], not [dict get $change old_net]"
+  }
+  $iterm disconnect
+  $iterm connect [db_net [dict get $change new_net]]
+}
+utl::info FLW 952 "Patch: [llength $added] cells added, of which [llength $registers] registers, [llength [dict get $patch changed]] pins reconnected."
+
+# ---------------------------------------------------------------------------
+# Placement beside the loads and drivers
+# ---------------------------------------------------------------------------
+# Each new cell starts at the mean of the placed pins that it connects to,
+# new cells after the old ones, and is then legalized with every old cell
+# held in place.
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set placed [dict create]
+for {set round 0} {$round < 6} {incr round} {
+  foreach inst $added {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set peer [$other getInst]
+        if {$peer eq $inst || ([lsearch -exact $added $peer] >= 0 && ![dict exists $placed [$peer getName]])} {
+          continue
+        }
+        lassign [pin_centre $other] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {[llength $xs]} {
+      set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      dict set placed [$inst getName] [list $x $y]
+    }
+  }
+}
+if {[dict size $placed] != [llength $added]} {
+  error "eco.tcl: [expr {[llength $added] - [dict size $placed]}] new cells have no placed neighbour"
+}
+
+# ---------------------------------------------------------------------------
+# Clock
+# ---------------------------------------------------------------------------
+# A new register is clocked from the leaf net of its nearest register on
+# the ungated compute tree, so that it shares that register's arrival.
+proc clock_port {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+set leaves [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]] || [lsearch -exact $registers $inst] >= 0} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {![dict exists $leaves [$net getName]]} {
+    dict set leaves [$net getName] [expr {[clock_port $net] eq "clk"}]
+  }
+}
+set leaf_nets {}
+foreach inst $registers {
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach other [$block getInsts] {
+    if {![string match SDF* [[$other getMaster] getName]] || [lsearch -exact $registers $other] >= 0} {
+      continue
+    }
+    set net [[$other findITerm CLK] getNet]
+    if {![dict get $leaves [$net getName]]} {
+      continue
+    }
+    lassign [$other getLocation] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $net $other]
+    }
+  }
+  lassign $best distance net other
+  [$inst findITerm CLK] connect $net
+  if {[lsearch -exact $leaf_nets [$net getName]] < 0} {
+    lappend leaf_nets [$net getName]
+  }
+  utl::info FLW 953 [format "%s clocked from %s, the leaf of %s %.1f um away." [$inst getName] [$net getName] \
+    [$other getName] [ord::dbu_to_microns $distance]]
+}
+set file [open $::env(ECO_LEAF_NETS) w]
+puts $file [join $leaf_nets \n]
+close $file
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+# The new registers join the compute chain at the scan flop nearest to
+# them, ahead of it, in the order of a nearest-neighbour walk from the
+# chain's previous stage. They take that flop's scan enable.
+set x 0
+set y 0
+foreach inst $registers {
+  lassign [$inst getLocation] rx ry
+  set x [expr {$x + $rx / double([llength $registers])}]
+  set y [expr {$y + $ry / double([llength $registers])}]
+}
+set join ""
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]] || [lsearch -exact $registers $inst] >= 0} {
+    continue
+  }
+  if {![dict get $leaves [[[$inst findITerm CLK] getNet] getName]]} {
+    continue
+  }
+  # Only a stage fed by another compute flop of the top, through buffers
+  set source [[$inst findITerm SI] getNet]
+  set driver ""
+  while {$source ne "NULL" && ![llength [$source getBTerms]]} {
+    set driver ""
+    foreach iterm [$source getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set source [[$driver findITerm A] getNet]
+  }
+  if {$driver eq "" || ![string match SDF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] ix iy
+  set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+  if {$join eq "" || $distance < [lindex $join 0]} {
+    set join [list $distance $inst $driver]
+  }
+}
+lassign $join distance next previous
+set scan_input [[$next findITerm SI] getNet]
+set scan_enable [[$next findITerm SE] getNet]
+lassign [$previous getLocation] px py
+set remaining $registers
+set order {}
+while {[llength $remaining]} {
+  set best ""
+  foreach inst $remaining {
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs($ix - $px) + abs($iy - $py)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $inst]
+    }
+  }
+  set inst [lindex $best 1]
+  lappend order $inst
+  set remaining [lsearch -all -inline -not -exact $remaining $inst]
+  lassign [$inst getLocation] px py
+}
+set chain_net $scan_input
+foreach inst $order {
+  [$inst findITerm SI] connect $chain_net
+  [$inst findITerm SE] connect $scan_enable
+  set chain_net [[$inst findITerm QN] getNet]
+}
+set iterm [$next findITerm SI]
+$iterm disconnect
+$iterm connect $chain_net
+utl::info FLW 954 "[llength $order] registers join the chain ahead of [$next getName], after [$previous getName]."
+
+# ---------------------------------------------------------------------------
+# Hold on the new paths
+# ---------------------------------------------------------------------------
+# The new nets have no extraction yet, so their wires count as nothing,
+# which is pessimistic for hold. A delay cell goes on each new register's
+# input, and on the chain's next stage, that misses the margin.
+set hold_pins {}
+foreach inst $registers {
+  lappend hold_pins "[$inst getName]/D" "[$inst getName]/SI"
+}
+lappend hold_pins "[$next getName]/SI"
+set mended 0
+foreach name $hold_pins {
+  for {set step 0} {$step < 4} {incr step} {
+    set slack [sta::time_sta_ui [get_property [get_pins $name] slack_min]]
+    if {$slack >= $::env(ECO_HOLD_MARGIN)} {
+      break
+    }
+    incr mended
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+    lassign [$inst getLocation] lx ly
+    insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [list [get_pins $name]] \
+      -location [list [ord::dbu_to_microns $lx] [ord::dbu_to_microns $ly]] \
+      -buffer_name ${prefix}hold_$mended -net_name ${prefix}hold_net_$mended
+    utl::info FLW 955 [format "Delay cell %shold_%d on %s (hold %.1f ps)." $prefix $mended $name $slack]
+  }
+}
+report_slack "Patched top before routing"
+
+# ---------------------------------------------------------------------------
+# Legalize the new cells
+# ---------------------------------------------------------------------------
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+set moved 0
+dict for {name entry} $cells_before {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [list {*}[$inst getLocation] [[$inst getMaster] getName]] ne $entry} {
+    incr moved
+  }
+}
+if {$moved} {
+  error "eco.tcl: $moved cells of release 1.0 moved or changed"
+}
+
+# ---------------------------------------------------------------------------
+# Reroute what changed
+# ---------------------------------------------------------------------------
+lassign [snapshot] cells_after nets_after
+set touched [dict create]
+dict for {name pins} $nets_after {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+set file [open $::env(ECO_TOUCHED_NETS) w]
+puts $file [join [lsort [dict keys $touched]] \n]
+close $file
+utl::info FLW 956 "ECO added [expr {[dict size $cells_after] - [dict size $cells_before]}] cells and reroutes [dict size $touched] nets."
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/rec_high_congestion.rpt
+
+# A new router session reads release 1.0's clock wires with spacing
+# markers under their non-default rules (run lagoon_ddc-10), which send
+# its repair round the clock nets that the ECO does not touch. The rules
+# of untouched nets are set aside while it routes and set back after. A
+# touched clock net keeps its rule.
+set ruled_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  lappend ruled_nets $net $rule
+  $net setNonDefaultRule NULL
+}
+utl::info FLW 957 "Set aside the non-default rules of [expr {[llength $ruled_nets] / 2}] untouched nets."
+
+detailed_route -output_drc $::env(REPORTS_DIR)/rec_high_route_drc.rpt -verbose 1
+
+foreach {net rule} $ruled_nets {
+  $net setNonDefaultRule $rule
+}
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
