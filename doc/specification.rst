@@ -42,6 +42,21 @@ Unit                       Change                                               
                            Function at the ports is unchanged.
 =========================  ===================================================  ==========================================
 
+Release 1.1 changes the function as an ECO on release 1.0's routed top,
+and the frozen RTL stays as it is. Its RTL, model and testbench changes
+are patches to a copy of the sources, listed below.
+
+=========================  ===================================================  ==========================================
+Unit                       Change (release 1.1)                                 Reason
+=========================  ===================================================  ==========================================
+``rec_fifo``               Gives its occupancy from its own registers: flop     high-water mark of the record FIFO asked
+                           queue, SRAM spill, SRAM read in flight and output    for by chip integration, to size the
+                           register (``held_count``, 9 bits).                   fabric's drain of the records
+``reg_file``               ``REC_HIGH`` at 0x044, the largest occupancy since
+                           the start (section 7.2).
+``ahb_slave``              0x044 is decoded as mapped and answers OKAY.
+=========================  ===================================================  ==========================================
+
 The ports, registers and the outcome of requests that meet on one resource
 are given in the Lagoon-DDC interface description. Numbers in
 this document are normative unless marked as estimates.
@@ -277,7 +292,7 @@ written as zero.
 -------------------------
 
 Setting ``RUN`` while ``IDLE`` clears ``PIX_DROP``, ``FRAME_ERR``,
-``REC_DROPk`` and ``REC_COUNT``, copies the pending settings to the active
+``REC_DROPk``, ``REC_COUNT`` and, from release 1.1, ``REC_HIGH``, copies the pending settings to the active
 ones, clears every tile's running mean, and loads every tile's running set
 with block 0 and its standby set with block 1. ``READY`` then rises.
 Pixels that arrive before ``READY`` are dropped and counted.
@@ -344,6 +359,11 @@ write. When the SRAM is full, the FIFO takes no record from M3 and the
 merge queues fill. The sustained rates are therefore one record per cycle
 while the SRAM is empty and ``rec_ready`` is high, and 0.5 per cycle while
 records keep arriving at a full SRAM.
+
+From release 1.1 the FIFO reports its occupancy. This counts the records
+in the queue, in the SRAM, in an SRAM read in flight and in the output
+register, at most 265 in all. Its largest value since the start is kept in
+``REC_HIGH`` (Lagoon-DDC interface description, section 4.2).
 
 8 Pipeline and latency
 ======================
