@@ -427,7 +427,8 @@ class Model:
                                           (cell_type.next_state_function, arguments))
                 for pin in cell_type.outputs:
                     if pin in cell.pins:
-                        self.register_outputs.append((cell.pins[pin], cell.name, cell_type.output_functions[pin]))
+                        self.register_outputs.append((cell.pins[pin], cell.name, cell_type.output_functions[pin],
+                                                      cell_type.inverting))
                         self.drivers[cell.pins[pin]] = (cell.name, pin)
             elif kind == "gate":
                 for pin in cell_type.enables:
@@ -503,6 +504,12 @@ def prepare_types(types, designs, modules_directions):
             cell_type.next_state_function = compile_function(cell_type.next_state, cell_type.next_state_pins,
                                                              {SCAN_ENABLE: 0})
             state, inverse = cell_type.state
+
+            # The kit's flops hold the inverse of D (state IQN, output QN).
+            # A pattern is the value last taken from D, so that a small word
+            # is a small value of the RTL register.
+            data = [int(pin not in SCAN_PINS) for pin in cell_type.next_state_pins]
+            cell_type.inverting = not cell_type.next_state_function(1, *data)
             cell_type.output_functions = {pin: compile_function(cell_type.functions[pin], [state, inverse])
                                           for pin in cell_type.outputs}
         elif not cell_type.clock_gate:
@@ -515,51 +522,143 @@ def prepare_types(types, designs, modules_directions):
 # Bit-parallel simulation
 # ---------------------------------------------------------------------------
 class Stimulus:
-    """Half of the patterns are uniform. In the other half the bits of a
-    bus (same name, bit index in brackets) form one word drawn with a
-    random width, so small values such as register addresses and sizes are
-    common. A decode of one 12-bit address would be hit once in 4096
-    uniform patterns, too rarely to see a change or check a patch."""
+    """Patterns come in equal blocks. Beside the uniform block, each leaf bit
+    is 1 with a fixed bias in some blocks, and in others the bits of a bus
+    (same name, bit index in brackets) form one word, either a small word
+    of random width or a common value give or take a few, so that buses
+    compare equal or near. In the mixed block every leaf takes one of
+    these per pattern on its own. A decode of one 12-bit address is hit
+    once in 4096 uniform patterns, too rarely to see a change or check a
+    patch, and a decode gated by several other leaves more rarely still."""
 
-    def __init__(self, seed, count, keys):
+    BIASES = {"one in 8": 1 / 8, "seven in 8": 7 / 8, "one in 32": 1 / 32, "31 in 32": 31 / 32}
+    BLOCKS = ("uniform", *BIASES, "small words", "near words", "mixed", "mixed")
+    NEAR = 2
+
+    def __init__(self, seed, count, keys, focus=()):
+        self.focus = {f"focus {entry['name']}": entry["values"] for entry in focus}
+        self.BLOCKS = (*self.BLOCKS, *self.focus)
         self.seed = seed
         self.count = count
         self.mask = (1 << count) - 1
-        self.uniform = count // 2
         self.cache = {}
         self.groups = {}
+        self.members = {}
         for key in sorted(set(keys)):
             match = BUS_BIT.match(key)
             if match:
                 self.groups.setdefault(match.group(1), []).append((int(match.group(2)), key))
+        self.groups = {stem: sorted(members) for stem, members in self.groups.items() if len(members) > 1}
+        for stem, members in self.groups.items():
+            for key in (key for index, key in members):
+                self.members[key] = stem
+        edges = [count * block // len(self.BLOCKS) for block in range(len(self.BLOCKS) + 1)]
+        self.blocks = [(name, first, last - first) for name, first, last in zip(self.BLOCKS, edges, edges[1:])]
+        self.bases = {}
+
+    def generator(self, *labels):
+        return numpy.random.default_rng(zlib.crc32("/".join(str(label) for label in (self.seed, *labels)).encode()))
 
     def value(self, key):
         if key not in self.cache:
-            match = BUS_BIT.match(key)
-            if match and len(self.groups.get(match.group(1), [])) > 1:
-                self.draw_words(match.group(1))
+            stem = self.members.get(key)
+            if stem:
+                self.draw_bus(stem)
             else:
-                self.cache[key] = random.Random(f"{self.seed}/{key}").getrandbits(self.count)
+                self.cache[key] = pack(self.draw_bits(key))
         return self.cache[key]
 
-    def draw_words(self, stem):
-        members = sorted(self.groups[stem])
-        generator = numpy.random.default_rng(zlib.crc32(f"{self.seed}/{stem}".encode()))
-        count = self.count - self.uniform
+    # Single bits
+    def draw_bits(self, key):
+        parts = []
+        for block, (name, first, size) in enumerate(self.blocks):
+            generator = self.generator(key, block)
+            if name in self.focus:
+                held = self.focus[name].get(key)
+                parts.append(numpy.full(size, bool(held)) if held is not None else generator.random(size) < 0.5)
+            elif name.startswith("mixed"):
+                choice = generator.integers(0, len(self.BIASES) + 1, size)
+                level = generator.random(size)
+                bias = numpy.array([0.5, *self.BIASES.values()])[choice]
+                parts.append(level < bias)
+            else:
+                parts.append(generator.random(size) < self.BIASES.get(name, 0.5))
+        return numpy.concatenate(parts)
+
+    # Buses, in chunks of one word
+    def draw_bus(self, stem):
+        members = self.groups[stem]
         for first in range(0, len(members), WORD):
             chunk = members[first:first + WORD]
-            widths = generator.integers(1, len(chunk) + 1, count, dtype=numpy.uint64)
-            words = generator.integers(0, 1 << 62, count, dtype=numpy.uint64) & \
-                ((numpy.uint64(1) << widths) - numpy.uint64(1))
+            width = len(chunk)
+            words = []
+            for block, (name, start, size) in enumerate(self.blocks):
+                generator = self.generator(stem, first, block)
+                if name in self.focus and stem in self.focus[name]:
+                    held = numpy.uint64((self.focus[name][stem] >> first) & ((1 << width) - 1))
+                    words.append(numpy.full(size, held, dtype=numpy.uint64))
+                elif name in self.focus:
+                    words.append(self.bit_words(generator, width, size, 0.5))
+                elif name == "small words":
+                    words.append(self.small_words(generator, width, size))
+                elif name == "near words":
+                    offset = generator.integers(-self.NEAR, self.NEAR + 1, size).astype(numpy.int64)
+                    words.append((self.base(block, size) + offset).astype(numpy.uint64) & word_mask(width))
+                elif name.startswith("mixed"):
+                    choice = generator.integers(0, 3, size)
+                    small = self.small_words(generator, width, size)
+                    offset = generator.integers(-self.NEAR, self.NEAR + 1, size).astype(numpy.int64)
+                    near = (self.base(block, size) + offset).astype(numpy.uint64) & word_mask(width)
+                    biases = numpy.array([0.5, *self.BIASES.values()])[generator.integers(0, len(self.BIASES) + 1, size)]
+                    biased = self.bit_words(generator, width, size, biases[:, None])
+                    words.append(numpy.where(choice == 0, small, numpy.where(choice == 1, near, biased)))
+                else:
+                    words.append(self.bit_words(generator, width, size, self.BIASES.get(name, 0.5)))
+            words = numpy.concatenate(words)
+
+            # Synthesis can still hold a register inverted, so a quarter of
+            # the words are inverted.
+            inverted = self.generator(stem, first, "inverted").random(self.count) < 0.25
+            for name, start, size in self.blocks:
+                if name in self.focus:
+                    inverted[start:start + size] = False
+            words = numpy.where(inverted, words ^ word_mask(width), words)
             for position, (index, key) in enumerate(chunk):
-                bits = ((words >> numpy.uint64(position)) & numpy.uint64(1)).astype(numpy.uint8)
-                packed = int.from_bytes(numpy.packbits(bits, bitorder="little").tobytes(), "little")
-                low = random.Random(f"{self.seed}/{key}").getrandbits(self.uniform)
-                self.cache[key] = low | (packed << self.uniform)
+                self.cache[key] = pack(((words >> numpy.uint64(position)) & numpy.uint64(1)).astype(bool))
+
+    def small_words(self, generator, width, size):
+        widths = generator.integers(1, width + 1, size, dtype=numpy.uint64)
+        return generator.integers(0, 1 << 62, size, dtype=numpy.uint64) & \
+            ((numpy.uint64(1) << widths) - numpy.uint64(1))
+
+    def bit_words(self, generator, width, size, bias):
+        bits = generator.random((size, width)) < bias
+        return (bits.astype(numpy.uint64) << numpy.arange(width, dtype=numpy.uint64)).sum(axis=1, dtype=numpy.uint64)
+
+    def base(self, block, size):
+        """Common value of every bus in a near-words pattern"""
+        if block not in self.bases:
+            self.bases[block] = self.small_words(self.generator("base", block), WORD, size).astype(numpy.int64)
+        return self.bases[block]
+
+    def block_counts(self, difference):
+        """Patterns of each block in which a difference shows"""
+        counts = Counter()
+        for name, first, size in self.blocks:
+            counts[name] += bin((difference >> first) & ((1 << size) - 1)).count("1")
+        return counts
+
+
+def word_mask(width):
+    return numpy.uint64((1 << width) - 1)
+
+
+def pack(bits):
+    return int.from_bytes(numpy.packbits(bits.astype(numpy.uint8), bitorder="little").tobytes(), "little")
 
 
 def leaf_keys(model):
-    return [key for net, key in model.leaves] + [f"register:{name}" for net, name, function in model.register_outputs]
+    return [key for net, key in model.leaves] + [f"register:{name}" for net, name, *rest in model.register_outputs]
 
 
 def simulate(model, stimulus):
@@ -567,8 +666,10 @@ def simulate(model, stimulus):
     values = {"0": 0, "1": mask}
     for net, key in model.leaves:
         values[net] = stimulus.value(key)
-    for net, name, function in model.register_outputs:
+    for net, name, function, inverting in model.register_outputs:
         state = stimulus.value(f"register:{name}")
+        if inverting:
+            state ^= mask
         values[net] = function(mask, state, mask ^ state)
     for function, inputs, output in model.logic:
         values[output] = function(mask, *[values[net] for net in inputs])
@@ -595,6 +696,7 @@ class Patch:
         self.ties = {}
         self.memo = {}
         self.copies = {}
+        self.rectified = []
 
     def new_net(self):
         name = f"{self.prefix}net_{len(self.nets) + 1}"
@@ -607,7 +709,7 @@ class Patch:
         return cell
 
 
-def build_patch(old, new, old_values, new_values, old_points, new_points, types, prefix, stimulus):
+def build_patch(old, new, old_values, new_values, old_points, new_points, types, prefix, stimulus, rectify=None):
     mask = stimulus.mask
     weak_limit = max(16, stimulus.count // 512)
 
@@ -706,10 +808,6 @@ def build_patch(old, new, old_values, new_values, old_points, new_points, types,
     changed = sorted(point for point in new_points if point in old_points and new_points[point] != old_points[point])
     added = sorted(point for point in new_points if point not in old_points)
     sys.setrecursionlimit(100000)
-    for point in changed:
-        kind, owner, pin, net, register = new_model.points[point]
-        old_net = old_model.points[point][3]
-        patch.changed[point] = (old_net, map_net(net) if net is not None else None)
     for point in added:
         kind, owner, pin, net, register = new_model.points[point]
         if kind != "register":
@@ -720,6 +818,18 @@ def build_patch(old, new, old_values, new_values, old_points, new_points, types,
                 if new.cells[owner].pins.get(output_pin) is not None:
                     patch.memo[new.cells[owner].pins[output_pin]] = output
                     patch.added[owner] = {output_pin: output}
+
+    # Hand-written rectification
+    if rectify:
+        insert_rectify(rectify, old, new, patch, types, constant)
+    for point in changed:
+        if point in patch.changed:
+            continue
+        kind, owner, pin, net, register = new_model.points[point]
+        old_net = old_model.points[point][3]
+        patch.changed[point] = (old_net, map_net(net) if net is not None else None)
+
+    # Inputs of the added registers
     for point in added:
         owner = new_model.points[point][1]
         cell = new.cells[owner]
@@ -731,6 +841,132 @@ def build_patch(old, new, old_values, new_values, old_points, new_points, types,
             pins[pin] = map_net(net) if net is not None else None
         patch.added[owner] = pins
     return patch, changed, added
+
+
+# ---------------------------------------------------------------------------
+# Rectification
+# ---------------------------------------------------------------------------
+DONT_USE = ("*x1p*_ASAP7*", "*xp*_ASAP7*", "ICG*", "DFFHQx4*")
+
+
+def synthesize_rectify(spec_path, standard, used, work):
+    spec_path = Path(spec_path)
+    try:
+        spec = json.loads(open_text(spec_path))
+    except json.JSONDecodeError as error:
+        raise Failure(f"cannot read {spec_path}: {error}")
+    for field in ("module", "source", "inputs", "outputs"):
+        if field not in spec:
+            raise Failure(f"{spec_path} has no {field}")
+    source = spec_path.parent / spec["source"]
+    if not source.exists():
+        raise Failure(f"missing file {source}")
+
+    # RVT cells the routed top already uses, less the flow's DONT_USE list
+    libraries = [path for path in standard if "_RVT_" in path.name and "_SEQ_" not in path.name]
+    offered = set()
+    for path in libraries:
+        offered |= set(re.findall(r"^\s*cell\s*\(\s*\"?(\w+)", open_text(path), re.M))
+    banned = sorted(name for name in offered if name not in used)
+    output = work / "rectify.json"
+    log = work / "rectify_yosys.log"
+    script = [f"read_liberty -lib {path}" for path in libraries]
+    script += [f"read_verilog {source}", f"synth -top {spec['module']} -flatten",
+               "abc " + " ".join(f"-liberty {path}" for path in libraries) + " "
+               + " ".join(f"-dont_use {pattern}" for pattern in (*DONT_USE, *banned)),
+               "opt_clean -purge", "stat", f"write_json {output}"]
+    output.unlink(missing_ok=True)
+    with open(log, "w") as stream:
+        result = subprocess.run(["yosys", "-p", "; ".join(script)], stdout=stream, stderr=subprocess.STDOUT)
+    if result.returncode != 0 or not output.exists():
+        tail = log.read_text().strip().splitlines()[-3:]
+        raise Failure(f"yosys could not synthesize {source}: {' / '.join(tail)}")
+    module = json.loads(output.read_text())["modules"].get(spec["module"])
+    if module is None:
+        raise Failure(f"{source} has no module {spec['module']}")
+
+    ports = {}
+    for name, entry in module["ports"].items():
+        netname = module["netnames"].get(name, {})
+        for bit_name, bit in zip(bit_names(name, len(entry["bits"]), netname.get("offset", 0),
+                                           netname.get("upto", 0)), entry["bits"]):
+            ports[bit_name] = (entry["direction"], bit)
+    cells = []
+    for name, entry in module["cells"].items():
+        if entry["type"] not in used:
+            raise Failure(f"rectification uses {entry['type']}, which the routed top does not")
+        cells.append((entry["type"], {pin: bits[0] for pin, bits in entry["connections"].items()}))
+    inputs = sorted(bit for bit, (direction, net) in ports.items() if direction == "input")
+    outputs = sorted(bit for bit, (direction, net) in ports.items() if direction == "output")
+    if set(spec["inputs"]) != set(inputs):
+        raise Failure(f"{spec_path} maps {sorted(set(spec['inputs']) ^ set(inputs))[:3]}, "
+                      f"which do not match the inputs of {spec['module']}")
+    if set(spec["outputs"]) != set(outputs):
+        raise Failure(f"{spec_path} maps {sorted(set(spec['outputs']) ^ set(outputs))[:3]}, "
+                      f"which do not match the outputs of {spec['module']}")
+    return {"spec": spec, "source": source, "ports": ports, "cells": cells}
+
+
+def insert_rectify(rectify, old, new, patch, types, constant):
+    spec = rectify["spec"]
+    old_model = old.model
+    inverters = {}
+    for cell in old.cells.values():
+        if re.match(r"INVx", cell.master) and "A" in cell.pins and "Y" in cell.pins:
+            inverters.setdefault(cell.pins["A"], cell.pins["Y"])
+
+    def register_output(owner, pin):
+        if owner in old.cells:
+            cell, pins = old.cells[owner], old.cells[owner].pins
+        elif owner in patch.added:
+            cell, pins = new.cells[owner], patch.added[owner]
+        else:
+            raise Failure(f"rectification input {owner} is no register of either netlist")
+        if types[cell.master].kind() != "register":
+            raise Failure(f"rectification input {owner} is a {cell.master}, not a register")
+        if pin in pins:
+            return pins[pin]
+        other = {"Q": "QN", "QN": "Q"}.get(pin)
+        if other not in pins:
+            raise Failure(f"register {owner} has no output {pin}")
+
+        # A missing polarity reuses an inverter of the routed top or adds one
+        if pins[other] in inverters:
+            return inverters[pins[other]]
+        output = patch.new_net()
+        patch.new_cell(INVERTER, {"A": pins[other], "Y": output})
+        inverters[pins[other]] = output
+        return output
+
+    nets = {}
+    for bit_name, source in spec["inputs"].items():
+        if "point" in source:
+            point = source["point"]
+            if point not in old_model.points:
+                raise Failure(f"rectification input {bit_name}: no point {point} in the routed netlist")
+            if point in patch.changed:
+                raise Failure(f"rectification input {bit_name}: {point} already changed")
+            net = old_model.points[point][3]
+        elif "register" in source:
+            net = register_output(source["register"], source.get("pin", "QN"))
+        else:
+            raise Failure(f"rectification input {bit_name} names no point or register")
+        nets[rectify["ports"][bit_name][1]] = net
+
+    def net_of(bit):
+        if bit in ("0", "1"):
+            return constant(int(bit))
+        if bit not in nets:
+            nets[bit] = patch.new_net()
+        return nets[bit]
+
+    for master, pins in rectify["cells"]:
+        patch.new_cell(master, {pin: net_of(bit) for pin, bit in pins.items()})
+    for bit_name, point in spec["outputs"].items():
+        if point not in old_model.points or point not in new.model.points:
+            raise Failure(f"rectification output {bit_name}: {point} is not a point of both netlists")
+        patch.changed[point] = (old_model.points[point][3], net_of(rectify["ports"][bit_name][1]))
+    patch.rectified = sorted(spec["outputs"].values())
 
 
 # ---------------------------------------------------------------------------
@@ -815,7 +1051,7 @@ def main():
     parser = argparse.ArgumentParser(
         description="Functional ECO patch of the routed netlist towards a new synthesis",
         usage="%(prog)s [--old 6_final.v] [--new 1_2_yosys.v] [--out patch.json] [--summary summary.txt] "
-              "[--prefix eco_rec_high_] [--patterns N] [--verify-patterns N] [--seed N] [--break N]")
+              "[--prefix eco_rec_high_] [--rectify rectify.json] [--focus focus.json] [--patterns N] [--verify-patterns N] [--seed N] [--break N]")
     parser.add_argument("--old", default=str(OLD_NETLIST), help="routed netlist written by OpenROAD")
     parser.add_argument("--def", dest="def_path", help="DEF written with the routed netlist, for database names")
     parser.add_argument("--new", default=str(NEW_NETLIST), help="synthesis of the changed RTL")
@@ -826,6 +1062,8 @@ def main():
     parser.add_argument("--prefix", default="eco_rec_high_")
     parser.add_argument("--patterns", type=int, default=65536)
     parser.add_argument("--verify-patterns", type=int, default=131072)
+    parser.add_argument("--rectify", help="hand-written rectification, JSON naming its Verilog and connections")
+    parser.add_argument("--focus", help="JSON list of pattern blocks that hold named registers at given values")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--verify-seed", type=int, default=7919)
     parser.add_argument("--break", dest="break_number", type=int, metavar="N",
@@ -851,9 +1089,9 @@ def run(arguments):
         raise Failure("the verification seed must differ from the comparison seed")
 
     # Libraries
-    used = set()
-    for path in (old_path, new_path):
-        used |= set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", path.read_text(), re.M))
+    masters = {path: set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", path.read_text(), re.M))
+               for path in (old_path, new_path)}
+    used = masters[old_path] | masters[new_path]
     used |= {INVERTER, TIE[0][0], TIE[1][0]}
     standard = library_files(used)
     macros = [Path(path) for path in (arguments.macro_lib or MACRO_LIBS)]
@@ -880,11 +1118,21 @@ def run(arguments):
             print(f"eco-diff: {design.label} has {len(design.model.floating)} undriven nets, "
                   f"first {design.net_name(design.model.floating[0])}")
     database_nets, database_instances = database_names(def_path)
+    rectify = None
+    if arguments.rectify:
+        rectify = synthesize_rectify(arguments.rectify, standard, masters[old_path], work)
+        print(f"eco-diff: {rectify['source']} gives {len(rectify['cells'])} cells")
     read_time = time.time() - start
 
     # Compare
     keys = leaf_keys(old.model) + leaf_keys(new.model)
-    stimulus = Stimulus(arguments.seed, arguments.patterns, keys)
+    focus = json.loads(Path(arguments.focus).read_text()) if arguments.focus else []
+    for entry in focus:
+        missing = [key for key in entry["values"] if key not in keys and
+                   not any(BUS_BIT.match(other) and BUS_BIT.match(other).group(1) == key for other in keys)]
+        if missing:
+            raise Failure(f"focus block {entry['name']} names {missing[0]}, which is no leaf of either netlist")
+    stimulus = Stimulus(arguments.seed, arguments.patterns, keys, focus)
     old_values, old_points = simulate(old.model, stimulus)
     new_values, new_points = simulate(new.model, stimulus)
     only_old = sorted(point for point in old_points if point not in new_points)
@@ -892,13 +1140,14 @@ def run(arguments):
         print(f"eco-diff: {len(only_old)} points only in the routed netlist, first {only_old[0]}")
 
     patch, changed, added = build_patch(old, new, old_values, new_values, old_points, new_points, types,
-                                        arguments.prefix, stimulus)
+                                        arguments.prefix, stimulus, rectify)
     compare_time = time.time() - start - read_time
+    differing = {point: stimulus.block_counts(old_points[point] ^ new_points[point]) for point in changed}
 
     # Verify with a fresh seed
     broken = damage(patch, arguments.break_number) if arguments.break_number else None
     patched = apply_patch(old, new, patch, types)
-    check = Stimulus(arguments.verify_seed, arguments.verify_patterns, keys + leaf_keys(patched.model))
+    check = Stimulus(arguments.verify_seed, arguments.verify_patterns, keys + leaf_keys(patched.model), focus)
     patched_values, patched_points = simulate(patched.model, check)
     new_values_check, new_points_check = simulate(new.model, check)
     mismatches = sorted(point for point in new_points_check
@@ -966,6 +1215,7 @@ def run(arguments):
         "nets": patch.nets,
         "changed": changes,
         "added_registers": registers,
+        "rectified": patch.rectified,
         "dead_cells": [database_instance(name) for name in dead],
         "only_old": only_old,
         "not_compared": new.model.excluded,
@@ -985,6 +1235,8 @@ def run(arguments):
         f"verified with {arguments.verify_patterns} (seed {arguments.verify_seed})",
         f"Changed points     {len(changed)}",
         f"Added registers    {len(added)}",
+        f"Rectified points   {len(patch.rectified)}"
+        + (f" by {rectify['source'].name}, {len(rectify['cells'])} cells" if rectify else ""),
         f"Only in routed     {len(only_old)}",
         f"Not compared       {len(new.model.excluded)} scan outputs",
         f"Cells in patch     {len(patch.cells)}",
@@ -995,7 +1247,13 @@ def run(arguments):
         "Cells added by master:",
     ]
     lines += [f"  {master:<28} {count:>5}" for master, count in sorted(cells_by_master.items())] or ["  none"]
-    lines += ["", "Changed points:"] + ([f"  {point}" for point in changed] or ["  none"])
+    lines += ["", "Changed points, with the patterns that show the change:"]
+    lines += [f"  {point:<48} {sum(differing[point].values()):>6}  "
+              + ", ".join(f"{name} {count}" for name, count in differing[point].items() if count)
+              for point in changed] or ["  none"]
+    unchanged = [point for point in patch.rectified if point not in changed]
+    if unchanged:
+        lines += ["", "Rectified points found unchanged:"] + [f"  {point}" for point in unchanged]
     lines += ["", "Added registers:"] + ([f"  {point}" for point in added] or ["  none"])
     if only_old:
         lines += ["", "Points only in the routed netlist:"] + [f"  {point}" for point in only_old]

@@ -20,9 +20,13 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_START_SPEF)
 }
 
+# Setup as in functional mode, hold with the shift paths too
 proc report_slack {stage} {
-  utl::info FLW 951 [format "%s: worst setup %.1f ps, worst hold %.1f ps." $stage \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  set_case_analysis 0 [get_ports scan_en]
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  unset_case_analysis [get_ports scan_en]
+  utl::info FLW 951 [format "%s: worst setup %.1f ps (functional), worst hold %.1f ps (with shift)." $stage \
+    $setup [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 report_slack "Release 1.0 top"
 
@@ -62,8 +66,35 @@ proc snapshot {} {
   return [list $cells $nets]
 }
 
+# Cells whose outputs drive no pin and no port
+proc dead_cells {} {
+  set dead {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set outputs 0
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} {
+        continue
+      }
+      incr outputs
+      set net [$iterm getNet]
+      incr loads [llength [$net getBTerms]]
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          incr loads
+        }
+      }
+    }
+    if {$outputs && !$loads} {
+      lappend dead [$inst getName]
+    }
+  }
+  return $dead
+}
+
 remove_fillers
 lassign [snapshot] cells_before nets_before
+set dead_before [dead_cells]
 global_route -start_incremental
 
 # New gates and registers. The registers are scan flops like every other
@@ -91,9 +122,24 @@ foreach cell [dict get $patch cells] {
   }
 }
 
-# Changed registers and pins take their new input net
+# Changed registers and pins take their new input net. A changed output
+# port keeps its port buffer, whose input takes the new net.
 foreach change [dict get $patch changed] {
-  lassign [split [dict get $change pin] /] name pin
+  if {[dict get $change kind] eq "output"} {
+    set driver ""
+    foreach iterm [[$block findNet [dict get $change old_net]] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "eco.tcl: output [dict get $change pin] has no port buffer"
+    }
+    set iterm [$driver findITerm A]
+    $iterm disconnect
+    $iterm connect [db_net [dict get $change new_net]]
+    continue
+  }
   set slash [string last / [dict get $change pin]]
   set name [string range [dict get $change pin] 0 [expr {$slash - 1}]]
   set pin [string range [dict get $change pin] [expr {$slash + 1}] end]
@@ -105,6 +151,16 @@ foreach change [dict get $patch changed] {
   $iterm connect [db_net [dict get $change new_net]]
 }
 utl::info FLW 952 "Patch: [llength $added] cells added, of which [llength $registers] registers, [llength [dict get $patch changed]] pins reconnected."
+
+# Cells of release 1.0 whose outputs now reach nothing stay in place, so
+# that no cell of the start moves or goes. They are listed.
+set dead {}
+foreach name [dead_cells] {
+  if {[lsearch -exact $dead_before $name] < 0} {
+    lappend dead $name
+  }
+}
+utl::info FLW 961 "[llength $dead] cells of release 1.0 drive nothing after the patch: [join [lsort $dead] {, }]"
 
 # ---------------------------------------------------------------------------
 # Placement beside the loads and drivers
@@ -230,6 +286,21 @@ foreach inst $registers {
   set x [expr {$x + $rx / double([llength $registers])}]
   set y [expr {$y + $ry / double([llength $registers])}]
 }
+proc register_source {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
 set join ""
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]] || [lsearch -exact $registers $inst] >= 0} {
@@ -254,6 +325,11 @@ foreach inst [$block getInsts] {
     set source [[$driver findITerm A] getNet]
   }
   if {$driver eq "" || ![string match SDF* [[$driver getMaster] getName]]} {
+    continue
+  }
+  # Never between the stages of a synchronizer, where the first stage
+  # must feed the second alone
+  if {[register_source [[$inst findITerm D] getNet]] eq $driver} {
     continue
   }
   lassign [$inst getLocation] ix iy
@@ -307,7 +383,11 @@ lappend hold_pins "[$next getName]/SI"
 set mended 0
 foreach name $hold_pins {
   for {set step 0} {$step < 4} {incr step} {
-    set slack [sta::time_sta_ui [get_property [get_pins $name] slack_min]]
+    set path [lindex [find_timing_paths -path_delay min -to [get_pins $name]] 0]
+    if {$path eq ""} {
+      error "eco.tcl: no hold path to $name"
+    }
+    set slack [get_property $path slack]
     if {$slack >= $::env(ECO_HOLD_MARGIN)} {
       break
     }
@@ -367,12 +447,13 @@ foreach name [dict keys $touched] {
     odb::dbWire_destroy $wire
   }
 }
-set file [open $::env(ECO_TOUCHED_NETS) w]
-puts $file [join [lsort [dict keys $touched]] \n]
-close $file
 utl::info FLW 956 "ECO added [expr {[dict size $cells_after] - [dict size $cells_before]}] cells and reroutes [dict size $touched] nets."
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/rec_high_congestion.rpt
+write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+if {[env_var_equals ECO_STOP_AT_PLACE 1]} {
+  exit
+}
 
 # A new router session reads release 1.0's clock wires with spacing
 # markers under their non-default rules (run lagoon_ddc-10), which send
@@ -390,7 +471,40 @@ foreach net [$block getNets] {
 }
 utl::info FLW 957 "Set aside the non-default rules of [expr {[llength $ruled_nets] / 2}] untouched nets."
 
-detailed_route -output_drc $::env(REPORTS_DIR)/rec_high_route_drc.rpt -verbose 1
+# The router can stop with DRT-1231 on a pin of an untouched net once it
+# has ripped that net up round the new wires. Such a net loses its wire
+# too and the route runs again. The pins are read from this stage's log.
+set done_pins {}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/rec_high_route_drc.rpt -verbose 1} error]} {
+    break
+  }
+  if {$error ne "DRT-1231" || $attempt >= $::env(ECO_ROUTE_TRIES)} {
+    error "eco.tcl: detailed_route stopped ($error) in attempt $attempt of $::env(ECO_ROUTE_TRIES)"
+  }
+  set file [open $::env(ECO_LOG)]
+  set found [regexp -all -inline -- {Pin (\S+) does not have access point} [read $file]]
+  close $file
+  set nets {}
+  foreach {line pin} $found {
+    if {[lsearch -exact $done_pins $pin] >= 0} {
+      continue
+    }
+    lappend done_pins $pin
+    set slash [string last / $pin]
+    set net [[[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend nets [$net getName]
+    dict set touched [$net getName] 1
+  }
+  if {![llength $nets]} {
+    error "eco.tcl: DRT-1231 without a new pin in the log"
+  }
+  utl::info FLW 958 "Attempt $attempt of detailed_route stopped with DRT-1231; unrouted [join $nets {, }] and routing again."
+}
+utl::info FLW 959 "Detailed routing completed in attempt $attempt."
 
 foreach {net rule} $ruled_nets {
   $net setNonDefaultRule $rule
@@ -398,5 +512,10 @@ foreach {net rule} $ruled_nets {
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+
+set file [open $::env(ECO_TOUCHED_NETS) w]
+puts $file [join [lsort [dict keys $touched]] \n]
+close $file
+utl::info FLW 960 "[dict size $touched] nets were rerouted."
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -53,9 +53,13 @@ ECO_START      = $(TOP_ECO)
 ECO_PATCH      = $(ECO_WORK)/patch.json
 
 rec-high-diff: $(ECO_PATCH)
-$(ECO_PATCH): $(ECO_SYNTH) $(ECO_START)/6_final.v scripts/eco_diff.py
+# The read mux is patched by the hand-written rectify.v, and focus.json
+# holds the AHB decode of 0x044 and a REC_HIGH read in blocks of patterns
+# of their own, which uniform patterns almost never reach.
+$(ECO_PATCH): $(ECO_SYNTH) $(ECO_START)/6_final.v scripts/eco_diff.py $(addprefix $(ECO_DIR)/,rectify.v rectify.json focus.json)
 	$(PYTHON) scripts/eco_diff.py --old $(ECO_START)/6_final.v --new $(ECO_SYNTH) \
-	  --prefix eco_rec_high_ --out $@ --summary $(ECO_WORK)/patch.txt
+	  --rectify $(ECO_DIR)/rectify.json --focus $(ECO_DIR)/focus.json \
+	  --prefix eco_rec_high_ --out $@ --summary $(ECO_WORK)/patch.txt --work $(ECO_WORK)/diff
 	cat $(ECO_WORK)/patch.txt
 
 $(ECO_SYNTH): $(wildcard $(ECO_DIR)/*.patch) $(wildcard rtl/*/*.sv)
@@ -78,7 +82,8 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH) $(ECO_DIR)/eco.tcl $(ECO_START)/6_fina
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_START_ODB=$(abspath $(ECO_START))/6_final.odb ECO_START_SPEF=$(abspath $(ECO_START))/6_final.spef \
 	  ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_SCAN_FLOP=SDFHx1_ASAP7_75t_L \
-	  ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=10 \
+	  ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=10 ECO_ROUTE_TRIES=4 \
+	  ECO_LOG=$(abspath $(ECO_LOGS))/6_0_eco.log \
 	  ECO_LEAF_NETS=$(abspath $(ECO_REPORTS))/leaf_nets.txt ECO_TOUCHED_NETS=$(abspath $(ECO_REPORTS))/touched_nets.txt
 	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
@@ -99,9 +104,9 @@ rec-high-leaf-report: $(ECO_RESULTS)/6_final.gds
 ECO_ODB        = $(ECO_RESULTS)/6_final.odb
 ECO_CHECKS     = $(BUILD)/checks/$(ECO_NAME)
 
-.PHONY: rec-high-checks rec-high-scan-sim rec-high-level-targets rec-high-flat-timing rec-high-handoff rec-high-steps signoff-rec-high \
+.PHONY: rec-high-diff-selftest rec-high-ndr-spacing rec-high-checks rec-high-scan-sim rec-high-level-targets rec-high-flat-timing rec-high-handoff rec-high-steps signoff-rec-high \
         step-rec-high-eco step-rec-high-signoff step-rec-high-scan step-rec-high-levels \
-        step-rec-high-leaves step-rec-high-clock step-rec-high-flat step-rec-high-handoff
+        step-rec-high-leaves step-rec-high-clock step-rec-high-ndr step-rec-high-flat step-rec-high-handoff
 
 # ECO_BUILT=1 leaves out the ECO ahead of it
 rec-high-signoff: $(if $(ECO_BUILT),,rec-high-eco)
@@ -120,6 +125,15 @@ rec-high-level-targets:
 rec-high-flat-timing:
 	FLAT_TOP_ODB=$(abspath $(ECO_ODB)) FLAT_WORK=$(abspath $(ECO_CHECKS))/flat_timing \
 	  sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+# New wires of the ECO that come closer to a clock wire than its
+# non-default rule's spacing, counted against release 1.0's top. The count
+# is a figure of the run record: only a run without a verdict fails here.
+rec-high-ndr-spacing:
+	@mkdir -p $(ECO_CHECKS)
+	PROBE_ODB=$(abspath $(ECO_ODB)) PROBE_REFERENCE_ODB=$(abspath $(ECO_START))/6_final.odb \
+	  openroad -python -exit -no_splash -threads 1 scripts/probes/ndr_spacing.py > $(ECO_CHECKS)/ndr_spacing.log 2>&1; \
+	  cat $(ECO_CHECKS)/ndr_spacing.log; grep -q -E "^ndr-spacing: (PASS|FAIL)$$" $(ECO_CHECKS)/ndr_spacing.log
 
 # Hand-off views of the ECO'd top. The tile's are release 1.0's, copied
 # from make handoff.
@@ -145,7 +159,7 @@ signoff-rec-high:
 	exit $$status
 
 rec-high-steps: step-rec-high-scan step-rec-high-levels step-rec-high-leaves step-rec-high-clock \
-                step-rec-high-flat step-rec-high-handoff
+                step-rec-high-ndr step-rec-high-flat step-rec-high-handoff
 
 step-rec-high-eco:
 	$(call eco_step,rec-high-eco,rec-high-eco TOP_CORES=12)
@@ -159,7 +173,35 @@ step-rec-high-leaves: step-rec-high-eco
 	$(call eco_step,rec-high-leaf-report,rec-high-leaf-report TOP_CORES=2)
 step-rec-high-clock: step-rec-high-eco
 	$(call eco_step,rec-high-clock-report,top-clock-report TOP_CLOCK_VARIANT=$(ECO_NAME) TOP_CORES=2)
+step-rec-high-ndr: step-rec-high-eco
+	$(call eco_step,rec-high-ndr-spacing,rec-high-ndr-spacing)
 step-rec-high-flat: step-rec-high-signoff
 	$(call eco_step,rec-high-flat-timing,rec-high-flat-timing)
 step-rec-high-handoff: step-rec-high-signoff
 	$(call eco_step,rec-high-handoff,rec-high-handoff)
+
+# ---------------------------------------------------------------------------
+# The difference tool on bad inputs
+# ---------------------------------------------------------------------------
+# It must fail on a patch with one cell dropped, on a netlist it can't
+# read and on a rectification that names no register.
+rec-high-diff-selftest: $(ECO_SYNTH) $(ECO_START)/6_final.v
+	@mkdir -p $(ECO_WORK)/selftest
+	@if $(PYTHON) scripts/eco_diff.py --old $(ECO_START)/6_final.v --new $(ECO_SYNTH) \
+	    --rectify $(ECO_DIR)/rectify.json --focus $(ECO_DIR)/focus.json --break 5 \
+	    --out $(ECO_WORK)/selftest/broken.json --summary $(ECO_WORK)/selftest/broken.txt \
+	    --work $(ECO_WORK)/selftest/work > $(ECO_WORK)/selftest/broken.log 2>&1; then \
+	  echo "rec-high-diff-selftest: a patch without one of its cells passed"; exit 1; fi
+	@grep "^Verification: FAIL" $(ECO_WORK)/selftest/broken.txt
+	@if $(PYTHON) scripts/eco_diff.py --old $(ECO_START)/6_final.v --new tests/cases/eco_diff_bad/truncated.v \
+	    --out $(ECO_WORK)/selftest/truncated.json --summary $(ECO_WORK)/selftest/truncated.txt \
+	    --work $(ECO_WORK)/selftest/work > $(ECO_WORK)/selftest/truncated.log 2>&1; then \
+	  echo "rec-high-diff-selftest: a truncated netlist passed"; exit 1; fi
+	@grep "^eco-diff: FAIL" $(ECO_WORK)/selftest/truncated.log
+	@if $(PYTHON) scripts/eco_diff.py --old $(ECO_START)/6_final.v --new $(ECO_SYNTH) \
+	    --rectify tests/cases/eco_diff_bad/rectify_unknown.json \
+	    --out $(ECO_WORK)/selftest/unknown.json --summary $(ECO_WORK)/selftest/unknown.txt \
+	    --work $(ECO_WORK)/selftest/work > $(ECO_WORK)/selftest/unknown.log 2>&1; then \
+	  echo "rec-high-diff-selftest: a rectification of an unknown register passed"; exit 1; fi
+	@grep "^eco-diff: FAIL" $(ECO_WORK)/selftest/unknown.log
+	@echo "rec-high-diff-selftest: pass, the tool fails on each bad input"
