@@ -416,7 +416,31 @@ the flat pin slack (166.0 ps), which lies 12.3 ps below every path
 through the pin, and not from the view (the run's record gives both
 reports).
 
-10 Not checked
+10 Release 1.1
+==============
+
+Release 1.1 adds the read-only register ``REC_HIGH`` at 0x044, the
+record FIFO's high-water mark (Lagoon-DDC interface description, section
+4.2). It is made as an ECO on release 1.0's routed top, and the tile is
+not touched. Integration sees the changes below, and nothing else.
+
+=================================  ==========================================================
+Item                               Change from release 1.0
+=================================  ==========================================================
+Ports, pins, outline               none (sign-off's ``frozen`` check keeps them)
+Register map                       0x044 reads ``REC_HIGH`` and answers OKAY; it ended with
+                                   ERROR as an unmapped address before
+Tile views and GDS                 none: the eight tiles are release 1.0's
+Top views                          remade from the ECO's database by ``make rec-high-handoff``
+                                   into ``build/handoff_rec_high``
+Scan                               the nine new flops join chain CHAIN_TBD (section 7), which
+                                   grows from FLOPS_TBD flops
+=================================  ==========================================================
+
+The ECO's timing and layout figures are in section 8's run record of
+release 1.1 (``runs/lagoon_ddc-11-rec-high-eco.rst``).
+
+11 Not checked
 ==============
 
 Both levels are signed off, and release 1.0 is made, on the clean build

@@ -27,10 +27,10 @@ gds = "build/lagoon_ddc/results/asap7/lagoon_ddc/rec_high/6_final.gds"
 # The start is release 1.0's signed-off top. The ECO adds cells and nets
 # and changes the function, so netlist, logic and base layers can't be
 # kept. It adds flops to the clock tree's sinks, so clock_tree can't be
-# kept either. The power straps above the signal layers are kept.
+# kept either. The power straps above the signal layers are kept. The
+# check leaves filler and decap cells out, which the ECO takes out and
+# fills in again.
 [frozen]
 start = "build/lagoon_ddc/results/asap7/lagoon_ddc/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["M8", "M9", "V8"]
-except = ["FILLER_*"]
-reason = "filler and decap cells are taken out before the new cells are placed and filled in again after, so those beside the new cells change"

@@ -441,12 +441,67 @@ dict for {name pins} $nets_after {
     dict set touched $name 1
   }
 }
-foreach name [dict keys $touched] {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# The router computes access points only for the pins of the nets that it
+# routes, and stops with DRT-1231 when its repair rips up an old net beside
+# the new cells (the SI and SE pins of flops up to 2.5 um from a new cell
+# in the first trials). The signal nets of the cells that abut a new cell
+# in its row, and the scan nets of the flops within 3 um of one, are
+# rerouted as well.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set abut [ord::microns_to_dbu 0.5]
+set reach [ord::microns_to_dbu 3.0]
+set neighbours 0
+set flops 0
+dict for {name entry} $cells_after {
+  if {[dict exists $cells_before $name]} {
+    continue
+  }
+  set box [[$block findInst $name] getBBox]
+  for {set y [expr {[$box yMin] - 2 * $row_height}]} {$y <= [$box yMin] + 2 * $row_height} {incr y $row_height} {
+    if {![dict exists $rows $y]} {
+      continue
+    }
+    foreach other [dict get $rows $y] {
+      lassign $other left right inst
+      if {![dict exists $cells_before [$inst getName]] || $right < [$box xMin] - $reach || $left > [$box xMax] + $reach} {
+        continue
+      }
+      set near [expr {$y == [$box yMin] && $right >= [$box xMin] - $abut && $left <= [$box xMax] + $abut}]
+      set scan [string match SDF* [[$inst getMaster] getName]]
+      if {!$near && !$scan} {
+        continue
+      }
+      incr neighbours $near
+      incr flops [expr {!$near}]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {!$near && [lsearch -exact {SI SE} [[$iterm getMTerm] getName]] < 0} {
+          continue
+        }
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
+          dict set touched [$net getName] 1
+        }
+      }
+    }
   }
 }
+utl::info FLW 962 "$neighbours cells of release 1.0 abut the new cells and $flops more scan flops lie within 3 um; their nets are rerouted too."
+
+proc unroute {names} {
+  foreach name $names {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+unroute [dict keys $touched]
 utl::info FLW 956 "ECO added [expr {[dict size $cells_after] - [dict size $cells_before]}] cells and reroutes [dict size $touched] nets."
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/rec_high_congestion.rpt
@@ -502,7 +557,12 @@ for {set attempt 1} {1} {incr attempt} {
   if {![llength $nets]} {
     error "eco.tcl: DRT-1231 without a new pin in the log"
   }
-  utl::info FLW 958 "Attempt $attempt of detailed_route stopped with DRT-1231; unrouted [join $nets {, }] and routing again."
+
+  # The stopped route's wires stay in the database, where the next route
+  # holds them as fixed with their violations, so every rerouted net starts
+  # again from its global route.
+  unroute [dict keys $touched]
+  utl::info FLW 958 "Attempt $attempt of detailed_route stopped with DRT-1231; unrouted [join $nets {, }] and every rerouted net, and routing again."
 }
 utl::info FLW 959 "Detailed routing completed in attempt $attempt."
 

@@ -104,7 +104,7 @@ rec-high-leaf-report: $(ECO_RESULTS)/6_final.gds
 ECO_ODB        = $(ECO_RESULTS)/6_final.odb
 ECO_CHECKS     = $(BUILD)/checks/$(ECO_NAME)
 
-.PHONY: rec-high-diff-selftest rec-high-ndr-spacing rec-high-checks rec-high-scan-sim rec-high-level-targets rec-high-flat-timing rec-high-handoff rec-high-steps signoff-rec-high \
+.PHONY: rec-high-diff-selftest rec-high-ndr-spacing rec-high-checks rec-high-scan-sim rec-high-level-targets rec-high-flat-timing rec-high-handoff rec-high-steps signoff-rec-high signoff-rec-high-steps \
         step-rec-high-eco step-rec-high-signoff step-rec-high-scan step-rec-high-levels \
         step-rec-high-leaves step-rec-high-clock step-rec-high-ndr step-rec-high-flat step-rec-high-handoff
 
@@ -151,6 +151,10 @@ eco_step       = scripts/step.sh $(ECO_STEPS) $(1) $(MAKE) --no-print-directory 
 
 signoff-rec-high:
 	$(MAKE) --no-print-directory signoff
+	$(MAKE) --no-print-directory signoff-rec-high-steps
+
+# The ECO's steps alone, on a build folder that holds release 1.0
+signoff-rec-high-steps:
 	@rm -rf $(ECO_STEPS) && mkdir -p $(ECO_STEPS)
 	@scripts/memory_watch.sh $(ECO_STEPS)/memory.txt & watcher=$$!; \
 	$(MAKE) --no-print-directory -k -j 4 rec-high-steps; status=$$?; \
