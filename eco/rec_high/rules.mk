@@ -85,7 +85,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH) $(ECO_DIR)/eco.tcl $(ECO_START)/6_fina
 	  ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=10 ECO_ROUTE_TRIES=4 \
 	  ECO_LOG=$(abspath $(ECO_LOGS))/6_0_eco.log \
 	  ECO_LEAF_NETS=$(abspath $(ECO_REPORTS))/leaf_nets.txt ECO_TOUCHED_NETS=$(abspath $(ECO_REPORTS))/touched_nets.txt
-	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-gds
