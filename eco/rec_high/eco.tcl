@@ -370,6 +370,134 @@ $iterm connect $chain_net
 utl::info FLW 954 "[llength $order] registers join the chain ahead of [$next getName], after [$previous getName]."
 
 # ---------------------------------------------------------------------------
+# Repair of the new logic
+# ---------------------------------------------------------------------------
+# Every cell of release 1.0 is held in place while only the new cells move
+proc legalize {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $::cells_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+legalize
+
+# The patch comes unsized and unbuffered from synthesis, and spans the
+# spine from the record FIFO to the register bridge: the first routed trial
+# missed setup by 605 ps at SS into record_high[8] and left 37 new pins over
+# the slew limit. The new cells and the nets that reach them are repaired
+# on placement parasitics, with every other cell and net of release 1.0
+# held by dont_touch.
+# The resizer stops (RSZ-3006) when it buffers a net with a dont_touch
+# load, so each old net that feeds new cells first gets a buffer of its
+# own for them, and every net that reaches an old cell is held.
+estimate_parasitics -placement
+set isolated 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] eq "CLOCK" || ![dict exists $nets_before [$net getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![dict exists $cells_before [[$iterm getInst] getName]]} {
+      lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  incr isolated
+  set xs 0
+  set ys 0
+  foreach pin $loads {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    incr xs $x
+    incr ys $y
+  }
+  insert_buffer -buffer_cell $::env(ECO_INPUT_BUFFER) -load_pins $loads \
+    -location [list [ord::dbu_to_microns [expr {$xs / [llength $loads]}]] [ord::dbu_to_microns [expr {$ys / [llength $loads]}]]] \
+    -buffer_name ${prefix}input_$isolated -net_name ${prefix}input_net_$isolated
+}
+utl::info FLW 963 "$isolated nets of release 1.0 feed the new cells through a buffer of their own."
+legalize
+estimate_parasitics -placement
+
+# Held through the database's own flags: a name list with escaped
+# brackets missed cells, which the resizer then resized in place
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {[dict exists $cells_before [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend held_cells $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[dict exists $cells_before [[$iterm getInst] getName]]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+      break
+    }
+  }
+}
+set_dont_use $::env(DONT_USE_CELLS)
+set_case_analysis 0 [get_ports scan_en]
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
+foreach object [concat $held_cells $held_nets] {
+  $object setDoNotTouch 0
+}
+legalize
+estimate_parasitics -placement
+report_slack "Patched top after repair, placement parasitics"
+set changed 0
+dict for {name entry} $cells_before {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [list {*}[$inst getLocation] [[$inst getMaster] getName]] ne $entry} {
+    incr changed
+  }
+}
+if {$changed} {
+  error "eco.tcl: the repair changed $changed cells of release 1.0"
+}
+
+# Worst setup at the new and changed endpoints, where the repair acts
+proc report_new_slack {stage} {
+  global patch registers
+  set pins {}
+  foreach inst $registers {
+    lappend pins [get_pins "[$inst getName]/D"]
+  }
+  foreach change [dict get $patch changed] {
+    if {[dict get $change kind] ne "output"} {
+      lappend pins [get_pins [dict get $change pin]]
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  utl::info FLW 964 [format "%s: worst setup %.1f ps at the %d new and changed register inputs." $stage $worst [llength $pins]]
+}
+report_new_slack "Patched top after repair, placement parasitics"
+
+# ---------------------------------------------------------------------------
 # Hold on the new paths
 # ---------------------------------------------------------------------------
 # The new nets have no extraction yet, so their wires count as nothing,
@@ -405,18 +533,7 @@ report_slack "Patched top before routing"
 # ---------------------------------------------------------------------------
 # Legalize the new cells
 # ---------------------------------------------------------------------------
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+legalize
 check_placement -verbose
 global_connect
 

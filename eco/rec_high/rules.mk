@@ -83,6 +83,7 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH) $(ECO_DIR)/eco.tcl $(ECO_START)/6_fina
 	  ECO_START_ODB=$(abspath $(ECO_START))/6_final.odb ECO_START_SPEF=$(abspath $(ECO_START))/6_final.spef \
 	  ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_SCAN_FLOP=SDFHx1_ASAP7_75t_L \
 	  ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=10 ECO_ROUTE_TRIES=4 \
+	  ECO_SLEW_MARGIN=15 ECO_SETUP_MARGIN=30 ECO_INPUT_BUFFER=BUFx4_ASAP7_75t_R \
 	  ECO_LOG=$(abspath $(ECO_LOGS))/6_0_eco.log \
 	  ECO_LEAF_NETS=$(abspath $(ECO_REPORTS))/leaf_nets.txt ECO_TOUCHED_NETS=$(abspath $(ECO_REPORTS))/touched_nets.txt
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
