@@ -223,3 +223,51 @@ and row R8 from the clean builds of run lagoon_ddc-10.
      - Path reports of the same sessions: the worst flat path through the load that sets the figure has 178.3 ps of slack, the flat pin slack that the check reads 166.0 ps, the top alone 172.9 ps by both; by path the view is 5.4 ps pessimistic. On 90 pins of two tiles the two measures differ by -42.8 to +12.3 ps flat and up to 11.6 ps either way in the top alone, and are equal with clock reconvergence pessimism removal off. The check times the crossings without that removal (commit 57287bb), whose credit lies on the top's tree above the tile's branch in both sessions.
      - Closed: the clean build of commit 57287bb passes flat timing (every view within 3.0 ps at 15,168 crossing checks), and the self-test still fails on the 30 ps optimistic view
 
+
+6 Release 1.1 review
+====================
+
+The ``REC_HIGH`` change was worked through against the specification,
+the routed top of release 1.0 and the ECO's trials (run lagoon_ddc-11)
+before its clean run. Each row gives a case that broke a step of the ECO
+or that the ECO leaves open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - E1
+     - Random patterns reach the AHB slave's decode of 0x044 about once in 10^5, so the difference tool saw ``u_ahb_slave.state[3]`` changed at one seed only, and a patch without the decode change passed its own verification.
+     - high
+     - ``eco/rec_high/focus.json`` holds the decode, and a ``REC_HIGH`` read at the bridge, in pattern blocks of their own, for the comparison and the verification.
+     - Seeds 1, 2 and 3 find the same 12 changed points (``hresp``, ``state[1]``, ``state[3]``, ``response_read_data[8:0]``) and the same patch; sign-off's ``equiv`` passes on the patched top
+   * - E2
+     - Copying the new cones rebuilt the read mux bit by bit: 318 cells, and 154 cells of release 1.0 left driving nothing.
+     - medium
+     - ``eco/rec_high/rectify.v`` ORs the ``REC_HIGH`` term into the old read data of ``response_read_data[8:0]``.
+     - The patch holds 211 cells with the registers; 3 old cells of the decode drive nothing and stay in place (frozen placement). ``equiv`` passes
+   * - E3
+     - A scan join ahead of the nearest flop put the new flops between the two stages of ``u_reg_bridge.u_sync_request``.
+     - high
+     - ``eco.tcl`` never joins where the next stage's D input comes from its scan predecessor.
+     - ``crossings`` passes on the ECO's top; the scan shift simulation passes all 17 chains
+   * - E4
+     - The ECO's detailed routing stopped with DRT-1231 on the SI and SE pins of untouched flops up to 2.5 um from a new cell, and a retry kept the stopped route's wires as fixed with 164 violations.
+     - high
+     - The nets of the cells abutting a new cell and the scan nets of the flops within 3 um are rerouted with the ECO's nets; a retry starts every rerouted net again.
+     - The trial at commit 03866d8 routed in its first attempt, 0 violations
+   * - E5
+     - Unsized synthesis cells across the spine missed setup by 605 ps at SS into ``record_high[8]`` and left 37 new pins over the slew limit.
+     - high
+     - The new logic is repaired on placement parasitics with every cell and net of release 1.0 held, each old net that feeds new cells doing so through a buffer of its own.
+     - Clean run of run lagoon_ddc-11 (RESULT_E5)
+   * - E6
+     - Release 1.0's clock wires lie closer than their non-default rules' spacing at 873 shapes against rails and 160 against other nets, all within the kit's spacing; a new router session reads 552 to 556 markers there.
+     - medium
+     - Cause: the router tapers rule nets within three tracks of their pins and skips the rule's spacing there, a flag that the database does not keep. The ECO keeps setting the rules aside while it routes, and counts its own wires that come closer than a rule's spacing.
+     - ``make rec-high-ndr-spacing`` (RESULT_E6)

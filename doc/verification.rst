@@ -102,6 +102,37 @@ top, beat counter bit 1 inverted    the counter is only compared with zero, and 
                                     stay in the same cycles
 ==================================  ==========================================================
 
+2.1 Release 1.1
+---------------
+
+Release 1.1's testbench patch (``eco/rec_high/bench.patch``) adds
+``REC_HIGH`` to the counter reads of every run and checks it against what
+the sink allowed. With ``rec_ready`` always high the FIFO never holds two
+records, so ``REC_HIGH`` must read 1 after a case with records. With
+``rec_ready`` held low until the block is idle it must read
+min(received, 265): ``backpressure`` gains a held burst (220) and a held
+storm (265, with 300 received). The burst with a stall must reach its
+exact peak of 203, and reads during the stream must never fall nor exceed
+the final value. ``regs`` checks the reset value, an ignored write and
+the OKAY at 0x044 (the unmapped checks move to 0x048), and
+``reset_compute`` the ERROR during a compute reset and the zero after it.
+``backpressure`` now simulates 76 us, twice as long as before.
+
+All twelve runs pass on the patched RTL and every one fails on release
+1.0's RTL, where each access to 0x044 ends with ERROR. Coverage and the
+mutant run on the patched copy give the release's figures (lines 100%,
+branches 99.7%, 30 of 30 and 16 of 20 mutants, the same four surviving
+control mutants). No sampled mutant fell in the new logic, so nine were
+made by hand and eight were caught. The one that survives leaves the SRAM
+read in flight out of the occupancy. A read is made only in a cycle with
+no write, so the occupancy never rises while a read is in flight and the
+peak never includes one. The mutant differs only at the edge after a
+clear at start while a backlog drains, which the ports do not pin down.
+
+The order of a read and an update at one edge, and of a clear and an
+update (interface description, section 5), is not checked cycle by
+cycle from the ports, because the read crosses to the fabric clock.
+
 3 Project scripts
 =================
 

@@ -154,6 +154,22 @@ unit tables of the specification's section 13.1 were compared unchanged
 on the build of b93e21f, whose netlists are the same. The README's
 commands were then run on this build, except three (see What is open).
 
+## Release 1.1
+
+Release 1.1 adds `REC_HIGH` (0x044), the record FIFO's high-water mark,
+as an ECO on release 1.0's routed top (run lagoon_ddc-11, record
+`runs/lagoon_ddc-11-rec-high-eco.rst`). The released RTL, constraints and
+flow scripts are unchanged: the RTL and testbench changes are patches in
+`eco/rec_high`, applied to a copy under `build/rec_high`, and the ECO is a
+scripted stage on the routed database that `make signoff` builds. The
+tile is not touched. `make signoff-rec-high` builds release 1.0 and then
+the ECO with its sign-off (`signoff/lagoon_ddc_rec_high.toml`, with the
+top's locked limits and a `[frozen]` table whose start is release 1.0's
+top) and the project's checks; `make signoff-rec-high-steps` runs the
+ECO's part on a build folder that already holds release 1.0.
+
+RELEASE11_BODY
+
 ## Tools
 
 The project needs the machine's installed tools: the `signoff` command
