@@ -121,14 +121,16 @@ The FIFO holds at most 265 records (8 + 256 + 1), so the register is 9
 bits wide and bits 31 to 9 read as zero. It resets to zero and is cleared
 with the counters when ``RUN`` is set.
 
-The occupancy is counted from the FIFO's registers. A record accepted from
-the merge tree at a rising edge of ``clk`` is counted from that edge, and
-``REC_HIGH`` takes the new occupancy at the next rising edge. A record
-transferred at ``rec_*`` leaves the count at the edge that transfers it.
+The occupancy is counted from the FIFO's registers and registered once.
+A record accepted from the merge tree at a rising edge of ``clk`` is
+counted from that edge, the registered occupancy takes it at the next
+edge, and ``REC_HIGH`` at the edge after that. A record transferred at
+``rec_*`` leaves the count at the edge that transfers it, with the same
+delay.
 A read returns ``REC_HIGH`` as it stands in the compute cycle in which the
 access is performed, so a read that meets an update returns the value
 before the update. A clear by ``RUN`` wins over an update at the same
-edge, and the occupancy at the clear is taken at the next edge.
+edge, and the registered occupancy is taken at the next edge.
 
 4.3 Coefficient bank window
 ---------------------------
@@ -186,7 +188,7 @@ AHB transfer in the first cycle after          captured, held in wait states, th
 ``hresetn`` rises
 completed access and compute reset             the acknowledge wins: OKAY, and the access stands
 ``REC_HIGH``: read and update in one cycle     the read returns the value before the update
-``REC_HIGH``: clear by ``RUN`` and update      the clear wins; the occupancy is taken at the next edge
+``REC_HIGH``: clear by ``RUN`` and update      the clear wins; the registered occupancy is taken at the next edge
 =============================================  ==================================================================
 
 6 Tile ports

@@ -51,7 +51,7 @@ Unit                       Change (release 1.1)                                 
 =========================  ===================================================  ==========================================
 ``rec_fifo``               Gives its occupancy from its own registers: flop     high-water mark of the record FIFO asked
                            queue, SRAM spill, SRAM read in flight and output    for by chip integration, to size the
-                           register (``held_count``, 9 bits).                   fabric's drain of the records
+                           register (``held_count``, 9 bits, registered).       fabric's drain of the records
 ``reg_file``               ``REC_HIGH`` at 0x044, the largest occupancy since
                            the start (section 7.2).
 ``ahb_slave``              0x044 is decoded as mapped and answers OKAY.

@@ -55,12 +55,20 @@ diff --git a/rtl/top/rec_fifo.sv b/rtl/top/rec_fifo.sv
  );
  
    localparam int QUEUE_DEPTH = 8;
-@@ -64,6 +65,9 @@ module rec_fifo
+@@ -64,6 +65,17 @@ module rec_fifo
  
    assign from_queue = out_free && !queue_empty;
  
-+  // Records held: queue, spill, SRAM read in flight and output register
-+  assign held_count = {5'd0, queue_count} + spill_count + {8'd0, spill_inflight} + {8'd0, rec_valid};
++  // Records held: queue, spill, SRAM read in flight and output register.
++  // The sum is registered, so that the high-water compare starts from a
++  // flop: a one-cycle sum and compare missed the clock by 63 ps at SS.
++  always_ff @(posedge clk) begin
++    if (!reset_n) begin
++      held_count <= '0;
++    end else begin
++      held_count <= {5'd0, queue_count} + spill_count + {8'd0, spill_inflight} + {8'd0, rec_valid};
++    end
++  end
 +
    // A read only in a cycle with no write, and only if the queue has room
    // for it and for the read already in flight
