@@ -11,32 +11,31 @@ set file [open $::env(ECO_LEAF_NETS)]
 set nets [split [string trim [read $file]] \n]
 close $file
 
-# Arrival of the rising clock edge at each sink, in ps, by corner
+# Arrival of the rising clock edge at each sink, in ps: the late arrival
+# (slow corner) and the early one (fast corner)
 puts "\n[file tail $::env(RESULTS_DIR)]/6_final.odb, $parasitics"
-puts [format "%-28s %5s  %-6s %9s %9s %9s" "Leaf net" "Sinks" "Corner" "Earliest" "Latest" "Skew"]
+puts [format "%-28s %5s  %-6s %9s %9s %9s" "Leaf net" "Sinks" "Edge" "Earliest" "Latest" "Skew"]
 foreach name $nets {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "leaf_report.tcl: no net $name"
   }
-  set times [dict create]
-  set sinks 0
+  set times [dict create late {} early {}]
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} {
       continue
     }
-    incr sinks
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] {
-      dict for {corner time} $corners {
-        dict lappend times $corner [expr {$time * 1e12}]
-      }
-    }
+    dict lappend times late [get_property $pin arrival_max_rise]
+    dict lappend times early [get_property $pin arrival_min_rise]
   }
-  foreach corner [lsort [dict keys $times]] {
-    set values [dict get $times $corner]
-    set early [tcl::mathfunc::min {*}$values]
-    set late [tcl::mathfunc::max {*}$values]
-    puts [format "%-28s %5d  %-6s %9.1f %9.1f %9.1f" $name $sinks $corner $early $late [expr {$late - $early}]]
+  foreach edge {late early} {
+    set values [dict get $times $edge]
+    if {![llength $values]} {
+      error "leaf_report.tcl: $name has no sink with an arrival"
+    }
+    set first [tcl::mathfunc::min {*}$values]
+    set last [tcl::mathfunc::max {*}$values]
+    puts [format "%-28s %5d  %-6s %9.1f %9.1f %9.1f" $name [llength $values] $edge $first $last [expr {$last - $first}]]
   }
 }
