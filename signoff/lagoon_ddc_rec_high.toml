@@ -11,15 +11,16 @@ design = "designs/lagoon_ddc_rec_high.json"
 patience = 4
 
 # The patched sources come from make rec-high-source, the resynthesized
-# netlist from make rec-high-synth and the layout from make rec-high-eco.
+# netlist from make rec-high-synth and the layout from make rec-high-eco
+# (its timing variant).
 # The tile keeps release 1.0's views and GDS.
 [vars]
 tile_views = "build/ddc_tile/abstract"
 
 [files]
 synth = "build/rec_high/synth/results/asap7/lagoon_ddc/base/1_2_yosys.v"
-odb = "build/lagoon_ddc/results/asap7/lagoon_ddc/rec_high/6_final.odb"
-gds = "build/lagoon_ddc/results/asap7/lagoon_ddc/rec_high/6_final.gds"
+odb = "build/lagoon_ddc/results/asap7/lagoon_ddc/rec_high_timing/6_final.odb"
+gds = "build/lagoon_ddc/results/asap7/lagoon_ddc/rec_high_timing/6_final.gds"
 
 # ---------------------------------------------------------------------------
 # Frozen against release 1.0

@@ -72,7 +72,7 @@ $(ECO_SYNTH): $(wildcard $(ECO_DIR)/*.patch) $(wildcard rtl/*/*.sv)
 # report, extraction and GDS ORFS then makes.
 ECO_ORFS       = $(TOP_ORFS) FLOW_VARIANT=$(ECO_NAME)
 
-rec-high-eco: $(ECO_RESULTS)/6_final.gds
+rec-high-eco: $(ECO_TIMING)/6_final.gds
 
 $(ECO_START)/6_final.v $(ECO_START)/6_final.spef:
 	$(MAKE) --no-print-directory top-eco
@@ -91,10 +91,28 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH) $(ECO_DIR)/eco.tcl $(ECO_START)/6_fina
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_report do-gds
 
+# The last setup misses of the routed ECO (the read mux, -10.6 ps at SS in
+# the clean run) are closed by release 1.0's own timing ECO, flow
+# eco.tcl, on the ECO's final database and SPEF: threshold-voltage swaps,
+# which keep every wire and place. Its result is the timing variant that
+# sign-off reads.
+ECO_TIMING     = $(TOP_WORK)/results/asap7/lagoon_ddc/$(ECO_NAME)_timing
+ECO_TIMING_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(ECO_NAME)_timing
+
+$(ECO_TIMING)/6_1_fill.odb: $(ECO_RESULTS)/6_final.gds
+	@mkdir -p $(ECO_TIMING)
+	$(ECO_TIMING_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lagoon_ddc/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  TOP_ECO_ODB=$(abspath $(ECO_RESULTS))/6_final.odb TOP_ECO_SPEF=$(abspath $(ECO_RESULTS))/6_final.spef \
+	  TOP_ECO_LOG=$(abspath $(TOP_WORK))/logs/asap7/lagoon_ddc/$(ECO_NAME)_timing/6_0_eco.log
+	cp $(TOP_RESULTS)/6_final.sdc $(ECO_TIMING)/6_1_fill.sdc
+
+$(ECO_TIMING)/6_final.gds: $(ECO_TIMING)/6_1_fill.odb
+	$(ECO_TIMING_ORFS) do-6_report do-gds
+
 # Clock arrivals at the sinks of the leaf nets that clock the new
 # registers, in release 1.0 and after the ECO
 rec-high-leaf-report: $(ECO_RESULTS)/6_final.gds
-	for variant in eco $(ECO_NAME); do \
+	for variant in eco $(ECO_NAME)_timing; do \
 	  $(TOP_ORFS) run FLOW_VARIANT=$$variant RUN_SCRIPT=$(CURDIR)/$(ECO_DIR)/leaf_report.tcl \
 	    RUN_LOG_NAME_STEM=rec_high_leaf_report ECO_LEAF_NETS=$(abspath $(ECO_REPORTS))/leaf_nets.txt || exit 1; \
 	  grep -A20 "^Leaf net" $(TOP_WORK)/logs/asap7/lagoon_ddc/$$variant/rec_high_leaf_report.log; done
@@ -102,7 +120,7 @@ rec-high-leaf-report: $(ECO_RESULTS)/6_final.gds
 # ---------------------------------------------------------------------------
 # Sign-off and the project's checks on the ECO'd top
 # ---------------------------------------------------------------------------
-ECO_ODB        = $(ECO_RESULTS)/6_final.odb
+ECO_ODB        = $(ECO_TIMING)/6_final.odb
 ECO_CHECKS     = $(BUILD)/checks/$(ECO_NAME)
 
 .PHONY: rec-high-diff-selftest rec-high-ndr-spacing rec-high-checks rec-high-scan-sim rec-high-level-targets rec-high-flat-timing rec-high-handoff rec-high-steps signoff-rec-high signoff-rec-high-steps \
@@ -177,7 +195,7 @@ step-rec-high-levels: step-rec-high-eco
 step-rec-high-leaves: step-rec-high-eco
 	$(call eco_step,rec-high-leaf-report,rec-high-leaf-report TOP_CORES=2)
 step-rec-high-clock: step-rec-high-eco
-	$(call eco_step,rec-high-clock-report,top-clock-report TOP_CLOCK_VARIANT=$(ECO_NAME) TOP_CORES=2)
+	$(call eco_step,rec-high-clock-report,top-clock-report TOP_CLOCK_VARIANT=$(ECO_NAME)_timing TOP_CORES=2)
 step-rec-high-ndr: step-rec-high-eco
 	$(call eco_step,rec-high-ndr-spacing,rec-high-ndr-spacing)
 step-rec-high-flat: step-rec-high-signoff
