@@ -10,6 +10,7 @@ ECO_SYNTH      = $(ECO_WORK)/synth/results/asap7/lagoon_ddc/base/1_2_yosys.v
 ECO_RESULTS    = $(TOP_WORK)/results/asap7/lagoon_ddc/$(ECO_NAME)
 ECO_LOGS       = $(TOP_WORK)/logs/asap7/lagoon_ddc/$(ECO_NAME)
 ECO_REPORTS    = $(TOP_WORK)/reports/asap7/lagoon_ddc/$(ECO_NAME)
+ECO_TIMING     = $(TOP_WORK)/results/asap7/lagoon_ddc/$(ECO_NAME)_timing
 
 .PHONY: rec-high-source rec-high-synth rec-high-diff rec-high-eco rec-high-signoff
 
@@ -96,18 +97,16 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 # eco.tcl, on the ECO's final database and SPEF: threshold-voltage swaps,
 # which keep every wire and place. Its result is the timing variant that
 # sign-off reads.
-ECO_TIMING     = $(TOP_WORK)/results/asap7/lagoon_ddc/$(ECO_NAME)_timing
-ECO_TIMING_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(ECO_NAME)_timing
 
 $(ECO_TIMING)/6_1_fill.odb: $(ECO_RESULTS)/6_final.gds
 	@mkdir -p $(ECO_TIMING)
-	$(ECO_TIMING_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/lagoon_ddc/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	$(TOP_ORFS) FLOW_VARIANT=$(ECO_NAME)_timing run RUN_SCRIPT=$(CURDIR)/flow/lagoon_ddc/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  TOP_ECO_ODB=$(abspath $(ECO_RESULTS))/6_final.odb TOP_ECO_SPEF=$(abspath $(ECO_RESULTS))/6_final.spef \
 	  TOP_ECO_LOG=$(abspath $(TOP_WORK))/logs/asap7/lagoon_ddc/$(ECO_NAME)_timing/6_0_eco.log
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_TIMING)/6_1_fill.sdc
 
 $(ECO_TIMING)/6_final.gds: $(ECO_TIMING)/6_1_fill.odb
-	$(ECO_TIMING_ORFS) do-6_report do-gds
+	$(TOP_ORFS) FLOW_VARIANT=$(ECO_NAME)_timing do-6_report do-gds
 
 # Clock arrivals at the sinks of the leaf nets that clock the new
 # registers, in release 1.0 and after the ECO
