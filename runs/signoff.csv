@@ -35,3 +35,22 @@ lagoon_ddc,synth_cells,20252
 lagoon_ddc,throughput_gpixel_s,8.99888
 lagoon_ddc,timed_endpoints,26062
 lagoon_ddc,wire_length_um,319798
+lagoon_ddc_rec_high,bench_latency_cycles,14
+lagoon_ddc_rec_high,bench_latency_spread_cycles,0
+lagoon_ddc_rec_high,bench_pixels_per_cycle,8
+lagoon_ddc_rec_high,bench_stream_end_ns,12272.2
+lagoon_ddc_rec_high,bench_stream_start_ns,8155.24
+lagoon_ddc_rec_high,cell_area_um2,4127.1
+lagoon_ddc_rec_high,core_area_um2,73472.6
+lagoon_ddc_rec_high,die_area_um2,73472.6
+lagoon_ddc_rec_high,excepted_endpoints,332
+lagoon_ddc_rec_high,exceptions,8
+lagoon_ddc_rec_high,hold_slack_ns,0.006681
+lagoon_ddc_rec_high,max_delays_ns,0.889
+lagoon_ddc_rec_high,period_ns,0.889
+lagoon_ddc_rec_high,power_mw,90.8611
+lagoon_ddc_rec_high,setup_slack_ns,0.000224
+lagoon_ddc_rec_high,synth_cells,20136
+lagoon_ddc_rec_high,throughput_gpixel_s,8.99888
+lagoon_ddc_rec_high,timed_endpoints,26134
+lagoon_ddc_rec_high,wire_length_um,322933
