@@ -264,10 +264,10 @@ or that the ECO leaves open.
    * - E5
      - Unsized synthesis cells across the spine missed setup by 605 ps at SS into ``record_high[8]`` and left 37 new pins over the slew limit.
      - high
-     - The new logic is repaired on placement parasitics with every cell and net of release 1.0 held, each old net that feeds new cells doing so through a buffer of its own.
-     - Clean run of run lagoon_ddc-11 (RESULT_E5)
+     - The new logic is repaired on placement parasitics with every cell and net of release 1.0 held, each old net that feeds new cells doing so through a buffer of its own; the occupancy is registered before the compare, so ``REC_HIGH`` follows a change one edge later; release 1.0's timing ECO swaps the last cells.
+     - Clean run of run lagoon_ddc-11: the repair took setup to -63.2 ps and 3 slew pins; the occupancy registered in the RTL patch took it to -10.6 ps and no slew pin; release 1.0's timing ECO (30 threshold-voltage swaps) closed it, SIGNOFF PASS with setup +0.2 ps
    * - E6
      - Release 1.0's clock wires lie closer than their non-default rules' spacing at 873 shapes against rails and 160 against other nets, all within the kit's spacing; a new router session reads 552 to 556 markers there.
      - medium
      - Cause: the router tapers rule nets within three tracks of their pins and skips the rule's spacing there, a flag that the database does not keep. The ECO keeps setting the rules aside while it routes, and counts its own wires that come closer than a rule's spacing.
-     - ``make rec-high-ndr-spacing`` (RESULT_E6)
+     - ``make rec-high-ndr-spacing``: 121 of the ECO's shapes closer than a rule's spacing, none below the kit's. Open: listed in the README

@@ -433,12 +433,13 @@ Register map                       0x044 reads ``REC_HIGH`` and answers OKAY; it
 Tile views and GDS                 none: the eight tiles are release 1.0's
 Top views                          remade from the ECO's database by ``make rec-high-handoff``
                                    into ``build/handoff_rec_high``
-Scan                               the nine new flops join chain CHAIN_TBD (section 7), which
-                                   grows from FLOPS_TBD flops
+Scan                               the 18 new flops join chain 11 (section 7), which
+                                   grows from 1,480 to 1,498 flops with the tile
 =================================  ==========================================================
 
-The ECO's timing and layout figures are in section 8's run record of
-release 1.1 (``runs/lagoon_ddc-11-rec-high-eco.rst``).
+The ECO's sign-off gives SIGNOFF PASS with setup +0.2 ps at SS and hold
++6.7 ps at FF (run lagoon_ddc-11, commit 8be140b). Its figures beside
+release 1.0's are in the run record ``runs/lagoon_ddc-11-rec-high-eco.rst``.
 
 11 Not checked
 ==============

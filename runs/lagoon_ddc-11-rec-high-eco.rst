@@ -154,3 +154,165 @@ of release 1.0 has changed.
 Trial 3's sign-off otherwise passed every check but ``levels``, which
 found no run of the tile for the GDS in that scratch folder, and
 ``record``, which had no row yet.
+
+4 The clean run
+===============
+
+The ECO's steps ran with ``make signoff-rec-high-steps`` in the folder of
+section 1, from a clone updated to the ECO's commits; the release stages
+were not run again. Three attempts ran there, each from the patched
+sources up.
+
+=======  =======  ==============================================  =================================================
+Attempt  Commit   Result                                          Fix in the next
+=======  =======  ==============================================  =================================================
+1        341ed55  ECO 17.9 min, 318 cells, 967 nets rerouted;     the occupancy sum registered in the RTL patch, so
+                  sign-off: setup -63.2 ps at SS (15              that the compare starts from a flop (REC_HIGH takes
+                  endpoints, ``spill_inflight`` into              a change one edge later)
+                  ``record_high[8]``), 3 pins over the slew
+                  limit (371 ps); the NDR probe did not run,
+                  because the probe was not yet committed
+2        3b7c9b2  ECO 14.0 min, 236 cells, 978 nets rerouted;     release 1.0's timing ECO (flow ``eco.tcl``) on the
+                  sign-off: setup -10.6 ps at SS on 19 read-mux   ECO's database, as its timing variant: 30 RVT cells
+                  endpoints (``access_address[6]`` into           to LVT, setup +9.0 ps on the ECO's extraction,
+                  ``response_read_data[6]``); electrical and      routing kept
+                  every other finished check passed; stopped
+                  before ``drc`` and ``mutants`` ended
+3        8be140b  the routed ECO of attempt 2 (same patches and
+                  script) through the timing stage: 30 swaps, setup
+                  +9.0 ps on its extraction; SIGNOFF PASS
+=======  =======  ==============================================  =================================================
+
+In attempt 2 the patch held 161 cells with 18 registers. 61 old nets got
+an input buffer, ``repair_design`` inserted 8 buffers and resized 36
+cells (31 of them to another threshold voltage), and 6 delay cells went
+on new shift paths (the worst -15.4 ps on the next chain stage,
+``u_reg_file.record_drop_count[28]``). The nets of 423 abutting cells and
+the scan nets of 1,096 flops within 3 um were rerouted with the ECO's,
+and detailed routing ended at 0 violations in its first attempt.
+
+The new flops hang on five leaf nets of the tree. Their clock arrivals at
+SS, from ``make rec-high-leaf-report`` (attempt 2):
+
+==================  ===========  ============  ================  ================
+Leaf net            Sinks        Skew before   Skew after (SS)   Skew after (FF)
+==================  ===========  ============  ================  ================
+clock_trim_295_net  24 to 30     3.6 ps        4.7 ps            3.8 ps
+clock_trim_321_net  24 to 25     2.1 ps        2.9 ps            2.5 ps
+clock_trim_296_net  24 to 28     4.9 ps        10.0 ps           8.2 ps
+clock_trim_252_net  24 to 30     2.2 ps        3.4 ps            2.8 ps
+clock_trim_242_net  24 to 25     2.4 ps        3.0 ps            2.5 ps
+==================  ===========  ============  ================  ================
+
+The whole tree's skew at SS is 51.1 ps against release 1.0's 45.5 ps
+(``make top-clock-report`` on the ECO's top), within the clocks check.
+
+5 Clock wires and their non-default rules
+=========================================
+
+A new router session reads release 1.0's routed top with 552 spacing
+markers (556 on its ECO variant), all on the 160 clock nets that clock
+tree synthesis gives non-default rules. ``scripts/probes/ndr_spacing.py``
+measured the geometry. No clock shape is closer than the kit's spacing to
+anything, but 873 lie closer than their rule's spacing to a rail (M1 274,
+M2 599) and 160 to another net's wire (150 of them from the main route,
+10 from release 1.0's ECO). Four markers read in the layout:
+
+=======  =========================================  ==========  ==========  ======  =========
+Layer    Clock shape                                Neighbour   Gap (nm)    Rule    Kit
+=======  =========================================  ==========  ==========  ======  =========
+M1       via pad on a clock buffer's pin A           VDD rail    25          36      18
+M2       via pad on the same buffer's pin Y          VDD rail    27          36      18
+M2       segment on a clock buffer's pin             ``_02148_`` 18          36      18
+M4       ``out_clock`` segment, away from pins       ``_02227_`` 24          48      24
+=======  =========================================  ==========  ==========  ======  =========
+
+Every rail case lies within three tracks of a pin of its own net. The
+detailed router tapers a rule net near its pins and skips the rule's
+spacing on the tapered shapes, and that flag lives only in the router's
+session: the database keeps no mark of it. So the main route honoured its
+rules, and a new session checks the tapered shapes against the full rule.
+This is inferred from the router's behaviour and the geometry; which
+shapes the main session tapered was not read. The M4 case is a wire of
+release 1.0's ECO, which routed with the rules set aside.
+
+The ECO keeps setting the rules of untouched clock nets aside while it
+routes, because with them kept the router first tries to repair the
+markers round every clock pin. A trial that gave the ECO's own nets a
+temporary rule with the clock rules' spacing left 135 markers and one
+shape below the kit's spacing after one iteration, and was not taken.
+``make rec-high-ndr-spacing`` counts the new wires instead. On the
+signed-off ECO, 121 new wire shapes lie closer than a clock rule's
+spacing to a clock wire (18 to 24 nm against 36 to 48 nm), none closer
+than the kit's spacing, and the released clock wires' own counts are
+unchanged (873 against rails).
+
+6 Sign-off of release 1.1
+=========================
+
+Attempt 3's sign-off with ``--record`` (the step list of
+``build/steps_rec_high/steps.txt``):
+
+.. code-block:: text
+
+   rec-high-eco         19:19:57 19:21:57     2.0 min    1.5 GB  exit 0
+   rec-high-level-targets 19:21:57 19:22:00   0.1 min    0.4 GB  exit 0
+   rec-high-ndr-spacing 19:22:00 19:22:30     0.5 min    1.0 GB  exit 0
+   rec-high-clock-report 19:21:57 19:22:43    0.8 min    1.1 GB  exit 0
+   rec-high-leaf-report 19:21:57 19:23:03     1.1 min    1.0 GB  exit 0
+   rec-high-scan-sim    19:21:57 19:25:25     3.5 min    2.1 GB  exit 0
+   rec-high-signoff     19:22:30 19:39:09    16.6 min    7.9 GB  exit 0
+   rec-high-handoff     19:39:09 19:42:05     2.9 min    1.0 GB  exit 0
+   rec-high-flat-timing 19:39:09 19:48:58     9.8 min    2.5 GB  exit 0
+   signoff-rec-high: peak memory in use 15.7 GB
+
+   SIGNOFF PASS lagoon_ddc_rec_high: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+The ECO step of attempt 2 took 14.0 min (synthesis, difference, ECO,
+final report and GDS), so the ECO's serial path after release 1.0 is
+about 14 + 2 + 17 min plus flat timing. The figures against release 1.0,
+both from the clean build:
+
+=====================================  ================  ================
+Figure                                 Release 1.0       Release 1.1
+=====================================  ================  ================
+setup WNS, SS                          +1.5 ps           +0.2 ps
+hold WNS, FF                           +6.7 ps           +6.7 ps
+IR drop                                1.55%             1.55%
+power, workload at TT                  90.8 mW           90.9 mW
+cell area                              4,097.9 um2       4,127.1 um2
+wire length                            319,798 um        322,933 um
+clock skew, SS                         45.5 ps           51.1 ps
+port registers from the mean           30.9 ps           31.0 ps
+timed endpoints                        26,062            26,134
+cells at synthesis                     20,252            20,136
+frozen: cells added / removed          not applicable    236 / 0
+frozen: cells resized / moved          not applicable    29 / 0
+frozen: nets rerouted                  not applicable    883
+flat timing, setup / hold              +2.2 / +9.0 ps    +8.8 / +8.9 ps
+=====================================  ================  ================
+
+The ECO spent 1.3 ps of the setup margin: the worst path is still
+release 1.0's ``scan_in[1]`` path at the tile input, less 1.3 ps after
+the new cells' loads and the swaps. Hold keeps release 1.0's margin.
+``frozen`` keeps ports, pins, pin order, outline, placement and the M8,
+V8 and M9 layers. It counts 29 resized cells where the timing stage
+reported 30 swaps; the difference was not traced. The scan
+shift simulation passes all 17 chains (chain 11 grows from 1,480 to
+1,498 flops), the level targets pass, and the clock report reads 51.1 ps
+of skew at SS. Flat timing with the tiles passes (setup +8.8 ps, hold
++8.9 ps, every view within 5 ps at 15,168 crossing checks), and the
+hand-off views of the ECO's top were written (0 of 15 missing or empty).
+
+``signoff run signoff/lagoon_ddc_rec_high.toml --release`` then ran in a
+clone of commit 87acf81 (the ``--record`` rows committed) beside the
+specification's locked limits, with its build folder linked to this run's:
+
+.. code-block:: text
+
+   SIGNOFF PASS lagoon_ddc_rec_high: 31 passed; not applicable: antenna, rebuilt, faults
+
+Release 1.1 is commit 87acf81. Not run: a single ``make signoff-rec-high``
+from an empty folder (the run above is ``make signoff`` and then the
+ECO's steps, three times, at later commits in the same folder), and the
+README's commands beyond those of this run.

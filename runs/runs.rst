@@ -239,3 +239,39 @@ Figures before clock tree synthesis rest on ideal clocks.
      - 0
      - 0 (drc pass)
      - 4,098
+   * - lagoon_ddc-11-rec-high-eco (trial 3 on the release 1.0 database)
+     - 03866d8
+     - REC_HIGH ECO routed to 0 violations in one attempt (848 nets); sign-off: setup and slew missed on the unrepaired new logic
+     - -605.5
+     - not read
+     - not read
+     - 0
+     - 0 (drc pass)
+     - not read
+   * - lagoon_ddc-11-rec-high-eco (clean run, attempt 1)
+     - 341ed55
+     - ECO with the new logic repaired; sign-off: setup and 3 slew pins missed, every other check passed
+     - -63.2
+     - -324.0
+     - +6.1
+     - 0
+     - 0 (drc pass)
+     - 4,135.0
+   * - lagoon_ddc-11-rec-high-eco (clean run, attempt 2)
+     - 3b7c9b2
+     - ECO with the occupancy registered; sign-off: setup missed on 19 read-mux endpoints; stopped before drc and mutants ended
+     - -10.6
+     - -53.3
+     - not read
+     - 0
+     - not run
+     - not read
+   * - lagoon_ddc-11-rec-high-eco (clean run, attempt 3): release 1.1
+     - 8be140b
+     - REC_HIGH ECO with release 1.0's timing ECO (30 swaps); SIGNOFF PASS lagoon_ddc_rec_high (29 passed, frozen passing: 236 cells added, 0 removed or moved, 883 nets rerouted); flat timing +8.8 / +8.9 ps
+     - +0.2
+     - 0
+     - +6.7
+     - 0
+     - 0 (drc pass)
+     - 4,127.1

@@ -87,7 +87,42 @@ the old measure, read one crossing 6.9 ps over the bound (below).
 `signoff/pending` is empty. The RTL is frozen at commit dddb811, with one
 later change listed in the specification.
 
+**Release 1.1** adds the register `REC_HIGH` as an ECO on release 1.0's
+top (section Release 1.1 below). Its clean run (run lagoon_ddc-11) gave SIGNOFF PASS for
+`lagoon_ddc_rec_high` with `frozen` passing (setup +0.2 ps, hold
++6.7 ps), and every one of the project's checks passes on the ECO's top:
+scan shift simulation, level targets, clock report and flat timing
+(setup +8.8 ps, hold +8.9 ps). The same build's `make signoff` gave
+release 1.0's figures again.
+`signoff run --release` then passed on the ECO configuration: release
+1.1 is commit 87acf81.
+
 ## What is open
+
+- Release 1.0's clock wires lie closer than their non-default rules'
+  spacing at 873 shapes against the M1 and M2 rails and 160 against other
+  nets' wires, every one within the kit's own spacing (run lagoon_ddc-11,
+  `scripts/probes/ndr_spacing.py`). The rail cases lie within three
+  tracks of a pin of their own net, where the detailed router tapers a
+  rule net and skips the rule's spacing; it keeps that mark only in its
+  session, so a new session reads 552 markers there. That cause is
+  inferred from the router's behaviour and the geometry, not read from
+  the main route's session. Ten of the 160 are wires of release 1.0's ECO.
+- The REC_HIGH ECO routes with those rules set aside, as release 1.0's
+  ECO does, and its new wires come closer than a clock rule's spacing at
+  121 shapes, none closer than the kit's spacing. A trial with a
+  temporary rule on the ECO's own nets left 135 markers and was not
+  taken.
+- The ECO's difference tool finds changed functions by simulation. A
+  change behind a rare decode is found only through the hand-written
+  pattern blocks of `eco/rec_high/focus.json`, and the read mux is
+  patched by the hand-written `eco/rec_high/rectify.v`; sign-off's
+  formal `equiv` and `rtl` checks stand behind both.
+- A mutant that leaves the SRAM read in flight out of the FIFO's
+  occupancy survives the testbench: the occupancy never rises while a
+  read is in flight, and the one edge where it differs is not visible at
+  the ports. The order of a `REC_HIGH` read and an update at one edge is
+  not checked cycle by cycle either.
 
 - Closed in this release, for the record of how: flat timing's 5 ps
   bound on the tile views. The build of b93e21f read two crossing checks
@@ -107,14 +142,10 @@ later change listed in the specification.
   three self-tests, `make top-layout-png` and `make top-clock-report`;
   `make ci`, `make top-tile-pin-paths` and `make tile-layout-png` were not
   run in it (the run record says why).
-- The ECO sets aside the non-default rules that clock tree synthesis
-  gives 160 clock nets while it routes: a new router session reads the
-  main route's wires on those nets with 552 spacing markers under the
-  rules (none with them cleared), and its repair iterations then stopped
-  on DRT-1231. The ECO's own new wires are therefore routed to the kit's
-  rules, not to those nets' wider spacing; the sign-off DRC and the
-  extracted timing of the result pass. Why the main route's own session
-  reports no such markers was not traced.
+- Release 1.0's ECO sets aside the non-default rules of the 160 clock
+  nets while it routes its 28 nets, so its new wires are routed to the
+  kit's rules; 10 of its shapes lie closer than a rule's spacing to a
+  clock wire (above).
 - Hold delay cells on input port paths: 775 cells on 178 paths in run
   lagoon_ddc-10, of which 11 paths would meet hold at FF without them
   (63 of 178 in run 08); the clock-wire estimate that the repair reads
@@ -168,7 +199,46 @@ top's locked limits and a `[frozen]` table whose start is release 1.0's
 top) and the project's checks; `make signoff-rec-high-steps` runs the
 ECO's part on a build folder that already holds release 1.0.
 
-RELEASE11_BODY
+The ECO's figures beside release 1.0's, from the clean run of run
+lagoon_ddc-11: `make signoff` from an empty build folder at commit
+4bb83d4, then the ECO's steps (`make signoff-rec-high-steps`) in the same
+folder at commit 8be140b. Release 1.0's figures are those of the same
+build, equal to run lagoon_ddc-10's.
+
+| Figure | Release 1.0 | Release 1.1 (ECO) |
+|---|---|---|
+| Verdict | SIGNOFF PASS lagoon_ddc | SIGNOFF PASS lagoon_ddc_rec_high (29 checks) |
+| Setup, SS | +1.5 ps | +0.2 ps |
+| Hold, FF | +6.7 ps | +6.7 ps |
+| IR drop | 1.55% | 1.55% |
+| Power, workload at TT | 90.8 mW | 90.9 mW |
+| Cell area | 4,097.9 um2 | 4,127.1 um2 |
+| Clock skew, SS | 45.5 ps | 51.1 ps |
+| Flat timing with the tiles | setup +2.2 ps, hold +9.0 ps | setup +8.8 ps, hold +8.9 ps, every view within 5 ps |
+| Frozen: cells added, removed, moved, resized; nets rerouted | not applicable | 236, 0, 0, 29; 883 |
+
+The ECO adds 161 cells from the synthesis difference (143 gates and 18
+flops: nine for `REC_HIGH`, nine for the registered occupancy), 61
+buffers that isolate the old nets feeding them, 8 repair buffers and 6
+delay cells on new shift paths, and 30 threshold-voltage swaps by release
+1.0's timing ECO. Three cells of the old decode drive nothing and stay in
+place. The new flops join a compute chain and hang on five leaf nets of
+the tree, whose own skew rose from 2.1 to 4.9 ps to 2.9 to 10.0 ps at SS
+(`make rec-high-leaf-report`).
+
+**Release 1.1 is commit 87acf81**, on the databases of that clean run
+(the commits after it change records only). `signoff run --release` on
+the ECO configuration ran in a clone of commit 87acf81 beside the
+specification's locked limits, with its build folder linked to the clean
+run's, so the lock and the record were compared:
+
+```
+SIGNOFF PASS lagoon_ddc_rec_high: 31 passed; not applicable: antenna, rebuilt, faults
+```
+
+The clean run was two invocations, `make signoff` and then the ECO's
+steps three times at later commits, in one folder; a single `make
+signoff-rec-high` from an empty folder was not run.
 
 ## Tools
 
@@ -182,19 +252,23 @@ picture only) and Python 3 with pytest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case freshness, function sign-off of both levels (lock, design, bench, coverage, mutants), the tile's flow through global placement with its checks, and `signoff run --early` on both levels |
+| `make ci` | the test command: model tests, case freshness, function sign-off of both levels (lock, design, bench, coverage, mutants) and of the REC_HIGH ECO's patched copy (lock, design, bench, with the patched model's tests), the tile's flow through global placement with its checks, and `signoff run --early` on both levels |
 | `make signoff` | both levels from a clean checkout to GDS (the tile and the top each through its ECO), then their sign-off runs with `--record`, the project's checks and the hand-off views; 1 h 55 min on the serial path on 15 cores (run lagoon_ddc-10), with each step's time and peak memory in `build/steps/steps.txt` |
 | `make checks`, `make checks-selftest` | the project's own scripts (scan shift simulation, four-state reset simulation, flat timing, level targets), and each on its bad input |
 | `make top-tile-pin-paths` | the worst path into the tiles' scan inputs and every pin over its slew limit on a top stage, by default global routing run again (`TOP_PROBE_RESISTANCE_AWARE=1` as the flow routes); a probe, a few ps off the flow's own routes |
 | `make top-rail-gaps-selftest` | the floorplan's rail check on the top's grid, and on a grid with one rail's vias removed, where it must fail |
 | `make tile-analysis`, `make tile-analysis-selftest` | the signed-off tile's cloning record and coefficient-loop stage slack, written into `doc/tile_timing.rst` |
 | `make handoff` | every hand-off view of both levels into `build/handoff/` from the databases that sign-off reads (see `doc/integration.rst`) |
+| `make signoff-rec-high` | `make signoff`, then release 1.1's REC_HIGH ECO with its sign-off (`--record`), scan shift simulation, level targets, clock and leaf reports, the clock-rule spacing count, flat timing and the hand-off views into `build/handoff_rec_high/`; `make signoff-rec-high-steps` runs the ECO's part alone on a build folder that holds release 1.0 |
+| `make rec-high-source`, `make rec-high-synth`, `make rec-high-diff`, `make rec-high-eco` | the ECO's patched sources, their synthesis, the synthesis difference (`scripts/eco_diff.py`) and the ECO on the routed top; `make rec-high-diff-selftest` shows the difference tool failing on its bad inputs |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make tile-place`, `make tile-eco`, `make top-place`, `make top-cts`, `make top-route`, `make top-final`, `make top-eco` | a level through a stage, a database per stage in `build/` |
 | `make top-clock-report`, `make top-layout-png` | the top's clock report (skew, insertion, port registers, tiles and SRAMs against the mean arrival) and its picture, on a chosen stage and variant |
 
 `build/` is a link to a folder outside the checkout, made by hand. Stages
-are made again when the content of their inputs changes.
+of the two levels' flows are made again when the content of their inputs
+changes. The ECO's stages follow their inputs by date, so a fresh checkout
+makes them again (about 17 min).
 
 ## Layout of the repository
 
