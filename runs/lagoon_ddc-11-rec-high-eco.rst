@@ -207,6 +207,14 @@ clock_trim_242_net  24 to 25     2.4 ps        3.0 ps            2.5 ps
 The whole tree's skew at SS is 51.1 ps against release 1.0's 45.5 ps
 (``make top-clock-report`` on the ECO's top), within the clocks check.
 
+The spine's east end before (top) and after the ECO (bottom), cut from
+``scripts/layout_png.py`` pictures of both GDS at 2,400 px and made
+smaller (``doc/rec_high_east_end.png``). The script draws rows, macros
+and M7 only, so the new cells do not show; 1,327 pixels differ, on M7
+wires of rerouted nets, marked in red over the red M7.
+
+.. image:: ../doc/rec_high_east_end.png
+
 5 Clock wires and their non-default rules
 =========================================
 
