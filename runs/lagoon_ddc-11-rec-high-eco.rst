@@ -209,7 +209,7 @@ The whole tree's skew at SS is 51.1 ps against release 1.0's 45.5 ps
 
 The spine's east end before (top) and after the ECO (bottom), cut from
 ``scripts/layout_png.py`` pictures of both GDS at 2,400 px and made
-smaller (``doc/rec_high_east_end.png``). The script draws rows, macros
+smaller (``doc/rec_high_east_end.png``, ``make rec-high-east-end-png``). The script draws rows, macros
 and M7 only, so the new cells do not show; 1,327 pixels differ, on M7
 wires of rerouted nets, marked in red over the red M7.
 

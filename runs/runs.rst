@@ -239,6 +239,15 @@ Figures before clock tree synthesis rest on ideal clocks.
      - 0
      - 0 (drc pass)
      - 4,098
+   * - lagoon_ddc-11-rec-high-eco (trials 1 and 2 on the release 1.0 database)
+     - working copy, b00deb0
+     - REC_HIGH ECO stopped in detailed routing: DRT-1231 on the SI and SE pins of untouched flops near new cells, then 164 violations held fixed after a retry; trial 1 also joined the new flops between a synchronizer's stages
+     - not read
+     - not read
+     - not read
+     - 0
+     - 164 (router)
+     - not read
    * - lagoon_ddc-11-rec-high-eco (trial 3 on the release 1.0 database)
      - 03866d8
      - REC_HIGH ECO routed to 0 violations in one attempt (848 nets); sign-off: setup and slew missed on the unrepaired new logic

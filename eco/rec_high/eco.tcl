@@ -388,6 +388,20 @@ proc legalize {} {
 }
 legalize
 
+# Every cell of release 1.0 keeps its place and master
+proc start_kept {step} {
+  set changed 0
+  dict for {name entry} $::cells_before {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || [list {*}[$inst getLocation] [[$inst getMaster] getName]] ne $entry} {
+      incr changed
+    }
+  }
+  if {$changed} {
+    error "eco.tcl: $step moved or changed $changed cells of release 1.0"
+  }
+}
+
 # The patch comes unsized and unbuffered from synthesis, and spans the
 # spine from the record FIFO to the register bridge: the first routed trial
 # missed setup by 605 ps at SS into record_high[8] and left 37 new pins over
@@ -461,16 +475,7 @@ foreach object [concat $held_cells $held_nets] {
 legalize
 estimate_parasitics -placement
 report_slack "Patched top after repair, placement parasitics"
-set changed 0
-dict for {name entry} $cells_before {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [list {*}[$inst getLocation] [[$inst getMaster] getName]] ne $entry} {
-    incr changed
-  }
-}
-if {$changed} {
-  error "eco.tcl: the repair changed $changed cells of release 1.0"
-}
+start_kept "the repair"
 
 # Worst setup at the new and changed endpoints, where the repair acts
 proc report_new_slack {stage} {
@@ -537,16 +542,7 @@ legalize
 check_placement -verbose
 global_connect
 
-set moved 0
-dict for {name entry} $cells_before {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [list {*}[$inst getLocation] [[$inst getMaster] getName]] ne $entry} {
-    incr moved
-  }
-}
-if {$moved} {
-  error "eco.tcl: $moved cells of release 1.0 moved or changed"
-}
+start_kept "legalization"
 
 # ---------------------------------------------------------------------------
 # Reroute what changed

@@ -122,7 +122,7 @@ rec-high-leaf-report: $(ECO_RESULTS)/6_final.gds
 ECO_ODB        = $(ECO_TIMING)/6_final.odb
 ECO_CHECKS     = $(BUILD)/checks/$(ECO_NAME)
 
-.PHONY: rec-high-diff-selftest rec-high-ndr-spacing rec-high-checks rec-high-scan-sim rec-high-level-targets rec-high-flat-timing rec-high-handoff rec-high-steps signoff-rec-high signoff-rec-high-steps \
+.PHONY: rec-high-east-end-png rec-high-diff-selftest rec-high-ndr-spacing rec-high-checks rec-high-scan-sim rec-high-level-targets rec-high-flat-timing rec-high-handoff rec-high-steps signoff-rec-high signoff-rec-high-steps \
         step-rec-high-eco step-rec-high-signoff step-rec-high-scan step-rec-high-levels \
         step-rec-high-leaves step-rec-high-clock step-rec-high-ndr step-rec-high-flat step-rec-high-handoff
 
@@ -227,3 +227,21 @@ rec-high-diff-selftest: $(ECO_SYNTH) $(ECO_START)/6_final.v
 	  echo "rec-high-diff-selftest: a rectification of an unknown register passed"; exit 1; fi
 	@grep "^eco-diff: FAIL" $(ECO_WORK)/selftest/unknown.log
 	@echo "rec-high-diff-selftest: pass, the tool fails on each bad input"
+
+# ---------------------------------------------------------------------------
+# Picture of the spine's east end, release 1.0 above the ECO's top
+# ---------------------------------------------------------------------------
+# Both GDS are drawn at 2,400 px (6.6 px/um) and cut to x 180 to 364 um,
+# y 80 to 130 um. Pixels that differ are marked red on the ECO's half.
+ECO_PICTURE    = $(ECO_WORK)/picture
+rec-high-east-end-png:
+	@mkdir -p $(ECO_PICTURE)
+	$(PYTHON_EXE) scripts/layout_png.py $(ECO_START)/6_final.gds $(ECO_PICTURE)/before.png --width 2400
+	$(PYTHON_EXE) scripts/layout_png.py $(ECO_TIMING)/6_final.gds $(ECO_PICTURE)/after.png --width 2400
+	convert $(ECO_PICTURE)/before.png -crop 1212x330+1188+475 +repage $(ECO_PICTURE)/before_east.png
+	convert $(ECO_PICTURE)/after.png -crop 1212x330+1188+475 +repage $(ECO_PICTURE)/after_east.png
+	-compare $(ECO_PICTURE)/before_east.png $(ECO_PICTURE)/after_east.png -highlight-color red \
+	  -lowlight-color none -compose src-over $(ECO_PICTURE)/difference.png
+	convert $(ECO_PICTURE)/after_east.png $(ECO_PICTURE)/difference.png -composite $(ECO_PICTURE)/after_marked.png
+	convert $(ECO_PICTURE)/before_east.png $(ECO_PICTURE)/after_marked.png -append -resize 900x -strip -colors 128 \
+	  doc/rec_high_east_end.png
