@@ -31,11 +31,18 @@ ci:
 # ---------------------------------------------------------------------------
 # Flow of each level
 # ---------------------------------------------------------------------------
+# An ECO stage depends on a stamp that scripts/stamp.sh rewrites only when
+# the content of the stage's inputs or its settings change
+stamp         = @scripts/stamp.sh $@ $(filter-out FORCE,$^)
+.PHONY: FORCE
+FORCE:
+
 include flow/ddc_tile/rules.mk
 include flow/lagoon_ddc/rules.mk
 include flow/checks.mk
 include flow/handoff.mk
 include eco/rec_high/rules.mk
+include eco/spares/rules.mk
 
 # ---------------------------------------------------------------------------
 # Both levels from a clean checkout to GDS, then sign-off and own checks

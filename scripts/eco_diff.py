@@ -21,12 +21,12 @@ import numpy
 ROOT = Path(__file__).resolve().parent.parent
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 LIBERTY = PLATFORM / "lib" / "NLDM"
-RELEASE = Path("/var/cache/lagoon-ddc/b57287bb_build")
+RELEASE = ROOT / "build"
 OLD_NETLIST = RELEASE / "lagoon_ddc/results/asap7/lagoon_ddc/eco/6_final.v"
 NEW_NETLIST = ROOT / "build/rec_high/synth/results/asap7/lagoon_ddc/base/1_2_yosys.v"
 MACRO_LIBS = [LIBERTY / "fakeram_256x64.lib", LIBERTY / "fakeram7_64x256.lib",
               RELEASE / "ddc_tile/abstract/ddc_tile_ss.lib"]
-WORK = Path("/var/cache/lagoon-ddc/eco_diff")
+WORK = ROOT / "build" / "eco_diff"
 TOP = "lagoon_ddc"
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 FAMILIES = ("AO", "OA", "SIMPLE", "INVBUF", "SEQ")

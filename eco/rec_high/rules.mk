@@ -11,6 +11,9 @@ ECO_RESULTS    = $(TOP_WORK)/results/asap7/lagoon_ddc/$(ECO_NAME)
 ECO_LOGS       = $(TOP_WORK)/logs/asap7/lagoon_ddc/$(ECO_NAME)
 ECO_REPORTS    = $(TOP_WORK)/reports/asap7/lagoon_ddc/$(ECO_NAME)
 ECO_TIMING     = $(TOP_WORK)/results/asap7/lagoon_ddc/$(ECO_NAME)_timing
+ECO_STAMPS     = $(ECO_WORK)/stamps
+ECO_SETTINGS   = ECO_SCAN_FLOP=SDFHx1_ASAP7_75t_L ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=10 \
+                 ECO_ROUTE_TRIES=4 ECO_SLEW_MARGIN=15 ECO_SETUP_MARGIN=30 ECO_INPUT_BUFFER=BUFx4_ASAP7_75t_R
 
 .PHONY: rec-high-source rec-high-synth rec-high-diff rec-high-eco rec-high-signoff
 
@@ -57,13 +60,13 @@ rec-high-diff: $(ECO_PATCH)
 # The read mux is patched by the hand-written rectify.v, and focus.json
 # holds the AHB decode of 0x044 and a REC_HIGH read in blocks of patterns
 # of their own, which uniform patterns almost never reach.
-$(ECO_PATCH): $(ECO_SYNTH) $(ECO_START)/6_final.v scripts/eco_diff.py $(addprefix $(ECO_DIR)/,rectify.v rectify.json focus.json)
+$(ECO_PATCH): $(ECO_STAMPS)/diff
 	$(PYTHON) scripts/eco_diff.py --old $(ECO_START)/6_final.v --new $(ECO_SYNTH) \
 	  --rectify $(ECO_DIR)/rectify.json --focus $(ECO_DIR)/focus.json \
 	  --prefix eco_rec_high_ --out $@ --summary $(ECO_WORK)/patch.txt --work $(ECO_WORK)/diff
 	cat $(ECO_WORK)/patch.txt
 
-$(ECO_SYNTH): $(wildcard $(ECO_DIR)/*.patch) $(wildcard rtl/*/*.sv)
+$(ECO_SYNTH): $(ECO_STAMPS)/synth
 	$(MAKE) --no-print-directory rec-high-synth
 
 # ---------------------------------------------------------------------------
@@ -75,21 +78,19 @@ ECO_ORFS       = $(TOP_ORFS) FLOW_VARIANT=$(ECO_NAME)
 
 rec-high-eco: $(ECO_TIMING)/6_final.gds
 
-$(ECO_START)/6_final.v $(ECO_START)/6_final.spef:
+$(ECO_START)/6_final.v $(ECO_START)/6_final.odb $(ECO_START)/6_final.spef:
 	$(MAKE) --no-print-directory top-eco
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_PATCH) $(ECO_DIR)/eco.tcl $(ECO_START)/6_final.spef
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_STAMPS)/eco
 	@mkdir -p $(ECO_RESULTS) $(ECO_REPORTS)
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/$(ECO_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_START_ODB=$(abspath $(ECO_START))/6_final.odb ECO_START_SPEF=$(abspath $(ECO_START))/6_final.spef \
-	  ECO_PATCH=$(abspath $(ECO_PATCH)) ECO_SCAN_FLOP=SDFHx1_ASAP7_75t_L \
-	  ECO_HOLD_CELL=BUFx2_ASAP7_75t_R ECO_HOLD_MARGIN=10 ECO_ROUTE_TRIES=4 \
-	  ECO_SLEW_MARGIN=15 ECO_SETUP_MARGIN=30 ECO_INPUT_BUFFER=BUFx4_ASAP7_75t_R \
+	  ECO_PATCH=$(abspath $(ECO_PATCH)) $(ECO_SETTINGS) \
 	  ECO_LOG=$(abspath $(ECO_LOGS))/6_0_eco.log \
 	  ECO_LEAF_NETS=$(abspath $(ECO_REPORTS))/leaf_nets.txt ECO_TOUCHED_NETS=$(abspath $(ECO_REPORTS))/touched_nets.txt
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+$(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/eco_final
 	$(ECO_ORFS) do-6_report do-gds
 
 # The last setup misses of the routed ECO (the read mux, -10.6 ps at SS in
@@ -98,14 +99,14 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 # which keep every wire and place. Its result is the timing variant that
 # sign-off reads.
 
-$(ECO_TIMING)/6_1_fill.odb: $(ECO_RESULTS)/6_final.gds
+$(ECO_TIMING)/6_1_fill.odb: $(ECO_STAMPS)/timing
 	@mkdir -p $(ECO_TIMING)
 	$(TOP_ORFS) FLOW_VARIANT=$(ECO_NAME)_timing run RUN_SCRIPT=$(CURDIR)/flow/lagoon_ddc/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  TOP_ECO_ODB=$(abspath $(ECO_RESULTS))/6_final.odb TOP_ECO_SPEF=$(abspath $(ECO_RESULTS))/6_final.spef \
 	  TOP_ECO_LOG=$(abspath $(TOP_WORK))/logs/asap7/lagoon_ddc/$(ECO_NAME)_timing/6_0_eco.log
 	cp $(TOP_RESULTS)/6_final.sdc $(ECO_TIMING)/6_1_fill.sdc
 
-$(ECO_TIMING)/6_final.gds: $(ECO_TIMING)/6_1_fill.odb
+$(ECO_TIMING)/6_final.gds: $(ECO_STAMPS)/timing_final
 	$(TOP_ORFS) FLOW_VARIANT=$(ECO_NAME)_timing do-6_report do-gds
 
 # Clock arrivals at the sinks of the leaf nets that clock the new
@@ -115,6 +116,31 @@ rec-high-leaf-report: $(ECO_RESULTS)/6_final.gds
 	  $(TOP_ORFS) run FLOW_VARIANT=$$variant RUN_SCRIPT=$(CURDIR)/$(ECO_DIR)/leaf_report.tcl \
 	    RUN_LOG_NAME_STEM=rec_high_leaf_report ECO_LEAF_NETS=$(abspath $(ECO_REPORTS))/leaf_nets.txt || exit 1; \
 	  grep -A20 "^Leaf net" $(TOP_WORK)/logs/asap7/lagoon_ddc/$$variant/rec_high_leaf_report.log; done
+
+# ---------------------------------------------------------------------------
+# Stages keyed by content
+# ---------------------------------------------------------------------------
+# Each stage depends on a stamp of its inputs' content (the Makefile's
+# stamp), so that a fresh checkout or a touched release database makes
+# nothing again.
+$(ECO_STAMPS)/synth: FORCE $(ECO_DIR)/rtl.patch $(sort $(wildcard rtl/*.sv rtl/*/*.sv)) flow/ddc_tile/clock_gate_icg.sv \
+                     flow/lagoon_ddc/config.mk flow/lagoon_ddc/synth_keep.tcl constraints/lagoon_ddc.sdc
+	$(stamp) '=$(TOP_DONT_USE)'
+$(ECO_STAMPS)/diff: FORCE $(ECO_SYNTH) $(ECO_START)/6_final.v scripts/eco_diff.py \
+                    $(addprefix $(ECO_DIR)/,rectify.v rectify.json focus.json)
+	$(stamp)
+$(ECO_STAMPS)/eco: FORCE $(ECO_PATCH) $(ECO_DIR)/eco.tcl $(ECO_START)/6_final.odb $(ECO_START)/6_final.spef \
+                   $(TOP_RESULTS)/6_final.sdc constraints/lagoon_ddc.sdc
+	$(stamp) '=$(ECO_SETTINGS)'
+$(ECO_STAMPS)/eco_final: FORCE $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc $(TOP_TILE_GDS) \
+                         $(TOP_TILE_VIEWS)/ddc_tile.lef
+	$(stamp)
+$(ECO_STAMPS)/timing: FORCE $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef \
+                      flow/lagoon_ddc/eco.tcl
+	$(stamp)
+$(ECO_STAMPS)/timing_final: FORCE $(ECO_TIMING)/6_1_fill.odb $(ECO_TIMING)/6_1_fill.sdc $(TOP_TILE_GDS) \
+                            $(TOP_TILE_VIEWS)/ddc_tile.lef
+	$(stamp)
 
 # ---------------------------------------------------------------------------
 # Sign-off and the project's checks on the ECO'd top
