@@ -14,6 +14,10 @@ SPARE_FLOP          = SDFHx1_ASAP7_75t_L
 SPARE_TILE_GRID     = 11.178 9.18 20.196 16.2
 SPARE_TOP_GRID      = 0 0.961 17.7352 20
 
+# A run keeps clear of other nets' M2 only within this distance (um) of
+# its point
+SPARE_RUN_REACH     = 10
+
 .PHONY: spares-tile-eco spares-tile-views spares-tile-signoff spares-top-eco spares-top-signoff
 
 # The wires over the rows, the groups placed beside them with their tie
@@ -23,7 +27,7 @@ SPARE_START_ODB=$(2) SPARE_WIRE_MAP=$(abspath $(3))/wire_map.txt SPARE_FLOP_MAP=
   SPARE_FLOP_MASTER=$(SPARE_FLOP) openroad -python -exit -no_splash -threads 1 $(SPARE_DIR)/wire_map.py
 $(1) run RUN_SCRIPT=$(CURDIR)/$(SPARE_DIR)/spares.tcl RUN_LOG_NAME_STEM=6_0_spares SPARE_START_ODB=$(2) \
   SPARE_GROUPS=$(abspath $(SPARE_GROUPS)) SPARE_GRID='$(4)' \
-  SPARE_WIRE_MAP=$(abspath $(3))/wire_map.txt SPARE_FLOP_MAP=$(abspath $(3))/flop_map.txt
+  SPARE_WIRE_MAP=$(abspath $(3))/wire_map.txt SPARE_FLOP_MAP=$(abspath $(3))/flop_map.txt SPARE_RUN_REACH=$(SPARE_RUN_REACH)
 $(1) run RUN_SCRIPT=$(CURDIR)/$(SPARE_DIR)/route.tcl RUN_LOG_NAME_STEM=6_0_route \
   SPARE_PLACED_ODB=$(abspath $(3))/6_0_spares_placed.odb
 endef
@@ -43,7 +47,7 @@ $(SPARE_TILE_START)/6_final.odb $(SPARE_TILE_START)/6_1_fill.sdc:
 	$(MAKE) --no-print-directory tile-eco
 
 $(SPARE_STAMPS)/tile: FORCE $(SPARE_TILE_START)/6_final.odb $(SPARE_TILE_START)/6_1_fill.sdc $(SPARE_GROUPS) $(SPARE_SCRIPTS)
-	$(stamp) '=$(SPARE_TILE_GRID) $(SPARE_FLOP)'
+	$(stamp) '=$(SPARE_TILE_GRID) $(SPARE_FLOP) $(SPARE_RUN_REACH)'
 $(SPARE_TILE_RESULTS)/6_1_fill.odb: $(SPARE_STAMPS)/tile
 	@mkdir -p $(SPARE_TILE_RESULTS)
 	$(call spare_eco,$(SPARE_TILE_ORFS),$(abspath $(SPARE_TILE_START))/6_final.odb,$(SPARE_TILE_RESULTS),$(SPARE_TILE_GRID))
@@ -81,7 +85,7 @@ $(SPARE_TOP_START)/6_final.odb:
 	$(MAKE) --no-print-directory rec-high-eco
 
 $(SPARE_STAMPS)/top: FORCE $(SPARE_TOP_START)/6_final.odb $(SPARE_GROUPS) $(SPARE_SCRIPTS)
-	$(stamp) '=$(SPARE_TOP_GRID) $(SPARE_FLOP)'
+	$(stamp) '=$(SPARE_TOP_GRID) $(SPARE_FLOP) $(SPARE_RUN_REACH)'
 $(SPARE_TOP_RESULTS)/6_1_fill.odb: $(SPARE_STAMPS)/top
 	@mkdir -p $(SPARE_TOP_RESULTS)
 	$(call spare_eco,$(SPARE_TOP_ORFS),$(abspath $(SPARE_TOP_START))/6_final.odb,$(SPARE_TOP_RESULTS),$(SPARE_TOP_GRID))

@@ -120,13 +120,15 @@ while {[gets $file line] >= 0} {
   dict lappend tracks $y,$offset [list $low $high]
 }
 close $file
-set file [open $::env(SPARE_FLOP_MAP)]
-set flop_keep_outs [dict create]
-while {[gets $file line] >= 0} {
-  lassign $line y low high
-  dict lappend flop_keep_outs $y [list $low $high]
+foreach {name suffix} {flop_keep_outs "" strict_keep_outs .strict} {
+  set file [open $::env(SPARE_FLOP_MAP)$suffix]
+  set $name [dict create]
+  while {[gets $file line] >= 0} {
+    lassign $line y low high
+    dict lappend $name $y [list $low $high]
+  }
+  close $file
 }
-close $file
 
 set row_lines [lsort -integer [dict keys $rows]]
 utl::info FLW 971 "[llength $row_lines] row edges, [expr {[llength $std_cells] / 2}] standard cells, $keep_outs strap shapes kept out of."
@@ -232,13 +234,15 @@ proc intersect {first second} {
 # A group is placed as runs of abutting cells, each with its own tie cell,
 # so that a tie net stays within its run. A run goes where its cells'
 # sites are free with a site to spare at each end. A flop run is its tie
-# cell and the flop, whose own M2 must meet no wire. A gate run also wants
-# one M2 track over its whole length free of other nets' wires, for the
-# tie wire, within SPARE_RUN_REACH of the group's first flop, and takes
-# free sites alone farther off. Of such places the one nearest the point
-# is taken.
+# cell and the flop, whose M2 obstructions must meet no wire, and whose
+# pins' M2 should meet none either. A gate run should have one M2 track
+# over its whole length free of other nets' wires, for the tie wire. Where
+# no such place lies within SPARE_RUN_REACH of the point, the run takes
+# the nearest place without the second rule, and the router moves the
+# wires that are in the way. Of such places the one nearest the point is
+# taken.
 proc place_run {masters point kind {free_track 1}} {
-  global gaps tracks flop_keep_outs row_height row_base row_lines site_width reach_run
+  global gaps tracks flop_keep_outs strict_keep_outs row_height row_base row_lines site_width reach_run
   lassign $point px py
   set width 0
   foreach master $masters {
@@ -260,8 +264,9 @@ proc place_run {masters point kind {free_track 1}} {
       continue
     }
     set keep_outs {}
-    if {$kind eq "flop" && [dict exists $flop_keep_outs $y]} {
-      foreach range [dict get $flop_keep_outs $y] {
+    set flop_map [expr {$free_track ? $strict_keep_outs : $flop_keep_outs}]
+    if {$kind eq "flop" && [dict exists $flop_map $y]} {
+      foreach range [dict get $flop_map $y] {
         lassign $range from to
         lappend keep_outs [list [expr {$from - $tie_width}] [expr {$to - $tie_width}]]
       }
@@ -298,7 +303,7 @@ proc place_run {masters point kind {free_track 1}} {
       }
     }
   }
-  if {$free_track && $kind ne "flop" && ($best eq "" || $best_cost > $reach_run)} {
+  if {$free_track && ($best eq "" || $best_cost > $reach_run)} {
     return [place_run $masters $point $kind 0]
   }
   if {$best eq ""} {

@@ -5,9 +5,9 @@
 # tie wire must find a free M2 track beside it. SPARE_WIRE_MAP gets, for
 # each row edge and each M2 track between its rails (by its offset in an
 # R0 row), the x ranges that other nets' wires take there, widened by the
-# line-end spacing. The scan flop carries M2 of its own, in its pins and
-# obstructions, and SPARE_FLOP_MAP gets the flop origins at which that M2
-# would come too close to a wire.
+# line-end spacing. The scan flop carries M2 of its own, and SPARE_FLOP_MAP
+# gets the flop origins at which its obstructions would come too close to
+# a wire, SPARE_FLOP_MAP.strict those at which its pins' M2 would too.
 
 import collections
 import os
@@ -42,17 +42,18 @@ if not flop_m2:
 orients = {row.getOrigin()[1]: row.getOrient() for row in block.getRows()}
 
 
-def flop_shapes(y):
+def flop_shapes(y, shapes):
     if orients[y] in ("R0", "MY"):
-        return flop_m2
+        return shapes
     height = flop.getHeight()
-    return [(x0, height - y1, x1, height - y0) for x0, y0, x1, y1 in flop_m2]
+    return [(x0, height - y1, x1, height - y0) for x0, y0, x1, y1 in shapes]
 
 
-# Flop shapes on M2, pins and obstructions
-flop_m2 += [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for term in flop.getMTerms()
-            for pin in term.getMPins() for box in pin.getGeometry()
-            if box.getTechLayer() is not None and box.getTechLayer().getName() == "M2"]
+# Its pins' M2 too, for the strict map
+flop_pins = [(box.xMin(), box.yMin(), box.xMax(), box.yMax()) for term in flop.getMTerms()
+             for pin in term.getMPins() for box in pin.getGeometry()
+             if box.getTechLayer() is not None and box.getTechLayer().getName() == "M2"]
+strict_keep_outs = collections.defaultdict(list)
 
 # Inner tracks of a row by their offset from the row edge
 grid = block.findTrackGrid(db.getTech().findLayer("M2")).getGridY()
@@ -68,9 +69,10 @@ def mark(xmin, ymin, xmax, ymax):
                 centre = y + offset if orients[y] in ("R0", "MY") else y + row_height - offset
                 if ymin < centre + half_width + side and ymax > centre - half_width - side:
                     taken[(y, offset)].append((xmin - end, xmax + end))
-            for x0, y0, x1, y1 in flop_shapes(y):
-                if ymin < y + y1 + side and ymax > y + y0 - side:
-                    flop_keep_outs[y].append((xmin - end - x1, xmax + end - x0))
+            for keep_outs, shapes in ((flop_keep_outs, flop_m2), (strict_keep_outs, flop_m2 + flop_pins)):
+                for x0, y0, x1, y1 in flop_shapes(y, shapes):
+                    if ymin < y + y1 + side and ymax > y + y0 - side:
+                        keep_outs[y].append((xmin - end - x1, xmax + end - x0))
         y += row_height
 
 
@@ -112,6 +114,7 @@ def write(path, ranges):
 
 write(os.environ["SPARE_WIRE_MAP"], taken)
 write(os.environ["SPARE_FLOP_MAP"], flop_keep_outs)
+write(os.environ["SPARE_FLOP_MAP"] + ".strict", strict_keep_outs)
 print(f"wire_map: {count} M2 shapes of signal nets, tracks at {track_offsets} in each row")
 if not count:
     sys.exit("wire_map: the start database has no M2 signal wires")
