@@ -43,6 +43,7 @@ include flow/checks.mk
 include flow/handoff.mk
 include eco/rec_high/rules.mk
 include eco/spares/rules.mk
+include eco/spares/report.mk
 
 # ---------------------------------------------------------------------------
 # Both levels from a clean checkout to GDS, then sign-off and own checks

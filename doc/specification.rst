@@ -642,3 +642,56 @@ units are the merge tree (7,407 cells), the eight line buffer units
 (5,195), the record FIFO (2,233) and the coefficient controller (1,952).
 
 .. unit-sizes: end
+
+14 Spare cells
+==============
+
+From release 1.2 both levels carry groups of spare cells in their base
+layers, so that a later fix can be made in the metal layers alone. A group
+holds what three typical small fixes need together: one new register bit
+with a load enable and a synchronous reset (a flop, an AOI22, a NOR2 and an
+inverter for the flop's inverted output), a decode term of four address
+bits (two NAND2, a NOR2 and two inverters) and a changed reset value of an
+existing register (an OAI21). A second flop, an XOR2 for a compare or
+parity bit, a buffer for a slew or hold repair, an AOI21 and an OAI22 for
+mux terms, and a TIEHI for a new constant 1 complete it. The content of a
+group is listed below. Areas are those of the kit's cells.
+
+==========  =========================  =========  ==========  ==========  ==========
+Kind        Master                     Per group  Tile total  Top total   Area (um2)
+==========  =========================  =========  ==========  ==========  ==========
+Inverter    ``INVx2_ASAP7_75t_L``              3          48         225      0.0583
+NAND2       ``NAND2xp5_ASAP7_75t_L``           2          32         150      0.0583
+NOR2        ``NOR2xp33_ASAP7_75t_L``           2          32         150      0.0583
+AOI21       ``AOI21xp5_ASAP7_75t_L``           1          16          75      0.0729
+AOI22       ``AOI22xp5_ASAP7_75t_L``           1          16          75      0.0875
+OAI21       ``OAI21xp5_ASAP7_75t_L``           1          16          75      0.0729
+OAI22       ``OAI22xp5_ASAP7_75t_L``           1          16          75      0.0875
+XOR2        ``XOR2xp5_ASAP7_75t_L``            1          16          75      0.1312
+Buffer      ``BUFx2_ASAP7_75t_L``              1          16          75      0.0729
+Scan flop   ``SDFHx1_ASAP7_75t_L``             2          32         150      0.3645
+TIEHI       ``TIEHIx1_ASAP7_75t_L``            1          16          75      0.0437
+TIELO       ``TIELOx1_ASAP7_75t_L``            4          64         300      0.0437
+Total                                         20         320       1,500
+==========  =========================  =========  ==========  ==========  ==========
+
+A group's area is 1.88 um2, so the spares take 30.1 um2 of the tile (16
+groups, 1.4% of its placed cells) and 141 um2 of the top (75 groups, 5.3%).
+Every cell is LVT, the flop being the master that both levels use.
+
+Every standard cell of a level must lie within 20 um (Manhattan) of a
+group, measured from the cell's centre to the nearest point of the group's
+bounding box. The tile's core of 80.8 x 64.8 um holds a grid of 4 x 4
+points at a pitch of 20.196 x 16.2 um, so no point of the core is farther
+than 18.2 um from a grid point. The top's rows lie in the spine only, from
+y = 71.0 to 130.7 um, where a grid of 25 columns at 15 um from x = 1.9 um
+and three lines at y = 76, 101 and 126 um leaves at most 7.5 + 12.5 = 20 um.
+A grid point with no cell within 20 um gets no group.
+
+A group is placed as four runs of abutting cells in free sites, each run
+with its own TIELO: each flop with one, and the gates in two runs with one
+each. Every spare input is tied to its run's TIELO (a flop's ``CLK``,
+``D``, ``SE`` and ``SI`` too), every output is open, and cells and tie
+nets are marked dont-touch. The spare flops are on no scan chain, because
+a flop that no fix uses must hold no state that shift would test. Instance
+names are ``spare_gNN_KIND_I`` and tie nets ``spare_gNN_tie_I``.

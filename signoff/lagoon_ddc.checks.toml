@@ -45,7 +45,7 @@ reason = "scan flops and chains are added by the flow after synthesis"
 name = "ddc_tile"
 lef = "$tile_views/ddc_tile.lef"
 lib = { slow = "$tile_views/ddc_tile_ss.lib", typical = "$tile_views/ddc_tile_tt.lib", fast = "$tile_views/ddc_tile_ff.lib" }
-gds = "build/ddc_tile/results/asap7/ddc_tile/eco/6_final.gds"
+gds = "$tile_gds"
 
 
 # ---------------------------------------------------------------------------

@@ -7,6 +7,7 @@
 # with -D variant=base.
 [vars]
 tile_views = "build/ddc_tile/abstract"
+tile_gds = "build/ddc_tile/results/asap7/ddc_tile/eco/6_final.gds"
 variant = "eco"
 
 [files]

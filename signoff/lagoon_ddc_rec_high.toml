@@ -16,6 +16,7 @@ patience = 4
 # The tile keeps release 1.0's views and GDS.
 [vars]
 tile_views = "build/ddc_tile/abstract"
+tile_gds = "build/ddc_tile/results/asap7/ddc_tile/eco/6_final.gds"
 
 [files]
 synth = "build/rec_high/synth/results/asap7/lagoon_ddc/base/1_2_yosys.v"

@@ -10,9 +10,10 @@ SPARE_GROUPS        = $(SPARE_DIR)/groups.json
 SPARE_SCRIPTS       = $(addprefix $(SPARE_DIR)/,wire_map.py spares.tcl route.tcl)
 SPARE_FLOP          = SDFHx1_ASAP7_75t_L
 
-# Grid origin and pitch in um (specification, section 14)
+# Grid origin and pitch in um, then columns and lines (specification,
+# section 14)
 SPARE_TILE_GRID     = 11.178 9.18 20.196 16.2
-SPARE_TOP_GRID      = 0 0.961 17.7352 20
+SPARE_TOP_GRID      = 1.9 76 15 25 25 3
 
 # A run keeps clear of other nets' M2 only within this distance (um) of
 # its point
@@ -99,3 +100,108 @@ $(SPARE_TOP_RESULTS)/6_final.gds: $(SPARE_STAMPS)/top_final
 
 spares-top-signoff: $(if $(SPARE_BUILT),,spares-top-eco)
 	signoff run signoff/lagoon_ddc_spares.toml -j $(TOP_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/lagoon_ddc_spares
+
+# ---------------------------------------------------------------------------
+# Checks of both levels with spares
+# ---------------------------------------------------------------------------
+SPARE_CHECKS        = $(BUILD)/checks/$(SPARE_NAME)
+SPARE_HANDOFF       = $(BUILD)/handoff_$(SPARE_NAME)
+SPARE_VIEWS_ENV     = TOP_TILE_VIEWS=$(abspath $(SPARE_TILE_VIEWS)) TOP_TILE_GDS=$(abspath $(SPARE_TILE_RESULTS))/6_final.gds
+
+.PHONY: spares-scan-sim spares-level-targets spares-clock-report spares-flat-timing spares-ndr-spacing \
+        spares-reports spares-handoff
+
+spares-scan-sim:
+	$(PYTHON) scripts/scan_sim.py ddc_tile --odb $(SPARE_TILE_ODB) --work $(SPARE_CHECKS)/scan_sim_tile
+	$(PYTHON) scripts/scan_sim.py lagoon_ddc --odb $(SPARE_TOP_ODB) --tile-odb $(SPARE_TILE_ODB) \
+	  --work $(SPARE_CHECKS)/scan_sim_top
+
+spares-level-targets:
+	LEVEL_TOP_ODB=$(abspath $(SPARE_TOP_ODB)) LEVEL_TILE_ODB=$(abspath $(SPARE_TILE_ODB)) \
+	  $(CHECKS_OPENROAD) scripts/level_targets.tcl
+
+spares-clock-report:
+	$(MAKE) --no-print-directory top-clock-report TOP_CLOCK_VARIANT=$(SPARE_NAME) $(SPARE_VIEWS_ENV)
+
+spares-flat-timing:
+	FLAT_TOP_ODB=$(abspath $(SPARE_TOP_ODB)) FLAT_TILE_ODB=$(abspath $(SPARE_TILE_ODB)) \
+	  FLAT_WORK=$(abspath $(SPARE_CHECKS))/flat_timing $(SPARE_VIEWS_ENV) \
+	  sta -no_init -no_splash -exit scripts/flat_timing.tcl
+
+# New wires that come closer to a clock wire than its rule's spacing, on
+# each level against its start. Only a run without a verdict fails.
+spares-ndr-spacing:
+	@mkdir -p $(SPARE_CHECKS)
+	@for level in tile top; do \
+	  if [ $$level = tile ]; then odb=$(SPARE_TILE_ODB); start=$(SPARE_TILE_START)/6_final.odb; \
+	  else odb=$(SPARE_TOP_ODB); start=$(SPARE_TOP_START)/6_final.odb; fi; \
+	  PROBE_ODB=$(abspath $$odb) PROBE_REFERENCE_ODB=$(abspath $$start) \
+	    openroad -python -exit -no_splash -threads 1 scripts/probes/ndr_spacing.py > $(SPARE_CHECKS)/ndr_spacing_$$level.log 2>&1; \
+	  echo "== $$level"; cat $(SPARE_CHECKS)/ndr_spacing_$$level.log; \
+	  grep -q -E "^ndr-spacing: (PASS|FAIL)$$" $(SPARE_CHECKS)/ndr_spacing_$$level.log || exit 1; done
+
+# Count, kinds, reach and leakage of the spares on each level, with the
+# spare-cell lists for integration
+spares-reports:
+	$(MAKE) --no-print-directory spares-report SPARE_ODB=$(SPARE_TILE_ODB) SPARE_LEVEL=ddc_tile
+	$(MAKE) --no-print-directory spares-report SPARE_ODB=$(SPARE_TOP_ODB) SPARE_LEVEL=lagoon_ddc
+
+# Hand-off views of both levels with spares, and the spare-cell lists
+spares-handoff:
+	rm -rf $(SPARE_HANDOFF) && mkdir -p $(SPARE_HANDOFF)
+	$(MAKE) --no-print-directory handoff-tile handoff-top handoff-list HANDOFF_DIR=$(SPARE_HANDOFF) \
+	  HANDOFF_TILE_ODB=$(SPARE_TILE_ODB) HANDOFF_TOP_ODB=$(SPARE_TOP_ODB) $(SPARE_VIEWS_ENV)
+	cp $(SPARE_WORK)/ddc_tile_spares.csv $(SPARE_HANDOFF)/ddc_tile/ddc_tile_spares.csv
+	cp $(SPARE_WORK)/lagoon_ddc_spares.csv $(SPARE_HANDOFF)/lagoon_ddc/lagoon_ddc_spares.csv
+
+# ---------------------------------------------------------------------------
+# Releases 1.0 and 1.1, then both spare ECOs and their checks
+# ---------------------------------------------------------------------------
+# Each step's time and peak memory go to steps_spares/steps.txt
+SPARE_STEPS         = $(BUILD)/steps_$(SPARE_NAME)
+spare_step          = scripts/step.sh $(SPARE_STEPS) $(1) $(MAKE) --no-print-directory -j1 -S $(2)
+
+.PHONY: signoff-spares signoff-spares-steps spares-steps step-spares-tile-eco step-spares-tile-views \
+        step-spares-tile-signoff step-spares-top-eco step-spares-top-signoff step-spares-scan step-spares-levels \
+        step-spares-clock step-spares-flat step-spares-reports step-spares-ndr step-spares-handoff
+
+signoff-spares:
+	$(MAKE) --no-print-directory signoff-rec-high
+	$(MAKE) --no-print-directory signoff-spares-steps
+
+# The spares' steps alone, on a build folder that holds releases 1.0 and 1.1
+signoff-spares-steps:
+	@rm -rf $(SPARE_STEPS) && mkdir -p $(SPARE_STEPS)
+	@scripts/memory_watch.sh $(SPARE_STEPS)/memory.txt & watcher=$$!; \
+	$(MAKE) --no-print-directory -k -j 4 spares-steps; status=$$?; \
+	kill $$watcher; cat $(SPARE_STEPS)/steps.txt; \
+	awk '$$2 > peak {peak = $$2} END {printf "signoff-spares: peak memory in use %.1f GB\n", peak / 1024}' $(SPARE_STEPS)/memory.txt; \
+	exit $$status
+
+spares-steps: step-spares-scan step-spares-levels step-spares-clock step-spares-flat step-spares-reports \
+              step-spares-ndr step-spares-handoff
+
+step-spares-tile-eco:
+	$(call spare_step,spares-tile-eco,spares-tile-eco TILE_CORES=8)
+step-spares-tile-views: step-spares-tile-eco
+	$(call spare_step,spares-tile-views,spares-tile-views TILE_CORES=4)
+step-spares-tile-signoff: step-spares-tile-eco
+	$(call spare_step,spares-tile-signoff,spares-tile-signoff SPARE_BUILT=1 TILE_SIGNOFF_JOBS=4 SIGNOFF_ARGS=--record)
+step-spares-top-eco: step-spares-tile-views
+	$(call spare_step,spares-top-eco,spares-top-eco TOP_CORES=10)
+step-spares-top-signoff: step-spares-top-eco step-spares-tile-signoff
+	$(call spare_step,spares-top-signoff,spares-top-signoff SPARE_BUILT=1 TOP_CORES=12 SIGNOFF_ARGS=--record)
+step-spares-scan: step-spares-top-eco
+	$(call spare_step,spares-scan-sim,spares-scan-sim)
+step-spares-levels: step-spares-top-eco
+	$(call spare_step,spares-level-targets,spares-level-targets)
+step-spares-clock: step-spares-top-eco
+	$(call spare_step,spares-clock-report,spares-clock-report TOP_CORES=2)
+step-spares-flat: step-spares-top-signoff
+	$(call spare_step,spares-flat-timing,spares-flat-timing)
+step-spares-reports: step-spares-top-eco
+	$(call spare_step,spares-reports,spares-reports)
+step-spares-ndr: step-spares-top-eco
+	$(call spare_step,spares-ndr-spacing,spares-ndr-spacing)
+step-spares-handoff: step-spares-top-signoff step-spares-reports
+	$(call spare_step,spares-handoff,spares-handoff)

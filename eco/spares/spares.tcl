@@ -136,17 +136,21 @@ utl::info FLW 971 "[llength $row_lines] row edges, [expr {[llength $std_cells] /
 # ---------------------------------------------------------------------------
 # Grid of groups
 # ---------------------------------------------------------------------------
-# Points on the grid of SPARE_GRID (origin and pitch in um) serve the cells
-# within reach of them. A point with no cell in reach, inside a block or
+# Points on the grid of SPARE_GRID (origin and pitch in um, then the
+# number of columns and lines, by default as many as the core holds)
+# serve the cells within reach of them. A point with no cell in reach, inside a block or
 # over an empty channel, gets no group.
-lassign $::env(SPARE_GRID) origin_x origin_y pitch_x pitch_y
+lassign $::env(SPARE_GRID) origin_x origin_y pitch_x pitch_y columns lines
 set core [$block getCoreArea]
+if {$columns eq ""} {
+  set columns [expr {int(([ord::dbu_to_microns [$core xMax]] - $origin_x) / $pitch_x) + 1}]
+  set lines [expr {int(([ord::dbu_to_microns [$core yMax]] - $origin_y) / $pitch_y) + 1}]
+}
 set points {}
-for {set x [ord::microns_to_dbu $origin_x]} {$x <= [$core xMax]} {incr x [ord::microns_to_dbu $pitch_x]} {
-  for {set y [ord::microns_to_dbu $origin_y]} {$y <= [$core yMax]} {incr y [ord::microns_to_dbu $pitch_y]} {
-    if {$x < [$core xMin] || $y < [$core yMin]} {
-      continue
-    }
+for {set column 0} {$column < $columns} {incr column} {
+  for {set line 0} {$line < $lines} {incr line} {
+    set x [ord::microns_to_dbu [expr {$origin_x + $column * $pitch_x}]]
+    set y [ord::microns_to_dbu [expr {$origin_y + $line * $pitch_y}]]
     foreach {cell_x cell_y} $std_cells {
       if {abs($cell_x - $x) + abs($cell_y - $y) <= $reach} {
         lappend points [list $x $y]
@@ -155,7 +159,7 @@ for {set x [ord::microns_to_dbu $origin_x]} {$x <= [$core xMax]} {incr x [ord::m
     }
   }
 }
-utl::info FLW 972 "[llength $points] grid points of $pitch_x x $pitch_y um from ($origin_x, $origin_y) serve cells."
+utl::info FLW 972 "[llength $points] of $columns x $lines grid points of $pitch_x x $pitch_y um from ($origin_x, $origin_y) serve cells."
 
 # ---------------------------------------------------------------------------
 # Groups
