@@ -660,30 +660,32 @@ group is listed below. Areas are those of the kit's cells.
 ==========  =========================  =========  ==========  ==========  ==========
 Kind        Master                     Per group  Tile total  Top total   Area (um2)
 ==========  =========================  =========  ==========  ==========  ==========
-Inverter    ``INVx2_ASAP7_75t_L``              3          48         225      0.0583
-NAND2       ``NAND2xp5_ASAP7_75t_L``           2          32         150      0.0583
-NOR2        ``NOR2xp33_ASAP7_75t_L``           2          32         150      0.0583
-AOI21       ``AOI21xp5_ASAP7_75t_L``           1          16          75      0.0729
-AOI22       ``AOI22xp5_ASAP7_75t_L``           1          16          75      0.0875
-OAI21       ``OAI21xp5_ASAP7_75t_L``           1          16          75      0.0729
-OAI22       ``OAI22xp5_ASAP7_75t_L``           1          16          75      0.0875
-XOR2        ``XOR2xp5_ASAP7_75t_L``            1          16          75      0.1312
-Buffer      ``BUFx2_ASAP7_75t_L``              1          16          75      0.0729
-Scan flop   ``SDFHx1_ASAP7_75t_L``             2          32         150      0.3645
-TIEHI       ``TIEHIx1_ASAP7_75t_L``            1          16          75      0.0437
-TIELO       ``TIELOx1_ASAP7_75t_L``            4          64         300      0.0437
-Total                                         20         320       1,500
+Inverter    ``INVx2_ASAP7_75t_L``              3          60         225      0.0583
+NAND2       ``NAND2xp5_ASAP7_75t_L``           2          40         150      0.0583
+NOR2        ``NOR2xp33_ASAP7_75t_L``           2          40         150      0.0583
+AOI21       ``AOI21xp5_ASAP7_75t_L``           1          20          75      0.0729
+AOI22       ``AOI22xp5_ASAP7_75t_L``           1          20          75      0.0875
+OAI21       ``OAI21xp5_ASAP7_75t_L``           1          20          75      0.0729
+OAI22       ``OAI22xp5_ASAP7_75t_L``           1          20          75      0.0875
+XOR2        ``XOR2xp5_ASAP7_75t_L``            1          20          75      0.1312
+Buffer      ``BUFx2_ASAP7_75t_L``              1          20          75      0.0729
+Scan flop   ``SDFHx1_ASAP7_75t_L``             2          40         150      0.3645
+TIEHI       ``TIEHIx1_ASAP7_75t_L``            1          20          75      0.0437
+TIELO       ``TIELOx1_ASAP7_75t_L``            4          80         300      0.0437
+Total                                         20         400       1,500
 ==========  =========================  =========  ==========  ==========  ==========
 
-A group's area is 1.88 um2, so the spares take 30.1 um2 of the tile (16
-groups, 1.4% of its placed cells) and 141 um2 of the top (75 groups, 5.3%).
+A group's area is 1.88 um2, so the spares take 37.6 um2 of the tile (20
+groups, 1.8% of its placed cells) and 141 um2 of the top (75 groups, 5.3%).
 Every cell is LVT, the flop being the master that both levels use.
 
 Every standard cell of a level must lie within 20 um (Manhattan) of a
 group, measured from the cell's centre to the nearest point of the group's
-bounding box. The tile's core of 80.8 x 64.8 um holds a grid of 4 x 4
-points at a pitch of 20.196 x 16.2 um, so no point of the core is farther
-than 18.2 um from a grid point. The top's rows lie in the spine only, from
+bounding box. The tile's core of 80.8 x 64.8 um holds a grid of 5 x 4
+points at a pitch of 16.157 x 16.2 um, so no point of the core is farther
+than 16.2 um from a grid point, and a group may lie up to 3.8 um off its
+point. A grid of 4 x 4 (18.2 um) left 12 cells beyond 20 um, because a
+group at the core's south edge lay 8 um off its point. The top's rows lie in the spine only, from
 y = 71.0 to 130.7 um, where a grid of 25 columns at 15 um from x = 1.9 um
 and three lines at y = 76, 101 and 126 um leaves at most 7.5 + 12.5 = 20 um.
 A grid point with no cell within 20 um gets no group.

@@ -12,7 +12,7 @@ SPARE_FLOP          = SDFHx1_ASAP7_75t_L
 
 # Grid origin and pitch in um, then columns and lines (specification,
 # section 14)
-SPARE_TILE_GRID     = 11.178 9.18 20.196 16.2
+SPARE_TILE_GRID     = 9.158 9.18 16.157 16.2 5 4
 SPARE_TOP_GRID      = 1.9 76 15 25 25 3
 
 # A run keeps clear of other nets' M2 only within this distance (um) of
@@ -182,13 +182,13 @@ spares-steps: step-spares-scan step-spares-levels step-spares-clock step-spares-
               step-spares-ndr step-spares-handoff
 
 step-spares-tile-eco:
-	$(call spare_step,spares-tile-eco,spares-tile-eco TILE_CORES=8)
+	$(call spare_step,spares-tile-eco,spares-tile-eco TILE_CORES=4)
 step-spares-tile-views: step-spares-tile-eco
 	$(call spare_step,spares-tile-views,spares-tile-views TILE_CORES=4)
 step-spares-tile-signoff: step-spares-tile-eco
 	$(call spare_step,spares-tile-signoff,spares-tile-signoff SPARE_BUILT=1 TILE_SIGNOFF_JOBS=4 SIGNOFF_ARGS=--record)
 step-spares-top-eco: step-spares-tile-views
-	$(call spare_step,spares-top-eco,spares-top-eco TOP_CORES=10)
+	$(call spare_step,spares-top-eco,spares-top-eco TOP_CORES=8)
 step-spares-top-signoff: step-spares-top-eco step-spares-tile-signoff
 	$(call spare_step,spares-top-signoff,spares-top-signoff SPARE_BUILT=1 TOP_CORES=12 SIGNOFF_ARGS=--record)
 step-spares-scan: step-spares-top-eco
