@@ -271,3 +271,51 @@ or that the ECO leaves open.
      - medium
      - Cause: the router tapers rule nets within three tracks of their pins and skips the rule's spacing there, a flag that the database does not keep. The ECO keeps setting the rules aside while it routes, and counts its own wires that come closer than a rule's spacing.
      - ``make rec-high-ndr-spacing``: 121 of the ECO's shapes closer than a rule's spacing, none below the kit's. Open: listed in the README
+
+7 Release 1.2 review
+====================
+
+The spare-cell change was worked through against the routed tile of
+release 1.0 and the routed top of release 1.1 in the trials of run
+lagoon_ddc-12. Each row gives a case that broke a step of the ECO or that
+the ECO leaves open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - S1
+     - The scan flop carries M2 in its pins and obstructions. Placed in free sites alone, the tile's spares left 297 violations after the router's first pass, 148 of them shorts, and 86 of those between another net's wire and a spare cell's own shapes.
+     - high
+     - ``eco/spares/wire_map.py`` lists, for each row, the flop origins at which its M2 would meet a wire, and ``spares.tcl`` places no flop there.
+     - Tile trial: no short between a spare cell and another net's wire in the router's first pass
+   * - S2
+     - A tie wire must reach its pins past fixed wires. Routed in a copy of the database in which every other net was a special (fixed) net, 25 violations stayed that the router could not repair, the route took 12 minutes and the session crashed when it ended.
+     - high
+     - Dropped. A group is placed as four runs of abutting cells, each with its own TIELO, where one M2 track over the run is free of other nets' wires, within 10 um of its point. The tie nets are routed in the database itself, where the router may move wires in the way.
+     - Tile trial: 24 violations in the router's first pass, against 297 with cells placed in free sites alone. The wires the router moves are counted by ``frozen`` (nets rerouted)
+   * - S3
+     - ``global_connect`` skips dont-touch cells (ODB-0383), so the first placement left every spare cell without its supplies.
+     - high
+     - Supplies are connected before the spares are marked dont-touch.
+     - ``lvs`` and ``power`` pass on both levels
+   * - S4
+     - The router moved wires of other nets that lay in a tie net's way, among them a clock leaf net of the tile whose non-default rule was set aside while it routed, so that its new wires keep only the kit's spacing.
+     - medium
+     - Open. The rules stay set aside because a new router session reads the tapered pin wires of release 1.0's clock nets as violations (E6). The moved nets are counted, and sign-off's timing, ``drc`` and ``frozen`` judge the result.
+     - ``make spares-ndr-spacing`` counts the new shapes closer than a rule's spacing; listed in the README
+   * - S5
+     - On a 4 x 4 grid a tile group at the core's south edge lay 8 um off its point, and 12 cells were up to 21.7 um from any group.
+     - medium
+     - A 5 x 4 grid, whose points leave 3.8 um for a group's offset.
+     - ``make spares-reports``: reach within 20 um on both levels
+   * - S6
+     - A top grid point inside an SRAM or tile has its group at the nearest free sites beside the macro, farther from its point.
+     - low
+     - Reach is measured to each group's bounding box on the placed layout, not assumed from the grid.
+     - ``make spares-reports``; the self-test sees the report fail with one group taken out

@@ -282,6 +282,8 @@ proc netlist {level odb} {
 # the latest sign-off run whose report records this database, and failing
 # that the flow's own SPEF beside it. A sign-off run of another database
 # would leave nets unannotated or, worse, annotate them with stale wires.
+# The database must be the run's layout, listed beside its GDS, and not a
+# frozen start, whose extraction the run does not make.
 proc parasitics {level odb variable corner} {
   set folder [setting $variable ""]
   if {$folder ne ""} {
@@ -294,7 +296,8 @@ proc parasitics {level odb variable corner} {
     set file [open $report]
     set text [read $file]
     close $file
-    if {[file exists $spef] && [regexp "\"\[^\"\]*\\.odb\": \"$digest\"" $text]} {
+    if {[file exists $spef] && [regexp "\"(\[^\"\]*)\\.odb\": \"$digest\"" $text -> stem]
+        && [string first "\"$stem.gds\"" $text] >= 0} {
       lappend found [list [file mtime $spef] $spef]
     }
   }
