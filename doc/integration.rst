@@ -441,7 +441,46 @@ The ECO's sign-off gives SIGNOFF PASS with setup +0.2 ps at SS and hold
 +6.7 ps at FF (run lagoon_ddc-11, commit 8be140b). Its figures beside
 release 1.0's are in the run record ``runs/lagoon_ddc-11-rec-high-eco.rst``.
 
-11 Not checked
+11 Release 1.2 spare cells
+==========================
+
+Release 1.2 adds groups of spare cells to the base layers of the tile and
+the top, so that a later fix can be made in the metal layers alone
+(specification, section 14). Each level is an ECO on its routed release
+database: the tile on release 1.0's, the top on release 1.1's with the new
+tiles. The function, ports and pins are unchanged, and the spare cells
+drive nothing. Integration sees the changes below.
+
+=================================  ==========================================================
+Item                               Change from release 1.1
+=================================  ==========================================================
+Ports, pins, outline               none (sign-off's ``frozen`` check keeps them)
+Function, registers, scan chains   none (``frozen`` keeps netlist and logic apart from the
+                                   spares; the scan shift simulation passes unchanged)
+Tile views and GDS                 remade from the tile with spares by ``make
+                                   spares-tile-views``; same pins and timing arcs
+Top views                          remade by ``make spares-handoff`` into
+                                   ``build/handoff_spares``
+Spare-cell lists                   ``ddc_tile_spares.csv`` and ``lagoon_ddc_spares.csv`` in
+                                   the hand-off folder: instance, master, group, kind, x, y
+                                   and orientation of every spare cell
+=================================  ==========================================================
+
+A metal-only change uses the spares as follows. The fix is synthesized
+and mapped onto the kinds of section 14 by hand or with the project's
+difference tool (``scripts/eco_diff.py``). The group nearest the logic is
+taken from the spare-cell list. Each input that the fix uses is cut from
+its run's tie net and joined to its new driver, each output used is
+joined to its new load, and a spare flop takes its clock from the nearest
+leaf net of the tree, which adds a sink to that net. Cells are never
+moved, and the spares' dont-touch marks are cleared only on the cells
+that the fix uses. The changed nets are routed on the database, the
+tie nets keep the inputs that stay spare, and the new layout is signed
+off with ``[frozen]`` keeping ``base_layers``, which proves that only metal
+and via layers changed. A flop used for a new register must also be
+joined to a scan chain, or be listed as outside scan with its reason.
+
+12 Not checked
 ==============
 
 Both levels are signed off, and release 1.0 is made, on the clean build

@@ -269,6 +269,9 @@ def trace_chains(module, count, boxes, modules):
     return chains, len(visited), scan_flops
 
 
+SPARE_PREFIX = ""
+
+
 def level_chains(level, netlist_module, modules, boxes):
     chains, on_chains, scan_flops = trace_chains(netlist_module, CHAINS[level], boxes, modules)
     for chain, result in enumerate(chains):
@@ -282,8 +285,12 @@ def level_chains(level, netlist_module, modules, boxes):
             wanted = [f"u_tile_{chain // 2}/scan_in[{chain % 2}]"] if chain < 16 else []
             if result[4] != wanted:
                 fail(level, f"chain {chain} passes {', '.join(result[4]) or 'no tile'}, not {', '.join(wanted) or 'no tile'}")
-    if on_chains != scan_flops:
-        fail(level, f"{scan_flops - on_chains} of {scan_flops} scan flops are on no chain")
+    spares = sum(1 for cell, name, pins in netlist_module.instances
+                 if cell.startswith("SDF") and SPARE_PREFIX and name.startswith(SPARE_PREFIX))
+    if on_chains != scan_flops - spares:
+        fail(level, f"{scan_flops - spares - on_chains} of {scan_flops - spares} scan flops are on no chain")
+    if spares:
+        print(f"scan-sim {level}: {spares} spare flops ({SPARE_PREFIX}*) left out of scan, their inputs tied")
     return chains
 
 
@@ -446,8 +453,11 @@ def main():
     parser.add_argument("--tile-odb", help="tile database for the top, the latest stage by default")
     parser.add_argument("--work", help="scratch folder, build/checks/scan_sim/LEVEL by default")
     parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator")
+    parser.add_argument("--spare-prefix", default="", help="name prefix of spare flops, which stay out of scan")
     arguments = parser.parse_args()
     level = arguments.level
+    global SPARE_PREFIX
+    SPARE_PREFIX = arguments.spare_prefix
 
     work = Path(arguments.work or ROOT / "build" / "checks" / "scan_sim" / level).resolve()
     work.mkdir(parents=True, exist_ok=True)

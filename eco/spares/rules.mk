@@ -9,6 +9,7 @@ SPARE_STAMPS        = $(SPARE_WORK)/stamps
 SPARE_GROUPS        = $(SPARE_DIR)/groups.json
 SPARE_SCRIPTS       = $(addprefix $(SPARE_DIR)/,wire_map.py spares.tcl route.tcl)
 SPARE_FLOP          = SDFHx1_ASAP7_75t_L
+SPARE_PREFIX        = spare_
 
 # Grid origin and pitch in um, then columns and lines (specification,
 # section 14)
@@ -112,9 +113,10 @@ SPARE_VIEWS_ENV     = TOP_TILE_VIEWS=$(abspath $(SPARE_TILE_VIEWS)) TOP_TILE_GDS
         spares-reports spares-handoff
 
 spares-scan-sim:
-	$(PYTHON) scripts/scan_sim.py ddc_tile --odb $(SPARE_TILE_ODB) --work $(SPARE_CHECKS)/scan_sim_tile
+	$(PYTHON) scripts/scan_sim.py ddc_tile --odb $(SPARE_TILE_ODB) --work $(SPARE_CHECKS)/scan_sim_tile \
+	  --spare-prefix $(SPARE_PREFIX)
 	$(PYTHON) scripts/scan_sim.py lagoon_ddc --odb $(SPARE_TOP_ODB) --tile-odb $(SPARE_TILE_ODB) \
-	  --work $(SPARE_CHECKS)/scan_sim_top
+	  --work $(SPARE_CHECKS)/scan_sim_top --spare-prefix $(SPARE_PREFIX)
 
 spares-level-targets:
 	LEVEL_TOP_ODB=$(abspath $(SPARE_TOP_ODB)) LEVEL_TILE_ODB=$(abspath $(SPARE_TILE_ODB)) \
@@ -135,7 +137,7 @@ spares-ndr-spacing:
 	@for level in tile top; do \
 	  if [ $$level = tile ]; then odb=$(SPARE_TILE_ODB); start=$(SPARE_TILE_START)/6_final.odb; \
 	  else odb=$(SPARE_TOP_ODB); start=$(SPARE_TOP_START)/6_final.odb; fi; \
-	  PROBE_ODB=$(abspath $$odb) PROBE_REFERENCE_ODB=$(abspath $$start) \
+	  PROBE_ODB=$$odb PROBE_REFERENCE_ODB=$$start \
 	    openroad -python -exit -no_splash -threads 1 scripts/probes/ndr_spacing.py > $(SPARE_CHECKS)/ndr_spacing_$$level.log 2>&1; \
 	  echo "== $$level"; cat $(SPARE_CHECKS)/ndr_spacing_$$level.log; \
 	  grep -q -E "^ndr-spacing: (PASS|FAIL)$$" $(SPARE_CHECKS)/ndr_spacing_$$level.log || exit 1; done
