@@ -16,6 +16,23 @@ ddc_tile,setup_slack_ns,0.027626
 ddc_tile,synth_cells,22090
 ddc_tile,timed_endpoints,11936
 ddc_tile,wire_length_um,123405
+ddc_tile_spares,bench_latency_cycles,14
+ddc_tile_spares,bench_latency_spread_cycles,0
+ddc_tile_spares,bench_pixels_per_cycle,8
+ddc_tile_spares,bench_stream_end_ns,12272.2
+ddc_tile_spares,bench_stream_start_ns,8155.24
+ddc_tile_spares,cell_area_um2,3145.91
+ddc_tile_spares,core_area_um2,5234.8
+ddc_tile_spares,die_area_um2,5553.93
+ddc_tile_spares,excepted_endpoints,0
+ddc_tile_spares,exceptions,1
+ddc_tile_spares,hold_slack_ns,0.009909
+ddc_tile_spares,period_ns,0.889
+ddc_tile_spares,power_mw,2.17585
+ddc_tile_spares,setup_slack_ns,0.027709
+ddc_tile_spares,synth_cells,22090
+ddc_tile_spares,timed_endpoints,11936
+ddc_tile_spares,wire_length_um,123519
 lagoon_ddc,bench_latency_cycles,14
 lagoon_ddc,bench_latency_spread_cycles,0
 lagoon_ddc,bench_pixels_per_cycle,8

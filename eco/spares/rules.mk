@@ -109,7 +109,7 @@ SPARE_CHECKS        = $(BUILD)/checks/$(SPARE_NAME)
 SPARE_HANDOFF       = $(BUILD)/handoff_$(SPARE_NAME)
 SPARE_VIEWS_ENV     = TOP_TILE_VIEWS=$(abspath $(SPARE_TILE_VIEWS)) TOP_TILE_GDS=$(abspath $(SPARE_TILE_RESULTS))/6_final.gds
 
-.PHONY: spares-scan-sim spares-level-targets spares-clock-report spares-flat-timing spares-ndr-spacing \
+.PHONY: spares-rerouted spares-scan-sim spares-level-targets spares-clock-report spares-flat-timing spares-ndr-spacing \
         spares-reports spares-handoff
 
 spares-scan-sim:
@@ -141,6 +141,15 @@ spares-ndr-spacing:
 	    openroad -python -exit -no_splash -threads 1 scripts/probes/ndr_spacing.py > $(SPARE_CHECKS)/ndr_spacing_$$level.log 2>&1; \
 	  echo "== $$level"; cat $(SPARE_CHECKS)/ndr_spacing_$$level.log; \
 	  grep -q -E "^ndr-spacing: (PASS|FAIL)$$" $(SPARE_CHECKS)/ndr_spacing_$$level.log || exit 1; done
+
+# Nets of each level's start whose wires the router moved for a tie net
+spares-rerouted:
+	@mkdir -p $(SPARE_CHECKS)
+	PROBE_ODB=$(SPARE_TILE_ODB) PROBE_REFERENCE_ODB=$(SPARE_TILE_START)/6_final.odb \
+	  openroad -python -exit -no_splash -threads 1 scripts/probes/rerouted_nets.py > $(SPARE_CHECKS)/rerouted_tile.log 2>&1
+	PROBE_ODB=$(SPARE_TOP_ODB) PROBE_REFERENCE_ODB=$(SPARE_TOP_START)/6_final.odb \
+	  openroad -python -exit -no_splash -threads 1 scripts/probes/rerouted_nets.py > $(SPARE_CHECKS)/rerouted_top.log 2>&1
+	@grep -h "^rerouted-nets" $(SPARE_CHECKS)/rerouted_tile.log $(SPARE_CHECKS)/rerouted_top.log
 
 # Count, kinds, reach and leakage of the spares on each level, with the
 # spare-cell lists for integration
