@@ -129,9 +129,24 @@ no write, so the occupancy never rises while a read is in flight and the
 peak never includes one. The mutant differs only at the edge after a
 clear at start while a backlog drains, which the ports do not pin down.
 
-The order of a read and an update at one edge, and of a clear and an
-update (interface description, section 5), is not checked cycle by
-cycle from the ports, because the read crosses to the fabric clock.
+A read that meets an update of ``REC_HIGH`` at one edge is checked cycle
+by cycle in ``backpressure``'s two burst cases, where ``REC_HIGH`` rises
+at every edge for about 200 cycles. The bench models ``REC_HIGH`` edge by
+edge from the records' nominal entry edges and the transfers at
+``rec_*``, works out the compute edge at which each read takes its data,
+and requires the value before that edge's update (interface description,
+section 5). Each case must see at least one such read, and the two cases
+see 12 of 88 timed reads. A mutant whose read returns the value after the
+update passes the earlier checks and fails this one, at exactly those 12
+reads. The edge at which a read takes its data is not given by the
+interface description, so the bench takes it from release 1.0's crossing
+(launch at the second ``hclk`` edge after the address phase, data at the
+fourth ``clk`` edge after the launch). From the ports, a read of the value
+after the update looks the same as a crossing one edge slower, so the
+check rests on that constant. The model is used only while every record
+enters the FIFO at its nominal edge, and not after a flush record. The
+order of a clear by ``RUN`` and an update is not checked, because the
+clear's edge is not seen at the ports.
 
 3 Project scripts
 =================

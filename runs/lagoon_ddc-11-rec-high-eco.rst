@@ -305,7 +305,9 @@ release 1.0's ``scan_in[1]`` path at the tile input, less 1.3 ps after
 the new cells' loads and the swaps. Hold keeps release 1.0's margin.
 ``frozen`` keeps ports, pins, pin order, outline, placement and the M8,
 V8 and M9 layers. It counts 29 resized cells where the timing stage
-reported 30 swaps; the difference was not traced. The scan
+reported 30 swaps. One of the 30, ``eco_rec_high_cell_24`` (AO31x2 RVT
+to LVT), is a cell that the ECO added, which ``frozen`` counts as added,
+not resized (traced on the databases of run lagoon_ddc-12). The scan
 shift simulation passes all 17 chains (chain 11 grows from 1,480 to
 1,498 flops), the level targets pass, and the clock report reads 51.1 ps
 of skew at SS. Flat timing with the tiles passes (setup +8.8 ps, hold
@@ -324,3 +326,69 @@ Release 1.1 is commit 87acf81. Not run: a single ``make signoff-rec-high``
 from an empty folder (the run above is ``make signoff`` and then the
 ECO's steps, three times, at later commits in the same folder), and the
 README's commands beyond those of this run.
+
+Rebuilt from an empty folder (run lagoon_ddc-12)
+===============================================
+
+``make signoff-rec-high`` was started in an empty build folder on a fresh
+clone of commit 9bfb4b4, on a machine that had no earlier build. Its
+``make signoff`` part passed every step and gave release 1.0's figures
+again (both ``--record`` runs left ``runs/signoff.csv`` unchanged). The
+ECO's part then stopped in its first step: the difference tool named the
+release netlist's folder of the machine of run lagoon_ddc-11
+(``scripts/eco_diff.py`` read the tile's SS view from there, so the
+earlier run passed only on that machine). Commit 6b1abb0 makes it read the
+build folder's, and ``make signoff-rec-high-steps`` then ran at commit
+b160e2c in the same folder. The steps of both parts are below.
+
+.. code-block:: text
+
+   xprop-sim            21:29:45 21:29:52     0.1 min    0.2 GB  exit 0
+   top-synth            21:29:45 21:30:15     0.5 min    0.3 GB  exit 0
+   tile-flow            21:29:45 22:16:38    46.9 min   11.3 GB  exit 0
+   tile-scan-sim        22:16:38 22:17:15     0.6 min    0.4 GB  exit 0
+   tile-views           22:16:38 22:18:45     2.1 min    0.7 GB  exit 0
+   tile-signoff         22:16:38 22:30:31    13.9 min    4.6 GB  exit 0
+   top-flow             22:18:45 23:18:57    60.2 min   15.4 GB  exit 0
+   level-targets        23:18:57 23:19:00     0.1 min    0.4 GB  exit 0
+   clock-report         23:18:57 23:19:51     0.9 min    1.1 GB  exit 0
+   port-hold            23:18:57 23:19:52     0.9 min    1.0 GB  exit 0
+   top-scan-sim         23:18:57 23:22:13     3.3 min    2.1 GB  exit 0
+   top-signoff          23:19:00 23:35:28    16.5 min    7.1 GB  exit 0
+   handoff              23:35:28 23:38:48     3.3 min    1.0 GB  exit 0
+   flat-timing          23:35:28 23:43:07     7.7 min    2.5 GB  exit 0
+   rec-high-eco         23:43:07 23:43:36     0.5 min    0.3 GB  exit 2   (difference tool, above)
+
+   rec-high-eco         23:48:58 00:06:37    17.6 min   15.5 GB  exit 0
+   rec-high-level-targets 00:06:37 00:06:40   0.1 min    0.4 GB  exit 0
+   rec-high-ndr-spacing 00:06:40 00:07:13     0.6 min    1.0 GB  exit 0
+   rec-high-clock-report 00:06:37 00:07:32    0.9 min    1.1 GB  exit 0
+   rec-high-leaf-report 00:06:37 00:07:58     1.4 min    1.0 GB  exit 0
+   rec-high-scan-sim    00:06:37 00:10:06     3.5 min    2.1 GB  exit 0
+   rec-high-signoff     00:07:13 00:28:51    21.6 min    8.0 GB  exit 0
+   rec-high-handoff     00:28:51 00:31:20     2.5 min    1.0 GB  exit 0
+   rec-high-flat-timing 00:28:51 00:36:43     7.9 min    2.5 GB  exit 0
+
+The serial path took 3 h 7 min, with the spare-cell trials of run
+lagoon_ddc-12 on the same machine from 22:20 (peak memory in use 29.0 GB
+in the first part and 25.2 GB in the second, both with the trials).
+
+Every figure equals this record's and the README's: SIGNOFF PASS
+``lagoon_ddc_rec_high`` (29 passed, ``--record`` left ``runs/signoff.csv``
+unchanged), setup +0.2 ps, hold +6.7 ps, IR drop 1.55%, 90.9 mW,
+4,127.1 um2, skew 51.1 ps, and ``frozen`` 236 added, 0 removed, 0 moved,
+29 resized, 883 nets rerouted. Release 1.0's top read setup +1.5 ps and
+hold +6.7 ps again. The scan shift simulation, level targets, clock and
+leaf reports and the hand-off views passed.
+
+The flat timing step of that run read the tile's extraction from the
+spare tile's trial sign-off, which lists release 1.0's tile as its frozen
+start, so its figures are not release 1.1's. Commit 9992627 takes a run's
+extraction only for the layout that run signed off, and ``make
+rec-high-flat-timing`` run again gave setup +8.8 ps and hold +8.9 ps with
+every view within 5 ps at 15,168 crossing checks, as recorded above.
+
+The single invocation was thus again two: ``make signoff-rec-high``,
+stopped by the difference tool, and ``make signoff-rec-high-steps`` with
+the fix, in one folder. The ECO's stages now follow their inputs'
+content (``scripts/stamp.sh``), which this run used for the first time.

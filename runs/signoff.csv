@@ -71,3 +71,22 @@ lagoon_ddc_rec_high,synth_cells,20136
 lagoon_ddc_rec_high,throughput_gpixel_s,8.99888
 lagoon_ddc_rec_high,timed_endpoints,26134
 lagoon_ddc_rec_high,wire_length_um,322933
+lagoon_ddc_spares,bench_latency_cycles,14
+lagoon_ddc_spares,bench_latency_spread_cycles,0
+lagoon_ddc_spares,bench_pixels_per_cycle,8
+lagoon_ddc_spares,bench_stream_end_ns,12272.2
+lagoon_ddc_spares,bench_stream_start_ns,8155.24
+lagoon_ddc_spares,cell_area_um2,4268.16
+lagoon_ddc_spares,core_area_um2,73472.6
+lagoon_ddc_spares,die_area_um2,73472.6
+lagoon_ddc_spares,excepted_endpoints,332
+lagoon_ddc_spares,exceptions,8
+lagoon_ddc_spares,hold_slack_ns,0.006721
+lagoon_ddc_spares,max_delays_ns,0.889
+lagoon_ddc_spares,period_ns,0.889
+lagoon_ddc_spares,power_mw,90.8651
+lagoon_ddc_spares,setup_slack_ns,0.002406
+lagoon_ddc_spares,synth_cells,20136
+lagoon_ddc_spares,throughput_gpixel_s,8.99888
+lagoon_ddc_spares,timed_endpoints,26134
+lagoon_ddc_spares,wire_length_um,323382

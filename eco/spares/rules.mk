@@ -216,3 +216,10 @@ step-spares-ndr: step-spares-top-eco
 	$(call spare_step,spares-ndr-spacing,spares-ndr-spacing)
 step-spares-handoff: step-spares-top-signoff step-spares-reports
 	$(call spare_step,spares-handoff,spares-handoff)
+
+# Pictures of both levels with the groups marked, for the run record
+spares-png:
+	$(PYTHON_EXE) scripts/spares_png.py $(SPARE_TILE_RESULTS)/6_final.gds $(SPARE_WORK)/ddc_tile_spares.csv \
+	  doc/spares_tile.png --width 500
+	$(PYTHON_EXE) scripts/spares_png.py $(SPARE_TOP_RESULTS)/6_final.gds $(SPARE_WORK)/lagoon_ddc_spares.csv \
+	  doc/spares_top.png --width 900
