@@ -95,10 +95,46 @@ scan shift simulation, level targets, clock report and flat timing
 (setup +8.8 ps, hold +8.9 ps). The same build's `make signoff` gave
 release 1.0's figures again.
 `signoff run --release` then passed on the ECO configuration: release
-1.1 is commit 87acf81.
+1.1 is commit 87acf81. Its rebuild from an empty build folder in run
+lagoon_ddc-12 gave every figure again, once a path to an old machine's
+folder in the difference tool was fixed (section Release 1.1).
+
+**Release 1.2** adds groups of spare cells to both levels as ECOs on the
+released databases (section Release 1.2 below). Both configurations give
+SIGNOFF PASS with `frozen` passing and `signoff run --release` passes on
+both: the tile with spares holds release 1.0's timing (setup +27.7 ps,
+hold +9.9 ps), the top with spares setup +2.4 ps and hold +6.7 ps. Every
+one of the project's checks passes on both levels. The router moved the
+wires of 50 nets in the tile and 60 at the top for the tie nets, where
+the aim was to route the tie nets alone (What is open). Release 1.2 is commit
+RELEASE12.
 
 ## What is open
 
+- Release 1.2's spare ECOs route their tie nets on the release databases,
+  and the router moved the wires of other nets that lay in the way: 50
+  nets of the tile and 60 of the top (`make spares-rerouted`, run
+  lagoon_ddc-12), among them one clock net on each level, which was
+  rerouted while its non-default rule was set aside and keeps only the
+  kit's spacing. The plan was to route the tie nets alone. Placing runs
+  only under free M2 tracks cut the router's first-pass violations in the
+  tile from 297 to 24 but scattered the groups up to 41 um from their
+  points, and routing in a copy with every other net fixed left 25
+  violations and crashed the session (run record, section 2). Sign-off's
+  timing, `drc` and `frozen` judge the result, and both levels keep at
+  least their start's setup and hold.
+- In the tile, some spare groups spread over up to 30 um, where no free
+  M2 track lay near their grid point. Reach is measured to each group's
+  box and passes (worst 16.7 um in the tile, 18.9 um at the top).
+- A single `make signoff-spares` from an empty build folder was not run.
+  Release 1.2's databases come from `make signoff-spares-steps` on the
+  rebuild of releases 1.0 and 1.1 (run lagoon_ddc-12), in the same folder
+  at later commits, and two of its check steps were run again by hand
+  after a fix (scan simulation and the clock-rule spacing count).
+- The same-edge `REC_HIGH` check takes the compute edge at which a read
+  takes its data from release 1.0's crossing, which the interface
+  description does not give; a read of the value after the update would
+  look the same as a crossing one edge slower.
 - Release 1.0's clock wires lie closer than their non-default rules'
   spacing at 873 shapes against the M1 and M2 rails and 160 against other
   nets' wires, every one within the kit's own spacing (run lagoon_ddc-11,
@@ -261,14 +297,15 @@ picture only) and Python 3 with pytest.
 | `make handoff` | every hand-off view of both levels into `build/handoff/` from the databases that sign-off reads (see `doc/integration.rst`) |
 | `make signoff-rec-high` | `make signoff`, then release 1.1's REC_HIGH ECO with its sign-off (`--record`), scan shift simulation, level targets, clock and leaf reports, the clock-rule spacing count, flat timing and the hand-off views into `build/handoff_rec_high/`; `make signoff-rec-high-steps` runs the ECO's part alone on a build folder that holds release 1.0 |
 | `make rec-high-source`, `make rec-high-synth`, `make rec-high-diff`, `make rec-high-eco` | the ECO's patched sources, their synthesis, the synthesis difference (`scripts/eco_diff.py`) and the ECO on the routed top; `make rec-high-diff-selftest` shows the difference tool failing on its bad inputs |
+| `make signoff-spares` | `make signoff-rec-high`, then release 1.2's spare ECOs on the tile and the top, their sign-off (`--record`), scan shift simulation, level targets, clock report, spare reports with the spare-cell lists, the clock-rule spacing count, flat timing and the hand-off views into `build/handoff_spares/`; `make signoff-spares-steps` runs the spares' part alone on a build folder that holds releases 1.0 and 1.1 |
+| `make spares-reports`, `make spares-report-selftest`, `make spares-rerouted`, `make spares-png` | the spares' count, kinds, reach and TT leakage on each level, the report failing on a layout with one group taken out and one with an input untied, the nets the router moved, and the pictures of both levels with the groups marked |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make tile-place`, `make tile-eco`, `make top-place`, `make top-cts`, `make top-route`, `make top-final`, `make top-eco` | a level through a stage, a database per stage in `build/` |
 | `make top-clock-report`, `make top-layout-png` | the top's clock report (skew, insertion, port registers, tiles and SRAMs against the mean arrival) and its picture, on a chosen stage and variant |
 
 `build/` is a link to a folder outside the checkout, made by hand. Stages
-of the two levels' flows are made again when the content of their inputs
-changes. The ECO's stages follow their inputs by date, so a fresh checkout
-makes them again (about 17 min).
+of the two levels' flows, and of the ECOs, are made again when the
+content of their inputs changes (the ECOs through `scripts/stamp.sh`).
 
 ## Layout of the repository
 
