@@ -93,25 +93,26 @@ are below.
 =====================================  ================  ================  ================  ================
 Figure                                 Tile, 1.0         Tile, spares      Top, 1.1          Top, spares
 =====================================  ================  ================  ================  ================
-Verdict                                SIGNOFF PASS      SIGNOFF PASS      SIGNOFF PASS      TOPVERDICT
-Setup, SS                              +27.6 ps          +27.7 ps          +0.2 ps           TOPSETUP
-Hold, FF                               +9.9 ps           +9.9 ps           +6.7 ps           TOPHOLD
-IR drop                                0.21%             0.21%             1.55%             TOPIR
-Power, workload at TT                  2.176 mW          2.176 mW          90.9 mW           TOPPOWER
-Leakage in that power                  55.1 uW           55.4 uW           TOPLEAK0          TOPLEAK
-Cell area                              3,108.3 um2       3,145.9 um2       4,127.1 um2       TOPAREA
-Clock skew, SS                         33.8 ps           33.6 ps           51.1 ps           TOPSKEW
-Frozen: cells added / removed          not applicable    380 / 0           not applicable    TOPADDED
-Frozen: cells moved / resized          not applicable    0 / 0             not applicable    TOPMOVED
-Frozen: nets rerouted                  not applicable    190               not applicable    TOPREROUTED
-Flat timing, setup / hold              not applicable    not applicable    +8.8 / +8.9 ps    TOPFLAT
+Verdict                                SIGNOFF PASS      SIGNOFF PASS      SIGNOFF PASS      SIGNOFF PASS
+Setup, SS                              +27.6 ps          +27.7 ps          +0.2 ps           +2.4 ps
+Hold, FF                               +9.9 ps           +9.9 ps           +6.7 ps           +6.7 ps
+IR drop                                0.21%             0.21%             1.55%             1.55%
+Power, workload at TT                  2.176 mW          2.176 mW          90.9 mW           90.9 mW
+Leakage in that power                  55.1 uW           55.4 uW           1,313.9 uW          1,314.9 uW
+Cell area                              3,108.3 um2       3,145.9 um2       4,127.1 um2       4,268.2 um2
+Clock skew, SS                         33.8 ps           33.6 ps           51.1 ps           51.1 ps
+Frozen: cells added / removed          not applicable    380 / 0           not applicable    1,425 / 0
+Frozen: cells moved / resized          not applicable    0 / 0             not applicable    0 / 0
+Frozen: nets rerouted                  not applicable    190               not applicable    363
+Flat timing, setup / hold              not applicable    not applicable    +8.8 / +8.9 ps    +8.8 / +8.9 ps
 =====================================  ================  ================  ================  ================
 
 ``frozen`` keeps ports, pins, pin order, outline, placement, netlist,
 logic and clock tree on both levels, with the spares left out by name
 (``except = ["spare_*"]``), and M8, V8 and M9 on the top. It counts fewer
 cells added than the ECO placed (380 of 400 in the tile) and more nets
-rerouted than the ECO's own count: ``make spares-rerouted`` finds 50 nets
+rerouted than the ECO's own count: ``make spares-rerouted`` (run by hand after the
+steps) finds 50 nets
 of release 1.0's tile and 60 of release 1.1's top whose wires the router
 moved for a tie net, on M2 to M6, besides the 80 and 300 new tie nets.
 Among them is one clock net on each level (``clknet_leaf_11_u_filter.f1_clock``
@@ -120,7 +121,13 @@ was set aside. ``make spares-ndr-spacing`` counts the new shapes closer
 than a clock rule's spacing: 10 in the tile and 7 at the top, none closer
 than the kit's spacing.
 
-The tile's setup and hold are at least the start's. The new tile views
+Both levels' setup and hold are at least their start's. The top's worst
+setup path is release 1.1's (``scan_in[1]`` into ``u_tile_0``) with the
+same cells and wires; the 2.2 ps come from the input arrival that
+sign-off derives at the port (0.8924 to 0.8903 ns). Flat timing with the
+new tiles passes (setup +8.8 ps, hold +8.9 ps, every view within 5 ps at
+15,168 crossing checks), on the two sign-off runs' extractions. The new
+tile views
 have the same LEF, and their timing values differ from release 1.0's by
 at most 0.64 ps.
 
@@ -150,14 +157,51 @@ the level targets pass, and the clock report reads 51.1 ps of skew at SS
 
 .. code-block:: text
 
-STEPS
+   spares-tile-eco      00:39:07 00:49:50    10.7 min    7.2 GB  exit 0
+   spares-tile-views    00:49:50 00:51:24     1.6 min    0.7 GB  exit 0
+   spares-top-eco       00:51:24 00:53:22     2.0 min    1.5 GB  exit 0
+   spares-level-targets 00:53:22 00:53:25     0.1 min    0.4 GB  exit 0
+   spares-scan-sim      00:53:22 00:53:27     0.1 min    0.2 GB  exit 2
+   spares-ndr-spacing   00:53:27 00:53:27     0.0 min    0.1 GB  exit 2
+   spares-reports       00:53:25 00:53:35     0.2 min    0.3 GB  exit 0
+   spares-clock-report  00:53:22 00:54:10     0.8 min    1.1 GB  exit 0
+   spares-tile-signoff  00:49:50 01:01:37    11.8 min    4.6 GB  exit 0
+   spares-top-signoff   01:01:37 01:17:31    15.9 min    8.1 GB  exit 0
+   spares-handoff       01:17:31 01:20:52     3.4 min    1.0 GB  exit 0
+   spares-flat-timing   01:17:31 01:25:20     7.8 min    2.5 GB  exit 0
 
-The first ``spares-scan-sim`` and ``spares-ndr-spacing`` steps failed:
+The top's ECO stage itself was made before the steps, by ``make
+spares-top-eco`` at commit 82ed4ab from 00:16 (placement 1 min, routing
+14.4 min on 8 threads, from 00:20 to 00:34). Its inputs' content was the
+same at 9992627, so the step kept it and made only the final report and
+the GDS with the new tile. That earlier make then went on to rebuild the
+tile on the 4 x 4 grid of its commit, and was stopped.
+
+The run took 46 min, with peak memory in use 20.7 GB (with the release
+runs of section 5 beside it from 01:04). The make ended with exit 2,
+because the first ``spares-scan-sim`` and ``spares-ndr-spacing`` steps
+failed:
 the scan simulation counted the spare flops as flops off a chain, and the
 spacing probe was handed a path joined twice. Commit 7f72259 fixed both,
 and both targets ran again by hand after the steps (results above).
 
-5 Not run or open
+5 Release runs
+==============
+
+``signoff run --release`` ran on both spare configurations in a clone of
+commit 29c5185 (both ``--record`` rows committed) beside the
+specification's locked limits, with its build folder linked to this
+run's, so the lock and the record were compared:
+
+.. code-block:: text
+
+   SIGNOFF PASS ddc_tile_spares: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lagoon_ddc_spares: 31 passed; not applicable: antenna, rebuilt, faults
+
+An earlier ``--release`` run of the tile at commit 2c8f0eb, before the
+top's row was recorded, passed the same way.
+
+6 Not run or open
 =================
 
 * A single ``make signoff-spares`` from an empty build folder was not run:

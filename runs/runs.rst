@@ -284,3 +284,39 @@ Figures before clock tree synthesis rest on ideal clocks.
      - 0
      - 0 (drc pass)
      - 4,127.1
+   * - lagoon_ddc-11-rec-high-eco (rebuilt from an empty folder in run lagoon_ddc-12)
+     - 9bfb4b4, b160e2c
+     - ``make signoff-rec-high`` stopped in the difference tool (a path to an old machine's folder), then the ECO's steps with the fix; SIGNOFF PASS at both levels and for lagoon_ddc_rec_high, every figure of release 1.1 again
+     - +0.2
+     - 0
+     - +6.7
+     - 0
+     - 0 (drc pass)
+     - 4,127.1
+   * - lagoon_ddc-12-spares (tile trials)
+     - b160e2c to 13040db
+     - spares in release 1.0's tile: free sites alone (297 first-pass violations), a scratch copy with every other net fixed (25 violations left, crash), runs under free M2 (groups up to 41 um off), the settled runs on a 4 x 4 grid (12 cells beyond 20 um)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+   * - lagoon_ddc-12-spares (tile): release 1.2
+     - 9992627
+     - 20 spare groups in release 1.0's tile; SIGNOFF PASS ddc_tile_spares (27 passed, frozen passing: 380 cells added, 190 nets rerouted, 50 of them release 1.0's)
+     - +27.7
+     - 0
+     - +9.9
+     - 0
+     - 0 (drc pass)
+     - 3,145.9
+   * - lagoon_ddc-12-spares (top): release 1.2
+     - 9992627
+     - 75 spare groups in release 1.1's top with the new tiles; SIGNOFF PASS lagoon_ddc_spares (29 passed, frozen passing: 1,425 cells added, 363 nets rerouted, 60 of them release 1.1's); flat timing +8.8 / +8.9 ps
+     - +2.4
+     - 0
+     - +6.7
+     - 0
+     - 0 (drc pass)
+     - 4,268.2

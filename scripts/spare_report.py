@@ -1,31 +1,12 @@
 # ===========================================================================
-# spare_report.py : the spare-cell groups of a routed level against their plan
+# spare_report.py : spare-cell groups of a level against their plan
 # ===========================================================================
 # Run as: openroad -python -exit -no_splash -threads 1 scripts/spare_report.py
-# Environment:
-#   SPARE_ODB     the database to measure
-#   SPARE_GROUPS  the plan, eco/spares/groups.json (read only)
-#   SPARE_LEVEL   ddc_tile or lagoon_ddc: must be the database's block
-#   SPARE_LIST    optional: CSV of the spare cells for integration, written
-#                 whatever the verdict (instance, master, group, kind, x_um,
-#                 y_um, orientation; x_um and y_um are the placement point,
-#                 the lower left corner of the placed cell as in DEF)
-#   FLOW_HOME     ORFS flow folder, for the kit's TT Liberty files
+# Environment: SPARE_ODB, SPARE_GROUPS (eco/spares/groups.json), SPARE_LEVEL
+# (the database's block), and SPARE_LIST for the spare-cell list (CSV).
 #
-# Naming convention: spare instances are spare_g<NN>_<kind>_<i> (NN two or
-# more digits, the group; kind from groups.json; i from 0) and tie nets
-# spare_g<NN>_tie_<i>. The tielo cells drive the tie nets, every input of
-# every other spare is on a tie net of its own group, every other output is
-# open (no net, or a net with no other pin).
-#
-# Placed cells of the level, the base of the share and the reach: every
-# instance whose master is a standard cell (odb isCore) and not a filler,
-# decap or tap (master FILLER*, DECAP*, TAPCELL*, or of type CORE_SPACER or
-# CORE_WELLTAP), with a placement status, spares excluded. Blocks (tiles,
-# SRAMs) are not standard cells.
-#
-# Every check prints ok or MISS lines as scripts/level_targets.tcl does;
-# the last line is "spare-report: PASS" or "spare-report: FAIL" (exit 1).
+# Placed cells, the base of the share and of the reach, are the standard
+# cells other than fillers, decaps, taps and the spares themselves.
 
 import collections
 import csv

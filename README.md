@@ -107,7 +107,7 @@ hold +9.9 ps), the top with spares setup +2.4 ps and hold +6.7 ps. Every
 one of the project's checks passes on both levels. The router moved the
 wires of 50 nets in the tile and 60 at the top for the tie nets, where
 the aim was to route the tie nets alone (What is open). Release 1.2 is commit
-RELEASE12.
+29c5185.
 
 ## What is open
 
@@ -275,6 +275,60 @@ SIGNOFF PASS lagoon_ddc_rec_high: 31 passed; not applicable: antenna, rebuilt, f
 The clean run was two invocations, `make signoff` and then the ECO's
 steps three times at later commits, in one folder; a single `make
 signoff-rec-high` from an empty folder was not run.
+
+## Release 1.2
+
+Release 1.2 adds groups of spare cells to the base layers of the tile and
+the top, so that a later fix can be made in the metal layers alone (run
+lagoon_ddc-12, record `runs/lagoon_ddc-12-spares.rst`; content, pitch and
+naming in the specification's section 14). Each group holds three
+inverters, two NAND2, two NOR2, an AOI21, AOI22, OAI21 and OAI22, an XOR2,
+a buffer, two scan flops (`SDFHx1_ASAP7_75t_L`, the levels' own), a TIEHI
+and four TIELO, all LVT, as four runs of abutting cells each tied to its
+own TIELO. The tile holds 20 groups (400 cells, 1.78% of its placed
+cells) on a 5 x 4 grid, the top 75 groups (1,500 cells, 5.41%) on a grid
+over the spine. The spare flops stay out of scan, their inputs tied.
+Each level is an ECO on its routed release database (`eco/spares`): the
+tile on release 1.0's, the top on release 1.1's with the new tile views
+and GDS. Releases 1.0 and 1.1 stay as they are (`make signoff`, `make
+signoff-rec-high`).
+
+The figures beside each start, from `make signoff-spares-steps` at commit
+9992627 on the rebuild of releases 1.0 and 1.1 of run lagoon_ddc-12:
+
+| Figure | Tile, release 1.0 | Tile with spares | Top, release 1.1 | Top with spares |
+|---|---|---|---|---|
+| Verdict | SIGNOFF PASS | SIGNOFF PASS ddc_tile_spares (27 checks) | SIGNOFF PASS | SIGNOFF PASS lagoon_ddc_spares (29 checks) |
+| Setup, SS | +27.6 ps | +27.7 ps | +0.2 ps | +2.4 ps |
+| Hold, FF | +9.9 ps | +9.9 ps | +6.7 ps | +6.7 ps |
+| IR drop | 0.21% | 0.21% | 1.55% | 1.55% |
+| Power, workload at TT | 2.176 mW | 2.176 mW | 90.86 mW | 90.87 mW |
+| Cell area | 3,108.3 um2 | 3,145.9 um2 | 4,127.1 um2 | 4,268.2 um2 |
+| Spares' TT leakage (Liberty, per cell) | not applicable | 306 nW (0.42% of the level's) | not applicable | 1,148 nW (4.09%) |
+| Reach, worst cell to a group | not applicable | 16.7 um | not applicable | 18.9 um |
+| Frozen: cells added, removed, moved, resized; nets rerouted | not applicable | 380, 0, 0, 0; 190 | not applicable | 1,425, 0, 0, 0; 363 |
+| Nets of the start moved by the router (`make spares-rerouted`) | not applicable | 50, one clock net | not applicable | 60, one clock net |
+| Flat timing with the tiles | not applicable | not applicable | setup +8.8 ps, hold +8.9 ps | setup +8.8 ps, hold +8.9 ps, every view within 5 ps |
+
+The top's worst setup path is release 1.1's (`scan_in[1]` into
+`u_tile_0`); its cells and wires are unchanged, and the 2.2 ps come from
+the input arrival that sign-off derives at the port (0.8924 to 0.8903
+ns). The new tile views keep the LEF, and their timing values differ from
+release 1.0's by at most 0.64 ps. The scan shift simulation, level
+targets, clock report (skew 51.1 ps at SS), spare reports and hand-off
+views (with the spare-cell lists `ddc_tile_spares.csv` and
+`lagoon_ddc_spares.csv` in `build/handoff_spares/`) pass.
+
+**Release 1.2 is commit 29c5185**, on those databases (the commits after
+it change records and comments only). `signoff run
+--release` on both spare configurations ran in a clone of that commit
+beside the specification's locked limits, with its build folder linked to
+the run's, so the lock and the record were compared:
+
+```
+SIGNOFF PASS ddc_tile_spares: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+SIGNOFF PASS lagoon_ddc_spares: 31 passed; not applicable: antenna, rebuilt, faults
+```
 
 ## Tools
 
