@@ -694,6 +694,7 @@ A group is placed as four runs of abutting cells in free sites, each run
 with its own TIELO: each flop with one, and the gates in two runs with one
 each. Every spare input is tied to its run's TIELO (a flop's ``CLK``,
 ``D``, ``SE`` and ``SI`` too), every output is open, and cells and tie
-nets are marked dont-touch. The spare flops are on no scan chain, because
-a flop that no fix uses must hold no state that shift would test. Instance
+nets are marked dont-touch. The spare flops are on no scan chain, since
+their inputs are tied and they hold no state; a fix that uses one joins
+it to a chain (integration notes, section 11). Instance
 names are ``spare_gNN_KIND_I`` and tie nets ``spare_gNN_tie_I``.

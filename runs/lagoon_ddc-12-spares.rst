@@ -201,6 +201,14 @@ run's, so the lock and the record were compared:
 An earlier ``--release`` run of the tile at commit 2c8f0eb, before the
 top's row was recorded, passed the same way.
 
+After the release commit, ``make spares-rerouted``, ``make spares-png``
+(which wrote both pictures byte for byte as committed) and ``make
+spares-report-selftest`` on the top (the report refused the top with one
+group taken out and with one input untied) ran at commit e875acf on the
+same databases. The hand-off folder ``build/handoff_spares`` holds all 15
+views (``handoff: 0 of 15 views missing or empty``) and both spare-cell
+lists.
+
 6 Not run or open
 =================
 
