@@ -320,7 +320,7 @@ views (with the spare-cell lists `ddc_tile_spares.csv` and
 `lagoon_ddc_spares.csv` in `build/handoff_spares/`) pass.
 
 **Release 1.2 is commit 29c5185**, on those databases (the commits after
-it change records and comments only). `signoff run
+it change documents, records and comments only). `signoff run
 --release` on both spare configurations ran in a clone of that commit
 beside the specification's locked limits, with its build folder linked to
 the run's, so the lock and the record were compared:
