@@ -4,6 +4,8 @@
 # ===========================================================================
 
 import argparse
+import collections
+import csv
 import glob
 import os
 import re
@@ -23,7 +25,12 @@ DRAWN = [
     (1000, 0, "tiles", "#9fc5e8", 0),
     (1001, 0, "SRAMs", "#f6b26b", 0),
     (70, 0, "M7", "#cc0000", 1),
+    (1002, 0, "spare groups", "#cc0000", 1),
+    (1003, 0, "spare cells", "#cc0000", 0),
 ]
+
+# Blocks and SRAMs that each level must hold
+EXPECTED = {"lagoon_ddc": {"tiles": 8, "SRAMs": 10}, "ddc_tile": {"tiles": 0, "SRAMs": 0}}
 
 
 def lef_sizes(folders):
@@ -41,11 +48,13 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--spares", help="spare-cell list of make spares-report, whose groups are marked")
     parser.add_argument("--lef", action="append",
                         default=[os.path.expandvars("$FLOW_HOME/platforms/asap7/lef")])
     options = parser.parse_args()
-    if not os.path.exists(options.gds):
-        sys.exit(f"layout_png.py: no GDS at {options.gds}")
+    for path in (options.gds, options.spares):
+        if path and not os.path.exists(path):
+            sys.exit(f"layout_png.py: no file at {path}")
 
     layout = db.Layout()
     layout.read(options.gds)
@@ -68,8 +77,28 @@ def main():
             width, height = sizes[name]
             top.shapes(srams).insert(db.DBox(0, 0, width, height).transformed(instance.dcplx_trans))
             counts["SRAMs"] += 1
-    if counts["tiles"] != 8 or counts["SRAMs"] != 10:
-        sys.exit(f"layout_png.py: found {counts['tiles']} tiles and {counts['SRAMs']} SRAMs, expected 8 and 10")
+    expected = EXPECTED.get(top.name)
+    if counts != expected:
+        sys.exit(f"layout_png.py: found {counts} in {top.name}, expected {expected}")
+
+    # Spare cells and the box of each group, widened so that it shows
+    groups = collections.defaultdict(list)
+    if options.spares:
+        with open(options.spares) as file:
+            for row in csv.DictReader(file):
+                width, height = sizes[row["master"]]
+                cell = db.DBox(float(row["x_um"]), float(row["y_um"]),
+                               float(row["x_um"]) + width, float(row["y_um"]) + height)
+                top.shapes(layout.layer(1003, 0)).insert(cell)
+                groups[row["group"]].append(cell)
+        if not groups:
+            sys.exit(f"layout_png.py: {options.spares} lists no spare cell")
+    margin = box.width() / 150
+    for cells in groups.values():
+        outline = db.DBox()
+        for cell in cells:
+            outline += cell
+        top.shapes(layout.layer(1002, 0)).insert(outline.enlarged(margin, margin))
 
     view = lay.LayoutView()
     index = view.show_layout(layout, False)
@@ -88,14 +117,15 @@ def main():
         node.frame_color = int(colour[1:], 16)
         node.fill_color = int(colour[1:], 16)
         node.dither_pattern = dither
-        node.width = 1
+        node.width = 2 if number in (1002, 1003) else 1
         view.insert_layer(view.end_layers(), node)
 
     height = round(options.width * box.height() / box.width())
     view.zoom_box(box)
     view.save_image(options.png, options.width, height)
     print(f"layout_png.py: {top.name} {box.width():.1f} x {box.height():.1f} um, "
-          f"{counts['tiles']} tiles and {counts['SRAMs']} SRAMs, to {options.png} ({options.width} x {height} px)")
+          f"{counts['tiles']} tiles, {counts['SRAMs']} SRAMs and {len(groups)} spare groups, "
+          f"to {options.png} ({options.width} x {height} px)")
 
 
 if __name__ == "__main__":

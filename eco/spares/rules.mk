@@ -174,7 +174,7 @@ spare_step          = scripts/step.sh $(SPARE_STEPS) $(1) $(MAKE) --no-print-dir
 
 .PHONY: signoff-spares signoff-spares-steps spares-steps step-spares-tile-eco step-spares-tile-views \
         step-spares-tile-signoff step-spares-top-eco step-spares-top-signoff step-spares-scan step-spares-levels \
-        step-spares-clock step-spares-flat step-spares-reports step-spares-ndr step-spares-handoff
+        step-spares-clock step-spares-flat step-spares-reports step-spares-ndr step-spares-rerouted step-spares-handoff
 
 signoff-spares:
 	$(MAKE) --no-print-directory signoff-rec-high
@@ -190,7 +190,7 @@ signoff-spares-steps:
 	exit $$status
 
 spares-steps: step-spares-scan step-spares-levels step-spares-clock step-spares-flat step-spares-reports \
-              step-spares-ndr step-spares-handoff
+              step-spares-ndr step-spares-rerouted step-spares-handoff
 
 step-spares-tile-eco:
 	$(call spare_step,spares-tile-eco,spares-tile-eco TILE_CORES=4)
@@ -214,12 +214,14 @@ step-spares-reports: step-spares-top-eco
 	$(call spare_step,spares-reports,spares-reports)
 step-spares-ndr: step-spares-top-eco
 	$(call spare_step,spares-ndr-spacing,spares-ndr-spacing)
+step-spares-rerouted: step-spares-top-eco
+	$(call spare_step,spares-rerouted,spares-rerouted)
 step-spares-handoff: step-spares-top-signoff step-spares-reports
 	$(call spare_step,spares-handoff,spares-handoff)
 
 # Pictures of both levels with the groups marked, for the run record
 spares-png:
-	$(PYTHON_EXE) scripts/spares_png.py $(SPARE_TILE_RESULTS)/6_final.gds $(SPARE_WORK)/ddc_tile_spares.csv \
-	  doc/spares_tile.png --width 500
-	$(PYTHON_EXE) scripts/spares_png.py $(SPARE_TOP_RESULTS)/6_final.gds $(SPARE_WORK)/lagoon_ddc_spares.csv \
-	  doc/spares_top.png --width 900
+	$(PYTHON_EXE) scripts/layout_png.py $(SPARE_TILE_RESULTS)/6_final.gds doc/spares_tile.png --width 500 \
+	  --spares $(SPARE_WORK)/ddc_tile_spares.csv
+	$(PYTHON_EXE) scripts/layout_png.py $(SPARE_TOP_RESULTS)/6_final.gds doc/spares_top.png --width 900 \
+	  --spares $(SPARE_WORK)/lagoon_ddc_spares.csv

@@ -87,6 +87,25 @@ foreach net [$block getNets] {
   }
 }
 
+# Intervals between the taken ranges, within low to high
+proc complement {taken low high} {
+  set free {}
+  foreach range $taken {
+    lassign $range from to
+    if {$to <= $low || $from >= $high} {
+      continue
+    }
+    if {$from > $low} {
+      lappend free [list $low $from]
+    }
+    set low [expr {max($low, $to)}]
+  }
+  if {$high > $low} {
+    lappend free [list $low $high]
+  }
+  return $free
+}
+
 # Free intervals of each row edge
 set gaps [dict create]
 dict for {y segments} $rows {
@@ -94,23 +113,11 @@ dict for {y segments} $rows {
   set free {}
   foreach segment [lsort -integer -index 0 $segments] {
     lassign $segment left right
-    set start $left
-    foreach interval $taken {
-      lassign $interval xmin xmax
-      if {$xmax <= $start || $xmin >= $right} {
-        continue
-      }
-      if {$xmin > $start} {
-        lappend free [list $start $xmin]
-      }
-      set start [expr {max($start, $xmax)}]
-    }
-    if {$right > $start} {
-      lappend free [list $start $right]
-    }
+    lappend free {*}[complement $taken $left $right]
   }
   dict set gaps $y $free
 }
+
 # Other nets' M2 on each track of each row, and the flop origins that
 # its own M2 keeps out of, from wire_map.py
 set file [open $::env(SPARE_WIRE_MAP)]
@@ -168,17 +175,7 @@ proc cut {y xmin xmax} {
   global gaps
   set kept {}
   foreach interval [dict get $gaps $y] {
-    lassign $interval left right
-    if {$right <= $xmin || $left >= $xmax} {
-      lappend kept $interval
-      continue
-    }
-    if {$left < $xmin} {
-      lappend kept [list $left $xmin]
-    }
-    if {$right > $xmax} {
-      lappend kept [list $xmax $right]
-    }
+    lappend kept {*}[complement [list [list $xmin $xmax]] {*}$interval]
   }
   dict set gaps $y $kept
 }
@@ -200,41 +197,6 @@ proc row_orient {x y} {
   utl::error FLW 976 "No row under ($x, $y)."
 }
 
-# Intervals between the taken ranges, within low to high
-proc complement {taken low high} {
-  set free {}
-  foreach range $taken {
-    lassign $range from to
-    if {$to <= $low || $from >= $high} {
-      continue
-    }
-    if {$from > $low} {
-      lappend free [list $low $from]
-    }
-    set low [expr {max($low, $to)}]
-  }
-  if {$high > $low} {
-    lappend free [list $low $high]
-  }
-  return $free
-}
-
-proc intersect {first second} {
-  set both {}
-  foreach a $first {
-    lassign $a a_low a_high
-    foreach b $second {
-      lassign $b b_low b_high
-      set low [expr {max($a_low, $b_low)}]
-      set high [expr {min($a_high, $b_high)}]
-      if {$high > $low} {
-        lappend both [list $low $high]
-      }
-    }
-  }
-  return $both
-}
-
 # A group is placed as runs of abutting cells, each with its own tie cell,
 # so that a tie net stays within its run. A run goes where its cells'
 # sites are free with a site to spare at each end. A flop run is its tie
@@ -253,6 +215,8 @@ proc place_run {masters point kind {free_track 1}} {
     incr width [$master getWidth]
   }
   set tie_width [[lindex $masters 0] getWidth]
+  # M2 tracks, by offset in nm from an R0 row's edge, that the gates' M1
+  # pins span
   set offsets [expr {$free_track && $kind ne "flop" ? {45 81 117 153 189} : {any}}]
   set best {}
   set best_cost inf

@@ -15,6 +15,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, os.pardir, "scripts"))
+from odb_wires import wire_rects  # noqa: E402
+
 db = odb.dbDatabase.create()
 odb.read_db(db, os.environ["SPARE_START_ODB"])
 block = db.getChip().getBlock()
@@ -78,25 +81,13 @@ def mark(xmin, ymin, xmax, ymax):
 
 count = 0
 for net in block.getNets():
-    if net.isSpecial() or net.getWire() is None:
+    if net.isSpecial():
         continue
-    paths = odb.dbWirePathItr()
-    paths.begin(net.getWire())
-    path = odb.dbWirePath()
-    item = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(item):
-            shape = item.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                x, y = item.point.x(), item.point.y()
-                for box in via.getBoxes():
-                    if box.getTechLayer().getName() == "M2":
-                        mark(box.xMin() + x, box.yMin() + y, box.xMax() + x, box.yMax() + y)
-                        count += 1
-            elif shape.getTechLayer().getName() == "M2":
-                mark(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
-                count += 1
+    for layer, xmin, ymin, xmax, ymax, is_via in wire_rects(net):
+        if layer.getName() == "M2":
+            mark(xmin, ymin, xmax, ymax)
+            count += 1
+
 
 def write(path, ranges):
     with open(path, "w") as file:

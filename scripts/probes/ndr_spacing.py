@@ -12,6 +12,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir))
+from odb_wires import wire_rects  # noqa: E402
+
 BIN = 1000
 
 
@@ -19,29 +22,6 @@ def load(path):
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
     return db
-
-
-def wire_rects(net):
-    rects = []
-    if net.getWire() is None:
-        return rects
-    paths = odb.dbWirePathItr()
-    paths.begin(net.getWire())
-    path = odb.dbWirePath()
-    item = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(item):
-            shape = item.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                x, y = item.point.x(), item.point.y()
-                for box in via.getBoxes():
-                    rects.append((box.getTechLayer(), box.xMin() + x, box.yMin() + y,
-                                  box.xMax() + x, box.yMax() + y, True))
-            else:
-                rects.append((shape.getTechLayer(), shape.xMin(), shape.yMin(),
-                              shape.xMax(), shape.yMax(), False))
-    return rects
 
 
 def special_rects(net):

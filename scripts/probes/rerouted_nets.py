@@ -11,6 +11,9 @@ import sys
 
 import odb
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir))
+from odb_wires import wire_rects  # noqa: E402
+
 
 def load(path):
     db = odb.dbDatabase.create()
@@ -19,22 +22,7 @@ def load(path):
 
 
 def shapes(net):
-    found = []
-    if net is None or net.getWire() is None:
-        return found
-    paths = odb.dbWirePathItr()
-    paths.begin(net.getWire())
-    path = odb.dbWirePath()
-    item = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(item):
-            shape = item.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                found.append((via.getName(), item.point.x(), item.point.y()))
-            else:
-                found.append((shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
-    return sorted(found)
+    return sorted((rect[0].getName(),) + rect[1:] for rect in wire_rects(net))
 
 
 start = load(os.environ["PROBE_REFERENCE_ODB"])
