@@ -202,12 +202,23 @@ An earlier ``--release`` run of the tile at commit 2c8f0eb, before the
 top's row was recorded, passed the same way.
 
 After the release commit, ``make spares-rerouted``, ``make spares-png``
-(which wrote both pictures byte for byte as committed) and ``make
-spares-report-selftest`` on the top (the report refused the top with one
+and ``make spares-report-selftest`` on the top (the report refused the top with one
 group taken out and with one input untied) ran at commit e875acf on the
 same databases. The hand-off folder ``build/handoff_spares`` holds all 15
 views (``handoff: 0 of 15 views missing or empty``) and both spare-cell
 lists.
+
+A review of the change then merged the scripts' wire-shape walks into
+``scripts/odb_wires.py``, made the spare picture an option of
+``scripts/layout_png.py`` and simplified the interval code of
+``spares.tcl``. On the same databases at the review's commit,
+``wire_map.py`` wrote the same maps byte for byte on both levels,
+``spares.tcl`` placed and tied the same 400 and 1,500 spares, the probes
+gave the same counts (50 and 60 nets rerouted, 10 and 7 shapes closer
+than a clock rule's spacing, 121 for the REC_HIGH ECO), ``make
+rec-high-east-end-png`` wrote its picture byte for byte, and ``make
+spares-png`` wrote the two pictures committed with the review (thinner
+rails and without M7, so that the groups show).
 
 6 Not run or open
 =================

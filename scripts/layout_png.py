@@ -110,7 +110,10 @@ def main():
     view.min_hier_levels = 0
     view.max_hier_levels = 1
     view.clear_layers()
+    # M7 would hide the spare groups, so their picture leaves it out
     for number, datatype, name, colour, dither in DRAWN:
+        if options.spares and number == 70:
+            continue
         node = lay.LayerPropertiesNode()
         node.source = f"{number}/{datatype}@1"
         node.name = name

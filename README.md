@@ -293,6 +293,13 @@ tile on release 1.0's, the top on release 1.1's with the new tile views
 and GDS. Releases 1.0 and 1.1 stay as they are (`make signoff`, `make
 signoff-rec-high`).
 
+![Top with spare groups](doc/spares_top.png)
+
+*The top with spares (`make spares-png`, from the GDS and the spare-cell
+list of run lagoon_ddc-12): each group's box in red outline, its cells
+filled, over the spine's rows (grey), the tiles (blue) and the SRAMs
+(orange). The tile's picture is in the run record.*
+
 The figures beside each start, from `make signoff-spares-steps` at commit
 9992627 on the rebuild of releases 1.0 and 1.1 of run lagoon_ddc-12:
 
