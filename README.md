@@ -326,8 +326,10 @@ targets, clock report (skew 51.1 ps at SS), spare reports and hand-off
 views (with the spare-cell lists `ddc_tile_spares.csv` and
 `lagoon_ddc_spares.csv` in `build/handoff_spares/`) pass.
 
-**Release 1.2 is commit 29c5185**, on those databases (the commits after
-it change documents, records and comments only). `signoff run
+**Release 1.2 is commit 29c5185**, on those databases (later commits change
+documents and records, and a review of the scripts that reproduced
+every map, placement and count on the same databases; run record,
+section 5). `signoff run
 --release` on both spare configurations ran in a clone of that commit
 beside the specification's locked limits, with its build folder linked to
 the run's, so the lock and the record were compared:
