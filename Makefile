@@ -44,6 +44,7 @@ include flow/handoff.mk
 include eco/rec_high/rules.mk
 include eco/spares/rules.mk
 include eco/spares/report.mk
+include eco/rec_stall/rules.mk
 
 # ---------------------------------------------------------------------------
 # Both levels from a clean checkout to GDS, then sign-off and own checks
