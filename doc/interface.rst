@@ -92,7 +92,7 @@ Offset   Name           Access  Content
 =======  =============  ======  ============================================================
 0x000    ``ID``         RO      0x4444_01NN, NN = ``TAPS``; answered without crossing
 0x004    ``CTRL``       RW      bit 0 ``RUN``
-0x008    ``STATUS``     RO      bit 0 ``READY``, bit 1 ``IDLE``
+0x008    ``STATUS``     RO      bit 0 ``READY``, bit 1 ``IDLE``, bit 2 ``REC_STALL`` (release 1.3)
 0x00C    ``ADAPT``      RW, DB  bits 3:0 ``STEP``, bit 4 ``ADAPT_EN``
 0x010    ``NOISE``      RW, DB  bits 7:0 ``GRAD_GAIN`` (u2.6), bits 15:8 ``THRESH`` (u4.4)
 0x014    ``PIX_DROP``   RO      pixel cycles dropped since the start, 32 bits, wraps
@@ -107,7 +107,8 @@ Offset   Name           Access  Content
 =======  =============  ======  ============================================================
 
 Reset values: ``CTRL``, ``ADAPT`` and ``NOISE`` are zero, ``STATUS`` reads
-``IDLE`` = 1 after a compute reset, and the counters are zero.
+``IDLE`` = 1 and ``REC_STALL`` = 0 after a compute reset, and the counters
+are zero.
 
 ``STATUS.READY`` is high while the block runs with its kernels loaded.
 ``STATUS.IDLE`` is high while it is stopped and every write-back has ended.
@@ -131,6 +132,15 @@ A read returns ``REC_HIGH`` as it stands in the compute cycle in which the
 access is performed, so a read that meets an update returns the value
 before the update. A clear by ``RUN`` wins over an update at the same
 edge, and the registered occupancy is taken at the next edge.
+
+``STATUS.REC_STALL`` is added in release 1.3. It is set at a rising edge
+of ``clk`` at which the merge tree offers a record to the record FIFO and
+the FIFO does not take it, and it stays set until ``RUN`` is set, which
+clears it with the counters. A clear wins over a set at the same edge. It
+lets software tell records dropped in the merge tree after the record sink
+held the FIFO back from drops of two tiles' records meeting at a merge
+stage. A read returns the bit as it stands in the compute cycle in which the access
+is performed, so a read that meets a set returns 0.
 
 4.3 Coefficient bank window
 ---------------------------
@@ -189,6 +199,8 @@ AHB transfer in the first cycle after          captured, held in wait states, th
 completed access and compute reset             the acknowledge wins: OKAY, and the access stands
 ``REC_HIGH``: read and update in one cycle     the read returns the value before the update
 ``REC_HIGH``: clear by ``RUN`` and update      the clear wins; the registered occupancy is taken at the next edge
+``REC_STALL``: read and set in one cycle       the read returns the value before the set (release 1.3)
+``REC_STALL``: clear by ``RUN`` and set        the clear wins (release 1.3)
 =============================================  ==================================================================
 
 6 Tile ports

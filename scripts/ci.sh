@@ -40,12 +40,22 @@ function_pid=$!
 } &
 eco_pid=$!
 
+# The REC_STALL ECO's patched sources, model, bench and hand mutants
+{
+  run_step rec_stall_source make -s rec-stall-source
+  run_step rec_stall_model python3 -m pytest -q build/rec_stall/src/model
+  run_step function_rec_stall signoff run signoff/lagoon_ddc_rec_stall.toml --only lock,design,bench -j 2 \
+    --out build/ci/function_rec_stall
+  run_step rec_stall_mutants make -s rec-stall-mutants STALL_MUTANT_CORES=2
+} &
+stall_pid=$!
+
 # Tile through global placement, its constraints, then the top's
 run_step tile_flow make -s tile-ci
 run_step tile_early make -s tile-early
 run_step tile_views make -s tile-abstract-ci
 run_step top_early make -s top-ci
-wait "$function_pid" "$eco_pid"
+wait "$function_pid" "$eco_pid" "$stall_pid"
 
 # Summary
 passed=0
