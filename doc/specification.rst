@@ -683,12 +683,14 @@ Every standard cell of a level must lie within 20 um (Manhattan) of a
 group, measured from the cell's centre to the nearest point of the group's
 bounding box. The tile's core of 80.8 x 64.8 um holds a grid of 5 x 4
 points at a pitch of 16.157 x 16.2 um, so no point of the core is farther
-than 16.2 um from a grid point, and a group may lie up to 3.8 um off its
-point. A grid of 4 x 4 (18.2 um) left 12 cells beyond 20 um, because a
-group at the core's south edge lay 8 um off its point. The top's rows lie in the spine only, from
+than 16.2 um from a grid point. The grid alone therefore meets the rule
+only for groups within 3.8 um of their points. A grid of 4 x 4 (18.2 um)
+left 12 cells beyond 20 um, because a group at the core's south edge lay
+8 um off its point. The top's rows lie in the spine only, from
 y = 71.0 to 130.7 um, where a grid of 25 columns at 15 um from x = 1.9 um
-and three lines at y = 76, 101 and 126 um leaves at most 7.5 + 12.5 = 20 um.
-A grid point with no cell within 20 um gets no group.
+and three lines at y = 76, 101 and 126 um leaves at most 7.5 + 12.5 = 20 um,
+with no allowance for a group's offset. A grid point with no cell within
+20 um gets no group.
 
 A group is placed as four runs of abutting cells in free sites, each run
 with its own TIELO: each flop with one, and the gates in two runs with one
@@ -698,3 +700,27 @@ nets are marked dont-touch. The spare flops are on no scan chain, since
 their inputs are tied and they hold no state; a fix that uses one joins
 it to a chain (integration notes, section 11). Instance
 names are ``spare_gNN_KIND_I`` and tie nets ``spare_gNN_tie_I``.
+
+The groups as placed lie farther off. The first flop run goes nearest the
+grid point and the other runs nearest the first, and a run that finds no
+free M2 track within 10 um of its point takes the nearest free sites
+without one. In release 1.2 (run lagoon_ddc-12, ``make spares-reports``),
+the tile's widest group box is 22.8 um (g15) and its highest 30.0 um
+(g19), and the top's are 10.1 um (g34) and 11.9 um (g37). The rule is met
+all the same, because it is measured to the group's box: the farthest cell
+lies 16.69 um from a box in the tile and 18.93 um at the top. A cell's
+distance to a spare of the kind it needs says more, and is given below.
+
+A fix needs a spare of a given kind near its logic. The table below gives
+the distance from each cell's centre to the centre of the nearest spare of
+each kind (Euclidean, with fillers, decaps, taps and tie cells left out),
+from ``make spares-reports`` on release 1.2's databases.
+
+==========  ==========  ==========  ==========  ==========
+Kind        Tile worst  Tile mean   Top worst   Top mean
+==========  ==========  ==========  ==========  ==========
+Scan flop   15.90 um    6.18 um     16.44 um    6.26 um
+NAND2       17.77 um    7.50 um     15.82 um    6.56 um
+NOR2        17.79 um    7.50 um     15.78 um    6.56 um
+Inverter    17.79 um    7.43 um     15.78 um    6.51 um
+==========  ==========  ==========  ==========  ==========

@@ -3,10 +3,14 @@
 # ===========================================================================
 # Run as: openroad -python -exit -no_splash -threads 1 scripts/spare_report.py
 # Environment: SPARE_ODB, SPARE_GROUPS (eco/spares/groups.json), SPARE_LEVEL
-# (the database's block), and SPARE_LIST for the spare-cell list (CSV).
+# (the database's block), SPARE_LIST for the spare-cell list (CSV), and
+# SPARE_USED for a list of the spares that an ECO has used, one instance a
+# line.
 #
 # Placed cells, the base of the share and of the reach, are the standard
 # cells other than fillers, decaps, taps and the spares themselves.
+# Spares on the used list must drive logic from logic. The tie, open
+# output, scan and dont-touch checks then hold for the free spares only.
 
 import collections
 import csv
@@ -25,6 +29,9 @@ START = time.time()
 LIST_LIMIT = 10
 PHYSICAL_PREFIXES = ("FILLER", "DECAP", "TAPCELL")
 PHYSICAL_TYPES = ("CORE_SPACER", "CORE_WELLTAP")
+TIE_PREFIXES = ("TIEHI", "TIELO")
+TIE_TYPES = ("CORE_TIEHIGH", "CORE_TIELOW")
+NEAREST_KINDS = ("flop", "nand2", "nor2", "inv")
 PLACED_STATUSES = ("PLACED", "FIXED", "LOCKED")
 # A cell mirrored about its vertical axis keeps its rails: R0 rows take R0
 # and MY, MX rows take MX and R180 (for masters symmetric in Y)
@@ -110,6 +117,7 @@ odb_path = need_env("SPARE_ODB")
 groups_path = need_env("SPARE_GROUPS")
 level = need_env("SPARE_LEVEL")
 list_path = os.environ.get("SPARE_LIST", "")
+used_path = os.environ.get("SPARE_USED", "")
 
 try:
     with open(groups_path) as handle:
@@ -124,6 +132,13 @@ except (OSError, ValueError, KeyError, TypeError) as error:
     stop("cannot read the plan %s: %s" % (groups_path, error))
 if not os.path.exists(odb_path):
     stop("no database %s" % odb_path)
+used_names = []
+if used_path:
+    try:
+        with open(used_path) as handle:
+            used_names = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
+    except OSError as error:
+        stop("cannot read the used-spare list %s: %s" % (used_path, error))
 
 db = odb.dbDatabase.create()
 odb.read_db(db, odb_path)
@@ -147,6 +162,15 @@ def um(value):
 
 def is_flop(master):
     return any(mterm.getSigType() == "CLOCK" for mterm in master.getMTerms())
+
+
+def is_tie(master):
+    return master.getName().startswith(TIE_PREFIXES) or master.getType() in TIE_TYPES
+
+
+def centre(inst):
+    box = inst.getBBox()
+    return (box.xMin() + box.xMax()) / (2.0 * dbu), (box.yMin() + box.yMax()) / (2.0 * dbu)
 
 
 def signal_iterms(inst):
@@ -175,6 +199,7 @@ cells = []                   # the level's placed cells
 unplaced_cells = 0
 blocks = 0
 physical = 0
+physical_masters = collections.Counter()
 group_text = collections.defaultdict(set)
 for inst in block.getInsts():
     name = inst.getName()
@@ -191,6 +216,7 @@ for inst in block.getInsts():
         blocks += 1
     elif master.getName().startswith(PHYSICAL_PREFIXES) or master.getType() in PHYSICAL_TYPES:
         physical += 1
+        physical_masters[master.getName()] += 1
     elif inst.isPlaced():
         cells.append(inst)
     else:
@@ -259,7 +285,42 @@ if numbers and not wrong_master:
     ok("every spare's master is its kind's master")
 
 # ===========================================================================
-# 2. Share of the level's cells
+# 2. Used spares
+# ===========================================================================
+used = set()
+if used_path:
+    print("")
+    print("--- used spares")
+    spare_names = {inst.getName() for inst, _, _, _ in spares}
+    strangers = []
+    for name in sorted(set(used_names)):
+        if name in spare_names:
+            used.add(name)
+            continue
+        inst = block.findInst(name)
+        strangers.append("used-spare list: %s is %s" % (
+            name, "no instance of the level" if inst is None else "not a spare (%s)" % inst.getMaster().getName()))
+    repeated = len(used_names) - len(set(used_names))
+    text = "used-spare list %s: %d %s%s" % (used_path, len(set(used_names)),
+                                            "name" if len(set(used_names)) == 1 else "names",
+                                            ", %d repeated" % repeated if repeated else "")
+    if not used_names:
+        miss(text + ", none to check")
+    elif strangers:
+        info(text)
+        miss_list(strangers)
+    else:
+        ok(text + ", every one a spare")
+    by_use = collections.OrderedDict((kind, [0, 0]) for kind in kinds)
+    for inst, _, kind, _ in spares:
+        by_use.setdefault(kind, [0, 0])[0 if inst.getName() in used else 1] += 1
+    print("      %-7s %6s %6s" % ("kind", "used", "free"))
+    for kind, (count_used, count_free) in by_use.items():
+        print("      %-7s %6d %6d" % (kind, count_used, count_free))
+    print("      %-7s %6d %6d" % ("total", len(used), len(spares) - len(used)))
+
+# ===========================================================================
+# 3. Share of the level's cells
 # ===========================================================================
 print("")
 print("--- share")
@@ -275,7 +336,7 @@ else:
     miss(text)
 
 # ===========================================================================
-# 3. Reach: distance of each placed cell to the nearest group's box
+# 4. Reach: distance of each placed cell to the nearest group's box
 # ===========================================================================
 print("")
 print("--- reach")
@@ -332,7 +393,55 @@ else:
     info("reach percentiles: 50%% %.2f um, 90%% %.2f um, 99%% %.2f um" % tuple(np.percentile(nearest, [50, 90, 99])))
 
 # ===========================================================================
-# 4. Threshold voltage
+# 5. Nearest spare of each kind
+# ===========================================================================
+# A kind has at most a few hundred spares, so every distance is taken, in
+# slices of the cells (about a second on the top)
+print("")
+print("--- nearest spares")
+ties = collections.Counter(inst.getMaster().getName() for inst in cells if is_tie(inst.getMaster()))
+measured = [inst for inst in cells if not is_tie(inst.getMaster())]
+left_out = physical_masters + ties
+info("from each placed cell that is not a spare, filler, decap, tap or tie cell, centre to centre "
+     "(Euclidean) to the nearest placed %sspare of each kind" % ("free " if used_path else ""))
+if used_path:
+    info("free spares only, %d used spares left out" % len(used))
+info("%d cells measured; left out %d cells of %d masters:" % (
+    len(measured), sum(left_out.values()), len(left_out)))
+line = ""
+for name, count in sorted(left_out.items()):
+    item = "%s %d" % (name, count)
+    if line and len(line) + len(item) > 100:
+        info("  " + line + ",")
+        line = ""
+    line += (", " if line else "") + item
+if line:
+    info("  " + line)
+if not measured:
+    miss("nearest: the level has no cell to measure")
+else:
+    points = np.array([centre(inst) for inst in measured])
+    for kind in NEAREST_KINDS:
+        targets = [inst for inst, _, spare_kind, _ in spares
+                   if spare_kind == kind and inst.isPlaced() and inst.getName() not in used]
+        if not targets:
+            miss("nearest  %-5s  no placed %sspare of this kind" % (kind, "free " if used_path else ""))
+            continue
+        spots = np.array([centre(inst) for inst in targets])
+        distance = np.empty(len(measured))
+        which = np.empty(len(measured), dtype=int)
+        for start in range(0, len(measured), 4096):
+            part = points[start:start + 4096]
+            squares = ((part[:, None, :] - spots[None, :, :]) ** 2).sum(axis=2)
+            which[start:start + 4096] = squares.argmin(axis=1)
+            distance[start:start + 4096] = np.sqrt(squares.min(axis=1))
+        worst = int(distance.argmax())
+        info("nearest  %-5s  worst %6.2f um  mean %5.2f um  at %s (%.2f, %.2f) to %s" % (
+            kind, distance[worst], distance.mean(), measured[worst].getName(), points[worst, 0], points[worst, 1],
+            targets[which[worst]].getName()))
+
+# ===========================================================================
+# 6. Threshold voltage
 # ===========================================================================
 print("")
 print("--- threshold voltage")
@@ -354,7 +463,7 @@ elif not spares:
     miss("threshold voltage: no spare to check")
 
 # ===========================================================================
-# 5. Dont-touch
+# 7. Dont-touch
 # ===========================================================================
 print("")
 print("--- dont-touch")
@@ -365,17 +474,18 @@ for net in block.getNets():
         if found:
             tie_nets.append((net, int(found.group(1))))
 loose_insts = ["spare instance %s has no dont-touch" % inst.getName() for inst, _, _, _ in spares
-               if not inst.isDoNotTouch()]
+               if inst.getName() not in used and not inst.isDoNotTouch()]
 loose_nets = ["tie net %s has no dont-touch" % net.getName() for net, _ in tie_nets if not net.isDoNotTouch()]
 miss_list(loose_insts)
 miss_list(loose_nets)
 if spares and not loose_insts and not loose_nets:
-    ok("dont-touch on all %d spare instances and %d tie nets" % (len(spares), len(tie_nets)))
+    ok("%sdont-touch on all %d spare instances and %d tie nets" % (
+        "free spares, as a used spare's mark may be cleared: " if used_path else "", len(spares) - len(used), len(tie_nets)))
 elif not spares:
     miss("dont-touch: no spare to check")
 
 # ===========================================================================
-# 6. Ties and open outputs
+# 8. Ties and open outputs
 # ===========================================================================
 print("")
 print("--- ties")
@@ -410,7 +520,36 @@ outputs_open = 0
 flops = 0
 flops_out = 0
 scan_listed = []
+used_problems = []
+used_inputs = 0
+used_outputs = 0
 for inst, group, kind, _ in sorted(spares, key=lambda entry: entry[0].getName()):
+    if inst.getName() in used:
+        for iterm in signal_iterms(inst):
+            net = iterm.getNet()
+            if iterm.getIoType() == "INPUT":
+                if net is None:
+                    used_problems.append("%s is on no net, though %s is used" % (pin(iterm), inst.getName()))
+                elif tie_name.match(net.getName()):
+                    used_problems.append("%s is still on the tie net %s, though %s is used" % (
+                        pin(iterm), net.getName(), inst.getName()))
+                else:
+                    used_inputs += 1
+                continue
+            loads = [other for other in net.getITerms()
+                     if other.getId() != iterm.getId() and other.getIoType() in ("INPUT", "INOUT")] if net else []
+            ports = [bterm for bterm in net.getBTerms() if bterm.getIoType() in ("OUTPUT", "INOUT")] if net else []
+            if net is None:
+                used_problems.append("%s is on no net, though %s is used" % (pin(iterm), inst.getName()))
+            elif tie_name.match(net.getName()):
+                used_problems.append("%s drives the tie net %s, though %s is used" % (
+                    pin(iterm), net.getName(), inst.getName()))
+            elif not loads and not ports:
+                used_problems.append("%s drives %s, which has no load, though %s is used" % (
+                    pin(iterm), net.getName(), inst.getName()))
+            else:
+                used_outputs += 1
+        continue
     if kind == "tielo":
         for iterm in signal_iterms(inst):
             net = iterm.getNet()
@@ -451,12 +590,17 @@ for inst, group, kind, _ in sorted(spares, key=lambda entry: entry[0].getName())
             flops_out += 1
 miss_list(tie_problems)
 miss_list(scan_listed)
+miss_list(used_problems)
+scope = "free spares: " if used_path else ""
 if spares and not tie_problems:
-    ok("%d spare inputs on tie nets of their groups, %d outputs open, %d tie nets each driven by a tielo" % (
-        inputs_tied, outputs_open, len(tie_nets)))
+    ok("%s%d spare inputs on tie nets of their groups, %d outputs open, %d tie nets each driven by a tielo" % (
+        scope, inputs_tied, outputs_open, len(tie_nets)))
 elif not spares:
     miss("ties: no spare to check")
-text = "%d of %d spare flops left out of scan (CLK, D, SE and SI on tie nets)" % (flops_out, flops)
+if used and not used_problems:
+    ok("used spares: %d, with %d inputs on nets other than tie nets and %d outputs driving loads" % (
+        len(used), used_inputs, used_outputs))
+text = "%s%d of %d spare flops left out of scan (CLK, D, SE and SI on tie nets)" % (scope, flops_out, flops)
 if not spares:
     pass
 elif flops_out == flops:
@@ -465,7 +609,7 @@ else:
     miss(text)
 
 # ===========================================================================
-# 7. TT leakage from the kit's Liberty files
+# 9. TT leakage from the kit's Liberty files
 # ===========================================================================
 # The kit's files carry no cell_leakage_power: a cell's leakage is then its
 # state-independent leakage_power group (no "when") on its power pins,
@@ -579,7 +723,7 @@ else:
     info(text + " (cells without leakage left out)")
 
 # ===========================================================================
-# 8. Placement
+# 10. Placement
 # ===========================================================================
 print("")
 print("--- placement")
@@ -666,12 +810,13 @@ if list_path:
     kind_order = {kind: k for k, kind in enumerate(kinds)}
     with open(list_path, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["instance", "master", "group", "kind", "x_um", "y_um", "orientation"])
+        writer.writerow(["instance", "master", "group", "kind", "x_um", "y_um", "orientation", "use"])
         order = sorted(spares, key=lambda entry: (entry[1], kind_order.get(entry[2], len(kinds)), entry[2], entry[3]))
         for inst, group, kind, index in order:
             x, y = inst.getLocation()
             writer.writerow([inst.getName(), inst.getMaster().getName(), "g%02d" % group, kind,
-                             "%.3f" % um(x), "%.3f" % um(y), inst.getOrient()])
+                             "%.3f" % um(x), "%.3f" % um(y), inst.getOrient(),
+                             "used" if inst.getName() in used else "free"])
     print("")
     info("spare list: %d cells in %s" % (len(spares), list_path))
 
