@@ -115,7 +115,7 @@ step-flat-timing: step-top-signoff
 step-handoff: step-top-signoff
 	$(call step,handoff,handoff)
 
-# Small picture of the routed tile for the README, from the flow's own
+# Small picture of the routed tile for the release notes, from the flow's own
 # routing image of the final stage (ImageMagick)
 tile-layout-png:
 	convert $(BUILD)/ddc_tile/reports/asap7/ddc_tile/eco/final_routing.webp.png \

@@ -270,7 +270,7 @@ or that the ECO leaves open.
      - Release 1.0's clock wires lie closer than their non-default rules' spacing at 873 shapes against rails and 160 against other nets, all within the kit's spacing; a new router session reads 552 to 556 markers there.
      - medium
      - Cause: the router tapers rule nets within three tracks of their pins and skips the rule's spacing there, a flag that the database does not keep. The ECO keeps setting the rules aside while it routes, and counts its own wires that come closer than a rule's spacing.
-     - ``make rec-high-ndr-spacing``: 121 of the ECO's shapes closer than a rule's spacing, none below the kit's. Open: listed in the README
+     - ``make rec-high-ndr-spacing``: 121 of the ECO's shapes closer than a rule's spacing, none below the kit's. Open: Lagoon-DDC release notes, sections 1.4 and 2.4
 
 7 Release 1.2 review
 ====================
@@ -308,7 +308,7 @@ the ECO leaves open.
      - The router moved wires of other nets that lay in a tie net's way, among them a clock leaf net of the tile whose non-default rule was set aside while it routed, so that its new wires keep only the kit's spacing.
      - medium
      - Open. The rules stay set aside because a new router session reads the tapered pin wires of release 1.0's clock nets as violations (E6). The moved nets are counted, and sign-off's timing, ``drc`` and ``frozen`` judge the result.
-     - ``make spares-ndr-spacing`` counts the new shapes closer than a rule's spacing; listed in the README
+     - ``make spares-ndr-spacing`` counts the new shapes closer than a rule's spacing; open in the Lagoon-DDC release notes, section 3.4
    * - S5
      - On a 4 x 4 grid a tile group at the core's south edge lay 8 um off its point, and 12 cells were up to 21.7 um from any group.
      - medium

@@ -373,13 +373,14 @@ The serial path took 3 h 7 min, with the spare-cell trials of run
 lagoon_ddc-12 on the same machine from 22:20 (peak memory in use 29.0 GB
 in the first part and 25.2 GB in the second, both with the trials).
 
-Every figure equals this record's and the README's: SIGNOFF PASS
-``lagoon_ddc_rec_high`` (29 passed, ``--record`` left ``runs/signoff.csv``
-unchanged), setup +0.2 ps, hold +6.7 ps, IR drop 1.55%, 90.9 mW,
-4,127.1 um2, skew 51.1 ps, and ``frozen`` 236 added, 0 removed, 0 moved,
-29 resized, 883 nets rerouted. Release 1.0's top read setup +1.5 ps and
-hold +6.7 ps again. The scan shift simulation, level targets, clock and
-leaf reports and the hand-off views passed.
+Every figure equals this record's and those of the Lagoon-DDC release
+notes, section 2.3: SIGNOFF PASS ``lagoon_ddc_rec_high`` (29 passed,
+``--record`` left ``runs/signoff.csv`` unchanged), setup +0.2 ps,
+hold +6.7 ps, IR drop 1.55%, 90.9 mW, 4,127.1 um2, skew 51.1 ps, and
+``frozen`` 236 added, 0 removed, 0 moved, 29 resized, 883 nets
+rerouted. Release 1.0's top read setup +1.5 ps and hold +6.7 ps again.
+The scan shift simulation, level targets, clock and leaf reports and the
+hand-off views passed.
 
 The flat timing step of that run read the tile's extraction from the
 spare tile's trial sign-off, which lists release 1.0's tile as its frozen

@@ -1,0 +1,390 @@
+.. ===========================================================================
+.. releases.rst : release notes of Lagoon-DDC
+.. ===========================================================================
+
+=====================================
+Lagoon-DDC release notes
+=====================================
+
+Lagoon-DDC is released as the routed and signed-off databases of its two
+levels, the tile ``ddc_tile`` and the top ``lagoon_ddc``. A release is
+named by the commit at which ``signoff run --release`` passed on those
+databases, in a clone beside the specification's locked limits with its
+build folder linked to the run's, so that the lock and the record were
+compared. From release 1.2 on, the landing commit, the last commit of the
+main branch when the release was handed in, is given too. Releases 1.1 and 1.2 are ECOs on the routed databases of
+the releases before them, which stay as they are.
+
+1 Release 1.0
+=============
+
+Release 1.0 is the first release. Both levels are built by ``make
+signoff`` from a fresh checkout into an empty build folder and signed off.
+
+1.1 Commits and run
+-------------------
+
+The release's commits and run are listed below. The commits between the
+clean build and the release commit change records only.
+
+================  ===========================================================
+Item              Value
+================  ===========================================================
+Release commit    9915e18
+Run               lagoon_ddc-10 (record lagoon_ddc-10-release-build)
+Databases         clean build of commit 57287bb
+Build             ``make signoff``
+================  ===========================================================
+
+1.2 Change
+----------
+
+Both levels are built and signed off as specified. The RTL is frozen at
+commit dddb811, with one later change listed in the Lagoon-DDC
+specification, section 1.
+
+The last change before the release is the flat timing check of commit
+57287bb, which closes the 5 ps bound on the tile views. The build of
+commit b93e21f read two crossing checks (setup at SS out of
+``u_tile_2/det_valid``) 6.9 ps optimistic by OpenSTA's pin slack, which
+in the flat session lacked part of the credit of clock reconvergence
+pessimism removal. The pin slack was 166.0 ps, while every path through
+the pin had at least 178.3 ps, and by path the view is 5.4 ps
+pessimistic. On 90 pins the two
+measures parted by -42.8 to +12.3 ps flat and by up to 11.6 ps in the top
+alone, and they agree with the removal off. Commit 57287bb times the
+crossings without it in both sessions. This was the third attempt on the
+bound, after the output repeaters of commit 490b946 closed the 6.9 ps of
+run lagoon_ddc-09. The crossings are thus compared without the credit
+that the removal gives on the top's tree above a tile's branch, which both
+sessions share (28.7 and 28.4 ps on the ``det_valid`` path).
+
+1.3 Sign-off
+------------
+
+``make signoff`` built both levels to GDS in 2 h 00 min on the serial
+path and passed every step: SIGNOFF PASS at both levels with
+``--record``, scan shift and four-state simulation, level targets, clock
+report, port hold, flat timing and the hand-off views. The ``--record``
+runs left ``runs/signoff.csv`` unchanged against the rows committed from
+the build of b93e21f, which made the same databases with every sign-off
+figure equal. The main figures, those of the build of b93e21f, are given
+below.
+
+=========================  ===========================  ===========================
+Figure                     Tile ``ddc_tile``            Top ``lagoon_ddc``
+=========================  ===========================  ===========================
+Verdict, ``--record``      SIGNOFF PASS, 26 passed      SIGNOFF PASS, 28 passed
+Setup, SS                  +27.6 ps                     +1.5 ps
+Hold, FF                   +9.9 ps                      +6.7 ps
+IR drop                    0.21% (VSS)                  1.55% (VSS)
+Flat timing, setup / hold  not applicable               +2.2 / +9.0 ps
+=========================  ===========================  ===========================
+
+The tile gave every figure of run ddc_tile-03. Flat timing passes with
+every tile view within 3.0 ps of flat timing at 15,168 crossing checks.
+
+``signoff run --release`` then ran on both levels side by side, in a
+clone of commit 9915e18 beside the specification's locked limits, with
+its build folder linked to that build's:
+
+.. code-block:: text
+
+   SIGNOFF PASS ddc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lagoon_ddc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make tile-analysis`` on the same build gave the tables of the ddc_tile
+setup timing by stage with every figure unchanged (compared). The unit
+tables of the Lagoon-DDC specification, section 13.1, were compared
+unchanged on the build of b93e21f, whose netlists are the same. The
+README's commands were then run on this build, except three
+(section 1.4).
+
+The pictures below show the release's routed top and tile.
+
+.. image:: layout.png
+
+The routed top ``lagoon_ddc`` (363.8 x 202.0 um) from its GDS: the eight
+tiles in two rows (blue, north row mirrored), the ten SRAMs in the spine
+(orange), the spine's rows (grey) and the top's M7 (red). The M8 and M9
+mesh is left out. It is made by ``scripts/layout_png.py`` (``make
+top-layout-png``) from the ECO variant of the clean build of run
+lagoon_ddc-10, commit b93e21f, which gave SIGNOFF PASS at both levels.
+
+.. image:: tile_layout.png
+
+The routed ``ddc_tile`` (82.9 x 67.0 um, pins on its north edge), from the
+flow's final routing image (``make tile-layout-png``), run ddc_tile-03,
+commit cd8f853. The clean build of run lagoon_ddc-10 made the same tile,
+with every sign-off figure equal.
+
+1.4 Open items
+--------------
+
+* Release 1.0's clock wires lie closer than their non-default rules'
+  spacing at 873 shapes against the M1 and M2 rails and 160 against other
+  nets' wires, every one within the kit's own spacing (run lagoon_ddc-11,
+  ``scripts/probes/ndr_spacing.py``). The rail cases lie within three
+  tracks of a pin of their own net, where the detailed router tapers a
+  rule net and skips the rule's spacing. The router keeps that mark only
+  in its session, so a new session reads 552 markers there. This cause is
+  inferred from the router's behaviour and the geometry, not read from
+  the main route's session. Ten of the 160 are wires of the release's
+  ECO.
+* The release's ECO sets aside the non-default rules of the 160 clock nets
+  while it routes its 28 nets, so its new wires are routed to the kit's
+  rules, and 10 of its shapes lie closer than a rule's spacing to a clock
+  wire (item above).
+* Hold delay cells on input port paths: 775 cells on 178 paths in run
+  lagoon_ddc-10, of which 11 paths would meet hold at FF without them (63
+  of 178 in run lagoon_ddc-08). The clock-wire estimate that the repair
+  reads after the tree is high (routed/estimate 0.795 on the pixel clock
+  nets, run ddc_tile-04).
+* The four-state simulation runs on the RTL as elaborated by Yosys,
+  because Icarus Verilog 13 cannot read some of the RTL's SystemVerilog
+  (unpacked array parameters, variable indices into packed arrays). That
+  model is more pessimistic about unknowns than the source.
+* Seven mutants survive because no input within the specification reaches
+  them. The Lagoon-DDC verification, section 2, gives each one's reason.
+* The bank part write in the coefficient controller is coded over
+  constant part selects, because the mutant check's netlist reader read
+  the variable part select written out by Yosys as zero.
+* The read-through of the README's commands on the release build ran
+  ``make cases``, the three self-tests, ``make top-layout-png`` and
+  ``make top-clock-report``. ``make ci``, ``make top-tile-pin-paths`` and
+  ``make tile-layout-png`` were not run in it, for the reasons given in
+  the record of run lagoon_ddc-10.
+
+2 Release 1.1
+=============
+
+Release 1.1 adds ``REC_HIGH`` (0x044), the record FIFO's high-water mark,
+as an ECO on release 1.0's routed top. The tile is not touched.
+
+2.1 Commits and run
+-------------------
+
+The release's commits and run are listed below.
+
+================  ===========================================================
+Item              Value
+================  ===========================================================
+Release commit    87acf81
+Run               lagoon_ddc-11 (record lagoon_ddc-11-rec-high-eco)
+Databases         clean run: ``make signoff`` from an empty build folder at
+                  commit 4bb83d4, then the ECO's steps (``make
+                  signoff-rec-high-steps``) in the same folder at commit
+                  8be140b
+Build             ``make signoff-rec-high``
+================  ===========================================================
+
+The rebuild from an empty build folder in run lagoon_ddc-12 gave every
+figure again, once a path to an old machine's folder in the difference
+tool was fixed (commit 6b1abb0).
+
+2.2 Change
+----------
+
+The released RTL, constraints and flow scripts are unchanged. The RTL and
+testbench changes are patches in ``eco/rec_high``, applied to a copy
+under ``build/rec_high``, and the ECO is a scripted stage on the routed
+database that ``make signoff`` builds. ``make signoff-rec-high`` builds
+release 1.0 and then the ECO with its sign-off and the project's checks.
+Its configuration (``signoff/lagoon_ddc_rec_high.toml``) holds the top's
+locked limits and a ``[frozen]`` table whose start is release 1.0's top.
+``make signoff-rec-high-steps`` runs the ECO's part on a build folder that
+already holds release 1.0.
+
+The cells that the ECO adds or changes are listed below.
+
+=============================  ======  ===================================================
+Cells                          Count   Purpose
+=============================  ======  ===================================================
+synthesis difference           161     143 gates and 18 flops: nine for ``REC_HIGH``,
+                                       nine for the registered occupancy
+isolating buffers              61      old nets that feed the new cells
+repair buffers, delay cells    8, 6    new shift paths
+threshold-voltage swaps        30      release 1.0's timing ECO
+=============================  ======  ===================================================
+
+Three cells of the old decode drive nothing and stay in place. The new
+flops join a compute chain and hang on five leaf nets of the tree, whose
+own skew rose from 2.1 to 4.9 ps to 2.9 to 10.0 ps at SS (``make
+rec-high-leaf-report``).
+
+2.3 Sign-off
+------------
+
+The ECO's figures are given below beside release 1.0's, both from the
+clean run. Release 1.0's figures there equal those of run lagoon_ddc-10.
+
+============================================  =========================  ==============================================
+Figure                                        Release 1.0                Release 1.1 (ECO)
+============================================  =========================  ==============================================
+Verdict                                       SIGNOFF PASS lagoon_ddc    SIGNOFF PASS lagoon_ddc_rec_high (29 checks)
+Setup, SS                                     +1.5 ps                    +0.2 ps
+Hold, FF                                      +6.7 ps                    +6.7 ps
+IR drop                                       1.55%                      1.55%
+Power, workload at TT                         90.8 mW                    90.9 mW
+Cell area                                     4,097.9 um2                4,127.1 um2
+Clock skew, SS                                45.5 ps                    51.1 ps
+Flat timing with the tiles                    setup +2.2 ps,             setup +8.8 ps, hold +8.9 ps,
+                                              hold +9.0 ps               every view within 5 ps
+Frozen: cells added, removed, moved, resized  not applicable             236, 0, 0, 29
+Frozen: nets rerouted                         not applicable             883
+============================================  =========================  ==============================================
+
+Every one of the project's checks passes on the ECO's top: scan shift
+simulation, level targets, clock report and flat timing. The same
+build's ``make signoff`` gave release 1.0's figures again.
+
+``signoff run --release`` on the ECO configuration ran in a clone of
+commit 87acf81 beside the specification's locked limits, with its build
+folder linked to the clean run's:
+
+.. code-block:: text
+
+   SIGNOFF PASS lagoon_ddc_rec_high: 31 passed; not applicable: antenna, rebuilt, faults
+
+2.4 Open items
+--------------
+
+* The clean run was two invocations in one folder, ``make signoff`` and
+  then the ECO's steps three times at later commits. A single ``make
+  signoff-rec-high`` from an empty folder was not run.
+* The same-edge ``REC_HIGH`` check takes the compute edge at which a read
+  takes its data from release 1.0's crossing, which the interface
+  description does not give. A read of the value after the update would
+  look the same as a crossing one edge slower.
+* The ECO routes with the clock nets' non-default rules set aside, as
+  release 1.0's ECO does, and its new wires come closer than a clock
+  rule's spacing at 121 shapes, none closer than the kit's spacing. A
+  trial with a temporary rule on the ECO's own nets left 135 markers and
+  was not taken.
+* The ECO's difference tool finds changed functions by simulation. A
+  change behind a rare decode is found only through the hand-written
+  pattern blocks of ``eco/rec_high/focus.json``, and the read mux is
+  patched by the hand-written ``eco/rec_high/rectify.v``. Sign-off's
+  formal ``equiv`` and ``rtl`` checks stand behind both.
+* A mutant that leaves the SRAM read in flight out of the FIFO's
+  occupancy survives the testbench. The occupancy never rises while a
+  read is in flight, and the one edge where it differs is not visible at
+  the ports. The order of a ``REC_HIGH`` read and an update at one edge is
+  not checked cycle by cycle either.
+
+3 Release 1.2
+=============
+
+Release 1.2 adds groups of spare cells to the base layers of the tile and
+the top, so that a later fix can be made in the metal layers alone. The
+group's content, pitch and naming are given in the Lagoon-DDC
+specification, section 14.
+
+3.1 Commits and run
+-------------------
+
+The release's commits and run are listed below. The later commits change
+documents and records, and a review of the scripts reproduced every map,
+placement and count on the same databases (record of run lagoon_ddc-12,
+section 5).
+
+================  ===========================================================
+Item              Value
+================  ===========================================================
+Release commit    29c5185
+Landing commit    5517274
+Run               lagoon_ddc-12 (record lagoon_ddc-12-spares)
+Databases         ``make signoff-spares-steps`` at commit 9992627 on the
+                  rebuild of releases 1.0 and 1.1 of run lagoon_ddc-12
+Build             ``make signoff-spares``
+================  ===========================================================
+
+3.2 Change
+----------
+
+Each group holds three inverters, two NAND2, two NOR2, an AOI21, AOI22,
+OAI21 and OAI22, an XOR2, a buffer, two scan flops
+(``SDFHx1_ASAP7_75t_L``, the levels' own), a TIEHI and four TIELO, all
+LVT. They are placed as four runs of abutting cells, each tied to its own
+TIELO. The spare flops stay out of scan, with their inputs tied.
+
+Each level is an ECO on its routed release database (``eco/spares``), as
+listed below. Releases 1.0 and 1.1 stay as they are (``make signoff``,
+``make signoff-rec-high``).
+
+=====  ==========================================  ======  =====  =====================  ==============
+Level  Start                                       Groups  Cells  Share of placed cells  Grid
+=====  ==========================================  ======  =====  =====================  ==============
+tile   release 1.0's tile                          20      400    1.78%                  5 x 4
+top    release 1.1's top, new tile views and GDS   75      1,500  5.41%                  over the spine
+=====  ==========================================  ======  =====  =====================  ==============
+
+3.3 Sign-off
+------------
+
+The figures are given below beside each start.
+
+============================================  ==============  ==================  ==============  ============================
+Figure                                        Tile, 1.0       Tile with spares    Top, 1.1        Top with spares
+============================================  ==============  ==================  ==============  ============================
+Verdict                                       SIGNOFF PASS    SIGNOFF PASS        SIGNOFF PASS    SIGNOFF PASS (29 checks)
+                                                              (27 checks)
+Setup, SS                                     +27.6 ps        +27.7 ps            +0.2 ps         +2.4 ps
+Hold, FF                                      +9.9 ps         +9.9 ps             +6.7 ps         +6.7 ps
+IR drop                                       0.21%           0.21%               1.55%           1.55%
+Power, workload at TT                         2.176 mW        2.176 mW            90.86 mW        90.87 mW
+Cell area                                     3,108.3 um2     3,145.9 um2         4,127.1 um2     4,268.2 um2
+Spares' TT leakage (Liberty, per cell)        not applicable  306 nW (0.42% of    not applicable  1,148 nW (4.09%)
+                                                              the level's)
+Reach, worst cell to a group                  not applicable  16.7 um             not applicable  18.9 um
+Frozen: cells added, removed, moved, resized  not applicable  380, 0, 0, 0        not applicable  1,425, 0, 0, 0
+Frozen: nets rerouted                         not applicable  190                 not applicable  363
+Nets of the start moved by the router         not applicable  50, one clock net   not applicable  60, one clock net
+Flat timing with the tiles                    not applicable  not applicable      setup +8.8 ps,  setup +8.8 ps, hold +8.9 ps,
+                                                                                  hold +8.9 ps    every view within 5 ps
+============================================  ==============  ==================  ==============  ============================
+
+The nets moved by the router are counted by ``make spares-rerouted``.
+
+The top's worst setup path is release 1.1's (``scan_in[1]`` into
+``u_tile_0``). Its cells and wires are unchanged, and the 2.2 ps come
+from the input arrival that sign-off derives at the port (0.8924 to
+0.8903 ns). The new tile views keep the LEF, and their timing values
+differ from release 1.0's by at most 0.64 ps. The scan shift simulation,
+level targets, clock report (skew 51.1 ps at SS), spare reports and
+hand-off views pass. The hand-off views include the spare-cell lists
+``ddc_tile_spares.csv`` and ``lagoon_ddc_spares.csv`` in
+``build/handoff_spares/``.
+
+``signoff run --release`` on both spare configurations ran in a clone of
+commit 29c5185 beside the specification's locked limits, with its build
+folder linked to the run's:
+
+.. code-block:: text
+
+   SIGNOFF PASS ddc_tile_spares: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lagoon_ddc_spares: 31 passed; not applicable: antenna, rebuilt, faults
+
+3.4 Open items
+--------------
+
+* The spare ECOs route their tie nets on the release databases, and the
+  router moved the wires of other nets that lay in the way: 50 nets of
+  the tile and 60 of the top (``make spares-rerouted``, run
+  lagoon_ddc-12). Among them is one clock net on each level, rerouted
+  while its non-default rule was set aside, which keeps only the kit's
+  spacing. The plan was to route the tie nets alone. Placing runs only
+  under free M2 tracks cut the router's first-pass violations in the tile
+  from 297 to 24 but scattered the groups up to 41 um from their points.
+  Routing in a copy with every other net fixed left 25 violations and
+  crashed the session (record of run lagoon_ddc-12, section 2). Sign-off's
+  timing, ``drc`` and ``frozen`` judge the result, and both levels keep at
+  least their start's setup and hold.
+* In the tile, some spare groups spread over up to 30 um, where no free
+  M2 track lay near their grid point. Reach is measured to each group's
+  box and passes (worst 16.7 um in the tile, 18.9 um at the top).
+* A single ``make signoff-spares`` from an empty build folder was not run.
+  The release's databases come from ``make signoff-spares-steps`` on the
+  rebuild of releases 1.0 and 1.1 (run lagoon_ddc-12), in the same folder
+  at later commits. Two of its check steps, the scan simulation and the
+  clock-rule spacing count, were run again by hand after a fix.
