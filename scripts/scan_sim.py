@@ -266,14 +266,15 @@ def trace_chains(module, count, boxes, modules):
                 chains.append(f"scan_in[{chain}] ends on an open output after {flops} flops")
                 break
     scan_flops = sum(1 for cell, name, pins in module.instances if cell.startswith("SDF"))
-    return chains, len(visited), scan_flops
+    return chains, visited, scan_flops
 
 
 SPARE_PREFIX = ""
 
 
 def level_chains(level, netlist_module, modules, boxes):
-    chains, on_chains, scan_flops = trace_chains(netlist_module, CHAINS[level], boxes, modules)
+    chains, visited, scan_flops = trace_chains(netlist_module, CHAINS[level], boxes, modules)
+    on_chains = len(visited)
     for chain, result in enumerate(chains):
         if isinstance(result, str):
             fail(level, result)
@@ -285,12 +286,16 @@ def level_chains(level, netlist_module, modules, boxes):
             wanted = [f"u_tile_{chain // 2}/scan_in[{chain % 2}]"] if chain < 16 else []
             if result[4] != wanted:
                 fail(level, f"chain {chain} passes {', '.join(result[4]) or 'no tile'}, not {', '.join(wanted) or 'no tile'}")
-    spares = sum(1 for cell, name, pins in netlist_module.instances
-                 if cell.startswith("SDF") and SPARE_PREFIX and name.startswith(SPARE_PREFIX))
+    # A spare flop that an ECO has put to use is on a chain like any other
+    spare_flops = {index for index, (cell, name, pins) in enumerate(netlist_module.instances)
+                   if cell.startswith("SDF") and SPARE_PREFIX and name.startswith(SPARE_PREFIX)}
+    spares = len(spare_flops - visited)
     if on_chains != scan_flops - spares:
         fail(level, f"{scan_flops - spares - on_chains} of {scan_flops - spares} scan flops are on no chain")
     if spares:
         print(f"scan-sim {level}: {spares} spare flops ({SPARE_PREFIX}*) left out of scan, their inputs tied")
+    for index in sorted(spare_flops & visited):
+        print(f"scan-sim {level}: spare flop {netlist_module.instances[index][1]} is on a chain")
     return chains
 
 
@@ -454,6 +459,9 @@ def main():
     parser.add_argument("--work", help="scratch folder, build/checks/scan_sim/LEVEL by default")
     parser.add_argument("--simulator", choices=("verilator", "icarus"), default="verilator")
     parser.add_argument("--spare-prefix", default="", help="name prefix of spare flops, which stay out of scan")
+    parser.add_argument("--reference", help="chains.txt of an earlier run, against which chain lengths are compared")
+    parser.add_argument("--added", type=int, default=0,
+                        help="flops that the chains must hold beyond the reference's, each chain equal or longer")
     arguments = parser.parse_args()
     level = arguments.level
     global SPARE_PREFIX
@@ -490,6 +498,24 @@ def main():
         boxes["ddc_tile"] = {f"scan_in[{part}]": (tile[part][1], tile[part][2], f"scan_out[{part}]")
                              for part in range(2)}
     chains = level_chains(level, modules[level], modules, boxes)
+
+    # Chain lengths, and their change against an earlier run
+    lines = [f"{chain} {flops} {inversions}" for chain, (end, flops, inversions, inside, through) in enumerate(chains)]
+    (work / "chains.txt").write_text("\n".join(lines) + "\n")
+    if arguments.reference:
+        reference = {}
+        for line in Path(arguments.reference).read_text().split("\n"):
+            if line.strip():
+                chain, flops, inversions = (int(word) for word in line.split())
+                reference[chain] = flops
+        if sorted(reference) != list(range(len(chains))):
+            fail(level, f"{arguments.reference} lists chains {sorted(reference)}, not 0 to {len(chains) - 1}")
+        changes = {chain: chains[chain][1] - reference[chain] for chain in reference if chains[chain][1] != reference[chain]}
+        for chain, change in sorted(changes.items()):
+            print(f"scan-sim {level}: chain {chain} holds {chains[chain][1]} flops, {change:+d} against the reference")
+        if sum(changes.values()) != arguments.added or any(change < 0 for change in changes.values()):
+            fail(level, f"the chains hold {sum(changes.values()):+d} flops against the reference, "
+                        f"expected {arguments.added:+d} with no chain shorter")
 
     # Simulation
     longest = max(chain[1] for chain in chains)

@@ -39,3 +39,20 @@ foreach name $nets {
     puts [format "%-28s %5d  %-6s %9.1f %9.1f %9.1f" $name [llength $values] $edge $first $last [expr {$last - $first}]]
   }
 }
+
+# Named sinks, and the leaf nets' loads
+if {[info exists ::env(ECO_LEAF_SINKS)]} {
+  foreach name $::env(ECO_LEAF_SINKS) {
+    set pin [get_pins -quiet $name]
+    set late [expr {$pin eq "" ? "" : [get_property $pin arrival_max_rise]}]
+    if {![string is double -strict $late] || abs($late) > 1e6} {
+      puts [format "%-28s no clock arrival" $name]
+      continue
+    }
+    puts [format "%-28s late %9.1f  early %9.1f" $name $late [get_property $pin arrival_min_rise]]
+  }
+  foreach name $nets {
+    report_net -digits 2 $name
+  }
+}
+

@@ -5,6 +5,8 @@
 # Environment: PROBE_ODB, the ECO's database, and PROBE_REFERENCE_ODB, its
 # start. Lists the start's signal nets whose wire shapes differ, with the
 # clock and rule nets among them, and the layers on which they differ.
+# PROBE_TOUCHED, if set, names a file of the nets that the ECO routes on
+# purpose: the others are then counted apart.
 
 import os
 import sys
@@ -43,5 +45,16 @@ new = sum(1 for net in eco.getNets() if start.findNet(net.getName()) is None)
 print(f"rerouted-nets: {len(changed)} nets of the start rerouted, {new} new nets")
 print(f"rerouted-nets: clock or rule nets among them: {', '.join(clocks) or 'none'}")
 print(f"rerouted-nets: layers and vias that differ: {', '.join(sorted(layers)) or 'none'}")
+touched = None
+if os.environ.get("PROBE_TOUCHED"):
+    with open(os.environ["PROBE_TOUCHED"]) as stream:
+        touched = {line.strip() for line in stream if line.strip()}
+    if not touched:
+        sys.exit("rerouted-nets: FAIL, the list of the ECO's nets is empty")
+    others = [net for net in changed if net.getName() not in touched]
+    other_clocks = [net.getName() for net in others if net.getSigType() == "CLOCK" or net.getNonDefaultRule() is not None]
+    print(f"rerouted-nets: {len(changed) - len(others)} of them are the ECO's own, {len(others)} others")
+    print(f"rerouted-nets: clock or rule nets among the others: {', '.join(other_clocks) or 'none'}")
 for net in changed:
-    print(f"  {net.getName()}")
+    mark = "" if touched is None else ("  (ECO)" if net.getName() in touched else "  (other)")
+    print(f"  {net.getName()}{mark}")
