@@ -319,3 +319,45 @@ the ECO leaves open.
      - low
      - Reach is measured to each group's bounding box on the placed layout, not assumed from the grid.
      - ``make spares-reports``; the self-test sees the report fail with one group taken out
+
+8 Release 1.3 review
+====================
+
+The ``REC_STALL`` change was worked through against release 1.2's routed
+top in the trial of run lagoon_ddc-13 before its clean run. Each row gives
+a hazard of the metal-only ECO and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - M1
+     - The new flop adds a sink to a leaf net of the compute clock tree, and that net is routed again, so the arrival at its other 24 sinks can move and the leaf's skew grow.
+     - medium
+     - The flop takes ``clock_trim_238_net``, 1.9 um away, which clocks the record, record-drop and pixel-drop counters without a gate, as the RTL clocks the flag. The leaf has no non-default rule, and no other clock net is routed.
+     - ``make rec-stall-leaf-report`` (arrivals and skew at SS and FF, before and after), sign-off's timing and clock checks, ``make rec-stall-clock-report``
+   * - M2
+     - The flop joins scan chain 11 between ``record_drop_count[98]`` and ``[97]``, which changes the chain's length and order, and a shift path through a new flop can miss hold.
+     - medium
+     - Both neighbours sit on the same leaf net as the new flop, so the shift paths see no skew between them. ``SE`` joins the next flop's scan-enable net.
+     - ``make rec-stall-scan-sim``: chain 11 one flop longer than in release 1.2, every chain shifting; sign-off's hold in shift mode
+   * - M3
+     - The read data's bit 2 passes two more gates (an inverter and an OAI21 of the spare group, of weak xp5 drive) before ``response_read_data[2]``, and the decode reads nets of release 1.2 that were found by simulation, not by name.
+     - medium
+     - The decode uses release 1.2's own nets for ``access_address[9:2] == 0`` and ``access_address[1:0] == 2`` beside the group, and the script refuses a net whose driver differs. The function is proved against the patched RTL's synthesis.
+     - Sign-off's ``equiv`` and ``rtl`` on the ECO'd top; setup at SS on the read path
+   * - M4
+     - The spare flop has no reset pin, so the flag must be cleared through its data input, and it holds an unknown value until the first clock edge in reset.
+     - low
+     - The clear term is release 1.2's ``reset_n && !start`` net, the same synchronous clear as the counters, which the RTL gives the flag too. The flag is defined from the first edge in reset on, like every counter.
+     - Bench ``reset_compute`` (flag 0 after ``rst_n``); ``equiv`` proves the next state
+   * - M5
+     - The router could move wires of nets that the ECO does not touch, or route a clock net with its rule set aside.
+     - medium
+     - Only the nets whose pins changed lose their wires. The rules of untouched nets are set aside while the router runs (E6), which keeps its repair off them.
+     - ``make rec-stall-rerouted``: only the ECO's own nets moved; ``make rec-stall-ndr-spacing``

@@ -148,6 +148,57 @@ enters the FIFO at its nominal edge, and not after a flush record. The
 order of a clear by ``RUN`` and an update is not checked, because the
 clear's edge is not seen at the ports.
 
+2.2 Release 1.3
+---------------
+
+Release 1.3's testbench patch (``eco/rec_stall/bench.patch``) checks
+``STATUS.REC_STALL`` in every run. A case whose ``REC_HIGH`` stays below
+256 never filled the SRAM, so the FIFO refused no record and every
+``STATUS`` read must show the flag clear. This covers every case with
+``rec_ready`` always high. Once read as 1 the flag must stay 1 until the
+next start, a start must clear it, and a held sink that receives more than
+265 records must leave it set.
+
+``extreme`` gains two passes with the sink held. Its 266th record is the
+first to reach a full FIFO, at edge 923 of the stream, and every read is
+timed with the crossing constants of section 2.1. A read taken at that
+edge must return 0 and a read taken one edge later must return 1, and the
+stream is delayed by up to five edges so that one read falls on each.
+``reset_compute`` and ``reset_fabric`` set the flag with a held storm and
+reset in mid-stream. The flag reads 0 after ``rst_n`` and 1 after
+``hresetn``, and a read in the first cycle after each reset is checked.
+
+A clear by ``RUN`` and a set at one edge is placed in six trials added to
+``backpressure``. Each trial leaves one record waiting at a full FIFO and
+raises ``rec_ready`` 0 to 5 edges before the start. The start edge is found
+from ``PIX_DROP`` over pixels dropped around it and agrees with
+``REC_COUNT`` and the crossing constants. ``REC_HIGH`` shows that the FIFO
+takes the waiting record two edges after the first transfer, so the last
+refusal falls one edge after the start in one trial, at it in one and
+before it in four, and the flag must read 1, 0 and 0 respectively. Both
+conclusions rest on counting a pixel or transfer sampled at the start edge
+as since the start. Whether the held storm in ``backpressure`` was refused
+a record is not seen at the ports, so only the flag's stickiness and
+clear are checked there. The twelve runs take 428 us of simulation
+together, against 321 us in release 1.1.
+
+The three hand mutants below are made by ``make rec-stall-mutants``, which
+fails unless the unmutated copy passes every run and each mutant fails one
+at least. Each is caught.
+
+==========================  ==================================================
+Mutant                      Runs that fail
+==========================  ==================================================
+set term removed            ``backpressure``, ``extreme``, ``reset_compute``,
+                            ``reset_fabric``
+clear by ``RUN`` removed    ``backpressure``, ``extreme``
+set wins over the clear     ``backpressure``, at the trial whose last refusal
+                            falls on the start edge
+==========================  ==================================================
+
+Gate-level simulation, coverage and the sign-off command's random mutants
+were not run on the patched copy.
+
 3 Project scripts
 =================
 
