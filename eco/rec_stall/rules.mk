@@ -9,7 +9,7 @@ STALL_SOURCE    = $(STALL_WORK)/src
 STALL_SYNTH     = $(STALL_WORK)/synth/results/asap7/lagoon_ddc/base/1_2_yosys.v
 STALL_STAMPS    = $(STALL_WORK)/stamps
 
-.PHONY: rec-stall-source rec-stall-synth
+.PHONY: rec-stall-source rec-stall-synth rec-stall-nets
 
 # ---------------------------------------------------------------------------
 # Patched copy of the sources
@@ -49,6 +49,20 @@ $(STALL_STAMPS)/synth: FORCE $(ECO_DIR)/rtl.patch $(STALL_DIR)/rtl.patch $(sort 
                        flow/ddc_tile/clock_gate_icg.sv flow/lagoon_ddc/config.mk flow/lagoon_ddc/synth_keep.tcl \
                        constraints/lagoon_ddc.sdc
 	$(stamp) '=$(TOP_DONT_USE)'
+
+# ---------------------------------------------------------------------------
+# Nets of release 1.2 for the new logic
+# ---------------------------------------------------------------------------
+# The synthesis difference against release 1.2's routed netlist gives the
+# nets onto which the new register's next state maps, and a simulation of
+# that netlist the address decodes. eco.tcl names the nets it takes.
+rec-stall-nets: $(STALL_SYNTH)
+	@mkdir -p $(STALL_WORK)/nets
+	$(PYTHON) scripts/eco_diff.py --old $(SPARE_TOP_RESULTS)/6_final.v --new $(STALL_SYNTH) \
+	  --focus $(STALL_DIR)/focus.json --prefix eco_rec_stall_ --out $(STALL_WORK)/nets/patch.json \
+	  --summary $(STALL_WORK)/nets/patch.txt --work $(STALL_WORK)/nets/diff
+	$(PYTHON) $(STALL_DIR)/find_nets.py --old $(SPARE_TOP_RESULTS)/6_final.v --patch $(STALL_WORK)/nets/patch.json \
+	  --work $(STALL_WORK)/nets/find
 
 # ---------------------------------------------------------------------------
 # Metal-only ECO on release 1.2's routed top
