@@ -480,7 +480,40 @@ off with ``[frozen]`` keeping ``base_layers``, which proves that only metal
 and via layers changed. A flop used for a new register must also be
 joined to a scan chain, or be listed as outside scan with its reason.
 
-12 Not checked
+12 Release 1.3 metal-only change
+================================
+
+Release 1.3 adds ``STATUS.REC_STALL`` (interface description, section 4.2)
+to the top as a metal-only ECO on release 1.2's routed top, with release
+1.2's tile views and GDS. Eight spare cells of group g40, beside the
+register file's counters, are rewired: the flop holds the flag, and an
+AOI21 with two inverters gives its next state, a NOR2, a NAND2, an
+inverter and an OAI21 the read data's bit 2. No cell is added, removed,
+moved or resized, and sign-off's ``frozen`` check keeps ``base_layers``,
+so a mask set of release 1.2 needs new metal and via masks up to M7 only.
+Integration sees the changes below.
+
+=================================  ==========================================================
+Item                               Change from release 1.2
+=================================  ==========================================================
+Ports, pins, outline, tile         none (``frozen`` keeps them; the tile is not touched)
+Function                           ``STATUS`` bit 2, ``REC_STALL``
+Scan chain 11                      one flop longer: ``spare_g40_flop_0`` between
+                                   ``record_drop_count[98]`` and ``[97]``
+Clock tree                         the flop is a new sink of leaf net
+                                   ``clock_trim_238_net``
+Top views                          remade by ``make rec-stall-handoff`` into
+                                   ``build/handoff_rec_stall``
+Spare-cell lists                   the top's list marks the eight used cells ``used`` in its
+                                   ``use`` column; the tile's is release 1.2's
+=================================  ==========================================================
+
+The used spares keep their dont-touch marks, which eco.tcl lifts only for
+its edits. The nets that the new logic reads were taken from release
+1.2's netlist by ``make rec-stall-nets`` and are checked by their drivers
+before any edit.
+
+13 Not checked
 ==============
 
 Both levels are signed off, and release 1.0 is made, on the clean build

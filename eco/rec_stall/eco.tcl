@@ -14,16 +14,19 @@ set_thread_count $::env(NUM_CORES)
 # ---------------------------------------------------------------------------
 # Each was found by simulating release 1.2's netlist against the patched
 # RTL's synthesis (make rec-stall-nets) and is checked here by its driver.
-# The set and clear come from copies buffered near the register file.
+# The set and clear come from copies buffered near the register file, and
+# the REC_HIGH term from the gate that merges it into the read data's bit 2.
 set sources {
-  set       net5960              place5961                                  Y
-  clear_n   net5899              place5900                                  Y
-  old_data  eco_rec_high_net_38  eco_rec_high_cell_20                       Y
-  valid_n   _00092_              {u_reg_bridge.access_valid$_SDFFE_PN0P_}   QN
-  low_n     _11173_              _23811_                                    Y
-  high_zero _10860_              _23322_                                    Y
-  clock     clock_trim_238_net   clock_trim_238                             Y
-  scan_link _00511_              {u_reg_file.record_drop_count\[98\]$_SDFF_PP0_} QN
+  set        net5960                          place5961                                    Y
+  clear      eco_rec_high_input_net_5411618   eco_rec_high_input_5411619                   Y
+  valid_n    _00092_                          {u_reg_bridge.access_valid$_SDFFE_PN0P_}     QN
+  low_n      _11173_                          _23811_                                      Y
+  high_n     _11743_                          _24410_                                      Y
+  record_bit eco_rec_high_net_25              eco_rec_high_cell_7                          Y
+  select_a   eco_rec_high_net_32              eco_rec_high_cell_14                         Y
+  select_b   eco_rec_high_net_34              eco_rec_high_cell_16                         Y
+  clock      clock_trim_238_net               clock_trim_238                               Y
+  scan_link  _00511_                          {u_reg_file.record_drop_count\[98\]$_SDFF_PP0_} QN
 }
 foreach {role name driver pin} $sources {
   set net [$block findNet $name]
@@ -58,28 +61,35 @@ dict set net_of scan_en [[$next_flop findITerm SE] getNet]
 # Spare cells and their roles
 # ---------------------------------------------------------------------------
 # Group g40 lies beside the register file's counters. Its flop holds the
-# flag, and the other cells give the next state and the read data's bit 2:
-#   next      = !((stall_n & set_n) | clear)   = (stall | set) & clear_n
-#   read_data = !((select_n | stall_n) & old_n) = old | (select & stall)
-#   select    = valid & address[9:2] == 0 & address[1:0] == 2
+# flag and its AOI21 gives the next state. The read data's bit 2 is
+# release 1.1's AO31 (REC_HIGH term | old data), whose late old-data input
+# is left as it is: the REC_HIGH term and the new term are merged ahead of
+# it by the AOI22, and the AO31's other two inputs are tied high.
+#   next   = !((stall_n & set_n) | clear)             = (stall | set) & !clear
+#   term   = (record_bit & select_a & select_b) | (valid & address == 2 & stall)
+#   bit 2  = term | old data
 # The flop has no reset pin, so the compute reset reaches it through the
-# clear term (clear_n is low during reset and at start).
-set new_nets {stall_n set_n clear next low select_n old_n read_data}
+# clear term (clear is high during reset and at start).
+set new_nets {stall_n set_n next low stalled_high select_n select term_n term high}
 set roles {
   spare_g40_flop_0   {D next CLK clock SE scan_en SI scan_link QN stall_n}
   spare_g40_inv_0    {A set Y set_n}
-  spare_g40_inv_1    {A clear_n Y clear}
   spare_g40_aoi21_0  {A1 stall_n A2 set_n B clear Y next}
   spare_g40_nor2_0   {A low_n B valid_n Y low}
-  spare_g40_nand2_0  {A low B high_zero Y select_n}
-  spare_g40_inv_2    {A old_data Y old_n}
-  spare_g40_oai21_0  {A1 select_n A2 stall_n B old_n Y read_data}
+  spare_g40_nor2_1   {A high_n B stall_n Y stalled_high}
+  spare_g40_nand2_0  {A select_a B select_b Y select_n}
+  spare_g40_inv_1    {A select_n Y select}
+  spare_g40_aoi22_0  {A1 record_bit A2 select B1 low B2 stalled_high Y term_n}
+  spare_g40_inv_2    {A term_n Y term}
+  spare_g40_tiehi_0  {H high}
 }
 
-# Loads moved to new nets: the read data register's D, and the next flop
+# Loads moved to new nets: the AO31's three AND inputs, and the next flop
 # of the scan link, which then shifts from the new flop
 set moved_loads {
-  {u_reg_bridge.response_read_data\[2\]$_DFFE_PP_}   D   read_data
+  eco_rec_high_cell_20                             A1  term
+  eco_rec_high_cell_20                             A2  high
+  eco_rec_high_cell_20                             A3  high
   {u_reg_file.record_drop_count\[97\]$_SDFF_PP0_}    SI  stall_n
 }
 

@@ -86,6 +86,8 @@ def main():
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
     view.set_config("cell-box-visible", "false")
+    view.min_hier_levels = 0
+    view.max_hier_levels = 1
     view.clear_layers()
     for number, name, colour, dither, width in [*[(n, m, c, 0, 1) for n, m, c in DRAWN],
                                                 (USED, "used spares", "#1155cc", 1, 2),
