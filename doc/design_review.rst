@@ -347,14 +347,14 @@ a hazard of the metal-only ECO and the test or run that covers it.
      - Both neighbours sit on the same leaf net as the new flop, so the shift paths see no skew between them. ``SE`` joins the next flop's scan-enable net.
      - ``make rec-stall-scan-sim``: chain 11 one flop longer than in release 1.2, every chain shifting; sign-off's hold in shift mode
    * - M3
-     - The read data's bit 2 passes two more gates (an inverter and an OAI21 of the spare group, of weak xp5 drive) before ``response_read_data[2]``, and the decode reads nets of release 1.2 that were found by simulation, not by name.
-     - medium
-     - The decode uses release 1.2's own nets for ``access_address[9:2] == 0`` and ``access_address[1:0] == 2`` beside the group, and the script refuses a net whose driver differs. The function is proved against the patched RTL's synthesis.
-     - Sign-off's ``equiv`` and ``rtl`` on the ECO'd top; setup at SS on the read path
+     - The read data's bit 2 ends in release 1.1's AO31, whose old-data input is the top's most critical path (+2.4 ps in release 1.2). The first trial put an inverter and an OAI21 of the group (xp5 drive) after the AO31 and missed setup there by 31.8 ps. The decode reads nets of release 1.2 that were found by simulation, not by name.
+     - high
+     - The new term is merged ahead of the AO31 instead: the group's AOI22 and an inverter give (REC_HIGH term | new term) on the AO31's first AND input, and its other two are tied high by the group's TIEHI, so the old-data path keeps its gates and wires. The script refuses a source net whose driver differs, and the function is proved against the patched RTL's synthesis.
+     - Sign-off's ``slack``, ``equiv`` and ``rtl`` on the ECO'd top; ``make rec-stall-nets``
    * - M4
      - The spare flop has no reset pin, so the flag must be cleared through its data input, and it holds an unknown value until the first clock edge in reset.
      - low
-     - The clear term is release 1.2's ``reset_n && !start`` net, the same synchronous clear as the counters, which the RTL gives the flag too. The flag is defined from the first edge in reset on, like every counter.
+     - The clear term is release 1.2's net for ``!reset_n || start`` (a buffered copy beside the register file), the same synchronous clear as the counters', which the RTL gives the flag too. The flag is defined from the first edge in reset on, like every counter.
      - Bench ``reset_compute`` (flag 0 after ``rst_n``); ``equiv`` proves the next state
    * - M5
      - The router could move wires of nets that the ECO does not touch, or route a clock net with its rule set aside.

@@ -184,6 +184,24 @@ rec-stall-handoff:
 	cp $(STALL_WORK)/ddc_tile_spares.csv $(STALL_HANDOFF)/ddc_tile/ddc_tile_spares.csv
 	cp $(STALL_WORK)/lagoon_ddc_spares.csv $(STALL_HANDOFF)/lagoon_ddc/lagoon_ddc_spares.csv
 
+# Own targets of the ECO: setup and hold no lower than release 1.2's, read
+# from both sign-off runs' reports; the comparison must fail on a report
+# whose setup fell (the first trial's 31.8 ps miss)
+STALL_START_REPORT = $(BUILD)/signoff/lagoon_ddc_spares/report.json
+STALL_REPORT       = $(BUILD)/signoff/lagoon_ddc_rec_stall/report.json
+
+.PHONY: rec-stall-targets rec-stall-targets-selftest
+rec-stall-targets:
+	$(PYTHON) scripts/compare_figures.py --start $(STALL_START_REPORT) --eco $(STALL_REPORT)
+
+rec-stall-targets-selftest:
+	@mkdir -p $(STALL_CHECKS)
+	@if $(PYTHON) scripts/compare_figures.py --start $(STALL_START_REPORT) \
+	    --eco tests/cases/figures_bad/report.json > $(STALL_CHECKS)/figures_bad.log 2>&1; then \
+	  echo "rec-stall-targets-selftest: a report with a setup miss passed"; exit 1; fi
+	@grep "^compare-figures: FAIL, setup_slack_ns fell" $(STALL_CHECKS)/figures_bad.log
+	@echo "rec-stall-targets-selftest: pass, the comparison fails on a fallen setup slack"
+
 # ---------------------------------------------------------------------------
 # Release 1.2 from empty, then the ECO and its checks
 # ---------------------------------------------------------------------------
@@ -192,7 +210,8 @@ stall_step      = scripts/step.sh $(STALL_STEPS) $(1) $(MAKE) --no-print-directo
 
 .PHONY: signoff-rec-stall signoff-rec-stall-steps rec-stall-steps step-rec-stall-synth step-rec-stall-eco \
         step-rec-stall-signoff step-rec-stall-scan step-rec-stall-levels step-rec-stall-leaves step-rec-stall-clock \
-        step-rec-stall-flat step-rec-stall-ndr step-rec-stall-rerouted step-rec-stall-reports step-rec-stall-handoff
+        step-rec-stall-flat step-rec-stall-ndr step-rec-stall-rerouted step-rec-stall-reports step-rec-stall-handoff \
+        step-rec-stall-targets
 
 signoff-rec-stall:
 	$(MAKE) --no-print-directory signoff-spares
@@ -208,7 +227,8 @@ signoff-rec-stall-steps:
 	exit $$status
 
 rec-stall-steps: step-rec-stall-scan step-rec-stall-levels step-rec-stall-leaves step-rec-stall-clock \
-                 step-rec-stall-flat step-rec-stall-ndr step-rec-stall-rerouted step-rec-stall-handoff
+                 step-rec-stall-flat step-rec-stall-ndr step-rec-stall-rerouted step-rec-stall-targets \
+                 step-rec-stall-handoff
 
 step-rec-stall-synth:
 	$(call stall_step,rec-stall-synth,$(STALL_SYNTH) TOP_CORES=2)
@@ -234,6 +254,8 @@ step-rec-stall-reports: step-rec-stall-eco
 	$(call stall_step,rec-stall-reports,rec-stall-reports)
 step-rec-stall-handoff: step-rec-stall-signoff step-rec-stall-reports
 	$(call stall_step,rec-stall-handoff,rec-stall-handoff)
+step-rec-stall-targets: step-rec-stall-signoff
+	$(call stall_step,rec-stall-targets,rec-stall-targets rec-stall-targets-selftest)
 
 # ---------------------------------------------------------------------------
 # Hand mutants of the flag against the bench
