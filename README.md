@@ -122,7 +122,7 @@ picture only) and Python 3 with pytest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case freshness, function sign-off of both levels (lock, design, bench, coverage, mutants) and of the REC_HIGH ECO's patched copy (lock, design, bench, with the patched model's tests), the tile's flow through global placement with its checks, and `signoff run --early` on both levels |
+| `make ci` | the test command: model tests, case freshness, function sign-off of both levels (lock, design, bench, coverage, mutants) and of the REC_HIGH and REC_STALL ECOs' patched copies (lock, design, bench, with the patched model's tests), the REC_STALL hand mutants, the tile's flow through global placement with its checks, and `signoff run --early` on both levels |
 | `make signoff` | both levels from a clean checkout to GDS (the tile and the top each through its ECO), then their sign-off runs with `--record`, the project's checks and the hand-off views; 1 h 55 min on the serial path on 15 cores (run lagoon_ddc-10), with each step's time and peak memory in `build/steps/steps.txt` |
 | `make checks`, `make checks-selftest` | the project's own scripts (scan shift simulation, four-state reset simulation, flat timing, level targets), and each on its bad input |
 | `make top-tile-pin-paths` | the worst path into the tiles' scan inputs and every pin over its slew limit on a top stage, by default global routing run again (`TOP_PROBE_RESISTANCE_AWARE=1` as the flow routes); a probe, a few ps off the flow's own routes |
@@ -133,6 +133,8 @@ picture only) and Python 3 with pytest.
 | `make rec-high-source`, `make rec-high-synth`, `make rec-high-diff`, `make rec-high-eco` | the ECO's patched sources, their synthesis, the synthesis difference (`scripts/eco_diff.py`) and the ECO on the routed top; `make rec-high-diff-selftest` shows the difference tool failing on its bad inputs |
 | `make signoff-spares` | `make signoff-rec-high`, then release 1.2's spare ECOs on the tile and the top, their sign-off (`--record`), scan shift simulation, level targets, clock report, spare reports with the spare-cell lists, the clock-rule spacing count, flat timing and the hand-off views into `build/handoff_spares/`; `make signoff-spares-steps` runs the spares' part alone on a build folder that holds releases 1.0 and 1.1 |
 | `make spares-reports`, `make spares-report-selftest`, `make spares-rerouted`, `make spares-png` | the spares' count, kinds, reach and TT leakage on each level, the report failing on a layout with one group taken out and one with an input untied, the nets the router moved, and the pictures of both levels with the groups marked |
+| `make signoff-rec-stall` | `make signoff-spares`, then release 1.3's REC_STALL metal-only ECO on release 1.2's top with its sign-off (`--record`), the own targets against release 1.2, scan shift simulation with chain lengths compared, level targets, clock and leaf reports, the clock-rule spacing count, the rerouted-nets count, spare reports with the used spares marked, flat timing and the hand-off views into `build/handoff_rec_stall/`; `make signoff-rec-stall-steps` runs the ECO's part alone on a build folder that holds release 1.2 |
+| `make rec-stall-source`, `make rec-stall-synth`, `make rec-stall-nets`, `make rec-stall-eco`, `make rec-stall-mutants`, `make rec-stall-png` | the ECO's patched sources, their synthesis (for `equiv`), the release 1.2 nets that the new logic reads, the ECO on the routed top, the three hand mutants against the bench, and the picture of the ECO's region |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make tile-place`, `make tile-eco`, `make top-place`, `make top-cts`, `make top-route`, `make top-final`, `make top-eco` | a level through a stage, a database per stage in `build/` |
 | `make top-clock-report`, `make top-layout-png` | the top's clock report (skew, insertion, port registers, tiles and SRAMs against the mean arrival) and its picture, on a chosen stage and variant |
