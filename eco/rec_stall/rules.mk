@@ -202,6 +202,19 @@ rec-stall-targets-selftest:
 	@grep "^compare-figures: FAIL, setup_slack_ns fell" $(STALL_CHECKS)/figures_bad.log
 	@echo "rec-stall-targets-selftest: pass, the comparison fails on a fallen setup slack"
 
+# The register that the port budgets count from, in release 1.2's and the
+# ECO's sign-off runs at SS: the SDC takes the register nearest the mean
+# clock arrival, so a new sink can move the ports' input arrival
+STALL_REFERENCE_PINS = {u_reg_file.record_drop_count[129]$$_SDFF_PP0_/CLK} {u_coef_ctrl.capture[18]$$_DFF_P_/CLK}
+.PHONY: rec-stall-port-reference
+rec-stall-port-reference:
+	@mkdir -p $(STALL_CHECKS)
+	@for run in lagoon_ddc_spares lagoon_ddc_rec_stall; do \
+	  PROBE_STA=$(BUILD)/signoff/$$run/timing/func/SS/sta.tcl PROBE_PINS='$(STALL_REFERENCE_PINS)' \
+	    openroad -no_splash -no_init -threads 1 -exit scripts/probes/port_reference.tcl \
+	    > $(STALL_CHECKS)/port_reference_$$run.log 2>&1; \
+	  echo "== $$run"; grep "^port-reference" $(STALL_CHECKS)/port_reference_$$run.log || exit 1; done
+
 # ---------------------------------------------------------------------------
 # Release 1.2 from empty, then the ECO and its checks
 # ---------------------------------------------------------------------------
@@ -255,7 +268,7 @@ step-rec-stall-reports: step-rec-stall-eco
 step-rec-stall-handoff: step-rec-stall-signoff step-rec-stall-reports
 	$(call stall_step,rec-stall-handoff,rec-stall-handoff)
 step-rec-stall-targets: step-rec-stall-signoff
-	$(call stall_step,rec-stall-targets,rec-stall-targets rec-stall-targets-selftest)
+	$(call stall_step,rec-stall-targets,rec-stall-targets-selftest rec-stall-port-reference rec-stall-targets)
 
 # ---------------------------------------------------------------------------
 # Hand mutants of the flag against the bench
