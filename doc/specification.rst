@@ -57,6 +57,21 @@ Unit                       Change (release 1.1)                                 
 ``ahb_slave``              0x044 is decoded as mapped and answers OKAY.
 =========================  ===================================================  ==========================================
 
+Release 1.3 changes the function as a metal-only ECO on release 1.2's
+routed top, made from spare cells (section 14). Its RTL and testbench
+changes are patches applied after release 1.1's, listed below.
+
+=========================  ===================================================  ==========================================
+Unit                       Change (release 1.3)                                 Reason
+=========================  ===================================================  ==========================================
+``lagoon_ddc``             ``record_stalled`` = ``merged_valid &&               tells records dropped in the merge tree
+                           !merged_ready``, to the register file.               after the record sink held the FIFO back
+                                                                                from drops of two tiles' records meeting
+``reg_file``               ``STATUS.REC_STALL`` (bit 2), set by
+                           ``record_stalled``, cleared at start with the
+                           counters (section 7.2).
+=========================  ===================================================  ==========================================
+
 The ports, registers and the outcome of requests that meet on one resource
 are given in the Lagoon-DDC interface description. Numbers in
 this document are normative unless marked as estimates.
@@ -364,6 +379,11 @@ From release 1.1 the FIFO reports its occupancy. This counts the records
 in the queue, in the SRAM, in an SRAM read in flight and in the output
 register, at most 265 in all. Its largest value since the start is kept in
 ``REC_HIGH`` (Lagoon-DDC interface description, section 4.2).
+
+From release 1.3 a record that M3 offers and the FIFO does not take sets
+the sticky flag ``STATUS.REC_STALL``, which a start clears (Lagoon-DDC
+interface description, section 4.2). The FIFO refuses a record only while
+its SRAM is full.
 
 8 Pipeline and latency
 ======================
