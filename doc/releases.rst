@@ -383,8 +383,77 @@ folder linked to the run's:
 * In the tile, some spare groups spread over up to 30 um, where no free
   M2 track lay near their grid point. Reach is measured to each group's
   box and passes (worst 16.7 um in the tile, 18.9 um at the top).
-* A single ``make signoff-spares`` from an empty build folder was not run.
-  The release's databases come from ``make signoff-spares-steps`` on the
+* The release's databases come from ``make signoff-spares-steps`` on the
   rebuild of releases 1.0 and 1.1 (run lagoon_ddc-12), in the same folder
   at later commits. Two of its check steps, the scan simulation and the
-  clock-rule spacing count, were run again by hand after a fix.
+  clock-rule spacing count, were run again by hand after a fix. A single
+  ``make signoff-spares`` from an empty build folder ran later at commit
+  5517274 and gave every figure again (record of run lagoon_ddc-12,
+  section 7).
+
+4 Release 1.3
+=============
+
+Release 1.3 adds ``STATUS.REC_STALL`` (Lagoon-DDC interface description,
+section 4.2), a sticky flag of records that the merge tree offered and the
+record FIFO did not take. It is a metal-only ECO on release 1.2's routed
+top, made from release 1.2's spare cells: no cell is added, removed, moved
+or resized, and the tile is not touched.
+
+4.1 Commits and run
+-------------------
+
+The release's commits and run are listed below.
+
+================  ===========================================================
+Item              Value
+================  ===========================================================
+Release commit    @RELEASE@
+Landing commit    @LANDING@
+Run               lagoon_ddc-13 (record lagoon_ddc-13-rec-stall)
+Databases         ``make signoff-spares`` from an empty build folder at
+                  commit 5517274 (record of run lagoon_ddc-12, section 7),
+                  then ``make signoff-rec-stall-steps`` at commit 1bf38b0
+                  in the same folder
+Build             ``make signoff-rec-stall``
+================  ===========================================================
+
+4.2 Change
+----------
+
+The RTL and testbench changes are patches in ``eco/rec_stall`` applied
+after release 1.1's, and the patched RTL is resynthesized for sign-off's
+``equiv`` only. ``eco/rec_stall/eco.tcl`` rewires ten cells of spare group
+g40, beside the register file's counters, as listed below. The used
+spares are marked ``used`` in the top's spare-cell list.
+
+=====================  ===========  =========================================================
+Spare                  Kind         Role
+=====================  ===========  =========================================================
+``spare_g40_flop_0``   SDFHx1       the flag; clock leaf ``clock_trim_238_net``, scan chain
+                                    11 between ``record_drop_count[98]`` and ``[97]``
+``spare_g40_aoi21_0``  AOI21        next state, (stall | set) & !clear
+``spare_g40_inv_0``    inverter     set, inverted
+``spare_g40_nor2_0``   NOR2         access valid and address bits 1:0 = 2
+``spare_g40_nor2_1``   NOR2         address bits 9:2 = 0 and the flag
+``spare_g40_nand2_0``  NAND2        REC_HIGH's address decode, from release 1.1's AO31
+``spare_g40_inv_1``    inverter     the same, inverted
+``spare_g40_aoi22_0``  AOI22        REC_HIGH term or the new term
+``spare_g40_inv_2``    inverter     that term, into the AO31 of the read data's bit 2
+``spare_g40_tiehi_0``  TIEHI        the AO31's two other inputs
+=====================  ===========  =========================================================
+
+4.3 Sign-off
+------------
+
+The figures are given below beside release 1.2's, both from the clean
+build of run lagoon_ddc-13.
+
+@TABLE@
+
+@TEXT@
+
+4.4 Open items
+--------------
+
+@OPEN@

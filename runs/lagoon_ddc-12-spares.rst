@@ -223,9 +223,10 @@ rails and without M7, so that the groups show).
 6 Not run or open
 =================
 
-* A single ``make signoff-spares`` from an empty build folder was not run:
-  the steps above ran on the rebuild of run lagoon_ddc-11, at later
-  commits, in the same folder.
+* A single ``make signoff-spares`` from an empty build folder was not run
+  for the release: the steps above ran on the rebuild of run
+  lagoon_ddc-11, at later commits, in the same folder. It ran later, at
+  commit 5517274, and gave every figure again (section 7).
 * The router moved the wires of 50 nets in the tile and 60 at the top for
   the tie nets, one clock net on each level among them, so "only the tie
   nets are routed" is not met. The moved clock wires keep only the kit's
@@ -233,3 +234,83 @@ rails and without M7, so that the groups show).
 * In the tile some groups spread over up to 30 um, where no free track
   was found near the point; the reach rule is measured to the group's
   box and passes.
+
+7 Clean rebuild
+===============
+
+``make signoff-spares`` ran once from an empty build folder, in a fresh
+clone of commit 5517274 (release 1.2's landing commit) with ``build``
+linked to a new folder, from 02:23 to 06:21. Every thread count is the
+one the steps pin. The machine carried the development trials of run
+lagoon_ddc-13 beside it, on 4 to 6 threads, and from 06:13 that run's
+steps on this build. Each step's time and peak
+memory are listed below.
+
+.. code-block:: text
+
+   xprop-sim            02:23:34 02:23:39     0.1 min    0.2 GB  exit 0
+   top-synth            02:23:34 02:23:57     0.4 min    0.3 GB  exit 0
+   tile-flow            02:23:34 03:00:41    37.1 min   11.2 GB  exit 0
+   tile-scan-sim        03:00:41 03:01:09     0.5 min    0.4 GB  exit 0
+   tile-views           03:00:41 03:02:13     1.5 min    0.7 GB  exit 0
+   tile-signoff         03:00:41 03:12:29    11.8 min    4.6 GB  exit 0
+   top-flow             03:02:13 04:06:27    64.2 min   15.4 GB  exit 0
+   level-targets        04:06:27 04:06:30     0.1 min    0.4 GB  exit 0
+   clock-report         04:06:27 04:07:48     1.4 min    1.1 GB  exit 0
+   port-hold            04:06:27 04:07:54     1.4 min    1.0 GB  exit 0
+   top-scan-sim         04:06:27 04:11:09     4.7 min    2.1 GB  exit 0
+   top-signoff          04:06:30 04:25:10    18.7 min    7.4 GB  exit 0
+   handoff              04:25:10 04:28:33     3.4 min    1.0 GB  exit 0
+   flat-timing          04:25:10 04:32:52     7.7 min    2.5 GB  exit 0
+   rec-high-eco         04:32:52 04:51:29    18.6 min   15.2 GB  exit 0
+   rec-high-level-targets 04:51:29 04:51:34   0.1 min    0.4 GB  exit 0
+   rec-high-ndr-spacing 04:51:34 04:52:14     0.7 min    1.0 GB  exit 0
+   rec-high-clock-report 04:51:29 04:52:21    0.9 min    1.1 GB  exit 0
+   rec-high-leaf-report 04:51:29 04:52:50     1.4 min    1.0 GB  exit 0
+   rec-high-scan-sim    04:51:29 04:55:17     3.8 min    2.1 GB  exit 0
+   rec-high-signoff     04:52:14 05:12:44    20.5 min    8.3 GB  exit 0
+   rec-high-handoff     05:12:44 05:15:07     2.4 min    1.0 GB  exit 0
+   rec-high-flat-timing 05:12:44 05:20:49     8.1 min    2.5 GB  exit 0
+   spares-tile-eco      05:20:49 05:31:51    11.0 min    7.2 GB  exit 0
+   spares-tile-views    05:31:51 05:33:36     1.8 min    0.7 GB  exit 0
+   spares-tile-signoff  05:31:51 05:44:44    12.9 min    4.6 GB  exit 0
+   spares-top-eco       05:33:36 05:50:39    17.1 min   14.7 GB  exit 0
+   spares-level-targets 05:50:39 05:50:42     0.1 min    0.4 GB  exit 0
+   spares-reports       05:50:42 05:50:51     0.1 min    0.3 GB  exit 0
+   spares-clock-report  05:50:39 05:52:04     1.4 min    1.1 GB  exit 0
+   spares-ndr-spacing   05:50:51 05:52:14     1.4 min    1.1 GB  exit 0
+   spares-rerouted      05:52:04 05:52:41     0.6 min    0.3 GB  exit 0
+   spares-scan-sim      05:50:39 05:55:58     5.3 min    2.1 GB  exit 0
+   spares-top-signoff   05:50:39 06:12:40    22.0 min    8.1 GB  exit 0
+   spares-handoff       06:12:40 06:16:28     3.8 min    1.0 GB  exit 0
+   spares-flat-timing   06:12:40 06:21:01     8.3 min    2.5 GB  exit 0
+
+The serial path took 2 h 57 min to release 1.1 and 60 min more for the
+spares, with peak memory in use of 34.8, 22.2 and 27.5 GB in the three
+parts (release 1.0, release 1.1, the spares). Every figure of releases
+1.0, 1.1 and 1.2 came out
+again. The four ``--record`` runs left ``runs/signoff.csv`` unchanged,
+and the sign-off figures compared by hand with this record's section 3
+are equal:
+
+===================================  ==============  ==============
+Figure                               Tile            Top
+===================================  ==============  ==============
+Verdict                              SIGNOFF PASS    SIGNOFF PASS
+Setup, SS                            +27.7 ps        +2.4 ps
+Hold, FF                             +9.9 ps         +6.7 ps
+Frozen: cells added, nets rerouted   380, 190        1,425, 363
+Nets of the start moved (probe)      50              60
+New shapes closer than a clock rule  10              7
+Reach, worst                         16.69 um        18.93 um
+IR drop                              0.21%           1.55%
+Power, workload at TT                2.176 mW        90.87 mW
+===================================  ==============  ==============
+
+The scan shift simulation, level targets, clock report (51.1 ps of skew at
+SS), spare reports, hand-off views (15 of 15) and flat timing with the new
+tiles (+8.8 / +8.9 ps, every view within 5 ps) pass again. Release 1.0
+gave +1.5 / +6.7 ps at the top and release 1.1 +0.2 / +6.7 ps with 236
+cells added, 29 resized and 883 nets rerouted, as recorded. This build
+holds the start of release 1.3 (run lagoon_ddc-13).
+
