@@ -106,6 +106,9 @@ The trials ran on release 1.2's databases in a development build folder.
   found the ECO's stamp newer than its database and started a second ECO
   in the same folder. It was stopped, and the third trial finished on its
   own. The leaf report ran by hand for that trial.
+* The trials' sign-off runs read no tile power, because no tile run had
+  judged that folder's tile GDS (below), so their power figure lacked the
+  eight tiles' 17.4 mW.
 * In the development folder, the ECO's final stage remade release 1.2's
   tile spares, because release 1.2's review had changed
   ``eco/spares/wire_map.py`` after that folder's tile was built. The
@@ -118,3 +121,37 @@ The third trial, at commit c3dff7e, routed with 141 violations after the
 first pass and 0 after the third iteration, moved 14 nets of release 1.2
 (all the ECO's own) and passed every check but ``levels`` and ``record``.
 Setup at SS was +0.2 ps (section 3).
+
+On the clean build, the steps were first started from a second clone of
+commit 1bf38b0 whose ``build`` linked to the same folder. The ECO routed
+as in the trial, but its final stage then found the spare tile's stamp
+changed and began to remake the tile: the spare stages' stamps name the
+tile's start database by its absolute path, which differs between two
+clones. The make was stopped within a minute, after it had rewritten only
+the tile ECO's intermediate files (the wire and flop maps and the placed
+database, from the same inputs). No tile result was touched. The stamp
+was written again from the first clone's paths with its old date, that
+clone was brought to commit 1bf38b0, and ``make signoff-rec-stall-steps``
+ran there from 06:13. It kept the ECO's routed database (its inputs'
+content unchanged) and made its final stage, sign-off and checks.
+
+3 Results
+=========
+
+@RESULTS@
+
+4 Steps
+=======
+
+@STEPS@
+
+5 Release runs
+==============
+
+@RELEASE@
+
+6 Not run or open
+=================
+
+@OPEN@
+

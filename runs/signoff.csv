@@ -71,6 +71,25 @@ lagoon_ddc_rec_high,synth_cells,20136
 lagoon_ddc_rec_high,throughput_gpixel_s,8.99888
 lagoon_ddc_rec_high,timed_endpoints,26134
 lagoon_ddc_rec_high,wire_length_um,322933
+lagoon_ddc_rec_stall,bench_latency_cycles,14
+lagoon_ddc_rec_stall,bench_latency_spread_cycles,0
+lagoon_ddc_rec_stall,bench_pixels_per_cycle,8
+lagoon_ddc_rec_stall,bench_stream_end_ns,12296.2
+lagoon_ddc_rec_stall,bench_stream_start_ns,8179.24
+lagoon_ddc_rec_stall,cell_area_um2,4268.16
+lagoon_ddc_rec_stall,core_area_um2,73472.6
+lagoon_ddc_rec_stall,die_area_um2,73472.6
+lagoon_ddc_rec_stall,excepted_endpoints,332
+lagoon_ddc_rec_stall,exceptions,8
+lagoon_ddc_rec_stall,hold_slack_ns,0.006721
+lagoon_ddc_rec_stall,max_delays_ns,0.889
+lagoon_ddc_rec_stall,period_ns,0.889
+lagoon_ddc_rec_stall,power_mw,90.8621
+lagoon_ddc_rec_stall,setup_slack_ns,0.000228
+lagoon_ddc_rec_stall,synth_cells,20249
+lagoon_ddc_rec_stall,throughput_gpixel_s,8.99888
+lagoon_ddc_rec_stall,timed_endpoints,26138
+lagoon_ddc_rec_stall,wire_length_um,323608
 lagoon_ddc_spares,bench_latency_cycles,14
 lagoon_ddc_spares,bench_latency_spread_cycles,0
 lagoon_ddc_spares,bench_pixels_per_cycle,8
