@@ -449,11 +449,64 @@ Spare                  Kind         Role
 The figures are given below beside release 1.2's, both from the clean
 build of run lagoon_ddc-13.
 
-@TABLE@
+============================================  ====================  =============================
+Figure                                        Top, release 1.2      Top, release 1.3
+============================================  ====================  =============================
+Verdict                                       SIGNOFF PASS          SIGNOFF PASS (29 checks)
+Setup, SS                                     +2.4 ps               +0.2 ps
+Hold, FF                                      +6.7 ps               +6.7 ps
+IR drop                                       1.55%                 1.55%
+Power, workload at TT                         90.87 mW              90.86 mW
+Clock skew, SS                                51.1 ps               51.1 ps
+Frozen: cells added, removed, moved, resized  1,425, 0, 0, 0        1, 0, 0, 0 (the used TIEHI,
+                                                                    which had no connection)
+Frozen: nets rerouted                         363                   24
+Nets of the start moved by the router         60, one clock net     14, all the ECO's own
+New shapes closer than a clock rule           7                     3
+Flat timing with the tiles                    setup +8.8 ps,        setup +8.7 ps, hold +8.9 ps,
+                                              hold +8.9 ps          every view within 5 ps
+Scan chain 11                                 1,498 flops           1,499 flops
+============================================  ====================  =============================
 
-@TEXT@
+``frozen`` keeps ``base_layers`` and ``placement`` with no change, so the
+change lies in the metal and via layers up to M7 alone. The new flop
+adds 0.4 ps to the arrivals of its leaf net's 24 other sinks, whose skew
+stays 1.6 ps at SS and 1.3 ps at FF. The worst setup path is release
+1.2's (``scan_in[1]`` into ``u_tile_0``) with the same cells and wires.
+Its 2.2 ps went to the port's input arrival: the SDC counts the input
+budgets from the register that it takes for the mean clock arrival, and
+the new sink moved that choice to a register 2.18 ps later (record of run
+lagoon_ddc-13, section 3). The scan shift simulation (chain 11 one flop
+longer), level targets, clock report, spare reports with the used spares
+marked, and the hand-off views into ``build/handoff_rec_stall`` pass.
+
+``signoff run --release`` on the new configuration ran in a clone of
+commit @RELEASE@ beside the specification's locked limits, with its build
+folder linked to the run's:
+
+.. code-block:: text
+
+   @RELEASELINE@
 
 4.4 Open items
 --------------
 
-@OPEN@
+* Setup at SS is +0.2 ps, 2.2 ps below release 1.2's, so the own target
+  of the ECO (setup and hold no lower than the start's) is missed on
+  setup. Every cell and wire of the worst path is unchanged, and the
+  picoseconds went to the ports' input budgets, which count from one
+  register that the SDC picks for the mean clock arrival. Any added
+  register moves that choice, so a metal-only change can't hold it; a
+  reference fixed by name would, at the cost of a constraint change for
+  every configuration.
+* Three new wire shapes come closer to a clock wire than its non-default
+  rule's spacing (none closer than the kit's), because the rules of
+  untouched clock nets are set aside while the router runs (release 1.0's
+  open item on the tapered clock pins).
+* The spare stages' stamps name some inputs by absolute path, so a second
+  clone that shares a build folder remakes the spare tile (record of run
+  lagoon_ddc-13, section 2).
+* The clear-and-set case of the testbench rests on counting a pixel or a
+  transfer sampled at the start edge as since the start, and the
+  same-edge read check on the crossing's read edge of release 1.0
+  (Lagoon-DDC verification, section 2.2).

@@ -138,12 +138,124 @@ content unchanged) and made its final stage, sign-off and checks.
 3 Results
 =========
 
-@RESULTS@
+The clean build's sign-off of the ECO'd top, with ``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS lagoon_ddc_rec_stall: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+Every check passed, among them ``frozen`` (ports, pins, pin order,
+outline, placement, base layers, and M8, V8 and M9 with 0 changes),
+``equiv`` against the patched RTL's synthesis, ``rtl``, the bench (16 of
+16 items), coverage (lines 100%, branches 99.67%), the command's mutants
+(30 of 30, and 16 of 20 in control), gate-level simulation, ``drc`` and
+``levels``. The figures are given below beside release 1.2's, both from
+the clean build.
+
+===========================================  ====================  ====================
+Figure                                       Release 1.2           Release 1.3
+===========================================  ====================  ====================
+Setup, SS (worst path)                       +2.4 ps               +0.2 ps
+Setup, TT / FF                               +121.0 / +180.6 ps    +121.1 / +180.5 ps
+Hold, SS / TT / FF                           +26.8 / +17.0 /       +26.8 / +17.0 /
+                                             +6.7 ps               +6.7 ps
+IR drop, worst supply                        1.55%                 1.55%
+Power, workload at TT                        90.865 mW             90.862 mW
+Leakage                                      1.3149 mW             1.3149 mW
+Clock skew, SS (sign-off)                    51.1 ps               51.1 ps
+Port skew                                    31.0 ps               31.1 ps
+Registers                                    5,553                 5,554
+Frozen: cells added, removed, moved,         1,425, 0, 0, 0 (spare  1, 0, 0, 0
+resized                                      cells)
+Frozen: nets rerouted                        363                   24
+Nets of release 1.2 moved (probe)            not applicable        14, all the ECO's own
+New shapes closer than a clock rule          not applicable        3, none below the kit's
+Flat timing with release 1.2's tiles         +8.8 / +8.9 ps        +8.7 / +8.9 ps
+===========================================  ====================  ====================
+
+``frozen`` counts one cell added although placement and base layers show
+no change. The used TIEHI (``spare_g40_tiehi_0``) had no pin connected in
+release 1.2, where the check's netlist lists it as
+``spare_g40_tiehi_0 ()``, and it is the only used spare without an input
+on a tie net. Its 24 rerouted nets are the ECO's 10 new nets and the 14
+of release 1.2 that the probe finds (``make rec-stall-rerouted``): the
+11 that gained or lost a pin and the three tie nets.
+
+Setup at SS fell by 2.2 ps, and the own target (no lower than release
+1.2's +2.4 ps) is missed. The worst path is release 1.2's (``scan_in[1]``
+into ``u_tile_0``) with the same cells, wires and delays. Only its input
+arrival moved, from 0.8849 to 0.8871 ns. The SDC counts the input
+budgets from the register that ``at_mean_arrival`` takes for the mean
+clock arrival. The new sink and the leaf's 0.4 ps moved that mean from
+498.76 to 498.84 ps at SS, and the reference from
+``record_drop_count[129]`` (529.31 ps) to ``capture[18]`` (531.48 ps),
+2.18 ps later (``make rec-stall-port-reference``). The same choice gave
+release 1.2 its 2.2 ps over release 1.1 (+0.2 ps). ``make
+rec-stall-targets`` reports the miss and exits 1. Hold is unchanged
+(+6.7 ps at FF). No used spare appears on the worst paths that sign-off
+reports, and the read data's bit 2 keeps release 1.2's path through the
+AO31.
+
+The leaf report (``make rec-stall-leaf-report``) gives the new flop's
+leaf before and after, from the final extraction:
+
+.. code-block:: text
+
+   release 1.2
+   clock_trim_238_net   24 sinks  late (SS)  521.4 to 523.0 ps, skew 1.6 ps
+                                  early (FF) 290.3 to 291.6 ps, skew 1.3 ps
+                                  load 13.61 fF (pins 8.02, wire 5.59)
+   release 1.3
+   clock_trim_238_net   25 sinks  late (SS)  521.8 to 523.4 ps, skew 1.6 ps
+                                  early (FF) 290.4 to 291.8 ps, skew 1.3 ps
+                                  load 14.20 fF (pins 8.36, wire 5.84)
+   spare_g40_flop_0/CLK           late 523.1 ps, early 291.6 ps
+
+The clock report reads 5,449 registers (5,448 before) with 51.1 ps of skew
+at SS, as before. The scan shift simulation passes all 17 chains, with
+chain 11 holding 1,499 flops, one more than release 1.2's, and
+``spare_g40_flop_0`` on it (``make rec-stall-scan-sim``); its comparison
+fails when told to expect no added flop. The level targets pass. The
+spare report passes with ten used spares counted apart (20 inputs on
+nets other than tie nets, ten outputs driving loads), the free spares'
+dont-touch marks and ties intact, and the nearest free spare of each kind
+within 16.44 um of every cell. The hand-off views and both spare-cell
+lists, with the used spares marked, are in ``build/handoff_rec_stall``.
+
 
 4 Steps
 =======
 
-@STEPS@
+The ECO itself ran from 05:50:45 in the second clone (section 2), on 8
+threads: 24 nets routed again, 141 violations after the first pass and 0
+after the third iteration, detailed routing 13.9 min, the routed database
+written at 06:07:16. ``make signoff-rec-stall-steps`` then ran from the
+first clone at commit 1bf38b0, beside the end of the spares' steps:
+
+.. code-block:: text
+
+   rec-stall-synth      06:13:10 06:13:10     0.0 min    0.0 GB  exit 0
+   rec-stall-eco        06:13:10 06:15:04     1.9 min    1.5 GB  exit 0
+   rec-stall-level-targets 06:15:04 06:15:08  0.1 min    0.4 GB  exit 0
+   rec-stall-clock-report 06:15:04 06:16:03   1.0 min    1.1 GB  exit 0
+   rec-stall-leaf-report 06:15:04 06:16:18    1.2 min    1.0 GB  exit 0
+   rec-stall-rerouted   06:16:18 06:16:31     0.2 min    0.3 GB  exit 0
+   rec-stall-ndr-spacing 06:16:03 06:16:36    0.6 min    1.1 GB  exit 0
+   rec-stall-reports    06:16:31 06:16:39     0.1 min    0.4 GB  exit 0
+   rec-stall-scan-sim   06:15:04 06:21:48     6.7 min    2.2 GB  exit 0
+   rec-stall-signoff    06:15:08 06:30:53    15.8 min    7.7 GB  exit 0
+   rec-stall-targets    06:30:53 06:31:36     0.7 min    0.7 GB  exit 2
+   rec-stall-handoff    06:30:53 06:34:27     3.6 min    1.0 GB  exit 0
+   rec-stall-flat-timing 06:30:53 06:39:17    8.4 min    2.5 GB  exit 0
+
+The synthesis step kept the netlist made at 05:51 (its inputs' content
+unchanged), and the ECO step kept the routed database and made its final
+report, extraction and GDS. Peak memory in use was 16.5 GB. The make
+ended with exit 2 because ``rec-stall-targets`` reported the setup miss
+of section 3; its self-test and the port-reference probe in the same step
+passed. Flat timing with release 1.2's tiles passes: setup +8.7 ps at SS
+and hold +8.9 ps at FF, every view within 5 ps at 15,168 crossing checks.
+
 
 5 Release runs
 ==============
@@ -153,5 +265,26 @@ content unchanged) and made its final stage, sign-off and checks.
 6 Not run or open
 =================
 
-@OPEN@
+* The own setup target is missed by 2.2 ps, all in the ports' input
+  budgets (section 3). The cause is the constraint's choice of one
+  reference register for the mean clock arrival, which any added register
+  can move. The ECO can't hold it, and fixing the reference by name would
+  change the constraints of every configuration; that is left to a later
+  release.
+* Three new wire shapes come closer to a clock wire than its rule's
+  spacing, none closer than the kit's (``make rec-stall-ndr-spacing``),
+  because the router runs with the untouched clock nets' rules set aside.
+  No clock net with a rule was routed.
+* The ECO's routed database was made by the step in the second clone at
+  commit 1bf38b0 (section 2); its final stage, sign-off and checks ran
+  from the first clone at the same commit. The spare stages' stamps still
+  name the tile's inputs by absolute path.
+* ``make rec-stall-targets`` exits 1 for the setup miss, so ``make
+  signoff-rec-stall-steps`` ends with an error while every other step
+  passes.
+* The testbench's clear-and-set case and same-edge read rest on the
+  conventions listed in the verification document, section 2.2.
+* Not run: the hand-off views were not compared file by file with release
+  1.2's, and the own targets have no lock of their own.
+
 

@@ -320,3 +320,30 @@ Figures before clock tree synthesis rest on ideal clocks.
      - 0
      - 0 (drc pass)
      - 4,268.2
+   * - lagoon_ddc-12-spares: clean rebuild
+     - 5517274
+     - ``make signoff-spares`` from an empty build folder: releases 1.0, 1.1 and 1.2 with every figure again, ``runs/signoff.csv`` unchanged (3 h 57 min)
+     - +2.4
+     - 0
+     - +6.7
+     - 0
+     - 0 (drc pass)
+     - 4,268.2
+   * - lagoon_ddc-13-rec-stall (trials)
+     - 8c8828b to c3dff7e
+     - REC_STALL on release 1.2's top in a development folder: read term after the AO31 (setup -31.8 ps), then merged ahead of it (+0.2 ps, every check but ``levels`` and ``record``, which the folder's stale tile run and the missing row failed)
+     - +0.2
+     - 0
+     - +6.7
+     - 0
+     - 0 (drc pass)
+     - 4,268.2
+   * - lagoon_ddc-13-rec-stall: release 1.3
+     - 1bf38b0
+     - ten spares of group g40 rewired on the clean build of release 1.2; SIGNOFF PASS lagoon_ddc_rec_stall (29 passed, frozen passing with base layers kept: 1 cell counted as added, 24 nets rerouted, 14 of them release 1.2's, all the ECO's own); flat timing +8.7 / +8.9 ps
+     - +0.2
+     - 0
+     - +6.7
+     - 0
+     - 0 (drc pass)
+     - 4,268.2

@@ -17,9 +17,11 @@ ports and registers in `doc/interface.rst`, and each release in
 *The routed top `lagoon_ddc` of release 1.2 (`make spares-png`, from the
 GDS and the spare-cell list of run lagoon_ddc-12): each spare group's box
 in red outline, its cells filled, over the spine's rows (grey), the tiles
-(blue) and the SRAMs (orange). The pictures of release 1.0's top and tile
-are in the release notes, section 1.3, and the tile's with spares in the
-run record.*
+(blue) and the SRAMs (orange). Release 1.3 differs from it only in the
+metal over group g40, whose region is pictured in run lagoon_ddc-13's
+record. The pictures of release 1.0's top and tile are in the release
+notes, section 1.3, and the tile's with spares in run lagoon_ddc-12's
+record.*
 
 ## Targets and results
 
@@ -67,42 +69,56 @@ notes, sections 2.3 and 3.3.
 
 ## State
 
-**Release 1.2 is the current release: commit 29c5185, landing commit
-5517274, run lagoon_ddc-12.** It adds groups of spare cells to both
-levels as ECOs on the released databases, the tile on release 1.0's and
-the top on release 1.1's. Both spare configurations give SIGNOFF PASS
-with `frozen` passing, and every one of the project's checks passes on
-both levels. `signoff run --release` passes on both at 29c5185:
+**Release 1.3 is the current release: commit @RELEASE@, landing commit
+@LANDING@, run lagoon_ddc-13.** It adds the flag `STATUS.REC_STALL` to the
+top as a metal-only ECO on release 1.2's routed top: ten spare cells of
+release 1.2 are rewired, no cell is added, removed, moved or resized, and
+the tile is not touched. Its databases were built by `make signoff-spares`
+from an empty build folder (which gave every figure of releases 1.0, 1.1
+and 1.2 again) and the ECO's steps in the same folder. The new
+configuration gives SIGNOFF PASS with `frozen` keeping `base_layers`, and
+`signoff run --release` passes on it:
 
 | Level | Configuration | `signoff run --release` | Setup, SS | Hold, FF |
 |---|---|---|---|---|
-| Tile | `ddc_tile_spares` | SIGNOFF PASS, 29 passed | +27.7 ps | +9.9 ps |
-| Top | `lagoon_ddc_spares` | SIGNOFF PASS, 31 passed | +2.4 ps | +6.7 ps |
+| Top | `lagoon_ddc_rec_stall` | @RELEASEVERDICT@ | +0.2 ps | +6.7 ps |
+| Tile | `ddc_tile_spares` (release 1.2, unchanged) | SIGNOFF PASS, 29 passed | +27.7 ps | +9.9 ps |
 
 The earlier releases stay as they are, each built by its own target:
-release 1.0 at commit 9915e18 (`make signoff`, the figures above) and
-release 1.1 at commit 87acf81 (`make signoff-rec-high`), which adds the
-register `REC_HIGH` as an ECO on release 1.0's top. The release notes
-give each release's commits, run, figures and open items.
-`signoff/pending` is empty. The RTL is frozen at commit dddb811, with one
-later change listed in the specification, and release 1.1's function
-change is a patch to a copy of the sources.
+release 1.0 at commit 9915e18 (`make signoff`, the figures above), release
+1.1 at commit 87acf81 (`make signoff-rec-high`, the register `REC_HIGH`)
+and release 1.2 at commit 29c5185 (`make signoff-spares`, the spare
+cells). The release notes give each release's commits, run, figures and
+open items. `signoff/pending` is empty. The RTL is frozen at commit
+dddb811, with one later change listed in the specification, and the
+function changes of releases 1.1 and 1.3 are patches to a copy of the
+sources.
 
 ## What is open
 
 Each item is described in full with its release in the release notes.
 
+- Release 1.3's setup at SS is +0.2 ps, 2.2 ps below release 1.2's, so
+  its own target (no lower than the start's) is missed on setup. The
+  worst path is unchanged; the ports' input budgets count from a register
+  that the SDC picks for the mean clock arrival, and the new flop moved
+  that choice (release notes, section 4.4).
+- Release 1.3's new wires come closer than a clock rule's spacing at
+  three shapes, and the spare stages' stamps name some inputs by absolute
+  path (release notes, section 4.4).
 - The spare ECOs' tie-net routes moved the wires of 50 nets in the tile
   and 60 at the top, one clock net on each level among them, where the
   plan was to route the tie nets alone (release notes, section 3.4).
-- Some tile spare groups spread over up to 30 um, and no single `make
-  signoff-spares` from an empty build folder was run (release notes,
-  section 3.4).
+- Some tile spare groups spread over up to 30 um; every cell of both
+  levels has a free spare of each kind within 17.8 um (specification,
+  section 14).
 - The REC_HIGH ECO's new wires come closer than a clock rule's spacing at
   121 shapes, and its difference tool leans on hand-written focus
   patterns and a hand-written read-mux patch (release notes, section 2.4).
-- The same-edge `REC_HIGH` check assumes the crossing's edge, and a FIFO
-  occupancy mutant survives the testbench (release notes, section 2.4).
+- The same-edge `REC_HIGH` and `REC_STALL` checks assume the crossing's
+  edge, the clear-and-set check a counting convention at the start edge,
+  and a FIFO occupancy mutant survives the testbench (release notes,
+  sections 2.4 and 4.4).
 - Release 1.0's clock wires lie closer than their non-default rules'
   spacing at 873 shapes against the rails and 160 against other nets
   (release notes, section 1.4).
@@ -132,7 +148,7 @@ picture only) and Python 3 with pytest.
 | `make signoff-rec-high` | `make signoff`, then release 1.1's REC_HIGH ECO with its sign-off (`--record`), scan shift simulation, level targets, clock and leaf reports, the clock-rule spacing count, flat timing and the hand-off views into `build/handoff_rec_high/`; `make signoff-rec-high-steps` runs the ECO's part alone on a build folder that holds release 1.0 |
 | `make rec-high-source`, `make rec-high-synth`, `make rec-high-diff`, `make rec-high-eco` | the ECO's patched sources, their synthesis, the synthesis difference (`scripts/eco_diff.py`) and the ECO on the routed top; `make rec-high-diff-selftest` shows the difference tool failing on its bad inputs |
 | `make signoff-spares` | `make signoff-rec-high`, then release 1.2's spare ECOs on the tile and the top, their sign-off (`--record`), scan shift simulation, level targets, clock report, spare reports with the spare-cell lists, the clock-rule spacing count, flat timing and the hand-off views into `build/handoff_spares/`; `make signoff-spares-steps` runs the spares' part alone on a build folder that holds releases 1.0 and 1.1 |
-| `make spares-reports`, `make spares-report-selftest`, `make spares-rerouted`, `make spares-png` | the spares' count, kinds, reach and TT leakage on each level, the report failing on a layout with one group taken out and one with an input untied, the nets the router moved, and the pictures of both levels with the groups marked |
+| `make spares-reports`, `make spares-report-selftest`, `make spares-rerouted`, `make spares-png` | the spares' count, kinds, reach, TT leakage and each cell's distance to the nearest spare of each kind on each level (used spares counted apart with `SPARE_USED`), the report failing on a layout with one group taken out, one with an input untied and a list that marks a tied spare as used, the nets the router moved, and the pictures of both levels with the groups marked |
 | `make signoff-rec-stall` | `make signoff-spares`, then release 1.3's REC_STALL metal-only ECO on release 1.2's top with its sign-off (`--record`), the own targets against release 1.2, scan shift simulation with chain lengths compared, level targets, clock and leaf reports, the clock-rule spacing count, the rerouted-nets count, spare reports with the used spares marked, flat timing and the hand-off views into `build/handoff_rec_stall/`; `make signoff-rec-stall-steps` runs the ECO's part alone on a build folder that holds release 1.2 |
 | `make rec-stall-source`, `make rec-stall-synth`, `make rec-stall-nets`, `make rec-stall-eco`, `make rec-stall-mutants`, `make rec-stall-png` | the ECO's patched sources, their synthesis (for `equiv`), the release 1.2 nets that the new logic reads, the ECO on the routed top, the three hand mutants against the bench, and the picture of the ECO's region |
 | `make cases` | regenerates `tests/cases/` from the reference model |
