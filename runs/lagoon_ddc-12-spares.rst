@@ -2,9 +2,9 @@
 .. lagoon_ddc-12-spares.rst : spare-cell groups in both levels
 .. ===========================================================================
 
-==================================================
+===================================================
 lagoon_ddc run 12: spare-cell groups in both levels
-==================================================
+===================================================
 
 Release 1.2 puts groups of spare cells into the base layers of the tile
 and the top, so that a later fix can be made in the metal layers alone.

@@ -112,8 +112,9 @@ The trials ran on release 1.2's databases in a development build folder.
 * In the development folder, the ECO's final stage remade release 1.2's
   tile spares, because release 1.2's review had changed
   ``eco/spares/wire_map.py`` after that folder's tile was built. The
-  review had found the same maps and placements, and the clean build of
-  section 5 makes the tile from the reviewed script. The trials' sign-off
+  review had found the same maps and placements, and the clean build
+  (record of run lagoon_ddc-12, section 7) makes the tile from the reviewed
+  script. The trials' sign-off
   runs failed ``levels`` for that reason (no tile run had judged the new
   tile GDS in that folder) and ``record`` (no ``--record`` row yet).
 
@@ -165,8 +166,8 @@ Leakage                                      1.3149 mW             1.3149 mW
 Clock skew, SS (sign-off)                    51.1 ps               51.1 ps
 Port skew                                    31.0 ps               31.1 ps
 Registers                                    5,553                 5,554
-Frozen: cells added, removed, moved,         1,425, 0, 0, 0 (spare  1, 0, 0, 0
-resized                                      cells)
+Frozen: cells added, removed, moved,         1,425, 0, 0, 0        1, 0, 0, 0
+resized
 Frozen: nets rerouted                        363                   24
 Nets of release 1.2 moved (probe)            not applicable        14, all the ECO's own
 New shapes closer than a clock rule          not applicable        3, none below the kit's
