@@ -361,3 +361,8 @@ a hazard of the metal-only ECO and the test or run that covers it.
      - medium
      - Only the nets whose pins changed lose their wires. The rules of untouched nets are set aside while the router runs (E6), which keeps its repair off them.
      - ``make rec-stall-rerouted``: only the ECO's own nets moved; ``make rec-stall-ndr-spacing``
+   * - M6
+     - The SDC counts the ports' input budgets from the register that it takes for the mean clock arrival. The new flop moved the mean by 0.08 ps at SS and with it the reference, 2.18 ps later, so setup at SS fell from +2.4 to +0.2 ps on a path whose cells and wires are unchanged.
+     - low
+     - Open. Any added register can move the reference, so a metal-only change can't hold it. A reference named in the constraints would, but changes every configuration's budgets.
+     - ``make rec-stall-port-reference``; ``make rec-stall-targets`` reports the miss (record of run lagoon_ddc-13, section 3)
