@@ -11,8 +11,8 @@ levels, the tile ``ddc_tile`` and the top ``lagoon_ddc``. A release is
 named by the commit at which ``signoff run --release`` passed on those
 databases, in a clone beside the specification's locked limits with its
 build folder linked to the run's, so that the lock and the record were
-compared. From release 1.2 on, the landing commit, the last commit of the
-main branch when the release was handed in, is given too. Releases 1.1 and 1.2 are ECOs on the routed databases of
+compared. For release 1.2 the landing commit, the last commit of the main
+branch when the release was handed in, is given too. Releases 1.1 to 1.3 are ECOs on the routed databases of
 the releases before them, which stay as they are.
 
 1 Release 1.0
@@ -408,8 +408,7 @@ The release's commits and run are listed below.
 ================  ===========================================================
 Item              Value
 ================  ===========================================================
-Release commit    @RELEASE@
-Landing commit    @LANDING@
+Release commit    86d606f
 Run               lagoon_ddc-13 (record lagoon_ddc-13-rec-stall)
 Databases         ``make signoff-spares`` from an empty build folder at
                   commit 5517274 (record of run lagoon_ddc-12, section 7),
@@ -481,12 +480,12 @@ longer), level targets, clock report, spare reports with the used spares
 marked, and the hand-off views into ``build/handoff_rec_stall`` pass.
 
 ``signoff run --release`` on the new configuration ran in a clone of
-commit @RELEASE@ beside the specification's locked limits, with its build
+commit 86d606f beside the specification's locked limits, with its build
 folder linked to the run's:
 
 .. code-block:: text
 
-   @RELEASELINE@
+   SIGNOFF PASS lagoon_ddc_rec_stall: 31 passed; not applicable: antenna, rebuilt, faults
 
 4.4 Open items
 --------------

@@ -261,7 +261,17 @@ and hold +8.9 ps at FF, every view within 5 ps at 15,168 crossing checks.
 5 Release runs
 ==============
 
-@RELEASE@
+``signoff run --release`` ran on the new configuration in a clone of
+commit 86d606f (its ``--record`` row committed) beside the specification's
+locked limits, with its build folder linked to this run's, so the lock and
+the record were compared:
+
+.. code-block:: text
+
+   SIGNOFF PASS lagoon_ddc_rec_stall: 31 passed; not applicable: antenna, rebuilt, faults
+
+The tile is release 1.2's, whose ``--release`` run of run lagoon_ddc-12
+stands.
 
 6 Not run or open
 =================

@@ -69,8 +69,8 @@ notes, sections 2.3 and 3.3.
 
 ## State
 
-**Release 1.3 is the current release: commit @RELEASE@, landing commit
-@LANDING@, run lagoon_ddc-13.** It adds the flag `STATUS.REC_STALL` to the
+**Release 1.3 is the current release: commit 86d606f, run
+lagoon_ddc-13.** It adds the flag `STATUS.REC_STALL` to the
 top as a metal-only ECO on release 1.2's routed top: ten spare cells of
 release 1.2 are rewired, no cell is added, removed, moved or resized, and
 the tile is not touched. Its databases were built by `make signoff-spares`
@@ -81,7 +81,7 @@ configuration gives SIGNOFF PASS with `frozen` keeping `base_layers`, and
 
 | Level | Configuration | `signoff run --release` | Setup, SS | Hold, FF |
 |---|---|---|---|---|
-| Top | `lagoon_ddc_rec_stall` | @RELEASEVERDICT@ | +0.2 ps | +6.7 ps |
+| Top | `lagoon_ddc_rec_stall` | SIGNOFF PASS, 31 passed | +0.2 ps | +6.7 ps |
 | Tile | `ddc_tile_spares` (release 1.2, unchanged) | SIGNOFF PASS, 29 passed | +27.7 ps | +9.9 ps |
 
 The earlier releases stay as they are, each built by its own target:
