@@ -12,8 +12,9 @@ named by the commit at which ``signoff run --release`` passed on those
 databases, in a clone beside the specification's locked limits with its
 build folder linked to the run's, so that the lock and the record were
 compared. For release 1.2 the landing commit, the last commit of the main
-branch when the release was handed in, is given too. Releases 1.1 to 1.3 are ECOs on the routed databases of
-the releases before them, which stay as they are.
+branch when the release was handed in, is given too. Releases 1.1 to 1.3
+are ECOs on the routed databases of the releases before them, which stay
+as they are.
 
 1 Release 1.0
 =============
