@@ -462,8 +462,9 @@ Tile views and GDS                 remade from the tile with spares by ``make
 Top views                          remade by ``make spares-handoff`` into
                                    ``build/handoff_spares``
 Spare-cell lists                   ``ddc_tile_spares.csv`` and ``lagoon_ddc_spares.csv`` in
-                                   the hand-off folder: instance, master, group, kind, x, y
-                                   and orientation of every spare cell
+                                   the hand-off folder: instance, master, group, kind, x, y,
+                                   orientation and use (free or used, from release 1.3) of
+                                   every spare cell
 =================================  ==========================================================
 
 A metal-only change uses the spares as follows. The fix is synthesized
