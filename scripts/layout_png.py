@@ -43,6 +43,35 @@ def lef_sizes(folders):
     return sizes
 
 
+def save_view(layout, top, layers, box, png, width):
+    """Draw the given layers of the top cell in the box, at the given width
+    in pixels. A layer is (number, datatype, name, colour, dither, line
+    width). Returns the picture's height."""
+    view = lay.LayoutView()
+    index = view.show_layout(layout, False)
+    view.select_cell(top.cell_index(), index)
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.set_config("cell-box-visible", "false")
+    view.min_hier_levels = 0
+    view.max_hier_levels = 1
+    view.clear_layers()
+    for number, datatype, name, colour, dither, line in layers:
+        node = lay.LayerPropertiesNode()
+        node.source = f"{number}/{datatype}@1"
+        node.name = name
+        node.frame_color = int(colour[1:], 16)
+        node.fill_color = int(colour[1:], 16)
+        node.dither_pattern = dither
+        node.width = line
+        view.insert_layer(view.end_layers(), node)
+    height = round(width * box.height() / box.width())
+    view.zoom_box(box)
+    view.save_image(png, width, height)
+    return height
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("gds")
@@ -100,33 +129,13 @@ def main():
             outline += cell
         top.shapes(layout.layer(1002, 0)).insert(outline.enlarged(margin, margin))
 
-    view = lay.LayoutView()
-    index = view.show_layout(layout, False)
-    view.select_cell(top.cell_index(), index)
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "false")
-    view.set_config("cell-box-visible", "false")
-    view.min_hier_levels = 0
-    view.max_hier_levels = 1
-    view.clear_layers()
     # M7 would hide the spare groups, so their picture leaves it out
-    for number, datatype, name, colour, dither in DRAWN:
-        if options.spares and number == 70:
-            continue
-        node = lay.LayerPropertiesNode()
-        node.source = f"{number}/{datatype}@1"
-        node.name = name
-        node.frame_color = int(colour[1:], 16)
-        node.fill_color = int(colour[1:], 16)
-        node.dither_pattern = dither
-        node.width = 2 if number in (1002, 1003) else 1
-        view.insert_layer(view.end_layers(), node)
-
-    height = round(options.width * box.height() / box.width())
-    view.zoom_box(box)
-    view.save_image(options.png, options.width, height)
-    print(f"layout_png.py: {top.name} {box.width():.1f} x {box.height():.1f} um, "
+    layers = [(number, datatype, name, colour, dither, 2 if number in (1002, 1003) else 1)
+              for number, datatype, name, colour, dither in DRAWN if not (options.spares and number == 70)]
+    # The view takes the layout over and frees it with the picture
+    name = top.name
+    height = save_view(layout, top, layers, box, options.png, options.width)
+    print(f"layout_png.py: {name} {box.width():.1f} x {box.height():.1f} um, "
           f"{counts['tiles']} tiles, {counts['SRAMs']} SRAMs and {len(groups)} spare groups, "
           f"to {options.png} ({options.width} x {height} px)")
 

@@ -9,7 +9,9 @@ import os
 import sys
 
 import klayout.db as db
-import klayout.lay as lay
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, os.pardir, "scripts"))
+from layout_png import lef_sizes, save_view  # noqa: E402
 
 # Metal and via layers of the ASAP7 GDS up to M7, and the colours of the
 # layers drawn under the changed shapes
@@ -40,6 +42,8 @@ def main():
     parser.add_argument("--window", type=float, nargs=4, required=True, metavar=("X0", "Y0", "X1", "Y1"))
     parser.add_argument("--spares", required=True, help="spare-cell list with its use column")
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--lef", action="append",
+                        default=[os.path.expandvars("$FLOW_HOME/platforms/asap7/lef")])
     options = parser.parse_args()
     for path in (options.start, options.eco, options.spares):
         if not os.path.exists(path):
@@ -68,42 +72,23 @@ def main():
     if not changed:
         sys.exit("region_png.py: no routing shape differs in the window")
 
-    # Used spare cells, outlined
+    # Used spare cells, outlined at their masters' sizes
+    sizes = lef_sizes(options.lef)
     used = 0
     with open(options.spares) as file:
         for row in csv.DictReader(file):
             if row.get("use") == "used":
                 x, y = float(row["x_um"]), float(row["y_um"])
-                top.shapes(picture.layer(USED, 0)).insert(db.DBox(x, y, x + 0.3, y + 0.27).to_itype(unit))
+                width, height = sizes[row["master"]]
+                top.shapes(picture.layer(USED, 0)).insert(db.DBox(x, y, x + width, y + height).to_itype(unit))
                 used += 1
     if not used:
         sys.exit(f"region_png.py: {options.spares} marks no spare as used")
 
-    view = lay.LayoutView()
-    index = view.show_layout(picture, False)
-    view.select_cell(top.cell_index(), index)
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("text-visible", "false")
-    view.set_config("cell-box-visible", "false")
-    view.min_hier_levels = 0
-    view.max_hier_levels = 1
-    view.clear_layers()
-    for number, name, colour, dither, width in [*[(n, m, c, 0, 1) for n, m, c in DRAWN],
-                                                (USED, "used spares", "#1155cc", 1, 2),
-                                                (CHANGED, "changed", "#cc0000", 0, 1)]:
-        node = lay.LayerPropertiesNode()
-        node.source = f"{number}/0@1"
-        node.name = name
-        node.frame_color = int(colour[1:], 16)
-        node.fill_color = int(colour[1:], 16)
-        node.dither_pattern = dither
-        node.width = width
-        view.insert_layer(view.end_layers(), node)
+    layers = [(number, 0, name, colour, 0, 1) for number, name, colour in DRAWN]
+    layers += [(USED, 0, "used spares", "#1155cc", 1, 2), (CHANGED, 0, "changed", "#cc0000", 0, 1)]
     window = db.DBox(*options.window)
-    height = round(options.width * window.height() / window.width())
-    view.zoom_box(window)
-    view.save_image(options.png, options.width, height)
+    height = save_view(picture, top, layers, window, options.png, options.width)
     print(f"region_png.py: {changed} changed shapes and {used} used spares in "
           f"{window.width():.1f} x {window.height():.1f} um, to {options.png} ({options.width} x {height} px)")
 
