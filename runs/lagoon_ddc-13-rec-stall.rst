@@ -292,7 +292,10 @@ stands.
   name the tile's inputs by absolute path.
 * ``make rec-stall-targets`` exits 1 for the setup miss, so ``make
   signoff-rec-stall-steps`` ends with an error while every other step
-  passes.
+  passes. The own targets are compared by that target from both sign-off
+  runs' reports, not as ``[[goal]]`` entries of the configuration, where a
+  setup bound of +2.4 ps would fail the sign-off run on the reference
+  shift alone.
 * The testbench's clear-and-set case and same-edge read rest on the
   conventions listed in the verification document, section 2.2.
 * Not run: the hand-off views were not compared file by file with release

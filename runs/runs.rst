@@ -331,7 +331,7 @@ Figures before clock tree synthesis rest on ideal clocks.
      - 4,268.2
    * - lagoon_ddc-13-rec-stall (trials)
      - 8c8828b to c3dff7e
-     - REC_STALL on release 1.2's top in a development folder: read term after the AO31 (setup -31.8 ps), then merged ahead of it (+0.2 ps, every check but ``levels`` and ``record``, which the folder's stale tile run and the missing row failed)
+     - REC_STALL on release 1.2's top in a development folder: a first route that the script lost at its last write, the read term after the AO31 (setup -31.8 ps), then merged ahead of it (+0.2 ps, every check but ``levels`` and ``record``, which the folder's stale tile run and the missing row failed)
      - +0.2
      - 0
      - +6.7
