@@ -503,9 +503,11 @@ folder linked to the run's:
   rule's spacing (none closer than the kit's), because the rules of
   untouched clock nets are set aside while the router runs (release 1.0's
   open item on the tapered clock pins).
-* The spare stages' stamps name some inputs by absolute path, so a second
-  clone that shares a build folder remakes the spare tile (record of run
-  lagoon_ddc-13, section 2).
+* The spare stages' stamps named some inputs by absolute path, so a
+  second clone that shared the build folder began to remake the spare
+  tile (record of run lagoon_ddc-13, section 2). ``scripts/stamp.sh`` now
+  takes such paths relative to the checkout; the stamps written before
+  make their stages once more, which has not been run.
 * The clear-and-set case of the testbench rests on counting a pixel or a
   transfer sampled at the start edge as since the start, and the
   same-edge read check on the crossing's read edge of release 1.0

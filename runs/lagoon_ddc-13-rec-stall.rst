@@ -288,8 +288,12 @@ stands.
   No clock net with a rule was routed.
 * The ECO's routed database was made by the step in the second clone at
   commit 1bf38b0 (section 2); its final stage, sign-off and checks ran
-  from the first clone at the same commit. The spare stages' stamps still
-  name the tile's inputs by absolute path.
+  from the first clone at the same commit. After the release,
+  ``scripts/stamp.sh`` takes a path under the checkout relative to it, so
+  that two clones sharing a build folder agree. The stamps that this
+  run's folder holds for the spare tile and the stages after it were
+  written with absolute paths, so the next make in that folder remakes
+  those stages once from the same inputs; that rebuild has not been run.
 * ``make rec-stall-targets`` exits 1 for the setup miss, so ``make
   signoff-rec-stall-steps`` ends with an error while every other step
   passes. The own targets are compared by that target from both sign-off

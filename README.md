@@ -104,8 +104,8 @@ Each item is described in full with its release in the release notes.
   that the SDC picks for the mean clock arrival, and the new flop moved
   that choice (release notes, section 4.4).
 - Release 1.3's new wires come closer than a clock rule's spacing at
-  three shapes, and the spare stages' stamps name some inputs by absolute
-  path (release notes, section 4.4).
+  three shapes, and the stamps written before the stamp paths were made
+  relative make their stages once more (release notes, section 4.4).
 - The spare ECOs' tie-net routes moved the wires of 50 nets in the tile
   and 60 at the top, one clock net on each level among them, where the
   plan was to route the tie nets alone (release notes, section 3.4).
