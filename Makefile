@@ -45,6 +45,8 @@ include eco/rec_high/rules.mk
 include eco/spares/rules.mk
 include eco/spares/report.mk
 include eco/rec_stall/rules.mk
+include flow/spares/rules.mk
+include flow/grade_1200/rules.mk
 
 # ---------------------------------------------------------------------------
 # Both levels from a clean checkout to GDS, then sign-off and own checks

@@ -31,7 +31,7 @@ HANDOFF_TILE_ORFS   = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile 
                       DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(HANDOFF_WORK)/ddc_tile \
                       NUM_CORES=$(HANDOFF_CORES)
 HANDOFF_TOP_ORFS    = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile run \
-                      DESIGN_CONFIG=$(CURDIR)/flow/lagoon_ddc/config.mk WORK_HOME=$(HANDOFF_WORK)/lagoon_ddc \
+                      DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(HANDOFF_WORK)/lagoon_ddc \
                       NUM_CORES=$(HANDOFF_CORES)
 HANDOFF_TILE_LOGS   = $(HANDOFF_WORK)/ddc_tile/logs/asap7/ddc_tile/base
 HANDOFF_TOP_LOGS    = $(HANDOFF_WORK)/lagoon_ddc/logs/asap7/lagoon_ddc/base

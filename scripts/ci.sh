@@ -50,12 +50,27 @@ eco_pid=$!
 } &
 stall_pid=$!
 
+# The 1.2 GHz grade: generated inputs, the patched copy, its bench
+run_step grade_files make -s grade-files-check
+run_step grade_source make -s grade-source
+{
+  run_step function_tile_1200 signoff run signoff/ddc_tile_1200.toml --only lock,design,bench -j 2 \
+    --out build/ci/function_tile_1200
+  run_step function_top_1200 signoff run signoff/lagoon_ddc_1200.toml --only lock,design,bench -j 2 \
+    --out build/ci/function_top_1200
+} &
+grade_pid=$!
+
 # Tile through global placement, its constraints, then the top's
 run_step tile_flow make -s tile-ci
 run_step tile_early make -s tile-early
 run_step tile_views make -s tile-abstract-ci
 run_step top_early make -s top-ci
-wait "$function_pid" "$eco_pid" "$stall_pid"
+
+# The grade's tile through global placement at 833 ps, and its constraints
+run_step tile_flow_1200 make -s grade-tile-ci
+run_step tile_early_1200 make -s grade-tile-early
+wait "$function_pid" "$eco_pid" "$stall_pid" "$grade_pid"
 
 # Summary
 passed=0

@@ -145,7 +145,7 @@ if {[setting FLAT_ROLE ""] eq "time"} {
     return $found
   }
   set ::env(SIGNOFF_MODE) $::env(FLAT_MODE)
-  source [file join $root constraints lagoon_ddc.sdc]
+  source [setting FLAT_SDC [file join $root constraints lagoon_ddc.sdc]]
   rename ::sta::all_registers {}
   rename ::sta::all_registers_flat ::sta::all_registers
   foreach extra [setting FLAT_EXTRA_SDC ""] {

@@ -10,7 +10,7 @@ patch_file=${1:-}
 work=${XPROP_WORK:-build/checks/xprop_sim}
 rm -rf "$work"
 mkdir -p "$work"
-cp -r rtl "$work/rtl"
+cp -r "${XPROP_RTL:-rtl}" "$work/rtl"
 if [ -n "$patch_file" ] && ! patch -s -d "$work" -p1 < "$patch_file"; then
   echo "xprop-sim: FAIL, $patch_file does not apply to the RTL"
   exit 1

@@ -37,9 +37,13 @@ TILE_SETTINGS  := $(TILE_WORK)/settings
 TILE_HASHES    := $(TILE_WORK)/hashes
 TILE_RTL       := rtl/ddc_pkg.sv $(sort $(wildcard rtl/tile/*.sv)) $(TILE_FLOW_DIR)/clock_gate_icg.sv
 
+# A speed grade gives its own SDC and the hooks of its own that it adds
+TILE_SDC_INPUT    ?= constraints/ddc_tile.sdc
+TILE_EXTRA_INPUTS ?=
+
 TILE_STAGE_INPUTS := \
   $(foreach file,$(TILE_RTL),base/1_1_yosys_canonicalize.rtlil:$(file)) \
-  base/1_1_yosys_canonicalize.rtlil:constraints/ddc_tile.sdc \
+  base/1_1_yosys_canonicalize.rtlil:$(TILE_SDC_INPUT) \
   base/1_1_yosys_canonicalize.rtlil:$(TILE_SETTINGS)/synthesis.mk \
   base/1_1_yosys_canonicalize.rtlil:$(TILE_SETTINGS)/dont_use.mk \
   base/2_1_floorplan.odb:$(TILE_SETTINGS)/floorplan.mk \
@@ -58,7 +62,8 @@ TILE_STAGE_INPUTS := \
   base/5_1_grt.odb:$(TILE_SETTINGS)/routing.mk \
   base/5_1_grt.odb:$(TILE_FLOW_DIR)/congestion.tcl \
   eco/6_1_fill.odb:$(TILE_SETTINGS)/eco.mk \
-  eco/6_1_fill.odb:$(TILE_FLOW_DIR)/eco.tcl
+  eco/6_1_fill.odb:$(TILE_FLOW_DIR)/eco.tcl \
+  $(TILE_EXTRA_INPUTS)
 TILE_STAGES    := $(sort $(foreach pair,$(TILE_STAGE_INPUTS),$(firstword $(subst :, ,$(pair)))))
 
 tile-restart:
@@ -178,8 +183,10 @@ tile-floorplan-bad:
 # Sign-off's constraint and tap checks on the globally placed tile
 TILE_EARLY_ODB ?= $(TILE_CI_ODB)
 
+TILE_SIGNOFF_NAME ?= ddc_tile
+
 tile-early:
-	signoff run signoff/ddc_tile.toml --early $(TILE_EARLY_ODB) --out $(TILE_WORK)/early
+	signoff run signoff/$(TILE_SIGNOFF_NAME).toml --early $(TILE_EARLY_ODB) --out $(TILE_WORK)/early
 
 # ---------------------------------------------------------------------------
 # Views and reports
@@ -223,7 +230,7 @@ tile-report: $(if $(filter $(TILE_FINAL_ODB),$(TILE_REPORT_ODB)),tile-eco,tile-r
 # Every check on the final tile. A whole run takes a while.
 TILE_SIGNOFF_JOBS ?= 8
 tile-signoff: $(if $(TILE_BUILT),,tile-eco)
-	signoff run signoff/ddc_tile.toml -j $(TILE_SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/ddc_tile
+	signoff run signoff/$(TILE_SIGNOFF_NAME).toml -j $(TILE_SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TILE_SIGNOFF_NAME)
 
 tile-clean:
 	rm -rf $(TILE_WORK)

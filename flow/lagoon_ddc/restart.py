@@ -124,11 +124,22 @@ def main():
     parser.add_argument("--results", required=True)
     parser.add_argument("--logs", required=True)
     parser.add_argument("--view", action="append", default=[], metavar="NAME=PATH")
+    # A speed grade names its own settings, SDC, source copy and hooks
+    parser.add_argument("--config", default="flow/lagoon_ddc/config.mk")
+    parser.add_argument("--sdc", default="constraints/lagoon_ddc.sdc")
+    parser.add_argument("--source-root", help="folder that holds the rtl/ read by synthesis")
+    parser.add_argument("--extra", action="append", default=[], metavar="STAGE=PATTERN")
     parser.add_argument("--dry-run", action="store_true", help="only say which stages would be made again")
     options = parser.parse_args()
     views = dict(entry.split("=", 1) for entry in options.view)
 
-    config = sections(os.path.join(options.root, "flow/lagoon_ddc/config.mk"))
+    config = sections(os.path.join(options.root, options.config))
+    extra = [entry.split("=", 1) for entry in options.extra]
+    unknown = [stage for stage, _ in extra if stage not in ORDER]
+    if unknown:
+        sys.exit(f"restart.py: no result {', '.join(unknown)}")
+    stages = STAGES + [(stage, [], []) for stage in dict.fromkeys(stage for stage, _ in extra)
+                       if stage not in [result for result, _, _ in STAGES]]
     hashes = os.path.join(options.work, "hashes")
     os.makedirs(hashes, exist_ok=True)
 
@@ -136,13 +147,18 @@ def main():
     # later one, which the touch below would otherwise make look newer
     # than a stage that was made again
     earliest = len(ORDER)
-    for result, names, patterns in STAGES:
+    for result, names, patterns in stages:
         settings = []
         for name in names:
             if name not in config:
                 sys.exit(f"restart.py: config.mk has no section {name}")
             settings += [f"[{name}]"] + config[name]
-        paths = [path for pattern in patterns for path in files(pattern, options.root, views)]
+        patterns = [options.sdc if pattern == "constraints/lagoon_ddc.sdc" else pattern for pattern in patterns]
+        patterns = patterns + [pattern for stage, pattern in extra if stage == result]
+        paths = []
+        for pattern in patterns:
+            root = options.source_root if options.source_root and pattern.startswith("rtl/") else options.root
+            paths += files(pattern, root, views)
         new = digest(settings, paths)
         stored = os.path.join(hashes, result.replace("/", "_") + ".sha256")
         old = open(stored).read().strip() if os.path.exists(stored) else ""

@@ -18,8 +18,14 @@ export TOP_TILE_GDS   ?= $(CURDIR)/$(BUILD)/ddc_tile/results/asap7/ddc_tile/eco/
 # usable, so that repair can size the scan flops.
 TOP_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 
+# A speed grade gives its own settings, and restart.py its SDC, source
+# copy and hooks
+TOP_CONFIG       ?= flow/lagoon_ddc/config.mk
+TOP_RESTART_ARGS ?=
+TOP_SIGNOFF_NAME ?= lagoon_ddc
+
 TOP_ORFS       = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
-                 DESIGN_CONFIG=$(CURDIR)/flow/lagoon_ddc/config.mk \
+                 DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
                  WORK_HOME=$(abspath $(TOP_WORK)) \
                  NUM_CORES=$(TOP_CORES) \
                  DONT_USE_CELLS='$(TOP_DONT_USE)'
@@ -39,7 +45,7 @@ top-restart:
 	  --view TILE_LEF=$(TOP_TILE_VIEWS)/ddc_tile.lef \
 	  --view TILE_LIB_SS=$(TOP_TILE_VIEWS)/ddc_tile_ss.lib \
 	  --view TILE_LIB_FF=$(TOP_TILE_VIEWS)/ddc_tile_ff.lib \
-	  --view TILE_GDS=$(TOP_TILE_GDS)
+	  --view TILE_GDS=$(TOP_TILE_GDS) $(TOP_RESTART_ARGS)
 
 # ---------------------------------------------------------------------------
 # Flow stages, one database a stage
@@ -161,7 +167,7 @@ $(TOP_ECO)/6_final.gds: $(TOP_ECO)/6_1_fill.odb
 TOP_SIGNOFF_VARIANT ?= eco
 # TOP_BUILT=1 leaves out the flow ahead of it (make signoff)
 top-signoff: $(if $(TOP_BUILT),,$(if $(filter eco,$(TOP_SIGNOFF_VARIANT)),top-eco,top-final))
-	signoff run signoff/lagoon_ddc.toml -D variant=$(TOP_SIGNOFF_VARIANT) -j $(TOP_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/lagoon_ddc
+	signoff run signoff/$(TOP_SIGNOFF_NAME).toml -D variant=$(TOP_SIGNOFF_VARIANT) -j $(TOP_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(TOP_SIGNOFF_NAME)
 
 # A picture of the routed top from its GDS, the ECO variant's by default
 TOP_LAYOUT_VARIANT ?= eco
@@ -170,4 +176,4 @@ top-layout-png:
 
 # CI's check of the top: synthesis, then the constraints against the limits
 top-ci: top-synth
-	signoff run signoff/lagoon_ddc.toml -D tile_views=$(TOP_TILE_VIEWS) --early $(TOP_RESULTS)/1_2_yosys.v
+	signoff run signoff/$(TOP_SIGNOFF_NAME).toml -D tile_views=$(TOP_TILE_VIEWS) --early $(TOP_RESULTS)/1_2_yosys.v
