@@ -15,6 +15,8 @@ GRADE_HANDOFF      = $(BUILD)/handoff_$(GRADE)
 GRADE_STEPS        = $(BUILD)/steps_$(GRADE)
 GRADE_SPARES       = $(GRADE_WORK)/spares
 
+include $(GRADE_DIR)/scan_in.mk
+
 .PHONY: grade-files grade-files-check grade-source
 
 # ---------------------------------------------------------------------------
@@ -70,7 +72,8 @@ GRADE_TOP_WORK     = $(BUILD)/lagoon_ddc_$(GRADE)
 GRADE_TOP_ODB      = $(GRADE_TOP_WORK)/results/asap7/lagoon_ddc/eco/6_final.odb
 GRADE_TOP_RESTART  = --config flow/lagoon_ddc_$(GRADE)/config.mk --sdc constraints/lagoon_ddc_$(GRADE).sdc \
                      --source-root $(abspath $(GRADE_SOURCE)) \
-                     --extra base/3_5_place_dp.odb=flow/spares/place.tcl --extra base/3_5_place_dp.odb=eco/spares/groups.json
+                     --extra base/3_5_place_dp.odb=flow/spares/place.tcl --extra base/3_5_place_dp.odb=eco/spares/groups.json \
+                     --extra base/4_1_cts.odb=flow/lagoon_ddc_1200/post_cts.tcl
 GRADE_VIEWS        = TOP_TILE_VIEWS=$(GRADE_TILE_VIEWS) TOP_TILE_GDS=$(GRADE_TILE_RESULTS)/eco/6_final.gds
 GRADE_TOP          = TOP_CONFIG=flow/lagoon_ddc_$(GRADE)/config.mk TOP_WORK=$(GRADE_TOP_WORK) \
                      TOP_SIGNOFF_NAME=lagoon_ddc_$(GRADE) TOP_RESTART_ARGS='$(GRADE_TOP_RESTART)' $(GRADE_VIEWS)
@@ -128,7 +131,7 @@ grade_step         = scripts/step.sh $(GRADE_STEPS) $(1) $(MAKE) --no-print-dire
 
 .PHONY: signoff-$(GRADE) grade-steps step-grade-source step-grade-tile-flow step-grade-top-synth step-grade-xprop \
         step-grade-tile-views step-grade-tile-signoff step-grade-tile-scan step-grade-top-flow step-grade-top-signoff \
-        step-grade-scan step-grade-levels step-grade-clock step-grade-hold step-grade-flat step-grade-spares \
+        step-grade-scan step-grade-scan-in step-grade-levels step-grade-clock step-grade-hold step-grade-flat step-grade-spares \
         step-grade-handoff
 
 signoff-$(GRADE):
@@ -140,7 +143,7 @@ signoff-$(GRADE):
 	exit $$status
 
 grade-steps: step-grade-xprop step-grade-tile-scan step-grade-scan step-grade-levels step-grade-clock step-grade-hold \
-             step-grade-flat step-grade-spares step-grade-handoff
+             step-grade-flat step-grade-spares step-grade-handoff step-grade-scan-in
 
 step-grade-source:
 	$(call grade_step,grade-source,grade-source grade-files-check)
@@ -170,6 +173,8 @@ step-grade-hold: step-grade-top-flow
 	$(call grade_step,grade-port-hold,grade-port-hold)
 step-grade-spares: step-grade-top-flow
 	$(call grade_step,grade-spare-reports,grade-spare-reports)
+step-grade-scan-in: step-grade-top-flow
+	$(call grade_step,grade-scan-in-fanout,grade-scan-in-fanout grade-scan-in-fanout-selftest)
 step-grade-flat: step-grade-top-signoff
 	$(call grade_step,grade-flat-timing,grade-flat-timing)
 step-grade-handoff: step-grade-top-signoff step-grade-spares
@@ -201,3 +206,22 @@ grade-base-unchanged-selftest:
 	  echo "grade-base-unchanged-selftest: a changed stage hash passed"; exit 1; fi
 	@grep "^MISS  top stage hashes differ" $(GRADE_CHECKS)/base_bad/check.log
 	@echo "grade-base-unchanged-selftest: the changed hash was found"
+
+# ---------------------------------------------------------------------------
+# Starting gap
+# ---------------------------------------------------------------------------
+# Release 1.2's tile and release 1.3's top, as signed off, timed with the
+# grade's SDCs and sign-off's parasitics. The build folder must hold those
+# sign-off runs. The self-test gives a missing SPEF.
+GRADE_PROBE_BUILD  ?= $(BUILD)
+
+.PHONY: grade-probe grade-probe-selftest
+
+grade-probe:
+	$(PYTHON) scripts/probes/grade_probe.py --build $(GRADE_PROBE_BUILD) --work $(GRADE_CHECKS)/probe
+
+grade-probe-selftest:
+	@if $(PYTHON) scripts/probes/grade_probe.py --build $(GRADE_PROBE_BUILD) --work $(GRADE_CHECKS)/probe_bad \
+	    --spef top:SS=$(GRADE_CHECKS)/probe_bad/absent.spef > $(GRADE_CHECKS)/probe_bad.log 2>&1; then \
+	  echo "grade-probe-selftest: the probe passed without the top's SPEF"; exit 1; fi
+	@grep "^grade-probe: FAIL, the top spef is missing" $(GRADE_CHECKS)/probe_bad.log
