@@ -72,6 +72,23 @@ Unit                       Change (release 1.3)                                 
                            counters (section 7.2).
 =========================  ===================================================  ==========================================
 
+The 1.2 GHz grade (section 15) is built from release 1.3's sources with
+one patch of its own, applied after release 1.3's and listed below. The
+function at the ports is unchanged.
+
+=========================  ===================================================  ==========================================
+Unit                       Change (1.2 GHz grade)                               Reason
+=========================  ===================================================  ==========================================
+``rec_fifo``               The queue's write step and count are formed for a    the grade's top after the tree at 833 ps
+                           free and a held output register, and ``out_free``    (run lagoon_ddc-14): ``rec_ready`` missed
+                           picks one last. The slot gates open for every        the slot gates' enable by 85.7 ps and
+                           record taken into the flops, without ``rec_ready``   ``queue_write`` by 28.3 ps, through eight
+                           (a record sent straight on also lands in the free    gates of pop logic behind a 445 ps port
+                           slot, which nothing reads). The output               budget
+                           register selects on ``queue_empty``, which equals
+                           its old select whenever its gate is open.
+=========================  ===================================================  ==========================================
+
 The ports, registers and the outcome of requests that meet on one resource
 are given in the Lagoon-DDC interface description. Numbers in
 this document are normative unless marked as estimates.
@@ -744,3 +761,147 @@ NAND2       17.77 um    7.50 um     15.82 um    6.56 um
 NOR2        17.79 um    7.50 um     15.78 um    6.56 um
 Inverter    17.79 um    7.43 um     15.78 um    6.51 um
 ==========  ==========  ==========  ==========  ==========
+
+15 The 1.2 GHz speed grade
+==========================
+
+The 1.2 GHz grade is the same block with the compute clock at 833 ps (1.2
+GHz rounded to the picosecond, 9.6 Gpixel/s at eight pixels a cycle). It
+has release 1.3's function, the outlines of the 1.125 GHz grade
+(82.944 x 66.960 um and 363.8 x 202.0 um), the same port budgets in ps,
+the same uncertainty (27 ps for setup, 8 ps for hold), the 5% derates, scan
+shift at 200 MHz and the same IR shares. Both levels are built from RTL by
+the grade's own settings (``flow/ddc_tile_1200``, ``flow/lagoon_ddc_1200``)
+and signed off as ``ddc_tile_1200`` and ``lagoon_ddc_1200``. The 1.125 GHz
+grade and its releases are built from their own inputs, which the grade
+does not change.
+
+15.1 Budgets at 833 ps
+----------------------
+
+Each port keeps its budget outside the block, so the period's whole loss
+falls inside. The table below gives what a path from a port to the first
+register, or from the last register to a port, keeps inside the block
+after the setup uncertainty, at both periods.
+
+=============================  ==============  =========  =========
+Ports                          Outside (ps)    Inside at  Inside at
+                                               889 ps     833 ps
+=============================  ==============  =========  =========
+Tile inputs from the spine     355             507        451
+Tile outputs to the spine      445             417        361
+Pixel inputs                   355             507        451
+``rec_ready``, ``rec_*``       445             417        361
+Compute scan ports, func       40% of period   506        473
+AHB-Lite (``hclk``, 4 ns)      1,800 / 2,000   unchanged  unchanged
+Scan ports, shift (5 ns)       2,000           unchanged  unchanged
+=============================  ==============  =========  =========
+
+The reset inputs and the AHB crossing are bounded by one compute period,
+so by 833 ps. Register-to-register paths lose 56 ps.
+
+The derates cost each path 5% of its launch clock path and 5% of its
+capture clock path, less the reconvergence credit of their common part.
+The tile's mean insertion delay is 222.8 ps at SS, so a tile path whose
+branches part at the root pays up to 22.3 ps. The top's mean insertion is
+498.8 ps (49.9 ps at 10%), and its worst path in the probe below pays
+21.7 ps after a reconvergence credit of 16.3 ps.
+
+15.2 Starting gap
+-----------------
+
+``make grade-probe`` times release 1.2's signed-off tile and release 1.3's
+signed-off top at SS with the grade's SDCs and sign-off's own parasitics,
+after it has reproduced sign-off's setup and hold figures at 889 ps to
+0.1 ps (run lagoon_ddc-14, commit b79a887). The tables below give the worst
+setup slack of each group at both periods, with the fix that the grade
+makes at its cause. Hold at FF does not change with the period (+9.9 ps
+in the tile, +6.7 ps at the top).
+
+The tile's loop stages are listed below.
+
+=========================  =========  =========  ==============================================
+Group                      889 ps     833 ps     Fix
+=========================  =========  =========  ==============================================
+K                          +68.2      +12.2      synthesis and repair at 833 ps
+F1                         +27.7      -28.3      synthesis, placement and repair at 833 ps
+F2                         +147.2     +91.2      none
+F3                         +165.1     +109.1     none
+U1                         +309.4     +253.4     none
+U2                         +217.3     +161.3     none
+U3                         +217.5     +161.5     none
+Inputs to registers        +54.1      -1.9       repair at 833 ps
+Other registers            +48.5      -7.5       repair at 833 ps
+=========================  =========  =========  ==============================================
+
+F1's worst path starts at ``u_window.operand_set``, which selects the
+running kernel set through the coefficient mux, and gives 13.8 ps to the
+clock. Synthesized, placed and repaired at 833 ps it keeps its structure.
+K keeps about 12 ps at the old layout and needs no change.
+
+The top's path groups are listed below.
+
+=========================  =========  =========  ==============================================
+Group                      889 ps     833 ps     Fix
+=========================  =========  =========  ==============================================
+Pixel inputs               +89.0      +33.0      none
+``rec_*`` ports            +10.9      -45.1      SLVT, late record FIFO clock gates (15.3)
+AHB side, crossings        +482.8     +426.8     none
+Scan in to tiles           +0.2       -33.4      setup not timed outside shift (15.3)
+Scan out                   +65.3      +31.7      none
+Into tile pins             +9.0       -47.0      repair at 833 ps
+Out of tile pins           +54.1      -1.9       repair at 833 ps
+Coefficient swap pins      +44.0      -12.0      repair at 833 ps
+SRAM pins                  +11.7      -44.3      repair at 833 ps, SLVT
+Register bridge read data  +9.3       -46.7      repair at 833 ps, SLVT
+Other top registers        +9.4       -46.6      repair at 833 ps, SLVT
+=========================  =========  =========  ==============================================
+
+The worst top paths at 833 ps are the compute reset into ``u_tile_2``
+(-47.0 ps), the register bridge's ``access_address`` to
+``response_read_data`` and to the coefficient bank (-46.7 and -44.3 ps),
+the frame controller's column count to lane 6 (-46.6 ps) and ``rec_ready``
+into the record FIFO (-45.1 ps). The bridge's read data path launches 87
+ps after its capture register, which is the top tree's skew between the
+bridge and the response registers, and release 1.3's first trial missed
+it by 31.8 ps after one added gate. The coefficient swap wires run between
+the spine and the far tiles.
+
+15.3 Changes of the grade
+-------------------------
+
+The grade changes settings, constraints and the clock tree. It has no RTL
+patch of its own, so its function is release 1.3's.
+
+=============================  ==================================================  =============================================
+Item                           Change                                              Reason
+=============================  ==================================================  =============================================
+Synthesis, both levels         ABC and every repair at 833 ps                      the period
+Top cell flavours              SLVT open, as in the tile (at most 32% a level)     placed top missed ``rec_ready`` by 72.4 ps
+                                                                                   on LVT and RVT, -19.8 ps with SLVT
+Spare groups                   placed after detailed placement, before the tree    section 14, routed with the design
+Scan inputs outside shift      ``scan_in[0]`` to ``[15]`` setup not timed          see below
+Record FIFO clock gates        slot branches 100 ps and output branch 60 ps late   gating check from ``rec_ready``, see below
+=============================  ==================================================  =============================================
+
+The compute scan inputs lie on the east edge and reach the tiles' first
+chain flops across the die. They reach only SI pins, through buffers,
+and every SI is read only while ``scan_en`` is high, which shift mode
+holds and times at 200 MHz. Outside shift their setup check is a test
+path with no function, so ``constraints/lagoon_ddc_1200.extra.sdc`` sets
+a setup false path from these 16 ports outside shift and keeps their hold
+check. ``make grade-scan-in-fanout`` proves the premise on both routed
+levels: every scan input reaches exactly one SI pin through buffers, and
+every scan enable on the way traces to ``scan_en`` with even inversion
+parity. ``scan_in[16]``, on ``hclk``, stays timed.
+
+``rec_ready`` decides the record FIFO's pop, which reaches the clock gates
+of the eight queue slots and of the output register. A gate sits about
+150 ps of gated tree ahead of its registers, while the port budget counts
+from the mean register arrival, so the gating check after the tree missed
+by 85.7 ps (1.125 GHz tile views, placement parasitics). The trim of the
+grade's tree (``flow/lagoon_ddc_1200/post_cts.tcl``) sets the slot
+branches 100 ps and the output register's branch 60 ps after the other
+registers. The slots' data arrives from the merge tree and the spill SRAM
+with more than 280 ps to spare, and the output register drives the
+``rec_*`` ports with 112 ps before the change.

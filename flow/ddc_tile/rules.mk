@@ -40,6 +40,7 @@ TILE_RTL       := rtl/ddc_pkg.sv $(sort $(wildcard rtl/tile/*.sv)) $(TILE_FLOW_D
 # A speed grade gives its own SDC and the hooks of its own that it adds
 TILE_SDC_INPUT    ?= constraints/ddc_tile.sdc
 TILE_EXTRA_INPUTS ?=
+TILE_ECO_SCRIPT   ?= $(TILE_FLOW_DIR)/eco.tcl
 
 TILE_STAGE_INPUTS := \
   $(foreach file,$(TILE_RTL),base/1_1_yosys_canonicalize.rtlil:$(file)) \
@@ -62,7 +63,7 @@ TILE_STAGE_INPUTS := \
   base/5_1_grt.odb:$(TILE_SETTINGS)/routing.mk \
   base/5_1_grt.odb:$(TILE_FLOW_DIR)/congestion.tcl \
   eco/6_1_fill.odb:$(TILE_SETTINGS)/eco.mk \
-  eco/6_1_fill.odb:$(TILE_FLOW_DIR)/eco.tcl \
+  eco/6_1_fill.odb:$(TILE_ECO_SCRIPT) \
   $(TILE_EXTRA_INPUTS)
 TILE_STAGES    := $(sort $(foreach pair,$(TILE_STAGE_INPUTS),$(firstword $(subst :, ,$(pair)))))
 
@@ -129,7 +130,7 @@ tile-eco: tile-final
 	@$(MAKE) --no-print-directory $(TILE_ECO)/6_final.gds
 
 $(TILE_ECO)/6_1_fill.odb: $(TILE_RESULTS)/6_final.odb $(TILE_RESULTS)/6_final.spef
-	$(TILE_ECO_ORFS) run RUN_SCRIPT=$(abspath $(TILE_FLOW_DIR)/eco.tcl) RUN_LOG_NAME_STEM=6_0_eco \
+	$(TILE_ECO_ORFS) run RUN_SCRIPT=$(abspath $(TILE_ECO_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco \
 	  TILE_ECO_ODB=$(TILE_RESULTS)/6_final.odb TILE_ECO_SPEF=$(TILE_RESULTS)/6_final.spef
 
 $(TILE_ECO)/6_final.gds: $(TILE_ECO)/6_1_fill.odb

@@ -146,9 +146,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # ---------------------------------------------------------------------------
 # Routed slack below these margins is repaired on the routed database.
 # The hold margin covers the 4 to 6 ps by which hold inside the top's flat
-# timing reads worse than the tile alone.
+# timing reads worse than the tile alone, with 2 ps to spare. eco.tcl is
+# the grade's own, which reads the router's escaped pin names.
 export TILE_ECO_SETUP_MARGIN  = 0
-export TILE_ECO_HOLD_MARGIN   = 6
+export TILE_ECO_HOLD_MARGIN   = 8
 
 # ---------------------------------------------------------------------------
 # Views

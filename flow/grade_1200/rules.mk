@@ -59,7 +59,8 @@ GRADE_TILE_RTL     = $(GRADE_SOURCE)/rtl/ddc_pkg.sv $(patsubst rtl/%,$(GRADE_SOU
 GRADE_TILE_EXTRA   = base/3_5_place_dp.odb:flow/spares/place.tcl base/3_5_place_dp.odb:eco/spares/groups.json
 GRADE_TILE         = TILE_CONFIG=$(abspath flow/ddc_tile_$(GRADE)/config.mk) TILE_WORK=$(GRADE_TILE_WORK) \
                      TILE_SDC_INPUT=constraints/ddc_tile_$(GRADE).sdc TILE_SIGNOFF_NAME=ddc_tile_$(GRADE) \
-                     TILE_RTL='$(GRADE_TILE_RTL)' TILE_EXTRA_INPUTS='$(GRADE_TILE_EXTRA)'
+                     TILE_RTL='$(GRADE_TILE_RTL)' TILE_EXTRA_INPUTS='$(GRADE_TILE_EXTRA)' \
+                     TILE_ECO_SCRIPT=flow/ddc_tile_$(GRADE)/eco.tcl
 
 # Any target of the tile's rules, such as grade-tile-place or grade-tile-eco
 grade-tile-%: grade-source
@@ -72,8 +73,7 @@ GRADE_TOP_WORK     = $(BUILD)/lagoon_ddc_$(GRADE)
 GRADE_TOP_ODB      = $(GRADE_TOP_WORK)/results/asap7/lagoon_ddc/eco/6_final.odb
 GRADE_TOP_RESTART  = --config flow/lagoon_ddc_$(GRADE)/config.mk --sdc constraints/lagoon_ddc_$(GRADE).sdc \
                      --source-root $(abspath $(GRADE_SOURCE)) \
-                     --extra base/3_5_place_dp.odb=flow/spares/place.tcl --extra base/3_5_place_dp.odb=eco/spares/groups.json \
-                     --extra base/4_1_cts.odb=flow/lagoon_ddc_1200/post_cts.tcl
+                     --extra base/3_5_place_dp.odb=flow/spares/place.tcl --extra base/3_5_place_dp.odb=eco/spares/groups.json
 GRADE_VIEWS        = TOP_TILE_VIEWS=$(GRADE_TILE_VIEWS) TOP_TILE_GDS=$(GRADE_TILE_RESULTS)/eco/6_final.gds
 GRADE_TOP          = TOP_CONFIG=flow/lagoon_ddc_$(GRADE)/config.mk TOP_WORK=$(GRADE_TOP_WORK) \
                      TOP_SIGNOFF_NAME=lagoon_ddc_$(GRADE) TOP_RESTART_ARGS='$(GRADE_TOP_RESTART)' $(GRADE_VIEWS)

@@ -158,7 +158,7 @@ export TOP_SPINE_TREE_ESTIMATE = 200
 # register tree after it. The port budgets then follow the built tree, so
 # the SDC is read again before repair. ORFS unsets SDC_FILE by this stage.
 export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl
-export POST_CTS_TCL           = $(TOP_GRADE)/post_cts.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC                = $(TOP_ROOT)/constraints/lagoon_ddc_1200.sdc
 
@@ -169,15 +169,6 @@ export TOP_SDC                = $(TOP_ROOT)/constraints/lagoon_ddc_1200.sdc
 export TOP_TRIM_BUFFER        = BUFx12_ASAP7_75t_L
 export TOP_TRIM_STEP          = 21
 export TOP_SRAM_CLOCK_LEAD    = 40
-
-# Useful skew for rec_ready, whose port budget leaves 361 ps at 833 ps.
-# Its pop logic reaches the record FIFO's slot clock gates, which sit a
-# gated tree (about 150 ps) ahead of the registers that set the budget's
-# reference, and missed the gating check by 85.7 ps after the tree with
-# 1.125 GHz tile views. The slot branches are trimmed 100 ps late and the
-# output register's 60 ps late (pattern and ps pairs, post_cts.tcl).
-export TOP_TRIM_LATE          = u_rec_fifo.gen_slot*u_gate_slot.gate/* 100 \
-                                u_rec_fifo.u_gate_output.gate/* 60
 
 # ---------------------------------------------------------------------------
 # Routing
