@@ -180,29 +180,45 @@ global_route -end_incremental
 # Detailed routing
 # ---------------------------------------------------------------------------
 # The router can stop with DRT-1231 (a pin without access point) on a net
-# that was not touched. The wires of the nets it names are removed too,
-# and it runs again.
+# that was not touched, and the error itself names no pin. The pins are
+# read from this stage's log, their nets lose their wires too, and the
+# route runs again, at most four times.
 set arguments [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -verbose 1 \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+set log_path [file join $::env(LOG_DIR) 6_0_eco.log]
+set done_pins {}
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route {*}$arguments} message]} {
     break
   }
-  if {$attempt == 3 || ![string match "*DRT-1231*" $message]} {
+  if {$attempt == 4 || ![string match "*DRT-1231*" $message]} {
     error "eco.tcl: detailed routing failed: $message"
   }
+  set log [open $log_path]
+  set found [regexp -all -inline -- {Pin (\S+) does not have access point} [read $log]]
+  close $log
   set named {}
-  foreach word [regexp -all -inline {[^\s'",()]+} $message] {
-    # The router escapes the brackets of bus names
-    set word [string map {\\ {}} $word]
-    set iterm [$block findITerm $word]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend named [[$iterm getNet] getName]
-    } elseif {[$block findNet $word] ne "NULL"} {
-      lappend named $word
+  foreach {line pin} $found {
+    if {$pin in $done_pins} {
+      continue
+    }
+    lappend done_pins $pin
+
+    # The log gives the name as the database keeps it, escapes included
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco.tcl: DRT-1231 names $pin, whose cell is not in the database"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL"} {
+      lappend named [$net getName]
     }
   }
-  utl::warn FLW 924 "DRT-1231 on attempt $attempt: rerouting [eco_unroute $named] more nets."
+  if {![llength $named]} {
+    error "eco.tcl: DRT-1231 without a new pin in $log_path"
+  }
+  utl::warn FLW 924 "DRT-1231 on attempt $attempt: rerouting [eco_unroute $named] more nets ([join $named {, }])."
 }
 
 # ---------------------------------------------------------------------------
