@@ -366,3 +366,77 @@ a hazard of the metal-only ECO and the test or run that covers it.
      - low
      - Open. Any added register can move the reference, so a metal-only change can't hold it. A reference named in the constraints would, but changes every configuration's budgets.
      - ``make rec-stall-port-reference``; ``make rec-stall-targets`` reports the miss (record of run lagoon_ddc-13, section 3)
+
+9 1.2 GHz grade review
+======================
+
+The grade's plan (specification, section 15) was read against the
+requirements by a reviewer who had no part in it, with the starting-gap
+probe and the grade's trial databases of run lagoon_ddc-14. Each row gives
+a concrete case worked through the plan, and the test or run that covers
+it. The outcomes are in the run record of the grade's clean build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - G1
+     - ``rec_ready`` reaches ``u_rec_fifo.queue_write`` through the pop logic, which the late trim of the slot and output gates does not reach: after the tree repair left -21.6 ps there (trial with the trims), and -28.3 ps without them.
+     - high
+     - The grade's RTL patch forms the queue's steps for a free and a held output register and picks one by ``out_free`` last (specification, section 1). The trial top after the tree then met every check.
+     - Sign-off's ``slack`` on ``lagoon_ddc_1200``; ``bench``, ``coverage``, ``mutants``, ``equiv`` and ``gatesim`` on the patched sources
+   * - G2
+     - The output register drives the ``rec_*`` ports, so it is a port register, which sign-off holds within 5% of the period (41.7 ps) of the mean arrival. Trimmed 60 ps late it sat 87.1 ps after the mean (608.6 ps against 521.5 ps in the trial's tree).
+     - high
+     - The late trims were dropped, and the RTL patch (G1) removes their cause. The grade uses the 1.125 GHz grade's tree and trim.
+     - Sign-off's ``clocks`` (port skew) on ``lagoon_ddc_1200``; ``make grade-clock-report``
+   * - G3
+     - Chains are stitched before the tree, so they step into and out of the late slot branches: shift hold at FF read -86.4 ps at ``u_rec_fifo.gen_slot[2].value[7]/SI`` before repair, which took 3,819 hold buffers.
+     - medium
+     - The late trims were dropped (G2), but the trial without them still took 4,035 hold buffers after the tree, against 2,349 in the 1.125 GHz grade's flow, so the trims were not the main cause. The count is recorded in the grade's before-and-after table.
+     - Sign-off's hold in shift mode; ``make grade-scan-sim``; ``make grade-compare``
+   * - G4
+     - The tile's synthesis at 833 ps gives the same netlist as at 889 ps (22,090 cells, the same statistics), so synthesis gains nothing for F1, which the probe puts at -28.3 ps on release 1.2's layout.
+     - medium
+     - F1 is closed by placement and repair at 833 ps and the routed ECO: the trial's routed tile read -11.4 ps, and its ECO met setup with three resized cells (+3.9 ps). Cloning ``u_window.operand_set`` stays in hand if the clean build misses.
+     - Sign-off's ``slack`` on ``ddc_tile_1200``; ``make grade-tile-analysis`` (loop stages)
+   * - G5
+     - The tile's ECO hold margin of 6 ps equals the 4 to 6 ps by which hold inside the top's flat timing reads worse than the tile alone, so a tile at +6 ps can read 0 ps flat.
+     - medium
+     - The grade's margin is 8 ps.
+     - ``make grade-flat-timing`` (every view within 5 ps, setup and hold in func and shift)
+   * - G6
+     - The compute reset into ``u_tile_2/rst_n`` is the probe's worst top path (-47.0 ps): its flop is clocked 32.5 ps after the mean behind three trim buffers, and a weak buffer takes 124.8 ps.
+     - medium
+     - Repair at 833 ps after the tree. The trial top after the tree had no violation on it.
+     - Sign-off's ``slack`` on ``lagoon_ddc_1200``
+   * - G7
+     - Section 10 of the specification gave the chain order backwards (a top segment first), while the layout enters the tile first. Restitching to the text would break the premise of the scan input exception.
+     - low
+     - Section 10 corrected.
+     - ``make grade-scan-in-fanout`` and its self-test
+   * - G8
+     - The setup false path from ``scan_in[0]`` to ``[15]`` outside shift holds only if those nets reach SI pins alone and their flops' SE follows ``scan_en``.
+     - high
+     - The check walks both routed levels and fails on any other load or on odd inversion parity; ``scan_in[16]`` and every hold check stay timed.
+     - ``make grade-scan-in-fanout``, ``make grade-scan-in-fanout-selftest``
+   * - G9
+     - Dynamic power rises by 889/833 = 1.067 and the top opens SLVT, which adds leakage. The estimate is about 96 to 99 mW at TT against 90.86 mW, and IR drop about 1.65% against the top's share of 2.2% (estimate).
+     - low
+     - None needed by the estimate. The requirements set no power limit.
+     - Sign-off's ``power`` and ``ir`` on both grade configurations
+   * - G10
+     - The top's release reach was 18.93 um against 20 um, and the tree's and repair's buffers now go in after the groups, in a denser top.
+     - low
+     - Groups are locked after detailed placement, so they don't move. Reach is measured again.
+     - ``make grade-spare-reports``
+   * - G11
+     - SLVT is open at the top, and the tile's ECO may swap more cells to SLVT; the limit is 32% a level.
+     - low
+     - The synthesized shares are 22.2% (tile) and 10.2% (top).
+     - ``make grade-level-targets``

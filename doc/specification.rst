@@ -506,8 +506,9 @@ one compute period (889 ps).
 Every flop but the reset synchronizers' is replaced by a scan flop after
 floorplan, and chains are stitched by placement. The tile has two chains
 (``scan_in[1:0]`` to ``scan_out[1:0]``). The top has sixteen compute chains,
-chain j being a top-level segment followed by chain (j mod 2) of tile
-floor(j/2), and one fabric chain (``scan_in[16]`` to ``scan_out[16]``). A
+chain j entering chain (j mod 2) of tile floor(j/2) from ``scan_in[j]``
+and continuing through a top-level segment to ``scan_out[j]``, and one
+fabric chain (``scan_in[16]`` to ``scan_out[16]``). A
 chain holds one clock domain and never ends on a synchronizer's first
 stage. Clock gates are ASAP7 ICG cells with ``SE`` tied to ``scan_en``. In
 the RTL the scan ports exist and the outputs are tied low.
@@ -870,38 +871,51 @@ the spine and the far tiles.
 15.3 Changes of the grade
 -------------------------
 
-The grade changes settings, constraints and the clock tree. It has no RTL
-patch of its own, so its function is release 1.3's.
+The grade changes settings, constraints and one unit of the RTL. Its
+function at the ports is release 1.3's, and the locked testbench, its
+patches and cases are the same.
 
 =============================  ==================================================  =============================================
 Item                           Change                                              Reason
 =============================  ==================================================  =============================================
 Synthesis, both levels         ABC and every repair at 833 ps                      the period
-Top cell flavours              SLVT open, as in the tile (at most 32% a level)     placed top missed ``rec_ready`` by 72.4 ps
-                                                                                   on LVT and RVT, -19.8 ps with SLVT
+Top cell flavours              SLVT open, as in the tile (at most 32% a level)     the placed top missed ``rec_ready`` by
+                                                                                   72.4 ps on LVT and RVT, and by 19.8 ps with
+                                                                                   SLVT
 Spare groups                   placed after detailed placement, before the tree    section 14, routed with the design
 Scan inputs outside shift      ``scan_in[0]`` to ``[15]`` setup not timed          see below
-Record FIFO clock gates        slot branches 100 ps and output branch 60 ps late   gating check from ``rec_ready``, see below
+Record FIFO                    ``rec_ready`` taken out of the slot gates, and the  see below and section 1
+                               queue's steps picked by ``out_free`` last
+Tile ECO                       hold margin 8 ps, DRT-1231 pins read from the log   flat timing reads hold 4 to 6 ps worse
 =============================  ==================================================  =============================================
 
 The compute scan inputs lie on the east edge and reach the tiles' first
-chain flops across the die. They reach only SI pins, through buffers,
-and every SI is read only while ``scan_en`` is high, which shift mode
-holds and times at 200 MHz. Outside shift their setup check is a test
-path with no function, so ``constraints/lagoon_ddc_1200.extra.sdc`` sets
-a setup false path from these 16 ports outside shift and keeps their hold
-check. ``make grade-scan-in-fanout`` proves the premise on both routed
-levels: every scan input reaches exactly one SI pin through buffers, and
-every scan enable on the way traces to ``scan_en`` with even inversion
-parity. ``scan_in[16]``, on ``hclk``, stays timed.
+chain flops across the die. They reach only SI pins, through buffers, and
+every SI is read only while ``scan_en`` is high, which shift mode holds and
+times at 200 MHz. Outside shift their setup check is a test path with no
+function, so ``constraints/lagoon_ddc_1200.extra.sdc`` sets a setup false
+path from these 16 ports outside shift and keeps their hold check. ``make
+grade-scan-in-fanout`` proves the premise on both routed levels: every
+scan input reaches exactly one SI pin through buffers, and every scan
+enable on the way traces to ``scan_en`` with even inversion parity.
+``scan_in[16]``, on ``hclk``, stays timed.
 
-``rec_ready`` decides the record FIFO's pop, which reaches the clock gates
-of the eight queue slots and of the output register. A gate sits about
-150 ps of gated tree ahead of its registers, while the port budget counts
-from the mean register arrival, so the gating check after the tree missed
-by 85.7 ps (1.125 GHz tile views, placement parasitics). The trim of the
-grade's tree (``flow/lagoon_ddc_1200/post_cts.tcl``) sets the slot
-branches 100 ps and the output register's branch 60 ps after the other
-registers. The slots' data arrives from the merge tree and the spill SRAM
-with more than 280 ps to spare, and the output register drives the
-``rec_*`` ports with 112 ps before the change.
+``rec_ready`` decides the record FIFO's pop. In release 1.3's RTL it
+reached the clock gates of the eight queue slots, the queue's write
+pointer and count, and the output register's data select, through eight
+gates of pop logic. A clock gate sits a gated tree (about 150 ps) ahead of
+its registers, while the port budget counts from the mean register
+arrival, so after the tree the slot gates' enable missed by 85.7 ps and
+``queue_write`` by 28.3 ps (1.125 GHz tile views, placement parasitics).
+Trimming the gated branches late fixed the gates but set the output
+register 87 ps after the mean arrival, beyond the 41.7 ps that sign-off
+allows a port register, so the grade's RTL patch fixes the cause instead
+(section 1). The slot gates open for every record taken into the flops, so
+a record that goes straight to the output register also lands in the free
+slot at ``queue_write``, which nothing reads. The queue's write step and
+count are formed for a free and a held output register, and ``out_free``
+(``!rec_valid || rec_ready``) picks one last. The output register's data
+select becomes ``queue_empty``, which equals the old select whenever its
+gate is open. With the patch the top after the tree met every setup and
+hold check (run lagoon_ddc-14), and the patched sources pass the bench,
+coverage and mutants.
