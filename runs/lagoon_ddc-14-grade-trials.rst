@@ -119,6 +119,6 @@ clean build (commit 720548f's sources, the same patch as ee8adea).
   window and left ``queue_write`` short, so they are not in the grade.
 - No trial of the top was routed: the clean build is the first routed
   top of the grade.
-- A first clean build at commit 720548f was stopped after two minutes,
+- A first clean build at commit 720548f was stopped after six minutes,
   when the tile's ECO fix was found wanting; the clean build restarted
   at ee8adea from an empty folder.
