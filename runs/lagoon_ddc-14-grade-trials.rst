@@ -61,7 +61,14 @@ The ECO's detailed routing then stopped three times with DRT-1231 on
 The tile's ECO script looked for the pin in the error text, which names
 none, so it removed no wire and gave up. The grade's copy of the script
 reads the pins from its log, as the top's does, and removes their nets'
-wires before each new attempt (commit ee8adea).
+wires before each new attempt (commit ee8adea). On the trial's routed
+tile the first attempt stopped again on that pin, in the router's third
+pass, and the second, with ``u_lms.payload_f2[65]`` unrouted, completed:
+
+.. code-block:: text
+
+   [WARNING FLW-0924] DRT-1231 on attempt 1: rerouting 1 more nets (u_lms.payload_f2\[65\]).
+   [INFO FLW-0920] after   setup     3.9 ps, hold    10.6 ps, slew 0, capacitance 0
 
 The tile's synthesis at 833 ps gave the same netlist as at 889 ps
 (22,090 cells), so the gain over the probe comes from placement and repair
@@ -113,8 +120,8 @@ clean build (commit 720548f's sources, the same patch as ee8adea).
 - The probe's first version did not reproduce the top's setup figure
   (section 1); the fixed version does.
 - The tile's ECO stopped on DRT-1231 three times in the trial (section 2).
-  The fix was first tried on the trial's routed tile beside the clean
-  build.
+  The fix was then tried on the trial's routed tile beside the clean
+  build, where it completed on the second attempt.
 - Trial d's late trims met the slot gates but broke the port register
   window and left ``queue_write`` short, so they are not in the grade.
 - No trial of the top was routed: the clean build is the first routed

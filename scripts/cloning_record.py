@@ -8,9 +8,9 @@ import re
 import statistics
 from pathlib import Path
 
-from tile_analysis import (BUILD, REPORTS, RESULTS, ROOT, Failure, check_run, display, fact, finish_sessions,
-                           main, need, number, paragraph, place_in_doc, rst_table, signed, signed_off_database,
-                           signoff_run, start_session, tcl_list)
+from tile_analysis import (CLONE_STEP, ROOT, Failure, add_tile_options, check_source, display, fact,
+                           finish_sessions, main, need, number, paragraph, place_in_doc, rst_table, signed,
+                           signed_off_database, signoff_run, start_session, tcl_list, tile_setup)
 
 ROW = re.compile(r"^(\S+)\s+(\d+)\s+(\d+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)$")
 TOLERANCE = 0.051
@@ -47,13 +47,14 @@ def clones(rows, label):
     return found
 
 
-def clone_settings():
-    config = need(ROOT / "flow" / "ddc_tile" / "config.mk", "the tile's flow settings").read_text()
+def clone_settings(path):
+    config = need(path, "the tile's flow settings").read_text()
+    shown = path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
     settings = {}
     for name in ("TILE_CLONE_REGISTERS", "TILE_CLONE_FANOUT"):
         match = re.search(rf"^export\s+{name}\s*=\s*(.*)$", config, re.M)
         if not match:
-            raise Failure(f"flow/ddc_tile/config.mk does not set {name}")
+            raise Failure(f"{shown} does not set {name}")
         settings[name] = match.group(1).strip()
     return settings
 
@@ -62,20 +63,22 @@ def run():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True)
     parser.add_argument("--commit", required=True)
-    parser.add_argument("--record", default=REPORTS / "base" / "clone_record.rpt")
-    parser.add_argument("--placed", default=RESULTS / "base" / "3_3_place_gp.odb")
-    parser.add_argument("--work", default=BUILD / "checks" / "tile_analysis")
+    parser.add_argument("--record")
+    parser.add_argument("--placed")
+    parser.add_argument("--work")
     parser.add_argument("--doc")
+    add_tile_options(parser)
     options = parser.parse_args()
+    tile = tile_setup(options)
 
-    work = Path(options.work)
+    work = Path(options.work or tile["checks"])
     work.mkdir(parents=True, exist_ok=True)
-    check_run(options.run, options.commit)
-    record_path = Path(options.record)
+    record_path = Path(options.record or tile["reports"] / "base" / "clone_record.rpt")
     records = read_record(record_path)
-    placed = need(options.placed, "the globally placed database")
-    odb_key, odb = signed_off_database()
-    signoff = signoff_run(odb_key, odb)
+    placed = need(options.placed or tile["results"] / "base" / "3_3_place_gp.odb", "the globally placed database")
+    odb_key, odb = signed_off_database(tile["signoff_name"])
+    signoff = signoff_run(odb_key, odb, tile["signoff_name"], tile["signoff_run"])
+    check_source(options, signoff)
     names = tcl_list(record["name"] for record in records)
 
     # ---------------------------------------------------------------------------
@@ -85,13 +88,14 @@ def run():
     again.mkdir(exist_ok=True)
     (again / "clone_record.rpt").unlink(missing_ok=True)
     sessions = [
-        start_session("clone_before", work, placed, signoff["libraries"], "clones",
+        start_session("clone_before", work, placed, signoff["libraries"], "clones", sdc=tile["sdc"],
                       TILE_REGISTERS=names, TILE_UNDO_COPIES=record_path.resolve()),
-        start_session("clone_again", work, placed, signoff["libraries"], "none",
-                      TILE_UNDO_COPIES=record_path.resolve(), TILE_CLONE_STEP=ROOT / "flow" / "ddc_tile" / "clone.tcl",
-                      REPORTS_DIR=again, **clone_settings()),
-        start_session("clone_after", work, placed, signoff["libraries"], "clones", TILE_REGISTERS=names),
-        start_session("clone_signed_off", work, odb, signoff["libraries"], "clones",
+        start_session("clone_again", work, placed, signoff["libraries"], "none", sdc=tile["sdc"],
+                      TILE_UNDO_COPIES=record_path.resolve(), TILE_CLONE_STEP=CLONE_STEP,
+                      REPORTS_DIR=again, **clone_settings(tile["config"])),
+        start_session("clone_after", work, placed, signoff["libraries"], "clones", sdc=tile["sdc"],
+                      TILE_REGISTERS=names),
+        start_session("clone_signed_off", work, odb, signoff["libraries"], "clones", sdc=tile["sdc"],
                       spef=signoff["spef"], TILE_REGISTERS=names),
     ]
     facts = finish_sessions(sessions)

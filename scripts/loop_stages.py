@@ -7,9 +7,9 @@ import argparse
 import re
 from pathlib import Path
 
-from tile_analysis import (BUILD, REPORTS, RESULTS, Failure, check_run, display, fact, finish_sessions,
-                           main, need, number, paragraph, place_in_doc, rst_table, signed, signed_off_database,
-                           signoff_run, start_session, tcl_list)
+from tile_analysis import (Failure, add_tile_options, check_source, display, fact, finish_sessions, main, need,
+                           number, paragraph, place_in_doc, rst_table, signed, signed_off_database, signoff_run,
+                           start_session, tcl_list, tile_setup)
 
 # Registers of each stage as the RTL names them: the stage's data and the
 # fields that travel with it. Copies of u1_error match through their
@@ -80,13 +80,16 @@ def run():
     parser = argparse.ArgumentParser()
     parser.add_argument("--run", required=True)
     parser.add_argument("--commit", required=True)
-    parser.add_argument("--placed", default=RESULTS / "base" / "3_place.odb")
-    parser.add_argument("--report", default=REPORTS / "base" / "tile_report_eco_6_final.rpt")
-    parser.add_argument("--work", default=BUILD / "checks" / "tile_analysis")
+    parser.add_argument("--placed")
+    parser.add_argument("--report")
+    parser.add_argument("--work")
     parser.add_argument("--stage", action="append", metavar="NAME=REGEX",
                         help="replace a stage's register pattern")
     parser.add_argument("--doc")
+    add_tile_options(parser)
     options = parser.parse_args()
+    tile = tile_setup(options)
+    report = Path(options.report or tile["reports"] / "base" / "tile_report_eco_6_final.rpt")
 
     patterns = dict(STAGES)
     for item in options.stage or []:
@@ -95,22 +98,23 @@ def run():
             raise Failure(f"no stage {stage}")
         patterns[stage] = pattern
 
-    work = Path(options.work)
+    work = Path(options.work or tile["checks"])
     work.mkdir(parents=True, exist_ok=True)
-    check_run(options.run, options.commit)
-    flow = flow_report(Path(options.report))
-    placed = need(options.placed, "the placed database")
-    odb_key, odb = signed_off_database()
-    signoff = signoff_run(odb_key, odb)
+    flow = flow_report(report)
+    placed = need(options.placed or tile["results"] / "base" / "3_place.odb", "the placed database")
+    odb_key, odb = signed_off_database(tile["signoff_name"])
+    signoff = signoff_run(odb_key, odb, tile["signoff_name"], tile["signoff_run"])
+    check_source(options, signoff)
     pairs = tcl_list(item for stage, _ in STAGES for item in (stage, patterns[stage]))
 
     # ---------------------------------------------------------------------------
     # Signed-off database at SS, placed database on ideal clocks
     # ---------------------------------------------------------------------------
     sessions = [
-        start_session("stages_signed_off", work, odb, signoff["libraries"], "stages",
+        start_session("stages_signed_off", work, odb, signoff["libraries"], "stages", sdc=tile["sdc"],
                       spef=signoff["spef"], TILE_STAGES=pairs),
-        start_session("stages_placed", work, placed, signoff["libraries"], "stages", TILE_STAGES=pairs),
+        start_session("stages_placed", work, placed, signoff["libraries"], "stages", sdc=tile["sdc"],
+                      TILE_STAGES=pairs),
     ]
     facts = finish_sessions(sessions)
     final = stages(facts["stages_signed_off"], "signed-off")
@@ -164,7 +168,7 @@ def run():
                   f"(``{Path(odb_key).parent.name}/{odb.name}``, commit {options.commit}) timed at SS with "
                   f"sign-off's SPEF, and from ``{placed.name}`` of the same run timed at SS on placement estimates "
                   f"with ideal clocks. The run record column is the flow's own report of the final database "
-                  f"(``{Path(options.report).name}``), which the run record quotes."),
+                  f"(``{report.name}``), which the run record quotes."),
         table,
         "The worst endpoints in the placed database are listed below.",
         placed_ends])

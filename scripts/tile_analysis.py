@@ -14,13 +14,11 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BUILD = ROOT / "build"
-TILE = BUILD / "ddc_tile"
-RESULTS = TILE / "results" / "asap7" / "ddc_tile"
-REPORTS = TILE / "reports" / "asap7" / "ddc_tile"
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 SESSION = ROOT / "scripts" / "tile_timing.tcl"
 LAYER_RC = ROOT / "flow" / "ddc_tile" / "wire_rc.tcl"
 SDC = ROOT / "constraints" / "ddc_tile.sdc"
+CLONE_STEP = ROOT / "flow" / "ddc_tile" / "clone.tcl"
 
 
 class Failure(Exception):
@@ -43,32 +41,79 @@ def digest(path):
 
 
 # ---------------------------------------------------------------------------
+# Speed grade
+# ---------------------------------------------------------------------------
+def add_tile_options(parser):
+    parser.add_argument("--grade", choices=["1200"], help="the speed grade's own folders and files")
+    parser.add_argument("--tile-work", help="the tile's flow work folder")
+    parser.add_argument("--sdc")
+    parser.add_argument("--config", help="the tile's flow settings")
+    parser.add_argument("--signoff-name", help="sign-off configuration under signoff/")
+    parser.add_argument("--signoff-run", help="sign-off's run folder")
+    parser.add_argument("--runs", default=ROOT / "runs",
+                        help="folder of run records, or a checkout's runs/signoff.csv")
+
+
+def tile_setup(options):
+    """Folders and files of the tile, the 1.125 GHz grade's unless set."""
+    grade = f"_{options.grade}" if options.grade else ""
+    work = Path(options.tile_work) if options.tile_work else BUILD / f"ddc_tile{grade}"
+    if options.signoff_run:
+        signoff = Path(options.signoff_run)
+    else:
+        signoff = BUILD / "signoff" / f"ddc_tile{grade}" if grade else None
+    return {
+        "results": work / "results" / "asap7" / "ddc_tile",
+        "reports": work / "reports" / "asap7" / "ddc_tile",
+        "sdc": Path(options.sdc) if options.sdc else ROOT / "constraints" / f"ddc_tile{grade}.sdc",
+        "config": Path(options.config) if options.config else ROOT / "flow" / f"ddc_tile{grade}" / "config.mk",
+        "signoff_name": options.signoff_name or f"ddc_tile{grade}",
+        "signoff_run": signoff,
+        "checks": BUILD / "checks" / f"grade{grade}" / "tile_analysis" if grade else BUILD / "checks" / "tile_analysis",
+    }
+
+
+# ---------------------------------------------------------------------------
 # Signed-off database and sign-off's own run
 # ---------------------------------------------------------------------------
-def signed_off_database():
-    impl = need(ROOT / "signoff" / "ddc_tile.impl.toml", "the tile's sign-off files")
-    with open(impl, "rb") as stream:
-        files = tomllib.load(stream).get("files", {})
+def signoff_files(config, seen=()):
+    """[files] of a sign-off configuration, its includes read first."""
+    config = need(ROOT / config, "the tile's sign-off files")
+    with open(config, "rb") as stream:
+        data = tomllib.load(stream)
+    files = {}
+    for include in data.get("include", []):
+        if include not in seen:
+            files.update(signoff_files(include, seen + (include,)))
+    files.update(data.get("files", {}))
+    return files
+
+
+def signed_off_database(name="ddc_tile"):
+    config = Path("signoff") / f"{name}.toml"
+    files = signoff_files(config)
     if "odb" not in files:
-        raise Failure(f"{impl} names no odb under [files]")
+        raise Failure(f"{config} and its includes name no odb under [files]")
     return files["odb"], need(ROOT / files["odb"], "the signed-off database")
 
 
-def signoff_run(odb_key, odb):
-    """Newest sign-off folder of ddc_tile that read this very database."""
+def signoff_run(odb_key, odb, name="ddc_tile", folder=None):
+    """Sign-off's run folder, by default the newest of this configuration
+    under build/signoff, which must have read this very database."""
     found = []
-    for folder in (BUILD / "signoff").glob("*"):
-        report = folder / "report.json"
+    folders = [Path(folder)] if folder else (BUILD / "signoff").glob("*")
+    for candidate in folders:
+        report = candidate / "report.json"
         if not report.is_file():
             continue
         try:
             data = json.loads(report.read_text())
         except json.JSONDecodeError:
             continue
-        if data.get("name") == "ddc_tile":
-            found.append((report.stat().st_mtime, folder, data))
+        if data.get("name") == name:
+            found.append((report.stat().st_mtime, candidate, data))
     if not found:
-        raise Failure("no sign-off run of ddc_tile under build/signoff")
+        raise Failure(f"no sign-off run of {name} " + (f"in {folder}" if folder else "under build/signoff"))
     _, folder, data = max(found, key=lambda item: item[0])
 
     recorded = data.get("inputs", {}).get(odb_key)
@@ -93,21 +138,60 @@ def signoff_run(odb_key, odb):
         "spef": need(folder / "parasitics" / "SS.spef", "sign-off's SS parasitics"),
         "facts": need(folder / "timing" / "func" / "SS" / "sta.tsv", "sign-off's func SS timing facts"),
         "libraries": libraries,
+        "name": name,
         "setup_ps": 1000.0 * setup,
+        "setup_ns": data.get("figures", {}).get("setup_slack_ns"),
         "verdict": data.get("verdict", "?"),
     }
 
 
-def check_run(run, commit):
-    records = sorted((ROOT / "runs").glob(f"{run}-*.rst"))
-    if not records:
-        raise Failure(f"no run record of {run} in runs/")
-    if commit not in records[0].read_text():
-        raise Failure(f"{records[0].name} does not name commit {commit}")
+def check_commit(commit):
     if subprocess.run(["git", "cat-file", "-e", f"{commit}^{{commit}}"], cwd=ROOT,
                       stderr=subprocess.DEVNULL).returncode != 0:
         raise Failure(f"commit {commit} is not in the repository")
+
+
+def check_run(run, commit, runs=None):
+    runs = Path(runs) if runs else ROOT / "runs"
+    records = sorted(runs.glob(f"{run}-*.rst"))
+    if not records:
+        raise Failure(f"no run record of {run} in {'runs/' if runs == ROOT / 'runs' else runs}")
+    if commit not in records[0].read_text():
+        raise Failure(f"{records[0].name} does not name commit {commit}")
+    check_commit(commit)
     return records[0]
+
+
+def check_recorded_run(commit, runs, signoff):
+    """Until a run has its record, the sign-off rows that --record appends
+    to the build checkout's runs/signoff.csv stand in for it. The run's
+    name is then not checked."""
+    runs = need(runs, "the sign-off record")
+    recorded = {}
+    for line in runs.read_text().splitlines():
+        fields = line.split(",")
+        if len(fields) == 3 and fields[0] == signoff["name"]:
+            recorded[fields[1]] = fields[2]
+    if "setup_slack_ns" not in recorded:
+        raise Failure(f"{runs} records no sign-off run of {signoff['name']}")
+    if signoff["setup_ns"] is None or abs(number(recorded["setup_slack_ns"], "the recorded setup slack")
+                                          - signoff["setup_ns"]) > 5e-7:
+        raise Failure(f"{runs} records setup slack {recorded['setup_slack_ns']} ns for {signoff['name']}, "
+                      f"sign-off run {signoff['folder']} {signoff['setup_ns']} ns")
+
+    checkout = runs.resolve().parent.parent
+    head = subprocess.run(["git", "rev-parse", "HEAD"], cwd=checkout, capture_output=True, text=True)
+    if head.returncode != 0 or not head.stdout.strip().startswith(commit):
+        raise Failure(f"the checkout of {runs} is not at commit {commit}")
+    check_commit(commit)
+
+
+def check_source(options, signoff):
+    """Run and commit against their record, or against sign-off's record."""
+    if Path(options.runs).suffix == ".csv":
+        check_recorded_run(options.commit, options.runs, signoff)
+    else:
+        check_run(options.run, options.commit, options.runs)
 
 
 # ---------------------------------------------------------------------------
@@ -117,7 +201,7 @@ def tcl_list(items):
     return " ".join("{" + item + "}" for item in items)
 
 
-def start_session(label, work, odb, libraries, query, spef=None, **settings):
+def start_session(label, work, odb, libraries, query, spef=None, sdc=SDC, **settings):
     facts = work / f"{label}.tsv"
     log = work / f"{label}.log"
     facts.unlink(missing_ok=True)
@@ -126,7 +210,7 @@ def start_session(label, work, odb, libraries, query, spef=None, **settings):
         "TILE_ODB": str(odb),
         "TILE_SPEF": str(spef) if spef else "",
         "TILE_LIBRARIES": " ".join(libraries),
-        "TILE_SDC": str(SDC),
+        "TILE_SDC": str(sdc),
         "TILE_LAYER_RC": str(LAYER_RC),
         "PLATFORM_DIR": str(PLATFORM),
         "TILE_FACTS": str(facts),
