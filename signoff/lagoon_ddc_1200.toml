@@ -22,3 +22,15 @@ variant = "eco"
 synth = "build/lagoon_ddc_1200/results/asap7/lagoon_ddc/base/1_2_yosys.v"
 odb = "build/lagoon_ddc_1200/results/asap7/lagoon_ddc/$variant/6_final.odb"
 gds = "build/lagoon_ddc_1200/results/asap7/lagoon_ddc/$variant/6_final.gds"
+
+# ---------------------------------------------------------------------------
+# Scan inputs outside shift
+# ---------------------------------------------------------------------------
+# The SDC leaves the setup of scan_in[0] to [15] untimed outside shift, so
+# sign-off takes them as asynchronous in func. They are static there.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile_*.scan_in"]
+modes = ["func"]
+reason = "scan data, read only at SI pins while scan_en is high in shift; func holds scan_en low (make grade-scan-in-fanout checks every load on the layout)"

@@ -15,7 +15,7 @@ GRADE_HANDOFF      = $(BUILD)/handoff_$(GRADE)
 GRADE_STEPS        = $(BUILD)/steps_$(GRADE)
 GRADE_SPARES       = $(GRADE_WORK)/spares
 
-include $(GRADE_DIR)/scan_in.mk
+include $(GRADE_DIR)/scan_in.mk $(GRADE_DIR)/analysis.mk $(GRADE_DIR)/compare.mk
 
 .PHONY: grade-files grade-files-check grade-source
 
@@ -103,7 +103,8 @@ grade-flat-timing:
 	  sta -no_init -no_splash -exit scripts/flat_timing.tcl
 
 grade-level-targets:
-	LEVEL_TOP_ODB=$(abspath $(GRADE_TOP_ODB)) LEVEL_TILE_ODB=$(GRADE_TILE_ODB) $(CHECKS_OPENROAD) scripts/level_targets.tcl
+	LEVEL_TOP_ODB=$(abspath $(GRADE_TOP_ODB)) LEVEL_TILE_ODB=$(GRADE_TILE_ODB) \
+	  LEVEL_TILE_SYNTH_ODB=$(GRADE_TILE_RESULTS)/base/1_synth.odb $(CHECKS_OPENROAD) scripts/level_targets.tcl
 
 grade-clock-report:
 	$(MAKE) --no-print-directory top-clock-report $(GRADE_TOP) TOP_CORES=2
