@@ -347,3 +347,30 @@ Figures before clock tree synthesis rest on ideal clocks.
      - 0
      - 0 (drc pass)
      - 4,268.2
+   * - lagoon_ddc-14-grade-trials: 1.2 GHz grade, top trial e
+     - ee8adea
+     - tree, with release 1.2's tile views; placed -19.8 ps with SLVT (trial b)
+     - 0
+     - 0
+     - 0 violations (placement parasitics)
+     - not run
+     - not run
+     - 3,618.1 (logic, placed)
+   * - lagoon_ddc-15-grade-1200: 1.2 GHz grade, tile
+     - ee8adea
+     - ECO; SIGNOFF PASS ddc_tile_1200 (26 passed), --release PASS (28 passed)
+     - +10.5
+     - 0
+     - +10.7
+     - 0
+     - 0 (drc pass)
+     - 3,166.6
+   * - lagoon_ddc-15-grade-1200: 1.2 GHz grade, top
+     - ee8adea, sign-off at 1b61473
+     - ECO; SIGNOFF PASS lagoon_ddc_1200 (28 passed); flat timing +2.7 / +0.1 ps
+     - +2.4
+     - 0
+     - +0.3
+     - 0
+     - 0 (drc pass)
+     - 4,246.0

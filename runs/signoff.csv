@@ -16,6 +16,23 @@ ddc_tile,setup_slack_ns,0.027626
 ddc_tile,synth_cells,22090
 ddc_tile,timed_endpoints,11936
 ddc_tile,wire_length_um,123405
+ddc_tile_1200,bench_latency_cycles,14
+ddc_tile_1200,bench_latency_spread_cycles,0
+ddc_tile_1200,bench_pixels_per_cycle,8
+ddc_tile_1200,bench_stream_end_ns,12324.7
+ddc_tile_1200,bench_stream_start_ns,8467.03
+ddc_tile_1200,cell_area_um2,3166.59
+ddc_tile_1200,core_area_um2,5234.8
+ddc_tile_1200,die_area_um2,5553.93
+ddc_tile_1200,excepted_endpoints,0
+ddc_tile_1200,exceptions,1
+ddc_tile_1200,hold_slack_ns,0.010697
+ddc_tile_1200,period_ns,0.833
+ddc_tile_1200,power_mw,2.20947
+ddc_tile_1200,setup_slack_ns,0.010481
+ddc_tile_1200,synth_cells,22090
+ddc_tile_1200,timed_endpoints,11906
+ddc_tile_1200,wire_length_um,123479
 ddc_tile_spares,bench_latency_cycles,14
 ddc_tile_spares,bench_latency_spread_cycles,0
 ddc_tile_spares,bench_pixels_per_cycle,8
@@ -52,6 +69,25 @@ lagoon_ddc,synth_cells,20252
 lagoon_ddc,throughput_gpixel_s,8.99888
 lagoon_ddc,timed_endpoints,26062
 lagoon_ddc,wire_length_um,319798
+lagoon_ddc_1200,bench_latency_cycles,14
+lagoon_ddc_1200,bench_latency_spread_cycles,0
+lagoon_ddc_1200,bench_pixels_per_cycle,8
+lagoon_ddc_1200,bench_stream_end_ns,12324.7
+lagoon_ddc_1200,bench_stream_start_ns,8467.03
+lagoon_ddc_1200,cell_area_um2,4245.99
+lagoon_ddc_1200,core_area_um2,73472.6
+lagoon_ddc_1200,die_area_um2,73472.6
+lagoon_ddc_1200,excepted_endpoints,348
+lagoon_ddc_1200,exceptions,9
+lagoon_ddc_1200,hold_slack_ns,0.000274
+lagoon_ddc_1200,max_delays_ns,0.833
+lagoon_ddc_1200,period_ns,0.833
+lagoon_ddc_1200,power_mw,94.1464
+lagoon_ddc_1200,setup_slack_ns,0.002413
+lagoon_ddc_1200,synth_cells,20207
+lagoon_ddc_1200,throughput_gpixel_s,9.60384
+lagoon_ddc_1200,timed_endpoints,26122
+lagoon_ddc_1200,wire_length_um,321704
 lagoon_ddc_rec_high,bench_latency_cycles,14
 lagoon_ddc_rec_high,bench_latency_spread_cycles,0
 lagoon_ddc_rec_high,bench_pixels_per_cycle,8

@@ -94,6 +94,34 @@ dddb811, with one later change listed in the specification, and the
 function changes of releases 1.1 and 1.3 are patches to a copy of the
 sources.
 
+## The 1.2 GHz grade
+
+The same block at an 833 ps compute clock (9.6 Gpixel/s) is built in full
+by `make signoff-1200` into `build/ddc_tile_1200`, `build/lagoon_ddc_1200`
+and `build/handoff_1200` (specification, section 15; release notes,
+section 5). Figures from run lagoon_ddc-15: the clean build of commit
+ee8adea, with the top's sign-off, level targets, flat timing and hand-off
+again at commit 1b61473 in the same folder on the same databases.
+
+| Target | Limit | Result |
+|---|---|---|
+| Throughput | 9.6 Gpixel/s at 8 pixels/cycle | 9.60 Gpixel/s, latency 14 cycles, spread 0 |
+| Tile setup SS / hold FF | 0 | +10.5 / +10.7 ps |
+| Top setup SS / hold FF | 0 | +2.4 / +0.3 ps |
+| Tile sign-off | SIGNOFF PASS | PASS, 26 passed; `--release` PASS, 28 passed |
+| Top sign-off | SIGNOFF PASS | PASS, 28 passed (after the crossing entry of 1b61473); `--release` PASS, 30 passed |
+| IR drop tile / top | 0.8% / 2.2% | 0.21% / 1.63% |
+| SLVT share tile / top | at most 32% | 15.2% / 5.0% |
+| Power, workload at TT | none set | 94.1 mW (1.125 GHz: 90.9 mW) |
+| Outlines | 5,560 / 73,500 um2 | 5,554 / 73,473 um2, the 1.125 GHz grade's |
+| Scan, spares, clocks, hand-off | pass | 17 chains shift, spare reports pass, port registers within window, 15 of 15 views |
+
+Open for the grade: the top's hold at FF is +0.3 ps, a thin margin for
+flat timing; a single `make signoff-1200` at 1b61473 from an empty folder
+was not run (the clean build at ee8adea failed the top's `crossings` check
+and the level targets' path, both fixed without touching a database); the
+tile's synthesis at 833 ps equals that at 889 ps.
+
 ## What is open
 
 Each item is described in full with its release in the release notes.
@@ -151,6 +179,7 @@ picture only) and Python 3 with pytest.
 | `make spares-reports`, `make spares-report-selftest`, `make spares-rerouted`, `make spares-png` | the spares' count, kinds, reach, TT leakage and each cell's distance to the nearest spare of each kind on each level (used spares counted apart with `SPARE_USED`), the report failing on a layout with one group taken out, one with an input untied and a list that marks a tied spare as used, the nets the router moved, and the pictures of both levels with the groups marked |
 | `make signoff-rec-stall` | `make signoff-spares`, then release 1.3's REC_STALL metal-only ECO on release 1.2's top with its sign-off (`--record`), the own targets against release 1.2, scan shift simulation with chain lengths compared, level targets, clock and leaf reports, the clock-rule spacing count, the rerouted-nets count, spare reports with the used spares marked, flat timing and the hand-off views into `build/handoff_rec_stall/`; `make signoff-rec-stall-steps` runs the ECO's part alone on a build folder that holds release 1.2 |
 | `make rec-stall-source`, `make rec-stall-synth`, `make rec-stall-nets`, `make rec-stall-eco`, `make rec-stall-mutants`, `make rec-stall-png` | the ECO's patched sources, their synthesis (for `equiv`), the release 1.2 nets that the new logic reads, the ECO on the routed top, the three hand mutants against the bench, and the picture of the ECO's region |
+| `make signoff-1200` | the 1.2 GHz grade of both levels from a clean checkout to GDS, their sign-off (`--record`), scan shift and four-state simulation, the scan input fan-out proof, level targets, clock and port-hold reports, spare reports, flat timing and the hand-off views into `build/handoff_1200/`; `make grade-probe`, `grade-compare`, `grade-tile-analysis` and `grade-base-unchanged` give the starting gap, the before-and-after tables, the loop stages and the proof that the 1.125 GHz stages keep their inputs |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make tile-place`, `make tile-eco`, `make top-place`, `make top-cts`, `make top-route`, `make top-final`, `make top-eco` | a level through a stage, a database per stage in `build/` |
 | `make top-clock-report`, `make top-layout-png` | the top's clock report (skew, insertion, port registers, tiles and SRAMs against the mean arrival) and its picture, on a chosen stage and variant |
