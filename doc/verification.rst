@@ -201,6 +201,18 @@ gate-level simulation and the command's random mutants on the patched
 copy: lines 100%, branches 99.67%, 30 of 30 and 16 of 20 control mutants,
 and gate-level simulation passes.
 
+
+2.3 The 1.2 GHz grade
+---------------------
+
+The grade's testbench is release 1.3's, locked with its patches and
+cases, and runs with ``+period_ns=0.833``. On the grade's sources, with
+the ``rec_fifo`` patch, all runs pass, and coverage and mutants meet their
+bars on both levels (sign-off runs of run lagoon_ddc-15). The patch adds
+writes of a free queue slot that nothing reads, and a mutant confined to
+them would be proved harmless by sign-off rather than caught. CI runs the
+grade's ``lock``, ``design`` and ``bench`` on both configurations.
+
 3 Project scripts
 =================
 
