@@ -347,6 +347,51 @@ Figures before clock tree synthesis rest on ideal clocks.
      - 0
      - 0 (drc pass)
      - 4,268.2
+   * - lagoon_ddc-14-grade-trials: 1.2 GHz grade, tile trial
+     - 2509cdf
+     - placed +67.0 ps (ideal); global route +7.5 ps; routed -11.4 ps, ECO +3.9 ps but stopped three times on DRT-1231 (failed)
+     - -11.4
+     - -16.5
+     - +7.5
+     - 0
+     - not run
+     - 2,956 (placed)
+   * - lagoon_ddc-14-grade-trials: 1.2 GHz grade, top trial a (LVT, RVT)
+     - 2509cdf
+     - detailed placement, no spare groups (failed the judge)
+     - -72.4
+     - not recorded
+     - ideal
+     - not run
+     - not run
+     - not recorded
+   * - lagoon_ddc-14-grade-trials: 1.2 GHz grade, top trial c (SLVT, groups)
+     - b79a887
+     - tree, with release 1.2's tile views (failed: gate enable from rec_ready)
+     - -85.7
+     - -786.0
+     - +14.7
+     - not run
+     - not run
+     - not recorded
+   * - lagoon_ddc-14-grade-trials: 1.2 GHz grade, top trial d (late trims)
+     - b79a887
+     - tree; port register 87.1 ps from the mean (failed, dropped)
+     - -21.6
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - not recorded
+   * - lagoon_ddc-15-grade-1200: first clean build
+     - 720548f
+     - stopped after six minutes for the tile ECO fix of ee8adea
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not reached
    * - lagoon_ddc-14-grade-trials: 1.2 GHz grade, top trial e
      - ee8adea
      - tree, with release 1.2's tile views; placed -19.8 ps with SLVT (trial b)
