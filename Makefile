@@ -46,6 +46,15 @@ include eco/spares/rules.mk
 include eco/spares/report.mk
 include eco/rec_stall/rules.mk
 include flow/spares/rules.mk
+# The power and area recovery runs the grade's rules with GRADE=lp: make
+# signoff-lp, make lp-TARGET, or make GRADE=lp grade-TARGET for any step
+ifneq ($(GRADE),lp)
+.PHONY: signoff-lp
+signoff-lp:
+	$(MAKE) --no-print-directory GRADE=lp $@
+lp-%:
+	$(MAKE) --no-print-directory GRADE=lp $@
+endif
 include flow/grade_1200/rules.mk
 
 # ---------------------------------------------------------------------------

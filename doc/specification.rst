@@ -919,3 +919,155 @@ select becomes ``queue_empty``, which equals the old select whenever its
 gate is open. With the patch the top after the tree met every setup and
 hold check (run lagoon_ddc-14), and the patched sources pass the bench,
 coverage and mutants.
+
+16 Power and area recovery
+==========================
+
+The recovery is the 1.125 GHz block rebuilt from RTL to give back the area
+and power that release 1.3 spends on hold cells and on idle SRAM clocks,
+with release 1.3's function, the same outlines (82.944 x 66.960 um and
+363.8 x 202.0 um), the same limits and the same period (889 ps). Both
+levels are built by the recovery's own settings (``flow/ddc_tile_lp``,
+``flow/lagoon_ddc_lp``, ``flow/grade_lp``) with the spare groups of section
+14 placed before the tree, as in the 1.2 GHz grade, and signed off as
+``ddc_tile_lp`` and ``lagoon_ddc_lp`` (``make signoff-lp``). Release
+1.3's builds and the 1.2 GHz grade are made from their own inputs, which
+the recovery does not change.
+
+16.1 Hold-cell census of release 1.3
+------------------------------------
+
+``make lp-census`` takes every hold cell of a signed-off level (cells named
+``holdN`` by repair or ``eco_*hold_N`` by an ECO) and finds the worst hold
+path through it at FF in each sign-off mode, on sign-off's own layout,
+parasitics and Liberty. Each cell counts once, with the mode whose path
+has less slack, and is classed by the path's start and end. The census
+below is of release 1.3's tile (``ddc_tile_spares``, 984 cells) and top
+(``lagoon_ddc_rec_stall``, 4,048 cells), from the sign-off runs of runs
+lagoon_ddc-12 and lagoon_ddc-13 in the clean build of commit 5517274.
+Launch and capture are the clock arrivals at the two clock pins as the
+hold check reads them (launch at the early derate, capture at the late),
+before the reconvergence credit. "Without" is the path's slack less the
+delay of its hold cells: what sign-off would read with the cells taken
+out.
+
+==============  =====  =====  =========  =========  ========  ==========  =========
+Class           Level  Cells  Launch ps  Capture    Without   Cells a     Paths
+                                         ps         ps        path
+==============  =====  =====  =========  =========  ========  ==========  =========
+Scan step       tile   604    121.7      143.1      +2.8      1.3         519
+Input port      tile   355    122.4      143.5      -18.5     3.1         124
+Functional      tile   25     120.8      145.8      +5.5      1.0         25
+Scan step       top    1,542  283.3      324.2      +9.2      1.2         1,432
+Input port      top    779    280.1      307.1      -26.1     5.5         180
+To tile or      top    895    285.1      299.5      -12.8     2.4         449
+SRAM pin
+From tile or    top    746    152.6      324.8      -1.6      1.9         481
+SRAM pin
+Functional      top    84     289.2      329.8      +8.0      1.0         84
+Untimed         top    2      --         --         --        --          --
+==============  =====  =====  =========  =========  ========  ==========  =========
+
+An input port launches at the reference register that its budget counts
+from (the mean clock arrival), and a tile output at the tile's clock pin
+plus its insertion. The two untimed cells sit on ``scan_en``, which both
+sign-off modes hold by case analysis and the flow times alone.
+
+What sets the need, by class:
+
+* Tile scan steps. Release 1.3 stitched the chains in placement order
+  alone, so 458 of the 604 cells sit on steps between two gated branches
+  and 115 between a gated branch and the free-running tree. Such a step
+  parts below the branches' clock gates, where the derates count on both
+  sides and the reconvergence credit ends, so its slack without a cell
+  (+2.8 ps) falls below the tile's repair margin of 12 ps. A step inside
+  one branch keeps +9.7 ps, a step on one leaf about +15 ps.
+* Top scan steps. The top's chains already finish one gated branch before
+  the next (1,357 of 1,542 cells sit inside one branch), and the paths
+  meet +9.2 ps on average without the cells: 1,140 of them meet 10 ps.
+  Their cells come from the repair margin of 15 ps, not from the order.
+* Input ports. The port budgets count from the mean register arrival, and
+  the port registers sit 21 ps (tile) and 27 ps (top) later, so every
+  input path needs 20 to 40 ps. Hold repair strings BUFx2 cells of about
+  14 ps at FF, 3.1 of them a path in the tile and 5.5 at the top.
+* Tile and SRAM pins. The SRAM views' 10% derate and their 50 ps input
+  hold need, and the tiles' outputs into the spine registers, take 1.9 to
+  2.4 BUFx2 cells a path.
+* Functional paths. 25 and 84 cells, on steps between gated branches with
+  slack between +5 and +11 ps without them: the margin again.
+
+16.2 Power breakdown of release 1.3
+-----------------------------------
+
+``make lp-power`` splits a top's sign-off power figure (TT, the workload's
+activity) into the groups that sign-off counts. Release 1.3's top (run
+lagoon_ddc-13, 90.86 mW) is split below. Each SRAM's duty is the share of
+the workload's cycles with its chip enable high.
+
+====================================  ======  =========  ======  ======
+Group                                 Cells   mW         Share   Duty
+====================================  ======  =========  ======  ======
+Tiles (2.176 mW each, own runs)       8       17.408     19.2%
+SRAM fixed part (3.0 mW each)         10      29.999     33.0%
+Line buffer SRAMs, Liberty            8       25.416     28.0%   99.5%
+Coefficient SRAM, Liberty             1       3.206      3.5%    21.8%
+Record spill SRAM, Liberty            1       3.155      3.5%    0.0%
+Clock tree, free-running              481     4.632      5.1%
+Clock tree below a clock gate         639     1.380      1.5%
+Clock gates                           71      0.068      0.1%
+Flops on the free-running tree        1,168   1.797      2.0%
+Flops below a clock gate              4,386   1.589      1.7%
+Spare flops (clock tied)              149     0.000      0.0%
+Hold cells                            4,048   0.291      0.3%
+Other logic                                   1.920      2.1%
+====================================  ======  =========  ======  ======
+
+Leakage is 1.315 mW of the total, 1.289 mW of it in the ten SRAMs. An
+SRAM's Liberty power is almost all its clock pin's energy, paid in every
+cycle that its clock runs, whether it is accessed or not. The fixed part
+is the specification's power.macro_mw and does not change.
+
+16.3 Plan
+---------
+
+Each fix below works at the cause that the census or the breakdown shows.
+Expected savings are estimates from release 1.3's figures.
+
+=============================  ============================================  ==========================  ======================================
+Fix                            Cause                                         Expected saving             Timing risk
+=============================  ============================================  ==========================  ======================================
+Tile chains by clock branch    458 + 115 tile scan-step cells between        about 450 tile cells         longer scan wires; shift setup has
+(``flow/ddc_tile_lp/           branches                                                                 more than 2 ns
+scan_stitch.tcl``)
+Hold repair with the kit's     3.1 to 5.5 BUFx2 cells a port path, 1.9 to    tile ports 355 to about      each cell adds about 70 ps at SS on a
+delay cells (HB1 to HB4,       2.4 a tile or SRAM pin path                   130; top 2,420 cells on      path that repair has found setup room
+RVT, for hold repair only)                                                   ports and pins to about      for
+                                                                             1,100; area per ps of
+                                                                             delay halved
+Top repair margin 15 to        1,140 top scan-step cells on paths that       about 1,100 top cells        hold at FF could fall below release
+10 ps, ECO margin 2 to 8 ps    meet 10 ps without them                                                  1.3's +6.7 ps: the ECO repairs the
+                                                                                                        routed top to 8 ps on its extraction
+SRAM clock gates in the        record spill SRAM idle in 100% of the         3.0 mW (record) and 2.4 mW  the gates' enables are timed at SS
+``rec_ram`` and ``coef_ram``   workload's cycles, coefficient SRAM in        (coefficient), about 5.4    against the gate's clock pin, a gate
+wrappers (``clock_gate``,      78.2%                                         mW                          delay ahead of the SRAM's; the SRAMs
+test enable ``scan_en``)                                                                                keep their lead on the register tree
+=============================  ============================================  ==========================  ======================================
+
+Candidates that the census and the breakdown do not take:
+
+* Line buffer SRAM clock gates: the line buffers are accessed in 99.5% of
+  the workload's cycles, so a gate would save about 0.12 mW for all eight,
+  against a gate's delay on the pixel path's SRAM clocks.
+* Lockup latches between clock branches: the recovery's tile chains
+  change branch 13 and 15 times in all, and the top's chains already
+  finish one branch before the next.
+* Clock gates on top register groups that load rarely: the flops on the
+  free-running tree cost 1.8 mW in all, and finding the rarely loaded
+  groups among them needs per-register activity that the RTL does not
+  state. Not done in this release.
+* The tile's repair margin (12 ps) stays: the tile's hold target is
+  release 1.3's +9.9 ps, and the ECO repairs the routed tile to 8 ps.
+* Port minimum delays stay at 0, as the constraints set them, since
+  nothing states a later launch or capture at the neighbour. The input
+  port cells are recovered by the delay cells, not by moving the port
+  registers on the tree.

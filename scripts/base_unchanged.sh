@@ -53,7 +53,7 @@ fi
 inputs=(rtl model tb tests/cases eco constraints/ddc_tile.sdc constraints/lagoon_ddc.sdc
         flow/ddc_tile/config.mk flow/lagoon_ddc/config.mk flow/ddc_tile/*.tcl flow/ddc_tile/*.sv flow/lagoon_ddc/*.tcl
         scripts/stamp.sh scripts/eco_diff.py signoff/ddc_tile*.toml signoff/lagoon_ddc*.toml designs)
-changed=$(git diff --name-only "$release" -- "${inputs[@]}" | grep -v -E '_1200(\.[a-z]+)?\.(toml|json)$|^tests/cases/[a-z_]+_bad/')
+changed=$(git diff --name-only "$release" -- "${inputs[@]}" | grep -v -E '_(1200|lp)(\.[a-z]+)?\.(toml|json)$|^tests/cases/[a-z_]+_bad/')
 if [ -n "$changed" ]; then
   echo "MISS  changed since $release: $(echo $changed)"
   failed=$((failed + 1))

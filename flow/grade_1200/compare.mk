@@ -8,8 +8,8 @@ PYTHON               ?= python3
 # Sign-off runs of release 1.2's tile and release 1.3's top, and of the grade
 GRADE_BEFORE_TILE    ?= $(BUILD)/signoff/ddc_tile_spares
 GRADE_BEFORE_TOP     ?= $(BUILD)/signoff/lagoon_ddc_rec_stall
-GRADE_AFTER_TILE     ?= $(BUILD)/signoff/ddc_tile_1200
-GRADE_AFTER_TOP      ?= $(BUILD)/signoff/lagoon_ddc_1200
+GRADE_AFTER_TILE     ?= $(BUILD)/signoff/ddc_tile_$(GRADE)
+GRADE_AFTER_TOP      ?= $(BUILD)/signoff/lagoon_ddc_$(GRADE)
 GRADE_COMPARE_LEVELS ?= ddc_tile,lagoon_ddc
 GRADE_COMPARE_WORK   ?= $(BUILD)/checks/grade_compare
 

@@ -4,9 +4,12 @@
 
 # The grade runs the levels' own rules with its settings, SDCs and work
 # folders. The 1.125 GHz grade's inputs, hashes and results are not read
-# or written.
-GRADE              = 1200
-GRADE_PERIOD       = 833
+# or written. The power and area recovery of the 1.125 GHz grade runs the
+# same rules with GRADE=lp (make signoff-lp), from flow/grade_lp.
+GRADE             ?= 1200
+GRADE_PERIOD_1200  = 833
+GRADE_PERIOD_lp    = 889
+GRADE_PERIOD      ?= $(GRADE_PERIOD_$(GRADE))
 GRADE_DIR          = flow/grade_$(GRADE)
 GRADE_WORK         = $(BUILD)/grade_$(GRADE)
 GRADE_SOURCE       = $(GRADE_WORK)/src
@@ -15,7 +18,11 @@ GRADE_HANDOFF      = $(BUILD)/handoff_$(GRADE)
 GRADE_STEPS        = $(BUILD)/steps_$(GRADE)
 GRADE_SPARES       = $(GRADE_WORK)/spares
 
-include $(GRADE_DIR)/scan_in.mk $(GRADE_DIR)/analysis.mk $(GRADE_DIR)/compare.mk
+# The grade's own rules, and the steps that it adds to signoff-$(GRADE)
+GRADE_EXTRA_STEPS  =
+GRADE_TILE_OWN     =
+GRADE_TOP_OWN      =
+include $(GRADE_DIR)/grade.mk
 
 .PHONY: grade-files grade-files-check grade-source
 
@@ -56,7 +63,8 @@ GRADE_TILE_ODB     = $(GRADE_TILE_RESULTS)/eco/6_final.odb
 GRADE_TILE_VIEWS   = $(GRADE_TILE_WORK)/abstract
 GRADE_TILE_RTL     = $(GRADE_SOURCE)/rtl/ddc_pkg.sv $(patsubst rtl/%,$(GRADE_SOURCE)/rtl/%,$(sort $(wildcard rtl/tile/*.sv))) \
                      flow/ddc_tile/clock_gate_icg.sv
-GRADE_TILE_EXTRA   = base/3_5_place_dp.odb:flow/spares/place.tcl base/3_5_place_dp.odb:eco/spares/groups.json
+GRADE_TILE_EXTRA   = base/3_5_place_dp.odb:flow/spares/place.tcl base/3_5_place_dp.odb:eco/spares/groups.json \
+                     $(GRADE_TILE_OWN)
 GRADE_TILE         = TILE_CONFIG=$(abspath flow/ddc_tile_$(GRADE)/config.mk) TILE_WORK=$(GRADE_TILE_WORK) \
                      TILE_SDC_INPUT=constraints/ddc_tile_$(GRADE).sdc TILE_SIGNOFF_NAME=ddc_tile_$(GRADE) \
                      TILE_RTL='$(GRADE_TILE_RTL)' TILE_EXTRA_INPUTS='$(GRADE_TILE_EXTRA)' \
@@ -73,7 +81,8 @@ GRADE_TOP_WORK     = $(BUILD)/lagoon_ddc_$(GRADE)
 GRADE_TOP_ODB      = $(GRADE_TOP_WORK)/results/asap7/lagoon_ddc/eco/6_final.odb
 GRADE_TOP_RESTART  = --config flow/lagoon_ddc_$(GRADE)/config.mk --sdc constraints/lagoon_ddc_$(GRADE).sdc \
                      --source-root $(abspath $(GRADE_SOURCE)) \
-                     --extra base/3_5_place_dp.odb=flow/spares/place.tcl --extra base/3_5_place_dp.odb=eco/spares/groups.json
+                     --extra base/3_5_place_dp.odb=flow/spares/place.tcl --extra base/3_5_place_dp.odb=eco/spares/groups.json \
+                     $(GRADE_TOP_OWN)
 GRADE_VIEWS        = TOP_TILE_VIEWS=$(GRADE_TILE_VIEWS) TOP_TILE_GDS=$(GRADE_TILE_RESULTS)/eco/6_final.gds
 GRADE_TOP          = TOP_CONFIG=flow/lagoon_ddc_$(GRADE)/config.mk TOP_WORK=$(GRADE_TOP_WORK) \
                      TOP_SIGNOFF_NAME=lagoon_ddc_$(GRADE) TOP_RESTART_ARGS='$(GRADE_TOP_RESTART)' $(GRADE_VIEWS)
@@ -144,7 +153,7 @@ signoff-$(GRADE):
 	exit $$status
 
 grade-steps: step-grade-xprop step-grade-tile-scan step-grade-scan step-grade-levels step-grade-clock step-grade-hold \
-             step-grade-flat step-grade-spares step-grade-handoff step-grade-scan-in
+             step-grade-flat step-grade-spares step-grade-handoff $(GRADE_EXTRA_STEPS)
 
 step-grade-source:
 	$(call grade_step,grade-source,grade-source grade-files-check)

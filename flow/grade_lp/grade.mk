@@ -1,0 +1,122 @@
+# ===========================================================================
+# grade.mk : the power and area recovery's own rules (GRADE=lp)
+# ===========================================================================
+# Included by flow/grade_1200/rules.mk with GRADE=lp. make signoff-lp and
+# the lp-* targets of the Makefile call it so.
+
+# The recovery's own hooks, keyed to the stages that read them
+GRADE_TILE_OWN = base/3_1_place_gp_skip_io.odb:flow/ddc_tile_lp/scan_stitch.tcl \
+                 base/4_1_cts.odb:flow/ddc_tile_lp/post_cts.tcl \
+                 base/4_1_cts.odb:flow/grade_lp/hold_cells.tcl \
+                 eco/6_1_fill.odb:flow/grade_lp/hold_cells.tcl
+GRADE_TOP_OWN  = --extra base/4_1_cts.odb=flow/lagoon_ddc_lp/pre_cts.tcl \
+                 --extra base/4_1_cts.odb=flow/lagoon_ddc_lp/post_cts.tcl \
+                 --extra base/4_1_cts.odb=flow/grade_lp/hold_cells.tcl
+
+# ---------------------------------------------------------------------------
+# Hold census, power breakdown and the recovery's targets
+# ---------------------------------------------------------------------------
+# Sign-off runs read: the recovery's own by default. Release 1.3's runs
+# (ddc_tile_spares, lagoon_ddc_rec_stall of make signoff-rec-stall) can be
+# given as LP_TILE_RUN and LP_TOP_RUN, with that build's SDCs.
+LP_TILE_RUN       ?= $(BUILD)/signoff/ddc_tile_lp
+LP_TOP_RUN        ?= $(BUILD)/signoff/lagoon_ddc_lp
+LP_TILE_SDC       ?= constraints/ddc_tile_lp.sdc
+LP_TOP_SDC        ?= constraints/lagoon_ddc_lp.sdc
+LP_WORK           ?= $(GRADE_CHECKS)
+LP_OPENROAD        = openroad -no_splash -no_init -threads 1 -exit
+
+.PHONY: lp-census lp-census-tile lp-census-top lp-power lp-targets lp-targets-selftest
+
+# One session a mode at FF, both modes of both levels side by side. The
+# Liberty list is the one the run's own fast-corner timing read.
+lp_libraries = $$(sed -n 's/^set ::so::libs \[list \(.*\)\]$$/\1/p' $(1)/timing/func/FF/sta.tcl | tr -d '"')
+define lp_census_level
+	@mkdir -p $(LP_WORK)/census
+	@test -f $(1)/timing/func/FF/sta.tcl || { echo "lp-census: FAIL, $(1) has no fast-corner timing"; exit 1; }
+	libraries="$(call lp_libraries,$(1))"; test -n "$$libraries" || { echo "lp-census: FAIL, no Liberty list in $(1)"; exit 1; }; \
+	for mode in func shift; do \
+	  CENSUS_ODB=$(abspath $(1))/layout/final.odb CENSUS_SPEF=$(abspath $(1))/parasitics/FF.spef \
+	  CENSUS_LIBS="$$libraries" CENSUS_SDC=$(abspath $(3)) CENSUS_MODE=$$mode \
+	  CENSUS_OUT=$(LP_WORK)/census/$(2)_$$mode.tsv $(LP_OPENROAD) scripts/hold_census.tcl \
+	    > $(LP_WORK)/census/$(2)_$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || { echo "lp-census: FAIL, a census session of $(2) exited $$?"; exit 1; }; done
+	@grep -h "hold-census:" $(LP_WORK)/census/$(2)_func.log $(LP_WORK)/census/$(2)_shift.log
+	set -o pipefail; $(PYTHON) scripts/hold_census.py $(2) $(LP_WORK)/census/$(2)_func.tsv $(LP_WORK)/census/$(2)_shift.tsv \
+	  --rows $(LP_WORK)/census/$(2)_rows.tsv | tee $(LP_WORK)/census/$(2).txt
+endef
+
+lp-census-tile:
+	$(call lp_census_level,$(LP_TILE_RUN),ddc_tile,$(LP_TILE_SDC))
+lp-census-top:
+	$(call lp_census_level,$(LP_TOP_RUN),lagoon_ddc,$(LP_TOP_SDC))
+lp-census:
+	$(MAKE) --no-print-directory -j2 lp-census-tile lp-census-top
+
+lp-power:
+	@mkdir -p $(LP_WORK)
+	set -o pipefail; openroad -python -no_splash -threads 1 scripts/power_breakdown.py $(LP_TOP_RUN) \
+	  --csv $(LP_WORK)/power_breakdown.csv | tee $(LP_WORK)/power_breakdown.txt
+
+lp-targets:
+	$(PYTHON) scripts/lp_targets.py --tile $(LP_TILE_RUN) --top $(LP_TOP_RUN)
+
+# A copy of the top's report with release 1.3's power, and a targets file
+# with a tile hold-cell limit of 100, must each fail on that target alone
+LP_BAD = $(LP_WORK)/lp_targets_bad
+lp-targets-selftest:
+	rm -rf $(LP_BAD) && mkdir -p $(LP_BAD)/top
+	ln -s $(abspath $(LP_TOP_RUN))/layout $(LP_BAD)/top/layout
+	$(PYTHON) -c "import json, sys; r = json.load(open(sys.argv[1])); r['figures']['power_mw']['value'] = 90.8621; \
+	  json.dump(r, open(sys.argv[2], 'w'))" $(LP_TOP_RUN)/report.json $(LP_BAD)/top/report.json
+	@if $(PYTHON) scripts/lp_targets.py --tile $(LP_TILE_RUN) --top $(LP_BAD)/top > $(LP_BAD)/power.log 2>&1; then \
+	  echo "lp-targets-selftest: FAIL, release 1.3's power passed"; exit 1; fi
+	@grep -q "^lagoon_ddc  power at TT, mW .* MISS" $(LP_BAD)/power.log
+	@test "$$(grep -c ' MISS ' $(LP_BAD)/power.log)" = 1
+	@if $(PYTHON) scripts/lp_targets.py --tile $(LP_TILE_RUN) --top $(LP_TOP_RUN) \
+	    --targets tests/cases/lp_targets_bad/targets.json > $(LP_BAD)/hold.log 2>&1; then \
+	  echo "lp-targets-selftest: FAIL, a tile hold-cell limit of 100 passed"; exit 1; fi
+	@grep -q "^ddc_tile    hold cells .* MISS" $(LP_BAD)/hold.log
+	@test "$$(grep -c ' MISS ' $(LP_BAD)/hold.log)" = 1
+	@echo "lp-targets-selftest: both bad inputs fail on their own target alone"
+
+# ---------------------------------------------------------------------------
+# The released builds read the same inputs
+# ---------------------------------------------------------------------------
+# The 1.125 GHz stage hashes and ECO inputs (make grade-base-unchanged),
+# then every stage hash of the 1.2 GHz grade computed from this checkout
+# against a build folder of release 1.4 (make signoff-1200 at 716593f).
+# Nothing but the hashes is written, in a scratch folder.
+LP_REFERENCE_1200 ?= $(BUILD)
+LP_UNCHANGED       = $(LP_WORK)/grade_unchanged
+
+.PHONY: lp-released-unchanged lp-released-unchanged-selftest
+
+lp-released-unchanged:
+	$(MAKE) --no-print-directory GRADE=1200 grade-base-unchanged GRADE_CHECKS=$(LP_WORK)
+	rm -rf $(LP_UNCHANGED) && mkdir -p $(LP_UNCHANGED)
+	test -d $(LP_REFERENCE_1200)/ddc_tile_1200/hashes && test -d $(LP_REFERENCE_1200)/lagoon_ddc_1200/hashes
+	$(MAKE) --no-print-directory -s GRADE=1200 grade-tile-restart GRADE_TILE_WORK=$(abspath $(LP_UNCHANGED))/ddc_tile_1200 \
+	  > $(LP_UNCHANGED)/tile.log
+	diff -r $(LP_REFERENCE_1200)/ddc_tile_1200/hashes $(LP_UNCHANGED)/ddc_tile_1200/hashes
+	$(MAKE) --no-print-directory -s GRADE=1200 grade-top-restart GRADE_TOP_WORK=$(LP_UNCHANGED)/lagoon_ddc_1200 \
+	  GRADE_TILE_VIEWS=$(abspath $(LP_REFERENCE_1200))/ddc_tile_1200/abstract \
+	  GRADE_TILE_RESULTS=$(abspath $(LP_REFERENCE_1200))/ddc_tile_1200/results/asap7/ddc_tile > $(LP_UNCHANGED)/top.log
+	diff -r $(LP_REFERENCE_1200)/lagoon_ddc_1200/hashes $(LP_UNCHANGED)/lagoon_ddc_1200/hashes
+	@echo "lp-released-unchanged: $$(ls $(LP_UNCHANGED)/ddc_tile_1200/hashes | wc -l) tile and \
+	$$(ls $(LP_UNCHANGED)/lagoon_ddc_1200/hashes | wc -l) top stage hashes of the 1.2 GHz grade equal"
+
+# A reference whose tile hash of the grade's placement is changed must fail
+LP_UNCHANGED_BAD = $(LP_WORK)/grade_unchanged_bad
+lp-released-unchanged-selftest:
+	rm -rf $(LP_UNCHANGED_BAD) && mkdir -p $(LP_UNCHANGED_BAD)/ddc_tile_1200 $(LP_UNCHANGED_BAD)/lagoon_ddc_1200
+	cp -r $(LP_REFERENCE_1200)/ddc_tile_1200/hashes $(LP_UNCHANGED_BAD)/ddc_tile_1200/
+	cp -r $(LP_REFERENCE_1200)/lagoon_ddc_1200/hashes $(LP_UNCHANGED_BAD)/lagoon_ddc_1200/
+	ln -s $(abspath $(LP_REFERENCE_1200))/ddc_tile_1200/abstract $(LP_UNCHANGED_BAD)/ddc_tile_1200/abstract
+	ln -s $(abspath $(LP_REFERENCE_1200))/ddc_tile_1200/results $(LP_UNCHANGED_BAD)/ddc_tile_1200/results
+	echo 0000 > $(LP_UNCHANGED_BAD)/ddc_tile_1200/hashes/base_3_3_place_gp.odb.sha256
+	@if $(MAKE) --no-print-directory lp-released-unchanged LP_REFERENCE_1200=$(LP_UNCHANGED_BAD) \
+	    LP_WORK=$(LP_UNCHANGED_BAD)/work > $(LP_UNCHANGED_BAD)/check.log 2>&1; then \
+	  echo "lp-released-unchanged-selftest: FAIL, a changed stage hash passed"; exit 1; fi
+	@grep -q "^diff -r .*base_3_3_place_gp.odb.sha256" $(LP_UNCHANGED_BAD)/check.log
+	@echo "lp-released-unchanged-selftest: the changed hash was found"
