@@ -89,6 +89,28 @@ Unit                       Change (1.2 GHz grade)                               
                            its old select whenever its gate is open.
 =========================  ===================================================  ==========================================
 
+The power and area recovery (section 16) is built from release 1.3's
+sources with one patch of its own, applied after release 1.3's and listed
+below. The function at the ports is unchanged.
+
+=========================  ===================================================  ==========================================
+Unit                       Change (power and area recovery)                     Reason
+=========================  ===================================================  ==========================================
+``rec_fifo``               The 1.2 GHz grade's change above, in the same        the recovery's top after the tree at 889
+                           hunks.                                               ps, with the SRAM clock gates: synthesis
+                                                                                gave ``rec_ready`` seven stages to the
+                                                                                slot gates' enable (four in release
+                                                                                1.3), which missed by 47.7 ps
+``rec_ram``, ``coef_ram``  The macro's clock passes a ``clock_gate`` enabled    power breakdown of release 1.3 (section
+                           by the wrapper's access enable, with ``scan_en``     16.2): each macro's clock pin costs about
+                           as its test enable (new wrapper port                 3.2 mW at TT in every cycle, and the
+                           ``test_enable``). A cycle without access leaves the  workload accesses the record spill SRAM
+                           macro unclocked, so its read port keeps its last     in none of its cycles and the coefficient
+                           word.                                                SRAM in 21.8%
+``rec_fifo``,              Pass ``scan_en`` to the wrappers' ``test_enable``.
+``coef_ctrl``
+=========================  ===================================================  ==========================================
+
 The ports, registers and the outcome of requests that meet on one resource
 are given in the Lagoon-DDC interface description. Numbers in
 this document are normative unless marked as estimates.

@@ -61,6 +61,17 @@ run_step grade_source make -s grade-source
 } &
 grade_pid=$!
 
+# The power and area recovery: generated inputs, the patched copy, its bench
+run_step lp_files make -s GRADE=lp grade-files-check
+run_step lp_source make -s GRADE=lp grade-source
+{
+  run_step function_tile_lp signoff run signoff/ddc_tile_lp.toml --only lock,design,bench -j 2 \
+    --out build/ci/function_tile_lp
+  run_step function_top_lp signoff run signoff/lagoon_ddc_lp.toml --only lock,design,bench -j 2 \
+    --out build/ci/function_top_lp
+} &
+lp_pid=$!
+
 # Tile through global placement, its constraints, then the top's
 run_step tile_flow make -s tile-ci
 run_step tile_early make -s tile-early
@@ -70,7 +81,7 @@ run_step top_early make -s top-ci
 # The grade's tile through global placement at 833 ps, and its constraints
 run_step tile_flow_1200 make -s grade-tile-ci
 run_step tile_early_1200 make -s grade-tile-early
-wait "$function_pid" "$eco_pid" "$stall_pid" "$grade_pid"
+wait "$function_pid" "$eco_pid" "$stall_pid" "$grade_pid" "$lp_pid"
 
 # Summary
 passed=0

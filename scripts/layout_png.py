@@ -27,6 +27,7 @@ DRAWN = [
     (70, 0, "M7", "#cc0000", 1),
     (1002, 0, "spare groups", "#cc0000", 1),
     (1003, 0, "spare cells", "#cc0000", 0),
+    (1004, 0, "marked cells", "#38761d", 0),
 ]
 
 # Blocks and SRAMs that each level must hold
@@ -78,10 +79,12 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=800)
     parser.add_argument("--spares", help="spare-cell list of make spares-report, whose groups are marked")
+    parser.add_argument("--marks", help="cell list (name, master, x_um, y_um), each cell marked by a square")
+    parser.add_argument("--mark-size", type=float, default=1.0, help="side of a mark in um")
     parser.add_argument("--lef", action="append",
                         default=[os.path.expandvars("$FLOW_HOME/platforms/asap7/lef")])
     options = parser.parse_args()
-    for path in (options.gds, options.spares):
+    for path in (options.gds, options.spares, options.marks):
         if path and not os.path.exists(path):
             sys.exit(f"layout_png.py: no file at {path}")
 
@@ -129,14 +132,29 @@ def main():
             outline += cell
         top.shapes(layout.layer(1002, 0)).insert(outline.enlarged(margin, margin))
 
-    # M7 would hide the spare groups, so their picture leaves it out
+    # Marked cells, each a square centred on the cell, since a cell is far
+    # below a pixel
+    marked = 0
+    if options.marks:
+        half = options.mark_size / 2
+        with open(options.marks) as file:
+            for row in csv.DictReader(file):
+                width, height = sizes[row["master"]]
+                x = float(row["x_um"]) + width / 2
+                y = float(row["y_um"]) + height / 2
+                top.shapes(layout.layer(1004, 0)).insert(db.DBox(x - half, y - half, x + half, y + half))
+                marked += 1
+
+    # M7 would hide the spare groups and the marks, so their pictures leave
+    # it out
     layers = [(number, datatype, name, colour, dither, 2 if number in (1002, 1003) else 1)
-              for number, datatype, name, colour, dither in DRAWN if not (options.spares and number == 70)]
+              for number, datatype, name, colour, dither in DRAWN
+              if not ((options.spares or options.marks) and number == 70)]
     # The view takes the layout over and frees it with the picture
     name = top.name
     height = save_view(layout, top, layers, box, options.png, options.width)
     print(f"layout_png.py: {name} {box.width():.1f} x {box.height():.1f} um, "
-          f"{counts['tiles']} tiles, {counts['SRAMs']} SRAMs and {len(groups)} spare groups, "
+          f"{counts['tiles']} tiles, {counts['SRAMs']} SRAMs, {len(groups)} spare groups and {marked} marked cells, "
           f"to {options.png} ({options.width} x {height} px)")
 
 

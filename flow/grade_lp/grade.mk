@@ -120,3 +120,17 @@ lp-released-unchanged-selftest:
 	  echo "lp-released-unchanged-selftest: FAIL, a changed stage hash passed"; exit 1; fi
 	@grep -q "^diff -r .*base_3_3_place_gp.odb.sha256" $(LP_UNCHANGED_BAD)/check.log
 	@echo "lp-released-unchanged-selftest: the changed hash was found"
+
+# ---------------------------------------------------------------------------
+# Steps that make signoff-lp adds to the grade's
+# ---------------------------------------------------------------------------
+GRADE_EXTRA_STEPS += step-lp-census step-lp-power step-lp-targets
+
+.PHONY: step-lp-census step-lp-power step-lp-targets
+
+step-lp-census: step-grade-top-signoff
+	$(call grade_step,lp-census,lp-census)
+step-lp-power: step-grade-top-signoff
+	$(call grade_step,lp-power,lp-power)
+step-lp-targets: step-grade-top-signoff
+	$(call grade_step,lp-targets,lp-targets lp-targets-selftest)

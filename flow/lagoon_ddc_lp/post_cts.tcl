@@ -125,6 +125,16 @@ foreach entry $::sram_clocks {
     }
   }
   set buffer [new_buffer "sram_clock_buffer_$index" $above [list $pin] [list $pin_x $pin_y]]
+  if {$gated ne ""} {
+    # An ICGx1 takes 67 ps and a 141 ps slew at FF into the macro's clock
+    # pin, so the gate sits beside the pin and a buffer drives the pin
+    set macro_pin [[$::block findInst $name] findITerm clk]
+    lassign [centre $macro_pin] macro_x macro_y
+    $gate setLocation $macro_x $macro_y
+    $gate setPlacementStatus PLACED
+    $buffer setLocation $macro_x $macro_y
+    new_buffer "sram_clock_buffer_gate_$index" $gated_net [list $macro_pin] [list $macro_x $macro_y]
+  }
   utl::info FLW 921 [format "%s/clk on %s through %s." $name [$above getName] [$buffer getName]]
   incr index
 }
@@ -248,7 +258,9 @@ for {set round 1} {$round <= 4} {incr round} {
   set shifts [dict create]
   dict for {name entry} $current {
     set column [spine_column [lindex $entry 0 0]]
-    if {$column < 0} {
+    # An SRAM behind its own clock gate can land late, and a late branch
+    # would hold back the delay line of its whole column
+    if {$column < 0 || [lindex $entry 1] == -$::lead} {
       continue
     }
     set missing [expr {$target + [lindex $entry 1] - [dict get $arrivals $name]}]
@@ -334,6 +346,22 @@ for {set round 1} {$round <= 6} {incr round} {
   estimate_parasitics -placement
 }
 utl::info FLW 923 "Trimmed the clock branches with $added buffers."
+
+# Trimming only adds delay, so a late SRAM stays late
+dict for {name entry} [branches] {
+  lassign $entry points offset sinks
+  if {$offset != -$::lead} {
+    continue
+  }
+  set late [expr {[mean_arrival $sinks] - ($target + $offset)}]
+  set text [format "SRAM clock %s at %.1f ps, %.1f ps from its target %.1f ps." $name [mean_arrival $sinks] $late \
+    [expr {$target + $offset}]]
+  if {$late > $tolerance} {
+    utl::warn FLW 946 $text
+  } else {
+    utl::info FLW 946 $text
+  }
+}
 
 # ---------------------------------------------------------------------------
 # Budgets against the built tree, then repair
