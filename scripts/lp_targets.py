@@ -8,18 +8,19 @@
 
 RUN is a sign-off run folder (report.json, layout/final.odb). Release
 1.3's recorded figures (cell area, power) come from the runs table rows of
-ddc_tile_spares and lagoon_ddc_rec_stall; its hold cells, placed cells and
-slack targets from the targets file, which names the run of each.
+ddc_tile_spares and lagoon_ddc_rec_stall; its hold cells, placed cells,
+slacks by mode and the power limit from the targets file, which names the
+run of each.
 
 Targets of each level:
   hold cells       at most the targets file's limit (half of release 1.3's
                    at the top, three quarters in the tile)
-  power            at TT on the workload, the top at least 5% below
-                   release 1.3's recorded figure
+  power            at TT on the workload, the top at most the targets
+                   file's limit (5% below release 1.3's, as stated)
   cell area        below release 1.3's recorded figure
   placed cells     below release 1.3's
-  setup at SS      in func and shift, no lower than release 1.3's, in ps
-                   to one decimal
+  setup at SS      in func and in shift, each no lower than release 1.3's
+                   in the same mode, in ps to one decimal
   hold at FF       in func and shift, likewise
   SLVT share       at most the targets file's limit
   IR drop          at most the targets file's limit
@@ -108,18 +109,16 @@ def main():
 
         checks = []
         checks.append(("hold cells", counts["hold"], "<=", own["hold_cells_max"], own["hold_cells_source"]))
-        power_limit = reference("power_mw") * (1 - own["power_cut"]) if own.get("power_cut") else None
-        if power_limit is not None:
-            checks.append(("power at TT, mW", figure("power_mw"), "<=", round(power_limit, 3),
-                           f"{100 * own['power_cut']:.0f}% below {before}'s recorded {reference('power_mw'):.2f} mW"))
+        if own.get("power_mw_max") is not None:
+            checks.append(("power at TT, mW", figure("power_mw"), "<=", own["power_mw_max"], own["power_source"]))
         checks.append(("cell area, um2", figure("cell_area_um2"), "<", reference("cell_area_um2"),
                        f"{before}'s recorded figure"))
         checks.append(("placed cells", figure("placed_cells"), "<", own["placed_cells_before"], own["placed_cells_source"]))
         for mode in ("func", "shift"):
             checks.append((f"setup at SS, {mode}, ps", round(figure(f"setup_slack_{mode}_SS_ns") * 1000, 1), ">=",
-                           own["setup_ps_min"], own["slack_source"]))
+                           own["setup_ps_min"][mode], own["slack_source"]))
             checks.append((f"hold at FF, {mode}, ps", round(figure(f"hold_slack_{mode}_FF_ns") * 1000, 1), ">=",
-                           own["hold_ps_min"], own["slack_source"]))
+                           own["hold_ps_min"][mode], own["slack_source"]))
         checks.append(("SLVT share, %", round(100 * counts["slvt"] / counts["cells"], 1), "<=", own["slvt_pct_max"],
                        "the recovery's limit"))
         checks.append(("IR drop, %", round(figure("ir_drop_pct"), 2), "<=", own["ir_drop_pct_max"], "the recovery's limit"))

@@ -15,8 +15,8 @@ themselves), flops on gated and on free-running leaves, hold cells, and
 the rest of the logic. Leakage is given for every group and in total.
 
 A missing file, an instance of the table that the layout doesn't hold, a
-run without its tile note, or groups that don't add up to the run's
-figure within 0.01 mW fail.
+run without its tile note, or groups and the limits' power.macro_mw that
+don't add up to the run's figure within 0.01 mW fail.
 """
 
 import argparse
@@ -26,6 +26,7 @@ import json
 import os
 import re
 import sys
+import tomllib
 
 import odb
 
@@ -63,6 +64,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("run")
     parser.add_argument("--csv")
+    parser.add_argument("--limits", default="signoff/lagoon_ddc.limits.toml",
+                        help="the specification's limits, whose power.macro_mw gives the SRAMs' fixed part")
     args = parser.parse_args()
 
     paths = {name: os.path.join(args.run, *name.split("/")) for name in
@@ -92,7 +95,13 @@ def main():
         if match:
             duty[match.group(1).replace("\\", "")] = float(match.group(3))
 
+    try:
+        macro_mw = tomllib.load(open(args.limits, "rb"))["power"]["macro_mw"]
+    except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
+        fail(f"no power.macro_mw in {args.limits}: {error}")
+
     groups = collections.OrderedDict()
+    masters = collections.Counter()
     tiles = 0
     rows = 0
     for row in csv.DictReader(open(paths["power/instances.tsv"]), delimiter="\t"):
@@ -106,6 +115,7 @@ def main():
             tiles += 1
             continue
         if cell.startswith("fakeram"):
+            masters[cell] += 1
             key = "sram " + name.replace("/", ".").removesuffix(".u_macro")
         elif HOLD_NAME.match(name.split("/")[-1]):
             key = "hold cells"
@@ -142,6 +152,10 @@ def main():
     fixed = total - listed
     srams = sum(1 for key in groups if key.startswith("sram "))
     if srams:
+        # The remainder must be exactly the fixed part that the limits state
+        stated = sum(macro_mw.get(master, 0.0) * count for master, count in masters.items())
+        if abs(fixed - stated) > 0.01:
+            fail(f"the run's figure less the listed groups is {fixed:.3f} mW, power.macro_mw gives {stated:.3f} mW")
         groups["SRAM fixed part (power.macro_mw)"] = [srams, 0.0, 0.0, 0.0, fixed]
     elif abs(fixed) > 0.01:
         fail(f"groups add up to {listed:.3f} mW, the run's figure is {total:.3f} mW")

@@ -26,7 +26,7 @@ LP_TOP_SDC        ?= constraints/lagoon_ddc_lp.sdc
 LP_WORK           ?= $(GRADE_CHECKS)
 LP_OPENROAD        = openroad -no_splash -no_init -threads 1 -exit
 
-.PHONY: lp-census lp-census-tile lp-census-top lp-power lp-targets lp-targets-selftest
+.PHONY: lp-census lp-census-tile lp-census-top lp-power lp-power-selftest lp-targets lp-targets-selftest
 
 # One session a mode at FF, both modes of both levels side by side. The
 # Liberty list is the one the run's own fast-corner timing read.
@@ -57,6 +57,15 @@ lp-power:
 	@mkdir -p $(LP_WORK)
 	set -o pipefail; openroad -python -no_splash -threads 1 scripts/power_breakdown.py $(LP_TOP_RUN) \
 	  --csv $(LP_WORK)/power_breakdown.csv | tee $(LP_WORK)/power_breakdown.txt
+
+# A limits file that gives each SRAM a fixed part of 2.0 mW must fail
+lp-power-selftest:
+	@mkdir -p $(LP_WORK)
+	@if openroad -python -no_splash -threads 1 scripts/power_breakdown.py $(LP_TOP_RUN) \
+	    --limits tests/cases/power_breakdown_bad/limits.toml > $(LP_WORK)/power_bad.log 2>&1; then \
+	  echo "lp-power-selftest: FAIL, a wrong fixed part passed"; exit 1; fi
+	@grep -q "^power-breakdown: FAIL, the run's figure less the listed groups" $(LP_WORK)/power_bad.log
+	@echo "lp-power-selftest: the wrong fixed part was refused"
 
 lp-targets:
 	$(PYTHON) scripts/lp_targets.py --tile $(LP_TILE_RUN) --top $(LP_TOP_RUN)
@@ -131,6 +140,6 @@ GRADE_EXTRA_STEPS += step-lp-census step-lp-power step-lp-targets
 step-lp-census: step-grade-top-signoff
 	$(call grade_step,lp-census,lp-census)
 step-lp-power: step-grade-top-signoff
-	$(call grade_step,lp-power,lp-power)
+	$(call grade_step,lp-power,lp-power lp-power-selftest)
 step-lp-targets: step-grade-top-signoff
 	$(call grade_step,lp-targets,lp-targets lp-targets-selftest)
