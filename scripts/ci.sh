@@ -69,6 +69,7 @@ run_step lp_source make -s GRADE=lp grade-source
     --out build/ci/function_tile_lp
   run_step function_top_lp signoff run signoff/lagoon_ddc_lp.toml --only lock,design,bench -j 2 \
     --out build/ci/function_top_lp
+  run_step lp_mutants make -s GRADE=lp lp-mutants LP_MUTANT_CORES=2
 } &
 lp_pid=$!
 

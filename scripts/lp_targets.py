@@ -24,6 +24,8 @@ Targets of each level:
   hold at FF       in func and shift, likewise
   SLVT share       at most the targets file's limit
   IR drop          at most the targets file's limit
+  flat hold        at FF in func and shift, from the flat timing folder,
+                   no lower than the top's hold target
 
 Exits 1 on any miss, and on any figure that can't be read.
 """
@@ -33,6 +35,7 @@ import csv
 import json
 import math
 import pathlib
+import re
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
@@ -52,6 +55,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--tile", required=True)
     parser.add_argument("--top", required=True)
+    parser.add_argument("--flat", help="flat timing folder of the two levels (make grade-flat-timing)")
     parser.add_argument("--runs", default=str(ROOT / "runs" / "signoff.csv"))
     parser.add_argument("--targets", default=str(ROOT / "flow" / "grade_lp" / "targets.json"))
     args = parser.parse_args()
@@ -119,6 +123,19 @@ def main():
                            own["setup_ps_min"][mode], own["slack_source"]))
             checks.append((f"hold at FF, {mode}, ps", round(figure(f"hold_slack_{mode}_FF_ns") * 1000, 1), ">=",
                            own["hold_ps_min"][mode], own["slack_source"]))
+        if level == "lagoon_ddc" and "flat_hold_ps_min" in own:
+            for mode in ("func", "shift"):
+                value = math.nan
+                if not args.flat:
+                    problem("no flat timing folder given")
+                else:
+                    try:
+                        text = open(pathlib.Path(args.flat) / f"flat_{mode}_FF.log").read()
+                        match = re.search(r"^flat-timing-result (\S+) (\S+)$", text, re.M)
+                        value = round(float(match.group(2)), 1)
+                    except (OSError, AttributeError, ValueError) as error:
+                        problem(f"no flat hold at FF in {mode} in {args.flat}: {error}")
+                checks.append((f"flat hold at FF, {mode}, ps", value, ">=", own["flat_hold_ps_min"], own["flat_source"]))
         checks.append(("SLVT share, %", round(100 * counts["slvt"] / counts["cells"], 1), "<=", own["slvt_pct_max"],
                        "the recovery's limit"))
         checks.append(("IR drop, %", round(figure("ir_drop_pct"), 2), "<=", own["ir_drop_pct_max"], "the recovery's limit"))

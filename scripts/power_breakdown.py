@@ -60,14 +60,9 @@ def tree_source(net):
     return ""
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("run")
-    parser.add_argument("--csv")
-    parser.add_argument("--limits", default="signoff/lagoon_ddc.limits.toml",
-                        help="the specification's limits, whose power.macro_mw gives the SRAMs' fixed part")
-    args = parser.parse_args()
-
+def breakdown(run, limits):
+    """Groups of one run: (name, total, groups, duty, clock rate, gated)"""
+    args = argparse.Namespace(run=run, limits=limits)
     paths = {name: os.path.join(args.run, *name.split("/")) for name in
              ("report.json", "power/instances.tsv", "activity/activity.tcl", "layout/final.odb")}
     for name, path in paths.items():
@@ -90,10 +85,21 @@ def main():
     # Access duty of each SRAM: the share of the workload's cycles with its
     # chip enable high, from the activity the run annotated
     duty = {}
+    rates = {}
+    frequency = None
     for line in open(paths["activity/activity.tcl"]):
-        match = re.match(r'set "::so::activity\((.*)\.u_macro\.ce_in\)" \{(\S+) (\S+)\}', line)
+        match = re.match(r'set "::so::activity\((.*)\.u_macro\.(ce_in|clk)\)" \{(\S+) (\S+)\}', line)
         if match:
-            duty[match.group(1).replace("\\", "")] = float(match.group(3))
+            unit = match.group(1).replace("\\", "")
+            if match.group(2) == "ce_in":
+                duty[unit] = float(match.group(4))
+            else:
+                rates[unit] = float(match.group(3))
+        match = re.match(r'set "::so::activity\(clk\)" \{(\S+) (\S+)\}', line)
+        if match:
+            frequency = float(match.group(1)) / 2
+    if frequency is None:
+        fail("no activity of the port clk")
 
     try:
         macro_mw = tomllib.load(open(args.limits, "rb"))["power"]["macro_mw"]
@@ -102,6 +108,7 @@ def main():
 
     groups = collections.OrderedDict()
     masters = collections.Counter()
+    gated = set()
     tiles = 0
     rows = 0
     for row in csv.DictReader(open(paths["power/instances.tsv"]), delimiter="\t"):
@@ -117,6 +124,8 @@ def main():
         if cell.startswith("fakeram"):
             masters[cell] += 1
             key = "sram " + name.replace("/", ".").removesuffix(".u_macro")
+            if tree_source(inst.findITerm("clk").getNet()) not in ("free", ""):
+                gated.add(key[5:])
         elif HOLD_NAME.match(name.split("/")[-1]):
             key = "hold cells"
         elif cell.startswith("ICG"):
@@ -167,21 +176,56 @@ def main():
     if unknown:
         fail(f"groups without a place in the table: {unknown}")
     groups = collections.OrderedDict((key, groups[key]) for key in order if key in groups)
+
+    # A gated SRAM's clock may run at most in its accessed cycles
+    for unit in sorted(gated):
+        if unit not in rates or unit not in duty:
+            fail(f"no clock or chip-enable activity for the gated SRAM {unit}")
+        if rates[unit] > 2 * frequency * duty[unit] * 1.01 + 1e6:
+            fail(f"the gated SRAM {unit} clocks at {rates[unit]:.3g} toggles/s, its accesses allow "
+                 f"{2 * frequency * duty[unit]:.3g}")
+    return report.get("name"), total, groups, duty, rates, gated, frequency
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("run")
+    parser.add_argument("--before", help="an earlier run, whose groups are shown beside the run's")
+    parser.add_argument("--csv")
+    parser.add_argument("--limits", default="signoff/lagoon_ddc.limits.toml",
+                        help="the specification's limits, whose power.macro_mw gives the SRAMs' fixed part")
+    args = parser.parse_args()
+    name, total, groups, duty, rates, gated, frequency = breakdown(args.run, args.limits)
+    before = breakdown(args.before, args.limits)[2] if args.before else {}
+
     leakage = sum(entry[3] for entry in groups.values())
-    print(f"Power of {report.get('name')} at TT on the workload: {total:.2f} mW ({args.run})")
-    print(f"{'group':44s} {'count':>6s} {'internal':>9s} {'switching':>9s} {'leakage':>9s} {'total mW':>9s} {'share':>6s}  duty")
+    print(f"Power of {name} at TT on the workload: {total:.2f} mW ({args.run})")
+    header = f"{'group':44s} {'count':>6s} {'internal':>9s} {'switching':>9s} {'leakage':>9s} {'total mW':>9s} {'share':>6s}"
+    if before:
+        header += f" {'before':>9s} {'change':>8s}"
+    print(header + "  duty, clock")
     out = []
-    for key, (count, internal, switching, leak, whole) in groups.items():
+    for key in list(groups) + [key for key in before if key not in groups]:
+        count, internal, switching, leak, whole = groups.get(key, [0, 0.0, 0.0, 0.0, 0.0])
         extra = ""
         if key.startswith("sram "):
             unit = key[5:]
             if unit not in duty:
                 fail(f"no chip-enable activity for {unit}")
-            extra = f"{100 * duty[unit]:.1f}%"
-        print(f"{key:44s} {count:6d} {internal:9.3f} {switching:9.3f} {leak:9.4f} {whole:9.3f} {100 * whole / total:5.1f}%  {extra}")
+            extra = f"{100 * duty[unit]:.1f}%, clock {100 * rates.get(unit, 0) / (2 * frequency):.1f}%"
+            extra += " gated" if unit in gated else ""
+        line = f"{key:44s} {count:6d} {internal:9.3f} {switching:9.3f} {leak:9.4f} {whole:9.3f} {100 * whole / total:5.1f}%"
+        if before:
+            then = before.get(key, [0, 0.0, 0.0, 0.0, 0.0])[4]
+            line += f" {then:9.3f} {whole - then:+8.3f}"
+        print(line + f"  {extra}")
         out.append([key, count, f"{internal:.4f}", f"{switching:.4f}", f"{leak:.5f}", f"{whole:.4f}", extra])
     print(f"{'leakage of the listed cells':44s} {'':6s} {'':9s} {'':9s} {leakage:9.4f}")
-    print(f"{'total':44s} {'':6s} {'':9s} {'':9s} {'':9s} {total:9.3f}")
+    line = f"{'total':44s} {'':6s} {'':9s} {'':9s} {'':9s} {total:9.3f}"
+    if before:
+        then = sum(entry[4] for entry in before.values())
+        line += f" {'':6s} {then:9.3f} {total - then:+8.3f}"
+    print(line)
     if args.csv:
         with open(args.csv, "w", newline="") as handle:
             writer = csv.writer(handle)

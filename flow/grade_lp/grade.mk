@@ -24,6 +24,10 @@ LP_TOP_RUN        ?= $(BUILD)/signoff/lagoon_ddc_lp
 LP_TILE_SDC       ?= constraints/ddc_tile_lp.sdc
 LP_TOP_SDC        ?= constraints/lagoon_ddc_lp.sdc
 LP_WORK           ?= $(GRADE_CHECKS)
+LP_FLAT           ?= $(GRADE_CHECKS)/flat_timing
+# Release 1.3's top run (lagoon_ddc_rec_stall), shown beside the
+# recovery's power groups when given
+LP_BEFORE_TOP     ?=
 LP_OPENROAD        = openroad -no_splash -no_init -threads 1 -exit
 
 .PHONY: lp-census lp-census-tile lp-census-top lp-power lp-power-selftest lp-targets lp-targets-selftest
@@ -56,6 +60,7 @@ lp-census:
 lp-power:
 	@mkdir -p $(LP_WORK)
 	set -o pipefail; openroad -python -no_splash -threads 1 scripts/power_breakdown.py $(LP_TOP_RUN) \
+	  $(if $(LP_BEFORE_TOP),--before $(LP_BEFORE_TOP)) \
 	  --csv $(LP_WORK)/power_breakdown.csv | tee $(LP_WORK)/power_breakdown.txt
 
 # A limits file that gives each SRAM a fixed part of 2.0 mW must fail
@@ -68,7 +73,7 @@ lp-power-selftest:
 	@echo "lp-power-selftest: the wrong fixed part was refused"
 
 lp-targets:
-	$(PYTHON) scripts/lp_targets.py --tile $(LP_TILE_RUN) --top $(LP_TOP_RUN)
+	$(PYTHON) scripts/lp_targets.py --tile $(LP_TILE_RUN) --top $(LP_TOP_RUN) --flat $(LP_FLAT)
 
 # A copy of the top's report with release 1.3's power, and a targets file
 # with a tile hold-cell limit of 100, must each fail on that target alone
@@ -78,11 +83,11 @@ lp-targets-selftest:
 	ln -s $(abspath $(LP_TOP_RUN))/layout $(LP_BAD)/top/layout
 	$(PYTHON) -c "import json, sys; r = json.load(open(sys.argv[1])); r['figures']['power_mw']['value'] = 90.8621; \
 	  json.dump(r, open(sys.argv[2], 'w'))" $(LP_TOP_RUN)/report.json $(LP_BAD)/top/report.json
-	@if $(PYTHON) scripts/lp_targets.py --tile $(LP_TILE_RUN) --top $(LP_BAD)/top > $(LP_BAD)/power.log 2>&1; then \
+	@if $(PYTHON) scripts/lp_targets.py --tile $(LP_TILE_RUN) --top $(LP_BAD)/top --flat $(LP_FLAT) > $(LP_BAD)/power.log 2>&1; then \
 	  echo "lp-targets-selftest: FAIL, release 1.3's power passed"; exit 1; fi
 	@grep -q "^lagoon_ddc  power at TT, mW .* MISS" $(LP_BAD)/power.log
 	@test "$$(grep -c ' MISS ' $(LP_BAD)/power.log)" = 1
-	@if $(PYTHON) scripts/lp_targets.py --tile $(LP_TILE_RUN) --top $(LP_TOP_RUN) \
+	@if $(PYTHON) scripts/lp_targets.py --tile $(LP_TILE_RUN) --top $(LP_TOP_RUN) --flat $(LP_FLAT) \
 	    --targets tests/cases/lp_targets_bad/targets.json > $(LP_BAD)/hold.log 2>&1; then \
 	  echo "lp-targets-selftest: FAIL, a tile hold-cell limit of 100 passed"; exit 1; fi
 	@grep -q "^ddc_tile    hold cells .* MISS" $(LP_BAD)/hold.log
@@ -141,5 +146,18 @@ step-lp-census: step-grade-top-signoff
 	$(call grade_step,lp-census,lp-census)
 step-lp-power: step-grade-top-signoff
 	$(call grade_step,lp-power,lp-power lp-power-selftest)
-step-lp-targets: step-grade-top-signoff
+step-lp-targets: step-grade-top-signoff step-grade-flat
 	$(call grade_step,lp-targets,lp-targets lp-targets-selftest)
+
+# ---------------------------------------------------------------------------
+# Hand mutants of the SRAM clock gates
+# ---------------------------------------------------------------------------
+# A gate that never opens, or opens a cycle late, must fail the bench
+LP_MUTANTS = rec_gate_off rec_gate_late coef_gate_off coef_gate_late
+LP_MUTANT_CORES ?= 2
+
+.PHONY: lp-mutants
+
+lp-mutants: grade-source
+	PYTHON=$(PYTHON) MUTANT_CORES=$(LP_MUTANT_CORES) scripts/hand_mutants.sh lagoon_ddc_lp $(GRADE_SOURCE) \
+	  $(GRADE_WORK)/mutants $(foreach name,$(LP_MUTANTS),tests/cases/lp_mutants/$(name).patch)
