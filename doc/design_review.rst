@@ -440,3 +440,83 @@ it. The outcomes are in the run record of the grade's clean build.
      - low
      - The synthesized shares are 22.2% (tile) and 10.2% (top).
      - ``make grade-level-targets``
+
+10 Power and area recovery review
+=================================
+
+The recovery's plan (specification, section 16) was read against the
+requirements by a reviewer who had no part in it, with release 1.3's hold
+census, power breakdown and sign-off runs, the recovery's flow files and
+the kit's Liberty. The reviewer ran no flow, so each case is worked
+through the plan and release 1.3's data. The outcomes are in the run
+record of the recovery's clean build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - L1
+     - The SRAM clock gate maps to an ICGx1, and the recovery's first ``pre_cts.tcl`` left its output net to the macro unbuffered: into the 25 fF clock pin it takes about 130 ps with a 268 ps slew at SS. The trim only adds delay, so a late SRAM stays late, and a late SRAM holds back its column's shared delay line.
+     - high
+     - Confirmed on the first trial after the tree (67 ps and a 141 ps slew at FF into the coefficient SRAM). ``post_cts.tcl`` of the recovery now places the gate beside the macro's clock pin with a BUFx12 between them, feeds it a tree level higher than an ungated SRAM's buffer, leaves the SRAMs out of the column shift and reports every SRAM's arrival against its target (FLW-946). The next trial put both gated SRAMs within 1.4 ps of their target, with 27 ps of slew at SS, and took 359 trim buffers against 488.
+     - FLW-946 lines of the top's clock tree stage; sign-off's ``clocks`` (clock slew) and hold at FF on ``lagoon_ddc_lp``; ``make lp-census``
+   * - L2
+     - Hold repair picks one cell for the whole run by delay over area, so every hold cell becomes an HB4xp67 (about 35 ps at FF, 69 to 131 ps at SS), which is weak on long nets, can break the tile views' input slew limits and is refused where setup is short.
+     - high
+     - Kept: repair checks setup before it places a cell and resizes one that breaks a slew limit, the global-route repair and the ECO still use BUFx2, and both trials after the tree met setup (top +2.3 ps, placement parasitics). The slew misses after the tree (the tiles' scan inputs) are release 1.3's own at that stage and are repaired later in both flows.
+     - Sign-off's ``electrical`` and ``slack`` on both levels; the masters of the hold cells in the run record
+   * - L3
+     - The top's setup target (+0.2 ps) has no margin, and its worst path (``scan_in[1]`` into ``u_tile_0``) runs through tile hold cells that the recovery changes.
+     - high
+     - None in the plan: the own target is compared by ``make lp-targets`` and a miss stays a listed miss.
+     - ``make lp-targets``; sign-off's ``slack`` on ``lagoon_ddc_lp``
+   * - L4
+     - The census sees only paths that carry a cell, so the tile's saving from the new stitch rests on an unmeasured figure (same-branch steps keep +9.7 ps without a cell, below the 12 ps margin).
+     - medium
+     - Measured on a trial: the tile after the tree took 418 hold cells, against 946 in release 1.3's flow at the same stage.
+     - The tile's clock tree stage log (RSZ-0032); ``make lp-census``
+   * - L5
+     - With the gate, the macro sees no edge in a cycle without access, so the models' unknown read data after such a cycle never appears, and a unit that took read data a cycle late would pass the bench.
+     - medium
+     - No unit logic changes: release 1.3's units read each word in the cycle after the read, which release 1.3's bench shows on the ungated models, and CI keeps running that bench. Section 11's rule (read data valid only in the cycle after the read) stands for the recovery too.
+     - CI's ``function_rec_stall`` bench on the ungated models; ``bench`` and ``equiv`` on ``lagoon_ddc_lp``
+   * - L6
+     - The fakeram Liberty charges the same clock-pin energy whether or not the macro is enabled, so the whole power saving comes from gating that model, and no script shows each fix's share.
+     - medium
+     - The recovery's power figures are marked as estimates resting on the typical-only SRAM view. ``make lp-power`` shows release 1.3's groups beside the recovery's, and fails when a gated SRAM's clock runs in more cycles than its chip enable.
+     - ``make lp-power`` with ``LP_BEFORE_TOP``, and ``lp-power-selftest``
+   * - L7
+     - The top's hold margin is lowered and its ECO repairs to 8 ps on the views, which may be up to 5 ps optimistic at a tile crossing, so flat hold could fall below +6.7 ps.
+     - medium
+     - ``make lp-targets`` also holds flat hold at FF in both modes to +6.7 ps.
+     - ``make grade-flat-timing`` and ``make lp-targets`` with ``GRADE=lp``
+   * - L8
+     - The first cut applied the 1.2 GHz grade's patch as a second RTL patch, against the rule that the recovery's RTL changes sit in its own patch. The stated cause pointed at the SRAM gates, whose enables do not involve ``rec_ready``.
+     - medium
+     - The record FIFO's hunks are now part of the recovery's own patch, and the reason names what the trial showed: the recovery's resynthesis gave ``rec_ready`` seven stages to the slot gates' enable (four in release 1.3's netlist) on release 1.3's +10.9 ps port margin.
+     - ``make grade-source GRADE=lp``; ``bench``, ``coverage``, ``mutants``, ``equiv`` and ``gatesim`` on ``lagoon_ddc_lp``
+   * - L9
+     - The power breakdown took the SRAMs' fixed part as the run's figure less the listed groups, with no check, so an accounting error would disappear there.
+     - medium-low
+     - The remainder must equal the limits' ``power.macro_mw`` for every SRAM within 0.01 mW.
+     - ``make lp-power-selftest`` (a limits file at 2.0 mW a macro must fail)
+   * - L10
+     - ``make lp-targets`` compared shift-mode setup with the func figure, and took 86.319 mW where the target states 86.3 mW.
+     - low
+     - Setup and hold targets are now per mode, against release 1.3's own mode figures (tile shift setup +2,274.5 ps, top +482.8 ps), and the power limit is the stated 86.3 mW.
+     - ``make lp-targets``, ``lp-targets-selftest``
+   * - L11
+     - The registers cloned after the stitch join the chain of their original, so the chains are equal only before cloning, and a nearest-neighbour chain can end far from its output pin.
+     - low
+     - None: the specification states no chain length, and the scan shift simulation gives each chain's length from the routed layout.
+     - ``make grade-scan-tile GRADE=lp``; the run record's chain lengths
+   * - L12
+     - Scan shift forces both SRAM gates open, so a gate whose enable is stuck low is seen only by the functional bench.
+     - low
+     - Four hand mutants (each gate never open, each a cycle late) must fail the bench; the integration notes state that the gates are covered by functional test only.
+     - ``make lp-mutants GRADE=lp`` (in CI)

@@ -1093,3 +1093,46 @@ Candidates that the census and the breakdown do not take:
   nothing states a later launch or capture at the neighbour. The input
   port cells are recovered by the delay cells, not by moving the port
   registers on the tree.
+
+16.4 Changes of the recovery
+----------------------------
+
+The recovery changes settings, hooks and one patch of the RTL. Its
+function at the ports is release 1.3's, and the locked testbench, its
+patches and cases are the same.
+
+=============================  ==================================================  =============================================
+Item                           Change                                              Reason
+=============================  ==================================================  =============================================
+Tile chains                    stitched by clock gate first, then by placement     16.1, tile scan steps
+                               (``flow/ddc_tile_lp/scan_stitch.tcl``): each chain
+                               takes whole branch groups and finishes one before
+                               the next, 13 and 15 branch changes in the two
+                               chains
+Hold repair, both levels       a step of its own after setup repair, with the      16.1, input ports and tile and SRAM pins
+                               RVT HB delay cells freed for it alone
+                               (``flow/grade_lp/hold_cells.tcl``), also in the
+                               tile's ECO
+Top repair margins             hold 10 ps after the tree and at global routing     16.1, top scan steps
+                               (15 in release 1.3), the ECO's hold margin 8 ps
+                               (2)
+SRAM clock gates               ``rec_ram`` and ``coef_ram`` gate their macro's     16.2
+                               clock (section 1); the gate sits beside the
+                               macro's clock pin with a BUFx12 to the pin, fed a
+                               tree level above an ungated SRAM's buffer and
+                               trimmed to the same lead (40 ps)
+                               (``flow/lagoon_ddc_lp``)
+Record FIFO                    the 1.2 GHz grade's change (section 1)              section 1
+Spare groups                   placed after detailed placement, before the tree    section 14, as in the 1.2 GHz grade
+=============================  ==================================================  =============================================
+
+A gated SRAM is clocked only in cycles whose access enable was high
+before the edge, so every access that release 1.3 makes still takes
+place, and a cycle without access leaves the macro as it was. Its read
+port then keeps its last word, where the ungated macro's model drives an
+unknown value. Every unit still takes read data in the cycle after the
+read (section 11), as release 1.3's bench on the ungated models shows.
+The gates' test enable is ``scan_en``, so scan shift opens them. The
+recovery's power figures rest on the kit's typical-only fakeram view,
+which charges the clock pin's energy in every clocked cycle whatever the
+enable, so the SRAM savings are estimates.

@@ -213,6 +213,25 @@ writes of a free queue slot that nothing reads, and a mutant confined to
 them would be proved harmless by sign-off rather than caught. CI runs the
 grade's ``lock``, ``design`` and ``bench`` on both configurations.
 
+2.4 The power and area recovery
+-------------------------------
+
+The recovery's testbench is release 1.3's, locked with its patches and
+cases. Its sources carry the recovery's patch (the SRAM clock gates and
+the 1.2 GHz grade's ``rec_fifo`` change). Four hand mutants of the gates
+(``tests/cases/lp_mutants``: each gate never opens, or opens a cycle
+late) must each fail a bench run, and ``make lp-mutants GRADE=lp`` kills
+all four (``rec_gate_off`` by three runs, the others by up to twelve).
+Scan shift opens both gates, so a gate stuck closed is seen only by the
+functional runs. CI runs ``lock``, ``design`` and ``bench`` of
+``ddc_tile_lp`` and ``lagoon_ddc_lp`` and the four mutants. The project's
+own scripts of the recovery (``make lp-census``, ``lp-power``,
+``lp-targets``) are each seen to fail on a bad input: a census whose two
+modes list different cells (``make lp-census-selftest``), a limits file with a wrong SRAM fixed part
+(``tests/cases/power_breakdown_bad``), a report with release 1.3's power
+and a targets file with a tile hold-cell limit of 100
+(``tests/cases/lp_targets_bad``).
+
 3 Project scripts
 =================
 

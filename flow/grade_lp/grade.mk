@@ -30,7 +30,7 @@ LP_FLAT           ?= $(GRADE_CHECKS)/flat_timing
 LP_BEFORE_TOP     ?=
 LP_OPENROAD        = openroad -no_splash -no_init -threads 1 -exit
 
-.PHONY: lp-census lp-census-tile lp-census-top lp-power lp-power-selftest lp-targets lp-targets-selftest
+.PHONY: lp-census lp-census-selftest lp-census-tile lp-census-top lp-power lp-power-selftest lp-targets lp-targets-selftest
 
 # One session a mode at FF, both modes of both levels side by side. The
 # Liberty list is the one the run's own fast-corner timing read.
@@ -56,6 +56,14 @@ lp-census-top:
 	$(call lp_census_level,$(LP_TOP_RUN),lagoon_ddc,$(LP_TOP_SDC))
 lp-census:
 	$(MAKE) --no-print-directory -j2 lp-census-tile lp-census-top
+
+# The tile's shift rows less their last must fail
+lp-census-selftest:
+	head -n -1 $(LP_WORK)/census/ddc_tile_shift.tsv > $(LP_WORK)/census/bad_shift.tsv
+	@if $(PYTHON) scripts/hold_census.py ddc_tile $(LP_WORK)/census/ddc_tile_func.tsv $(LP_WORK)/census/bad_shift.tsv \
+	    > $(LP_WORK)/census/bad.log 2>&1; then echo "lp-census-selftest: FAIL, a missing row passed"; exit 1; fi
+	@grep -q "^hold-census: FAIL, the two modes list different cells" $(LP_WORK)/census/bad.log
+	@echo "lp-census-selftest: the missing row was refused"
 
 lp-power:
 	@mkdir -p $(LP_WORK)
@@ -143,7 +151,7 @@ GRADE_EXTRA_STEPS += step-lp-census step-lp-power step-lp-targets
 .PHONY: step-lp-census step-lp-power step-lp-targets
 
 step-lp-census: step-grade-top-signoff
-	$(call grade_step,lp-census,lp-census)
+	$(call grade_step,lp-census,lp-census lp-census-selftest)
 step-lp-power: step-grade-top-signoff
 	$(call grade_step,lp-power,lp-power lp-power-selftest)
 step-lp-targets: step-grade-top-signoff step-grade-flat
