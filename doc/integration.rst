@@ -535,3 +535,36 @@ covered by the sign-off command, or are open in the project's own checks.
   clock-tree-path values are not the register insertion (section 3).
 * SRAM timing and power rest on the kit's typical fakeram views, so every
   figure that involves them is an estimate.
+
+14 Power and area recovery
+==========================
+
+The recovery (``ddc_tile_lp``, ``lagoon_ddc_lp``, ``make signoff-lp``)
+keeps the 1.125 GHz grade's outlines, pins, port budgets and function.
+What changes for integration is listed below.
+
+=================================  ==========================================================
+Item                               Change
+=================================  ==========================================================
+Coefficient and record spill       each macro's clock passes a clock gate (ICGx1) beside its
+SRAM clocks                        clock pin and a BUFx12 to the pin; the clock runs only in
+                                   cycles that access the macro, and in scan shift
+                                   (``scan_en`` is the gates' test enable)
+SRAM read ports                    a gated macro keeps its last read word in a cycle without
+                                   access; every unit reads in the cycle after the read, so no
+                                   port behaviour changes
+Tile chains                        stitched by clock branch, then placement; the chains keep
+                                   their ports, and their lengths come from the routed tile
+                                   (scan shift simulation)
+Hold cells                         RVT HB delay cells (HB1xp67 to HB4xp67) from hold repair,
+                                   next to BUFx2 from the global-route repair and the ECOs;
+                                   both are named ``holdN`` or ``eco_*hold_N``
+Tile views                         written from the recovered tile, one corner a session, as
+                                   before
+=================================  ==========================================================
+
+The SRAM clock gates are covered by the functional testbench and four
+hand mutants only: scan shift opens them, so no scan pattern sees a gate
+whose enable is stuck. A macro that gates its clock internally on its
+chip enable would show little of the recovery's SRAM saving, which rests
+on the kit's fakeram view (section 13).

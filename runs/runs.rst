@@ -419,3 +419,21 @@ Figures before clock tree synthesis rest on ideal clocks.
      - 0
      - 0 (drc pass)
      - 4,246.0
+   * - lagoon_ddc-16-grade-1200-clean: release 1.4 at its landing commit, tile
+     - 716593f
+     - ECO; SIGNOFF PASS ddc_tile_1200 (26 passed), every figure equal to run lagoon_ddc-15's
+     - +10.5
+     - 0
+     - +10.7
+     - 0
+     - 0 (drc pass)
+     - 3,166.6
+   * - lagoon_ddc-16-grade-1200-clean: release 1.4 at its landing commit, top
+     - 716593f
+     - ECO; SIGNOFF PASS lagoon_ddc_1200 (28 passed); flat timing +2.7 / +0.1 ps; every figure equal to run lagoon_ddc-15's
+     - +2.4
+     - 0
+     - +0.3
+     - 0
+     - 0 (drc pass)
+     - 4,246.0

@@ -69,8 +69,11 @@ notes, sections 2.3 and 3.3.
 
 ## State
 
-**Release 1.3 is the current release: commit 86d606f, run
-lagoon_ddc-13.** It adds the flag `STATUS.REC_STALL` to the
+**Release 1.4, the 1.2 GHz grade, is the latest release: commit 716593f,
+run lagoon_ddc-16** (one `make signoff-1200` at that commit from an empty
+build folder, which gave every figure of run lagoon_ddc-15 again; see the
+section below). **Release 1.3 is the current 1.125 GHz release: commit
+86d606f, run lagoon_ddc-13.** It adds the flag `STATUS.REC_STALL` to the
 top as a metal-only ECO on release 1.2's routed top: ten spare cells of
 release 1.2 are rewired, no cell is added, removed, moved or resized, and
 the tile is not touched. Its databases were built by `make signoff-spares`
@@ -99,9 +102,10 @@ sources.
 The same block at an 833 ps compute clock (9.6 Gpixel/s) is built in full
 by `make signoff-1200` into `build/ddc_tile_1200`, `build/lagoon_ddc_1200`
 and `build/handoff_1200` (specification, section 15; release notes,
-section 5). Figures from run lagoon_ddc-15: the clean build of commit
-ee8adea, with the top's sign-off, level targets, flat timing and hand-off
-again at commit 1b61473 in the same folder on the same databases.
+section 5). Figures from run lagoon_ddc-16: one `make signoff-1200` at
+the landing commit 716593f from an empty build folder, every step passing
+at the first try, with every sign-off figure equal to run lagoon_ddc-15's
+(the clean build of ee8adea with its top re-signed at 1b61473).
 
 | Target | Limit | Result |
 |---|---|---|
@@ -117,10 +121,7 @@ again at commit 1b61473 in the same folder on the same databases.
 | Scan, spares, clocks, hand-off | pass | 17 chains shift, spare reports pass, port registers within window, 15 of 15 views |
 
 Open for the grade: the top's hold at FF is +0.3 ps, a thin margin for
-flat timing; a single `make signoff-1200` at 1b61473 from an empty folder
-was not run (the clean build at ee8adea failed the top's `crossings` check
-and the level targets' path, both fixed without touching a database); the
-tile's synthesis at 833 ps equals that at 889 ps.
+flat timing; the tile's synthesis at 833 ps equals that at 889 ps.
 
 ## What is open
 
