@@ -169,3 +169,26 @@ LP_MUTANT_CORES ?= 2
 lp-mutants: grade-source
 	PYTHON=$(PYTHON) MUTANT_CORES=$(LP_MUTANT_CORES) scripts/hand_mutants.sh lagoon_ddc_lp $(GRADE_SOURCE) \
 	  $(GRADE_WORK)/mutants $(foreach name,$(LP_MUTANTS),tests/cases/lp_mutants/$(name).patch)
+
+# ---------------------------------------------------------------------------
+# Pictures with the hold cells marked
+# ---------------------------------------------------------------------------
+# The recovery's routed levels, and release 1.3's (its tile is release
+# 1.2's spare tile) from a build folder of make signoff-rec-stall given as
+# LP_BEFORE_BUILD
+LP_BEFORE_BUILD   ?= $(BUILD)
+LP_PICTURES        = $(LP_WORK)/pictures
+
+.PHONY: lp-png
+
+define lp_png
+	openroad -python -no_splash -threads 1 scripts/hold_cells.py $(1).odb $(LP_PICTURES)/$(2).csv
+	$(PYTHON_EXE) scripts/layout_png.py $(1).gds doc/lp_$(2).png --width $(3) --marks $(LP_PICTURES)/$(2).csv --mark-size $(4)
+endef
+
+lp-png:
+	@mkdir -p $(LP_PICTURES)
+	$(call lp_png,$(LP_BEFORE_BUILD)/ddc_tile/results/asap7/ddc_tile/spares/6_final,tile_before,500,0.5)
+	$(call lp_png,$(GRADE_TILE_RESULTS)/eco/6_final,tile_after,500,0.5)
+	$(call lp_png,$(LP_BEFORE_BUILD)/lagoon_ddc/results/asap7/lagoon_ddc/rec_stall/6_final,top_before,900,1.2)
+	$(call lp_png,$(GRADE_TOP_ODB:.odb=),top_after,900,1.2)
