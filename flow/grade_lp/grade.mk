@@ -192,3 +192,23 @@ lp-png:
 	$(call lp_png,$(GRADE_TILE_RESULTS)/eco/6_final,tile_after,500,0.5)
 	$(call lp_png,$(LP_BEFORE_BUILD)/lagoon_ddc/results/asap7/lagoon_ddc/rec_stall/6_final,top_before,900,1.2)
 	$(call lp_png,$(GRADE_TOP_ODB:.odb=),top_after,900,1.2)
+
+# ---------------------------------------------------------------------------
+# A second ECO round on the top
+# ---------------------------------------------------------------------------
+# The first round's repair_design buffered 16 nets for slew on global
+# routes, and one of them, on scan_in[9] to u_tile_4, read 69.4 ps short
+# of setup at sign-off once routed. The same eco.tcl runs again on the
+# first round's routed database and extraction, as variant eco2, which
+# sign-off then reads (make GRADE=lp grade-top-eco2, -D variant=eco2).
+TOP_ECO2 = $(TOP_WORK)/results/asap7/lagoon_ddc/eco2
+
+.PHONY: top-eco2
+
+top-eco2:
+	@mkdir -p $(TOP_ECO2) $(TOP_WORK)/logs/asap7/lagoon_ddc/eco2
+	$(TOP_ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/lagoon_ddc/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  TOP_ECO_ODB=$(abspath $(TOP_ECO))/6_final.odb TOP_ECO_SPEF=$(abspath $(TOP_ECO))/6_final.spef \
+	  TOP_ECO_LOG=$(abspath $(TOP_WORK))/logs/asap7/lagoon_ddc/eco2/6_0_eco.log
+	cp $(TOP_ECO)/6_final.sdc $(TOP_ECO2)/6_1_fill.sdc
+	$(TOP_ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
