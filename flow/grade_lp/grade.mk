@@ -210,5 +210,5 @@ top-eco2:
 	$(TOP_ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/lagoon_ddc/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  TOP_ECO_ODB=$(abspath $(TOP_ECO))/6_final.odb TOP_ECO_SPEF=$(abspath $(TOP_ECO))/6_final.spef \
 	  TOP_ECO_LOG=$(abspath $(TOP_WORK))/logs/asap7/lagoon_ddc/eco2/6_0_eco.log
-	cp $(TOP_ECO)/6_final.sdc $(TOP_ECO2)/6_1_fill.sdc
+	cp $(TOP_ECO)/6_1_fill.sdc $(TOP_ECO2)/6_1_fill.sdc
 	$(TOP_ORFS) FLOW_VARIANT=eco2 do-6_report do-gds
