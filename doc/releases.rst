@@ -657,3 +657,85 @@ Port skew                   report.json port_skew_ns                            
 - The grade's tree took about 4,000 hold buffers at the top, as the 1.125
   GHz grade's did, and the testbench items of releases 1.1 to 1.3 stay
   open as listed there.
+
+6 Power and area recovery
+=========================
+
+The recovery (specification, section 16) is the 1.125 GHz block rebuilt
+from RTL with release 1.3's function, the same outlines, limits and
+period, to give back the hold cells and the idle SRAM clock power of
+release 1.3. It is built by ``make signoff-lp`` and signed off as
+``ddc_tile_lp`` and ``lagoon_ddc_lp``. Its tile is signed off; its top is
+not, so it is not a release yet. The released builds read the same
+inputs as before: ``make lp-released-unchanged`` finds the 9 tile and 13
+top stage hashes of the 1.125 GHz grade and the 10 and 14 of the 1.2 GHz
+grade equal to their builds' (runs lagoon_ddc-13 and lagoon_ddc-16), and
+no ECO input changed since release 1.3.
+
+6.1 Commits and run
+-------------------
+
+The recovery's commits and runs are listed below.
+
+================  ===========================================================
+Item              Value
+================  ===========================================================
+Build commit      9c130a1
+Run               lagoon_ddc-17 (trials and the clean build)
+Databases         ``make signoff-lp`` from an empty build folder at 9c130a1;
+                  flat timing, census, power, targets and hand-off views at
+                  7c94e17 in the same folder, after the top's sign-off
+                  failed
+================  ===========================================================
+
+6.2 Change
+----------
+
+The changes are listed in the specification, sections 1 and 16.4: the
+tile's chains stitched by clock branch, hold repair with the kit's HB
+delay cells, the top's hold margins of 10 and 8 ps, the clock gates of
+the record spill and coefficient SRAMs, and the 1.2 GHz grade's record
+FIFO change in the recovery's own RTL patch. The plan's review is design
+review section 10 (L1 to L12).
+
+6.3 Results
+-----------
+
+The figures of both levels against release 1.3, the hold census by class,
+the power by group and the own targets are in run lagoon_ddc-17's record,
+sections 5 and 6. In short:
+
+======================  ==================  ==================  ==================  ==================
+Figure                  Tile 1.3            Tile                Top 1.3             Top
+======================  ==================  ==================  ==================  ==================
+Hold cells              984                 444                 4,048               1,271
+Cell area (um2)         3,145.9             3,117.9             4,268.2             4,078.6
+Power at TT (mW)        2.176               2.105               90.86               84.60
+Setup SS / hold FF      +27.7 / +9.9 ps     +3.7 / +9.2 ps      +0.2 / +6.7 ps      -69.4 / +8.1 ps
+Sign-off                PASS                PASS (--release     PASS                FAIL (slack)
+                                            PASS, 28)
+======================  ==================  ==================  ==================  ==================
+
+The pictures below mark every hold cell in green, release 1.3's above the
+recovery's (``make lp-png``).
+
+.. image:: lp_top_before.png
+.. image:: lp_top_after.png
+.. image:: lp_tile_before.png
+.. image:: lp_tile_after.png
+
+6.4 Open items
+--------------
+
+* The top's setup at SS misses by 69.4 ps from ``scan_in[9]`` into
+  ``u_tile_4``, through a weak buffer that the ECO's slew repair placed on
+  global routes; a second ECO round read -43.9 ps on its own extraction.
+  Flat timing reads -48.4 ps there.
+* The tile's setup (+3.7 ps) and hold (+9.2 ps) are below release 1.3's
+  +27.7 and +9.9 ps, which the recovery's targets ask for; one attempt
+  with wider ECO margins reached +7.9 and +11.2 ps on its own extraction.
+* Flat timing finds the tile views 5.0 to 12.9 ps optimistic in setup at
+  the tiles' scan outputs, where the new stitch ends chains far from
+  their pins.
+* The top's ``--release`` run, a signed-off hand-off and one clean
+  ``make signoff-lp`` that passes are not done.

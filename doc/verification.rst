@@ -219,7 +219,7 @@ grade's ``lock``, ``design`` and ``bench`` on both configurations.
 The recovery's testbench is release 1.3's, locked with its patches and
 cases. Its sources carry the recovery's patch (the SRAM clock gates and
 the 1.2 GHz grade's ``rec_fifo`` change). Four hand mutants of the gates
-(``tests/cases/lp_mutants``: each gate never opens, or opens a cycle
+(``tests/cases/lp_mutants_bad``: each gate never opens, or opens a cycle
 late) must each fail a bench run, and ``make lp-mutants GRADE=lp`` kills
 all four (``rec_gate_off`` by three runs, the others by up to twelve).
 Scan shift opens both gates, so a gate stuck closed is seen only by the

@@ -437,3 +437,30 @@ Figures before clock tree synthesis rest on ideal clocks.
      - 0
      - 0 (drc pass)
      - 4,246.0
+   * - lagoon_ddc-17-recovery: power and area recovery, tile
+     - 9c130a1
+     - ECO; SIGNOFF PASS ddc_tile_lp (26 passed), --release PASS (28 passed); own setup and hold targets missed
+     - +3.7
+     - 0
+     - +9.2
+     - 0
+     - 0 (drc pass)
+     - 3,117.9
+   * - lagoon_ddc-17-recovery: power and area recovery, top
+     - 9c130a1, later steps at 7c94e17
+     - ECO; SIGNOFF FAIL lagoon_ddc_lp (27 passed, slack failed); 1,271 hold cells; 84.60 mW
+     - -69.4
+     - -83.5
+     - +8.1
+     - 0
+     - 0 (drc pass)
+     - 4,078.6
+   * - lagoon_ddc-17-recovery: second top ECO round (eco2)
+     - 104ad73
+     - ECO script only, its own extraction; report and GDS not made
+     - -43.9
+     - not read
+     - +8.1
+     - 0
+     - not run
+     - not read

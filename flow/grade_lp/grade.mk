@@ -168,7 +168,7 @@ LP_MUTANT_CORES ?= 2
 
 lp-mutants: grade-source
 	PYTHON=$(PYTHON) MUTANT_CORES=$(LP_MUTANT_CORES) scripts/hand_mutants.sh lagoon_ddc_lp $(GRADE_SOURCE) \
-	  $(GRADE_WORK)/mutants $(foreach name,$(LP_MUTANTS),tests/cases/lp_mutants/$(name).patch)
+	  $(GRADE_WORK)/mutants $(foreach name,$(LP_MUTANTS),tests/cases/lp_mutants_bad/$(name).patch)
 
 # ---------------------------------------------------------------------------
 # Pictures with the hold cells marked

@@ -123,6 +123,33 @@ at the first try, with every sign-off figure equal to run lagoon_ddc-15's
 Open for the grade: the top's hold at FF is +0.3 ps, a thin margin for
 flat timing; the tile's synthesis at 833 ps equals that at 889 ps.
 
+## Power and area recovery
+
+The 1.125 GHz block rebuilt to give back hold cells and idle SRAM clock
+power, on the same outlines and limits (`make signoff-lp`, into
+`build/ddc_tile_lp`, `build/lagoon_ddc_lp` and `build/handoff_lp`;
+specification, section 16; release notes, section 6). Figures from run
+lagoon_ddc-17, one `make signoff-lp` from an empty folder at commit
+9c130a1; its steps after the top's failed sign-off ran at 7c94e17 in the
+same folder. **The tile is signed off; the top is not** (setup at SS
+-69.4 ps on one scan input path).
+
+| Target (`make lp-targets`) | Limit | Tile | Top |
+|---|---|---|---|
+| Hold cells | tile 738, top 2,024 | 444 (984) | 1,271 (4,048) |
+| Power, workload at TT | top 86.3 mW | 2.105 mW (2.176) | 84.60 mW (90.86), an estimate on the fakeram view |
+| Cell area, placed cells | below release 1.3's | 3,117.9 um2, 22,338 | 4,078.6 um2, 26,246 |
+| Setup at SS, both modes | release 1.3's: tile +27.7, top +0.2 ps | **+3.7 ps, missed** | **-69.4 ps, missed** |
+| Hold at FF, both modes | tile +9.9, top +6.7 ps | **+9.2 ps, missed** | +8.1 ps (flat +8.6) |
+| SLVT, IR drop | 32%; 0.8% / 2.2% | 15.8%, 0.31% | 0.0%, 1.87% |
+| Sign-off | SIGNOFF PASS | PASS, 26 passed; `--release` PASS, 28 | FAIL, 27 passed, `slack` failed |
+
+Release 1.3's figures in parentheses. Open: the top's setup miss and the
+tile's slack targets (listed in `signoff/pending` with their attempts),
+flat timing (the same setup path at -48.4 ps, and the tile views 5 to 13
+ps optimistic at the tiles' scan outputs), the top's `--release` run and a
+signed-off hand-off.
+
 ## What is open
 
 Each item is described in full with its release in the release notes.
@@ -167,7 +194,7 @@ picture only) and Python 3 with pytest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model tests, case freshness, function sign-off of both levels (lock, design, bench, coverage, mutants) and of the REC_HIGH and REC_STALL ECOs' patched copies (lock, design, bench, with the patched model's tests), the REC_STALL hand mutants, the tile's flow through global placement with its checks, and `signoff run --early` on both levels |
+| `make ci` | the test command: model tests, case freshness, function sign-off of both levels (lock, design, bench, coverage, mutants) and of the REC_HIGH and REC_STALL ECOs', the 1.2 GHz grade's and the recovery's patched copies (lock, design, bench, with the patched model's tests), the REC_STALL and SRAM clock gate hand mutants, the tile's flow through global placement with its checks, and `signoff run --early` on both levels |
 | `make signoff` | both levels from a clean checkout to GDS (the tile and the top each through its ECO), then their sign-off runs with `--record`, the project's checks and the hand-off views; 1 h 55 min on the serial path on 15 cores (run lagoon_ddc-10), with each step's time and peak memory in `build/steps/steps.txt` |
 | `make checks`, `make checks-selftest` | the project's own scripts (scan shift simulation, four-state reset simulation, flat timing, level targets), and each on its bad input |
 | `make top-tile-pin-paths` | the worst path into the tiles' scan inputs and every pin over its slew limit on a top stage, by default global routing run again (`TOP_PROBE_RESISTANCE_AWARE=1` as the flow routes); a probe, a few ps off the flow's own routes |
@@ -180,6 +207,7 @@ picture only) and Python 3 with pytest.
 | `make spares-reports`, `make spares-report-selftest`, `make spares-rerouted`, `make spares-png` | the spares' count, kinds, reach, TT leakage and each cell's distance to the nearest spare of each kind on each level (used spares counted apart with `SPARE_USED`), the report failing on a layout with one group taken out, one with an input untied and a list that marks a tied spare as used, the nets the router moved, and the pictures of both levels with the groups marked |
 | `make signoff-rec-stall` | `make signoff-spares`, then release 1.3's REC_STALL metal-only ECO on release 1.2's top with its sign-off (`--record`), the own targets against release 1.2, scan shift simulation with chain lengths compared, level targets, clock and leaf reports, the clock-rule spacing count, the rerouted-nets count, spare reports with the used spares marked, flat timing and the hand-off views into `build/handoff_rec_stall/`; `make signoff-rec-stall-steps` runs the ECO's part alone on a build folder that holds release 1.2 |
 | `make rec-stall-source`, `make rec-stall-synth`, `make rec-stall-nets`, `make rec-stall-eco`, `make rec-stall-mutants`, `make rec-stall-png` | the ECO's patched sources, their synthesis (for `equiv`), the release 1.2 nets that the new logic reads, the ECO on the routed top, the three hand mutants against the bench, and the picture of the ECO's region |
+| `make signoff-lp` | the power and area recovery of both levels from a clean checkout to GDS, their sign-off (`--record`), the grade's checks, the hold census, power breakdown and own targets with their self-tests, and the hand-off views into `build/handoff_lp/`; `make lp-census`, `lp-power`, `lp-targets`, `lp-mutants`, `lp-png` and `lp-released-unchanged` (every stage hash of the released builds unchanged) run alone |
 | `make signoff-1200` | the 1.2 GHz grade of both levels from a clean checkout to GDS, their sign-off (`--record`), scan shift and four-state simulation, the scan input fan-out proof, level targets, clock and port-hold reports, spare reports, flat timing and the hand-off views into `build/handoff_1200/`; `make grade-probe`, `grade-compare`, `grade-tile-analysis` and `grade-base-unchanged` give the starting gap, the before-and-after tables, the loop stages and the proof that the 1.125 GHz stages keep their inputs |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make tile-place`, `make tile-eco`, `make top-place`, `make top-cts`, `make top-route`, `make top-final`, `make top-eco` | a level through a stage, a database per stage in `build/` |
