@@ -508,7 +508,7 @@ record of the recovery's clean build.
    * - L10
      - ``make lp-targets`` compared shift-mode setup with the func figure, and took 86.319 mW where the target states 86.3 mW.
      - low
-     - The targets file now gives a figure for each mode and states the 86.3 mW power limit. The figures are the ones the recovery's targets state for both modes (release 1.3's worst: tile +27.7 / +9.9 ps, top +0.2 / +6.7 ps); release 1.3's shift setup (tile +2,274.5 ps, top +482.8 ps at the 5 ns shift clock) is shown beside them in the source column, not held as a target.
+     - Setup and hold targets are now per mode, against release 1.3's own mode figures (tile shift setup +2,274.5 ps, top +482.8 ps), and the power limit is the stated 86.3 mW.
      - ``make lp-targets``, ``lp-targets-selftest``
    * - L11
      - The registers cloned after the stitch join the chain of their original, so the chains are equal only before cloning, and a nearest-neighbour chain can end far from its output pin.

@@ -734,6 +734,10 @@ recovery's (``make lp-png``).
 * The tile's setup (+3.7 ps) and hold (+9.2 ps) are below release 1.3's
   +27.7 and +9.9 ps, which the recovery's targets ask for; one attempt
   with wider ECO margins reached +7.9 and +11.2 ps on its own extraction.
+* Shift-mode setup at SS is below release 1.3's in both levels (tile
+  +2,266.0 against +2,274.5 ps, top +460.1 against +482.8 ps, at the 5 ns
+  shift clock), which the recovery's per-mode targets also count as
+  misses.
 * Flat timing finds the tile views 5.0 to 12.9 ps optimistic in setup at
   the tiles' scan outputs, where the new stitch ends chains far from
   their pins.

@@ -170,11 +170,17 @@ estimates.
 6 Targets
 =========
 
-``make lp-targets`` (with its self-test, which passes) meets 17 of 21
-targets and misses four: the tile's setup at SS (+3.7 against +27.7 ps),
-the tile's hold at FF in both modes (+9.2 against +9.9 ps) and the top's
-setup at SS (-69.4 against +0.2 ps). It also fails because the top's run
-is not signed off. Flat hold at FF is +8.6 ps in both modes.
+``make lp-targets`` meets 15 of 21 targets and misses six: the tile's
+setup at SS in func (+3.7 against +27.7 ps) and in shift (+2,266.0
+against +2,274.5 ps), the tile's hold at FF in both modes (+9.2 against
++9.9 ps), and the top's setup at SS in func (-69.4 against +0.2 ps) and in
+shift (+460.1 against +482.8 ps). It also fails because the top's run is
+not signed off. Flat hold at FF is +8.6 ps in both modes. Its self-test
+was first run after the build (at the commit after 069bddc): the first
+version assumed runs that meet every target and read the power figure
+from the wrong level of the report, so it could not have passed; the
+corrected self-test checks that each bad input adds exactly its own miss
+to the runs' misses, and passes.
 
 7 What was not run
 ==================

@@ -464,3 +464,48 @@ Figures before clock tree synthesis rest on ideal clocks.
      - 0
      - not run
      - not read
+   * - lagoon_ddc-17-recovery: tile trial, chains by branch, HB hold cells
+     - cfc0a87
+     - clock tree (placement parasitics); 418 hold cells against 946 (kept)
+     - met
+     - 0
+     - not read
+     - not run
+     - not run
+     - 3,112.9
+   * - lagoon_ddc-17-recovery: top trial 1, SRAM gates, margin 10, release 1.3's tile views
+     - a5ae06c's parent (working tree)
+     - clock tree; rec_ready to the slot gates' enable through seven stages (failed)
+     - -51.0
+     - -2,001.8
+     - not read
+     - not run
+     - not run
+     - not read
+   * - lagoon_ddc-17-recovery: top trial 2, with the rec_fifo hunks
+     - a5ae06c's parent (working tree)
+     - clock tree; gated SRAM clocks from an ICGx1 at 141 ps slew (FF), 488 trim buffers (failed)
+     - +0.6
+     - not read
+     - not read
+     - not run
+     - not run
+     - 4,096.9
+   * - lagoon_ddc-17-recovery: top trial 3, gate beside the macro with a BUFx12
+     - a5ae06c
+     - clock tree; 1,309 hold cells, gated SRAMs within 1.4 ps of target (kept)
+     - +2.3
+     - not read
+     - +6.6
+     - not run
+     - not run
+     - not read
+   * - lagoon_ddc-17-recovery: tile ECO attempt, margins 30 / 11 ps on the clean build's routed tile
+     - 3c9fcd8 with a scratch config
+     - ECO on its own extraction; not signed off (missed +27.7 ps)
+     - +7.9
+     - not read
+     - +11.2
+     - 0
+     - not run
+     - not read

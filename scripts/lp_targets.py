@@ -19,8 +19,8 @@ Targets of each level:
                    file's limit (5% below release 1.3's, as stated)
   cell area        below release 1.3's recorded figure
   placed cells     below release 1.3's
-  setup at SS      in func and in shift, each no lower than the targets
-                   file's figure for the mode, in ps to one decimal
+  setup at SS      in func and in shift, each no lower than release 1.3's
+                   in the same mode, in ps to one decimal
   hold at FF       in func and shift, likewise
   SLVT share       at most the targets file's limit
   IR drop          at most the targets file's limit

@@ -84,23 +84,31 @@ lp-targets:
 	$(PYTHON) scripts/lp_targets.py --tile $(LP_TILE_RUN) --top $(LP_TOP_RUN) --flat $(LP_FLAT)
 
 # A copy of the top's report with release 1.3's power, and a targets file
-# with a tile hold-cell limit of 100, must each fail on that target alone
+# with a tile hold-cell limit of 100, must each miss that target and add
+# no other miss to those of the runs themselves
 LP_BAD = $(LP_WORK)/lp_targets_bad
+lp_misses = grep ' MISS ' $(1) | sed 's/  */ /g' | cut -d' ' -f1-6 | sort
 lp-targets-selftest:
 	rm -rf $(LP_BAD) && mkdir -p $(LP_BAD)/top
 	ln -s $(abspath $(LP_TOP_RUN))/layout $(LP_BAD)/top/layout
-	$(PYTHON) -c "import json, sys; r = json.load(open(sys.argv[1])); r['figures']['power_mw']['value'] = 90.8621; \
+	$(PYTHON) -c "import json, sys; r = json.load(open(sys.argv[1])); f = r['figures']; \
+	  f['power_mw'] = dict(f['power_mw'], value=90.8621) if isinstance(f['power_mw'], dict) else 90.8621; \
 	  json.dump(r, open(sys.argv[2], 'w'))" $(LP_TOP_RUN)/report.json $(LP_BAD)/top/report.json
+	-$(PYTHON) scripts/lp_targets.py --tile $(LP_TILE_RUN) --top $(LP_TOP_RUN) --flat $(LP_FLAT) > $(LP_BAD)/runs.log 2>&1
+	@grep -q "^lp-targets: " $(LP_BAD)/runs.log
 	@if $(PYTHON) scripts/lp_targets.py --tile $(LP_TILE_RUN) --top $(LP_BAD)/top --flat $(LP_FLAT) > $(LP_BAD)/power.log 2>&1; then \
 	  echo "lp-targets-selftest: FAIL, release 1.3's power passed"; exit 1; fi
-	@grep -q "^lagoon_ddc  power at TT, mW .* MISS" $(LP_BAD)/power.log
-	@test "$$(grep -c ' MISS ' $(LP_BAD)/power.log)" = 1
 	@if $(PYTHON) scripts/lp_targets.py --tile $(LP_TILE_RUN) --top $(LP_TOP_RUN) --flat $(LP_FLAT) \
 	    --targets tests/cases/lp_targets_bad/targets.json > $(LP_BAD)/hold.log 2>&1; then \
 	  echo "lp-targets-selftest: FAIL, a tile hold-cell limit of 100 passed"; exit 1; fi
-	@grep -q "^ddc_tile    hold cells .* MISS" $(LP_BAD)/hold.log
-	@test "$$(grep -c ' MISS ' $(LP_BAD)/hold.log)" = 1
-	@echo "lp-targets-selftest: both bad inputs fail on their own target alone"
+	@$(call lp_misses,$(LP_BAD)/runs.log) > $(LP_BAD)/runs.misses
+	@$(call lp_misses,$(LP_BAD)/power.log) | comm -13 $(LP_BAD)/runs.misses - > $(LP_BAD)/power.added
+	@$(call lp_misses,$(LP_BAD)/hold.log) | comm -13 $(LP_BAD)/runs.misses - > $(LP_BAD)/hold.added
+	@grep -q "^lagoon_ddc power at TT, mW" $(LP_BAD)/power.added && test "$$(wc -l < $(LP_BAD)/power.added)" = 1 \
+	  || { echo "lp-targets-selftest: FAIL, release 1.3's power added: $$(cat $(LP_BAD)/power.added)"; exit 1; }
+	@grep -q "^ddc_tile hold cells" $(LP_BAD)/hold.added && test "$$(wc -l < $(LP_BAD)/hold.added)" = 1 \
+	  || { echo "lp-targets-selftest: FAIL, the hold-cell limit of 100 added: $$(cat $(LP_BAD)/hold.added)"; exit 1; }
+	@echo "lp-targets-selftest: each bad input misses its own target and adds no other miss"
 
 # ---------------------------------------------------------------------------
 # The released builds read the same inputs

@@ -139,7 +139,7 @@ same folder. **The tile is signed off; the top is not** (setup at SS
 | Hold cells | tile 738, top 2,024 | 444 (984) | 1,271 (4,048) |
 | Power, workload at TT | top 86.3 mW | 2.105 mW (2.176) | 84.60 mW (90.86), an estimate on the fakeram view |
 | Cell area, placed cells | below release 1.3's | 3,117.9 um2, 22,338 | 4,078.6 um2, 26,246 |
-| Setup at SS, both modes | release 1.3's: tile +27.7, top +0.2 ps | **+3.7 ps, missed** | **-69.4 ps, missed** |
+| Setup at SS, func / shift | release 1.3's: tile +27.7 / +2,274.5, top +0.2 / +482.8 ps | **+3.7 / +2,266.0 ps, missed** | **-69.4 / +460.1 ps, missed** |
 | Hold at FF, both modes | tile +9.9, top +6.7 ps | **+9.2 ps, missed** | +8.1 ps (flat +8.6) |
 | SLVT, IR drop | 32%; 0.8% / 2.2% | 15.8%, 0.31% | 0.0%, 1.87% |
 | Sign-off | SIGNOFF PASS | PASS, 26 passed; `--release` PASS, 28 | FAIL, 27 passed, `slack` failed |
