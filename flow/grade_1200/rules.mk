@@ -35,11 +35,12 @@ grade-files:
 grade-files-check:
 	$(PYTHON) scripts/grade_files.py --period $(GRADE_PERIOD) --grade $(GRADE) --check
 
-# Release 1.3's function: the REC_HIGH and REC_STALL patches, then the
-# grade's own. The copy is made again only when a source or patch changes,
-# so that steps side by side can all ask for it.
+# Release 1.3's function: the REC_HIGH and REC_STALL patches, the grade's
+# own, then the repairs of the record FIFO and the fabric side that both
+# grades share. The copy is made again only when a source or patch
+# changes, so that steps side by side can all ask for it.
 GRADE_PATCHES      = $(sort $(wildcard eco/rec_high/*.patch)) $(sort $(wildcard eco/rec_stall/*.patch)) \
-                     $(sort $(wildcard $(GRADE_DIR)/*.patch))
+                     $(sort $(wildcard $(GRADE_DIR)/*.patch)) $(sort $(wildcard flow/repair/*.patch))
 GRADE_ORIGINALS    = $(sort $(shell find rtl model tb tests -type f -not -name '*.pyc'))
 
 grade-source: $(GRADE_SOURCE)/.complete
