@@ -110,7 +110,13 @@ Reset values: ``CTRL``, ``ADAPT`` and ``NOISE`` are zero, ``STATUS`` reads
 ``IDLE`` = 1 and ``REC_STALL`` = 0 after a compute reset, and the counters
 are zero.
 
+The start clears the counters (section 6.3 of the specification). Whether
+a dropped pixel or a transferred record that meets the start is counted is
+free. Framing errors and merge-tree drops cannot meet the start, because
+neither occurs while the block is ``IDLE``.
+
 ``STATUS.READY`` is high while the block runs with its kernels loaded.
+``READY`` stays high through a framing recovery.
 ``STATUS.IDLE`` is high while it is stopped and every write-back has ended.
 Both are low while it starts or stops.
 
@@ -167,7 +173,8 @@ ends with OKAY.
 * a write to ``CTRL`` while neither ``READY`` nor ``IDLE`` is set;
 * a write to ``BANK`` while ``IDLE`` is clear.
 
-Writes to read-only registers are ignored and end with OKAY.
+Outside a compute reset, writes to read-only registers are ignored and
+end with OKAY.
 
 5 Requests that meet on one resource
 ====================================
@@ -187,7 +194,9 @@ coefficient bank: swap and AHB read            swap traffic first; the AHB read 
                                                write-back of the same word is free
 coefficient bank: swap and AHB write           cannot meet: AHB writes are accepted only while ``IDLE``
 record FIFO SRAM: write and read               write first; a read only in a cycle with no write
-merge stage: two inputs                        the input not served last goes first
+merge stage: two inputs                        when both offer a record, queued or arriving at an empty queue,
+                                               the input not served last goes first, and input 1 goes first
+                                               after a compute reset
 merge stage: arrival at a full queue           the record is dropped and counted for its tile
 settings written mid-swath                     take effect with the first evaluation of the next swath
 ``CTRL.RUN`` written while starting or         ERROR, not performed

@@ -312,8 +312,10 @@ Bits     Field      Content
 =======  =========  ========================================================
 
 The swath number counts, from 0 at the start, the swaths whose first
-centre line has been evaluated. A swath whose first line is lost to a
-framing error does not count.
+centre line has been evaluated. A swath counts from the first evaluation
+of its first centre line, and the record of that evaluation carries the
+new number. A swath whose first line is lost to a framing error does
+not count.
 
 6 Kernel blocks and swaps
 =========================
@@ -357,8 +359,10 @@ Clearing ``RUN`` while ``READY`` stops the block:
   the current swath is stored but not yet evaluated, that line is flushed.
   Its windows are evaluated at one column per cycle, from column 0 to 511,
   with the bottom row replicated and with kernel swaps as on a normal line.
-  The flush starts no earlier than eight cycles after the last evaluation
-  of the stream.
+  The flush starts as soon as ``RUN`` has been seen clear and eight cycles
+  have passed without an evaluation. Its first evaluation (column 0) is
+  issued in the third cycle after ``RUN`` is cleared or in the tenth cycle
+  after the last evaluation of the stream, whichever is later.
 * If ``RUN`` is cleared in mid-line, while waiting for a swath mark, or
   with no complete line stored, nothing is flushed, as after a framing
   error.
@@ -366,6 +370,28 @@ Clearing ``RUN`` while ``READY`` stops the block:
 The controller then lets the updates drain, writes both sets of every tile
 back to their bank words, and raises ``IDLE``. A bank word written by AHB
 while idle is therefore what the next start loads.
+
+The write-back starts no earlier than the eleventh cycle after the last
+evaluation, and only once any swap or framing recovery has ended. It takes
+16 slots of three cycles, the bank write of the last slot follows its
+request by six cycles, and ``IDLE`` rises 53 cycles after the write-back
+starts. The resulting times are listed below.
+
+========================================================  =====================================
+Stop                                                      ``IDLE`` rises
+========================================================  =====================================
+with a flush                                              64 cycles after the flush's last
+                                                          evaluation (column 511)
+without a flush                                           at most 88 cycles after ``RUN`` is
+                                                          cleared
+without a flush, ``RUN`` cleared during a framing         at most 191 cycles after ``RUN`` is
+recovery (section 6.4)                                    cleared
+========================================================  =====================================
+
+The longest stop without a flush follows the first evaluation of a block,
+which starts a swap that the write-back must wait for. A framing recovery
+adds its own write-back and load of every tile ahead of the stop's
+write-back.
 
 6.4 Framing recovery
 --------------------
@@ -390,13 +416,16 @@ bit of its output, so that M1 forms bit 61 of the tile number, M2 bit 62
 and M3 bit 63. A record that finds both queues of its stage empty
 and the output register free passes to the output register at the next
 edge, so a lone record from any tile takes exactly three cycles through
-the tree. When both inputs hold records, the input that was not served
-last is served first. A queue counts as full at two entries, even in a
-cycle in which it is served. M2 and M3 hold the output register of the
-stage before them while their own queue is full, so records are lost only
-at the M1 inputs, where the tiles' records have no backpressure. A record
-that arrives there at a full queue is dropped and counted in ``REC_DROPk``
-of its tile. Records of one tile keep their order.
+the tree. When both inputs offer a record, a queued one or one arriving
+at an empty queue, the input that was not served last is served first.
+After a compute reset, each stage serves input 1 first (tile 2j+1 at M1),
+because it counts input 0 as served last until it serves a record. A
+queue counts as full at two entries, even in a cycle in which it is
+served. M2 and M3 hold the output register of the stage before them while
+their own queue is full, so records are lost only at the M1 inputs, where
+the tiles' records have no backpressure. A record that arrives there at a
+full queue is dropped and counted in ``REC_DROPk`` of its tile. Records of
+one tile keep their order.
 
 7.2 Record FIFO
 ---------------
