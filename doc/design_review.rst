@@ -98,8 +98,8 @@ and is fixed in the specification.
    * - S3
      - After a short stall, a burst sent through the FIFO SRAM alternated write and read and dropped about half the burst while the SRAM was nearly empty.
      - medium
-     - SRAM writes take priority over reads, and a read is made only in a cycle with no write.
-     - ``backpressure`` (a 216-record burst from one tile with a 12-cycle stall: no record dropped)
+     - From release 1.6 an SRAM read takes priority over a write whenever the flop queue has room, and records that arrive meanwhile wait in a four-entry tail that moves straight into the queue once the SRAM is empty. Releases 1.0 to 1.5 gave the write priority, which kept the burst whole but left the output empty after the stall (finding F1 of section 11).
+     - ``backpressure`` (a 216-record burst from one tile with a 12-cycle stall: no record dropped, and from release 1.6 no output gap beyond two cycles)
    * - S4
      - A two-cycle compute reset just before a request let the write be performed while the access ended with ERROR.
      - high
@@ -550,3 +550,38 @@ record of the recovery's clean build.
      - low
      - ``make lp-pin-paths`` reports them after the top's tree and on global routes, as a step of ``make signoff-lp``. It times a built tree, so the placed top ahead of it is not read.
      - The ``lp-pin-paths`` step of run lagoon_ddc-18
+
+11 Release 1.6 review
+=====================
+
+Three faults were found at the ports of ``lagoon_ddc`` on the sources
+that release 1.3, the 1.2 GHz grade and release 1.5 share, by simulation
+against the requirements, the specification and the interface
+description. Each has a test in the repair's testbench patch
+(``flow/repair/bench.patch``) that fails on those sources and passes on
+the repaired ones (verification notes, section 2.5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - F1
+     - A 20-cycle sink stall with one record arriving per cycle left ``rec_valid`` low for 238 cycles with ``rec_ready`` high, and the FIFO then lost about one record in two for as long as records kept coming (793 of one swath). After one stall at 0.7 records per cycle, 318 to 378 records of six lines were lost. A read of the SRAM was made only in a cycle with no write.
+     - high
+     - The SRAM read takes priority whenever the queue has room, arriving records wait in a four-entry tail, and the tail moves into the queue once the SRAM is empty (specification, section 7.2). The stall at one record a cycle now loses 8 records, fewer than the 20 it held back, and the stall at 0.7 a cycle loses none. A sink slower than the arriving records now gets them at its own rate, and the FIFO refuses the rest rather than fill its SRAM.
+     - ``backpressure`` (``short_stall``, ``sparse_stall`` and the S3 burst, each with the output-gap check)
+   * - F2
+     - A fabric reset in the data phase of a write let the slave launch it with the bus contents of the master in reset: the word held neither its old value nor the written one at all twelve reset times from 0.3 to 8 ns after the address phase.
+     - high
+     - A write takes ``hwdata`` at the first edge of its data phase and launches two ``hclk`` edges later, when the synchronized reset shows whether ``hresetn`` had fallen (specification, section 9.2). Writes take one wait state more.
+     - ``reset_fabric`` (13 reset times from 0.30 to 7.98 ns, on a bank word and on ``NOISE``)
+   * - F3
+     - With ``rst_n`` released 400 compute cycles before ``hresetn``, a write in the first three ``hclk`` cycles after ``hresetn`` rose ended with ERROR, because the fabric reset held the flag's acknowledge low and the stale flag aborted the transfer.
+     - high
+     - The flag's acknowledge follows the flag in a fabric reset too (specification, section 9.3). The window after ``rst_n`` rises in which an access still ends with ERROR is stated in the interface description, section 4.4.
+     - ``reset_compute`` (writes at the first, second and third ``hclk`` edge after ``hresetn`` rises: OKAY and performed)

@@ -74,6 +74,8 @@ The slave follows AHB-Lite. A transfer is started by an address phase with
 ``hsel`` high, ``htrans`` NONSEQ or SEQ and ``hready`` high. Only word
 transfers (``hsize`` = 2, ``haddr[1:0]`` = 0) are supported. Every access
 except to ``ID`` takes wait states while it crosses to the compute domain.
+A write takes one wait state more than a read, because it launches its
+request one ``hclk`` edge later (specification, section 9.2).
 An ERROR response takes two cycles, as AHB-Lite requires. IDLE and BUSY
 transfers get a zero-wait OKAY. The slave relies on the interconnect
 holding ``hready`` high while the master is in reset, as the default slave
@@ -123,9 +125,9 @@ Both are low while it starts or stops.
 ``REC_HIGH`` is added in release 1.1. It holds the largest number of
 records that the record FIFO has held at once: records accepted from the
 merge tree and not yet transferred at ``rec_*``, counting the flop queue,
-the SRAM spill, the output register and a read from the SRAM in flight.
-The FIFO holds at most 265 records (8 + 256 + 1), so the register is 9
-bits wide and bits 31 to 9 read as zero. It resets to zero and is cleared
+the SRAM spill, the tail, the output register and a read from the SRAM in
+flight. The FIFO holds at most 269 records (8 + 256 + 4 + 1; 265 in
+releases 1.1 to 1.5, which have no tail), so the register is 9 bits wide and bits 31 to 9 read as zero. It resets to zero and is cleared
 with the counters when ``RUN`` is set.
 
 The occupancy is counted from the FIFO's registers and registered once.
@@ -145,8 +147,11 @@ the FIFO does not take it, and it stays set until ``RUN`` is set, which
 clears it with the counters. A clear wins over a set at the same edge. It
 lets software tell records dropped in the merge tree after the record sink
 held the FIFO back from drops of two tiles' records meeting at a merge
-stage. A read returns the bit as it stands in the compute cycle in which the access
-is performed, so a read that meets a set returns 0.
+stage. The FIFO refuses a record while its tail is full, which happens
+while its SRAM is read back as well as when the SRAM is full
+(specification, section 7.2), so the flag can be set with ``REC_HIGH``
+well below 256. A read returns the bit as it stands in the compute cycle
+in which the access is performed, so a read that meets a set returns 0.
 
 4.3 Coefficient bank window
 ---------------------------
@@ -170,6 +175,11 @@ ends with OKAY.
 * an access to compute-side state while the compute domain is in reset,
   or that was outstanding when a compute reset began and had not been
   acknowledged;
+* an access to compute-side state whose address phase is sampled within
+  three compute cycles (2.67 ns) after ``rst_n`` rises, or within four
+  ``hclk`` edges (13.8 ns) after it rises when the compute reset lasted
+  fewer than 16 compute cycles, while the reset flag's handshake closes
+  (specification, section 9.3);
 * a write to ``CTRL`` while neither ``READY`` nor ``IDLE`` is set;
 * a write to ``BANK`` while ``IDLE`` is clear.
 
@@ -193,7 +203,8 @@ coefficient bank: swap and AHB read            swap traffic first; the AHB read 
                                                returns the word as it stands then, so its order against a
                                                write-back of the same word is free
 coefficient bank: swap and AHB write           cannot meet: AHB writes are accepted only while ``IDLE``
-record FIFO SRAM: write and read               write first; a read only in a cycle with no write
+record FIFO SRAM: write and read               read first whenever the queue has room; the tail writes in a cycle
+                                               with no read
 merge stage: two inputs                        when both offer a record, queued or arriving at an empty queue,
                                                the input not served last goes first, and input 1 goes first
                                                after a compute reset

@@ -430,28 +430,51 @@ one tile keep their order.
 7.2 Record FIFO
 ---------------
 
-The record FIFO holds an eight-entry flop queue ahead of the output
-register, and spills into the 256x64 SRAM only while the flop queue is
-full. Records leave in the order they entered. The output register loads
-whenever it is empty, whatever ``rec_ready`` is, and a record leaves it
-when ``rec_valid`` and ``rec_ready`` are both high.
+The record FIFO holds an output register, an eight-entry flop queue, the
+256x64 SRAM and a four-entry tail of flops. Records leave in the order
+they entered. The output register loads whenever it is empty, whatever
+``rec_ready`` is, and a record leaves it when ``rec_valid`` and
+``rec_ready`` are both high. A record from M3 goes to the queue, or
+straight to the output register, while the SRAM, the tail and the SRAM
+read in flight are all empty and the queue is not full. Otherwise it goes
+to the tail.
 
-While the SRAM holds records, new records are written behind them. An SRAM
-write takes priority over a read, and a read is made in a cycle with no
-write. When the SRAM is full, the FIFO takes no record from M3 and the
-merge queues fill. The sustained rates are therefore one record per cycle
-while the SRAM is empty and ``rec_ready`` is high, and 0.5 per cycle while
-records keep arriving at a full SRAM.
+The SRAM has one port. A read is made whenever the SRAM holds records and
+the queue has room for it and for the read in flight, and it takes
+priority over a write. The tail writes its oldest record to the SRAM in a
+cycle with no read, while the SRAM holds records or the queue is full.
+Once the SRAM is empty and its last read has landed in the queue, the tail
+moves into the queue directly, one record per cycle. The output register
+therefore waits on the SRAM for its read latency of two cycles at most,
+and records pass at one per cycle whenever the SRAM is empty.
+
+The FIFO takes no record from M3 while the tail is full, and the merge
+queues then fill. The tail fills when the SRAM is full, and also while the
+SRAM is read back with records still arriving, because a record that
+passes through the SRAM costs a write and a read of its one port. A sink
+stall of n cycles with a record arriving every cycle therefore costs at
+most the n records that it held back: 13 wait in the flops, the rest are
+read back from the SRAM while the tail and the merge queues take the
+arriving records, and the FIFO then takes one record per cycle again.
+With a sink that takes fewer records than arrive, the FIFO keeps its
+output busy at the sink's rate and refuses records rather than fill its
+SRAM.
 
 From release 1.1 the FIFO reports its occupancy. This counts the records
-in the queue, in the SRAM, in an SRAM read in flight and in the output
-register, at most 265 in all. Its largest value since the start is kept in
-``REC_HIGH`` (Lagoon-DDC interface description, section 4.2).
+in the queue, in the SRAM, in an SRAM read in flight, in the tail and in
+the output register, at most 269 in all. Its largest value since the
+start is kept in ``REC_HIGH`` (Lagoon-DDC interface description, section
+4.2).
 
 From release 1.3 a record that M3 offers and the FIFO does not take sets
 the sticky flag ``STATUS.REC_STALL``, which a start clears (Lagoon-DDC
-interface description, section 4.2). The FIFO refuses a record only while
-its SRAM is full.
+interface description, section 4.2).
+
+Releases 1.0 to 1.5 have no tail. Their SRAM write takes priority over a
+read, the FIFO refuses a record only while the SRAM is full and holds at
+most 265 records, and a stall of the sink while records keep arriving
+leaves the output register empty until the SRAM is full (Lagoon-DDC
+release notes, section 7).
 
 8 Pipeline and latency
 ======================
@@ -523,11 +546,18 @@ A compute reset alone clears the pipelines, kernel sets, running means,
 merge queues, FIFO pointers, counters and configuration, and leaves
 ``IDLE`` set when it ends. The SRAM contents are kept. While it lasts, the
 AHB slave answers accesses to compute-side state with ERROR. A fabric
-reset alone clears the AHB slave and its half of the handshake and keeps
-the configuration. No port accepts a transfer while the logic behind it is
-in reset. An AHB transfer whose address phase falls in the first cycle
-after ``hresetn`` rises is captured and performed once the slave leaves
-reset, with wait states until then.
+reset alone clears the AHB slave and its request and keeps the
+configuration. No port accepts a transfer while the logic behind it is in
+reset. An AHB transfer whose address phase falls in the first cycle after
+``hresetn`` rises is captured and performed once the slave leaves reset,
+with wait states until then.
+
+A write takes ``hwdata`` at the first edge of its data phase and raises
+its request no earlier than two ``hclk`` edges later, when the
+synchronized reset shows ``hresetn`` as it was at that first edge. A
+fabric reset that begins before the data is taken therefore stops the
+write, and one that begins later lets it complete with the data that the
+master drove. The register keeps its old value or takes the written one.
 
 9.3 The AHB crossing
 --------------------
@@ -540,13 +570,27 @@ Only the request, the acknowledge, the reset flag and its acknowledge pass
 through ``sync_cell`` synchronizers.
 
 A compute reset sets a sticky flag that is held until the fabric side
-acknowledges it. The compute side accepts no request until the flag has
-been acknowledged and it has then seen the request low. On the flag, the
+acknowledges it. The fabric side acknowledges the flag in its own reset
+too, so a compute reset that ends during a fabric reset leaves no flag
+behind. The compute side raises the flag in its reset once any completed
+access has closed, and after its reset only once the previous flag
+handshake has closed. It accepts no request until the flag has been
+acknowledged and it has then seen the request low. On the flag, the
 fabric side ends an outstanding access with ERROR and drops its request,
 unless the acknowledge of that access has already arrived. The acknowledge
 and read data of a completed access are kept through a compute reset and
 take priority over the flag. An access that ends with ERROR has therefore
 never been performed, and one that ends with OKAY has.
+
+An access whose address phase is sampled while the flag is still seen
+high ends with ERROR. After a compute reset of 16 compute cycles or more,
+the flag has been acknowledged by the time ``rst_n`` rises and falls
+within three compute cycles (2.67 ns) of the rise, so only an address
+phase sampled within that time ends with ERROR. After a shorter reset the
+handshake may still be closing, and an address phase sampled up to four
+``hclk`` edges (13.8 ns) after ``rst_n`` rises may end with ERROR.
+Releases 1.0 to 1.5 held the flag's acknowledge low in a fabric reset and
+took the write data at the launch (Lagoon-DDC release notes, section 7).
 
 Every crossing and the asynchronous reset inputs are bounded in timing by
 one compute period (889 ps).
