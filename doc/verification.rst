@@ -110,7 +110,7 @@ Release 1.1's testbench patch (``eco/rec_high/bench.patch``) adds
 the sink allowed. With ``rec_ready`` always high the FIFO never holds two
 records, so ``REC_HIGH`` must read 1 after a case with records. With
 ``rec_ready`` held low until the block is idle it must read
-min(received, 265): ``backpressure`` gains a held burst (220) and a held
+min(received, 265) (269 from release 1.6, section 2.5): ``backpressure`` gains a held burst (220) and a held
 storm (265, with 300 received). The burst with a stall must reach its
 exact peak of 203, and reads during the stream must never fall nor exceed
 the final value. ``regs`` checks the reset value, an ignored write and
@@ -231,6 +231,54 @@ modes list different cells (``make lp-census-selftest``), a limits file with a w
 (``tests/cases/power_breakdown_bad``), a report with release 1.3's power
 and a targets file with a tile hold-cell limit of 100
 (``tests/cases/lp_targets_bad``).
+
+2.5 Release 1.6 repairs
+-----------------------
+
+Both grades' sources carry the repairs of the record FIFO and the fabric
+side (``flow/repair/fifo.patch`` and ``bus.patch``), and their testbench
+carries ``flow/repair/bench.patch`` on top of release 1.3's patches. The
+release patches themselves are unchanged, since releases 1.1 and 1.3 keep
+the old FIFO and crossing. The new tests are listed below, each with the
+message it gives on the unrepaired sources.
+
+==================  ====================================================  ==============================================
+Run                 Test                                                  Unrepaired sources
+==================  ====================================================  ==============================================
+``backpressure``    S3 burst: no record lost, and no output gap of more   ``rec_valid`` low with ``rec_ready`` high for
+                    than two cycles while records are due                 193 cycles from edge 1213
+``backpressure``    ``short_stall``: tile 0 at one record a cycle, sink   output low for 238 cycles, then 793 records
+                    held 20 cycles from column 200 of line 2; at most     lost, more than the 20 held back
+                    the 20 records held back may be lost
+``backpressure``    ``sparse_stall``: lanes 0, 2, 4 and 6 at about 18%    233 records lost, 12 held back, none allowed
+                    (0.7 records a cycle, fixed seed), first with the
+                    sink always ready, then with one 20-cycle stall;
+                    nothing may be lost
+``reset_fabric``    a write cut by ``hresetn`` 0.30 to 7.98 ns after its  a bank word reads 2d2ddddd, neither the old
+                    address phase (13 times, bank word and ``NOISE``),    11112222 nor the written c3c30000 (26 errors)
+                    master drops its data at the reset; old or written
+                    value
+``reset_compute``   ``hresetn`` released 400 cycles after ``rst_n``,      ERROR at edges 1, 2 and 3 (6 errors)
+                    ``NOISE`` written at the first, second and third
+                    ``hclk`` edge after; OKAY and performed
+==================  ====================================================  ==============================================
+
+Four checks of release 1.1's and 1.3's patches are restated from the new
+rules. The FIFO's capacity is 269 records. ``REC_STALL`` may read 1 only
+where the ports show that a refusal was possible (at least 256 records due
+at once, or a record due while the flop queue and output register may
+have been full), and a lost record of a single-tile stream must leave it
+set. The stall trials find the waiting record taken 259 edges after the
+first transfer from a full FIFO (256 reads, the last one landing, one tail
+move, then the take) and place the drain to match. Writes launch at the
+third ``hclk`` edge after the address phase (``WRITE_LAUNCH_HCLK``), and
+the aimed reads of ``extreme`` search ten delays, which span more than two
+``hclk`` periods. Each restated check was seen to fail on a hand-made bad
+design (a tail counted full at three, a tail write that beats the SRAM
+read, writes launched at the second edge, a read one ``clk`` edge slower).
+All twelve runs pass on both grades' repaired sources in 6.4 s of
+simulation. Coverage of the repaired top is 100% of lines and 99.7% of
+branches, with no miss in ``rec_fifo``, ``ahb_slave`` or ``reg_bridge``.
 
 3 Project scripts
 =================
