@@ -97,16 +97,27 @@ for {set round 1} {$round <= 8} {incr round} {
     break
   }
 }
-# Drivers of the pins over their slew limit, from the violator report,
-# which must name as many pins as the count
-with_output_to_variable violators { report_check_types -max_slew -violators }
-set drivers [regexp -all -inline -line {^(\S+)/\S+\s+[\d.]+\s+[\d.]+\s+-[\d.]+} $violators]
-if {[llength $drivers] / 2 != [sta::max_slew_violation_count]} {
-  error "eco.tcl: the slew report names [expr {[llength $drivers] / 2}] pins, not [sta::max_slew_violation_count]"
+# Pins over their slew limit, from the violator report, which must name
+# as many pins as the count. The report names the loads, so each pin's
+# net is followed to its driving cell.
+proc slew_violators {} {
+  with_output_to_variable violators { report_check_types -max_slew -violators }
+  set pins [regexp -all -inline -line {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+} $violators]
+  if {[llength $pins] / 2 != [sta::max_slew_violation_count]} {
+    error "eco.tcl: the slew report names [expr {[llength $pins] / 2}] pins, not [sta::max_slew_violation_count]"
+  }
+  set drivers {}
+  foreach {line pin} $pins {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"] {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  return [lsort -unique $drivers]
 }
-foreach {line instance} $drivers {
+foreach instance [slew_violators] {
   incr swapped [swap_to_lvt $instance]
 }
+set slew_drivers [slew_violators]
 lassign [figures] setup hold slew capacitance
 utl::info FLW 948 [format "After %d swaps to LVT: worst setup %.1f ps, worst hold %.1f ps, %d slew and %d capacitance violations." \
   $swapped $setup $hold $slew $capacitance]
@@ -148,6 +159,21 @@ global_route -start_incremental
 # (EST-0027), and a BUFx2 went onto a 29.5 fF wire.
 estimate_parasitics -global_routing
 
+# Buffers that drive a pin still over its slew limit on the extraction
+# become BUFx16f. Global routes read such a net below the limit, so
+# repair_design leaves it alone: u_tile_4/coef_ld_data[2] of run
+# lagoon_ddc-19 read 60.6 ps at FF against the tile view's 60 ps.
+set upsized 0
+foreach instance $slew_drivers {
+  set cell [get_cells $instance]
+  set master [lindex [split [get_full_name [get_lib_cells -of_objects $cell]] /] end]
+  if {[regexp {^BUFx\d+f?_ASAP7_75t_([RLS]+)$} $master -> flavour] && ![string match BUFx16f_* $master]} {
+    replace_cell $cell [lindex [get_lib_cells */BUFx16f_ASAP7_75t_$flavour] 0]
+    incr upsized
+  }
+}
+utl::info FLW 965 "Sized up $upsized of [llength $slew_drivers] drivers of pins over their slew limit on the extraction."
+
 # The weakest buffers are barred from slew and setup repair
 set weak_buffers [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}]
 if {[llength $weak_buffers] < 4} {
@@ -162,7 +188,14 @@ set_dont_use $weak_buffers
 repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN) -verbose
 utl::info FLW 936 [format "After repair_design: %d slew and %d capacitance violations." \
   [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_last_gasp
+# Setup repair may not remove buffers: in run lagoon_ddc-19 it took out
+# the repeater in front of u_tile_0/scan_in[1], which left a BUFx16f
+# driving 240 um and 174 ps of slew at SS against the tile view's 90 ps.
+# Slew repair runs again on what setup repair changed.
+repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_last_gasp -skip_buffer_removal
+repair_design -slew_margin $::env(TOP_ECO_SLEW_MARGIN) -cap_margin $::env(TOP_ECO_SLEW_MARGIN)
+utl::info FLW 966 [format "After setup repair: %d slew and %d capacitance violations." \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 unset_dont_use $weak_buffers
 source $::env(LP_HOLD_CELLS_TCL)
 lp_repair_hold repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
