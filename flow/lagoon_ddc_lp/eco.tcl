@@ -17,6 +17,13 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
+
+# The typical corner is loaded too. Its 60 ps limit at the tile inputs
+# binds nets that the slow corner's 90 ps passes: sign-off of run
+# lagoon_ddc-19 read four tile inputs at 63 to 64 ps at TT only.
+set ::env(CORNERS) "$::env(CORNERS) TC"
+set ::env(TC_LIB_FILES) [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS) \
+                           [regsub {_ss\.lib$} $::env(TILE_LIB_SS) _tt.lib]]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TOP_ECO_ODB)
 set ::env(SIGNOFF_MODE) func
