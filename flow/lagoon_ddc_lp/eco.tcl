@@ -161,15 +161,12 @@ remove_fillers
 lassign [snapshot] cells_before nets_before
 global_route -start_incremental
 
-# Repair reads global routes, so that each buffer it inserts is sized for
-# the wire it drives. Without them the resizer took wire load models
-# (EST-0027), and a BUFx2 went onto a 29.5 fF wire.
-estimate_parasitics -global_routing
-
 # Buffers that drive a pin still over its slew limit on the extraction
 # become BUFx16f. Global routes read such a net below the limit, so
 # repair_design leaves it alone: u_tile_4/coef_ld_data[2] of run
-# lagoon_ddc-19 read 60.6 ps at FF against the tile view's 60 ps.
+# lagoon_ddc-19 read 60.6 ps at FF against the tile view's 60 ps. They
+# are resized ahead of the estimate, which a later resize leaves stale
+# (EST-0104).
 set upsized 0
 foreach instance $slew_drivers {
   set cell [get_cells $instance]
@@ -180,6 +177,11 @@ foreach instance $slew_drivers {
   }
 }
 utl::info FLW 965 "Sized up $upsized of [llength $slew_drivers] drivers of pins over their slew limit on the extraction."
+
+# Repair reads global routes, so that each buffer it inserts is sized for
+# the wire it drives. Without them the resizer took wire load models
+# (EST-0027), and a BUFx2 went onto a 29.5 fF wire.
+estimate_parasitics -global_routing
 
 # The weakest buffers are barred from slew and setup repair
 set weak_buffers [get_lib_cells {*/BUFx2_ASAP7_75t_* */BUFx3_ASAP7_75t_*}]
