@@ -14,7 +14,7 @@ build folder linked to the run's, so that the lock and the record were
 compared. For release 1.2 the landing commit, the last commit of the main
 branch when the release was handed in, is given too. Releases 1.1 to 1.3
 are ECOs on the routed databases of the releases before them, which stay
-as they are.
+as they are. Releases 1.4 to 1.6 are built from RTL by their own targets.
 
 1 Release 1.0
 =============
@@ -764,3 +764,114 @@ recovery's (``make lp-png``).
   but does not remove.
 * The SRAM savings rest on the kit's typical-only fakeram view and are
   estimates.
+
+7 Release 1.6, record FIFO and fabric-side repairs
+==================================================
+
+Release 1.6 repairs three faults that releases 1.0 to 1.5 carry, in both
+grades: a sink stall that starves the record FIFO's output and then loses
+records for as long as the stream lasts, a fabric reset in the data phase
+of a write that makes the slave perform it with the bus contents, and the
+first transfers after ``hresetn`` rises that end with ERROR when ``rst_n``
+rose earlier. The repairs are patches that both grades' sources take after
+their own (``flow/repair/fifo.patch`` and ``bus.patch``), with the tests
+of ``flow/repair/bench.patch``. Both grades' tops were laid out again from
+RTL by their own targets on the same outlines, constraints and flow
+settings. The tiles' sources are unchanged, and both tiles were built
+again to the same databases.
+
+7.1 Commits and run
+-------------------
+
+The release's commits and run are listed below.
+
+================  ===========================================================
+Item              Value
+================  ===========================================================
+Release commit    4b59952
+Run               lagoon_ddc-19
+Databases         In one build folder: both tiles' flows at 1ecee9f, whose
+                  tile inputs are the repaired commits' own; ``make
+                  signoff-lp`` and ``make signoff-1200`` at 3e6a424 (the
+                  RTL repairs) for both tops' flows; both again at 87c5016
+                  (the repair's testbench) for the sign-off runs, checks and
+                  hand-off views, which completed the 1.2 GHz grade; the
+                  recovery's top ECO stage made again at 2e54a16, 5e17506
+                  and 4b59952, each changing only that ECO's script, and
+                  its sign-off, checks and views by their own targets at
+                  4b59952
+Build             ``make signoff-lp`` (1.125 GHz) and ``make signoff-1200``
+                  (1.2 GHz)
+================  ===========================================================
+
+No single ``make signoff-lp`` or ``make signoff-1200`` from an empty
+folder at one commit has passed for this release.
+
+7.2 Change
+----------
+
+The record FIFO reads its SRAM ahead of a write whenever its flop queue
+has room, and records that arrive meanwhile wait in a four-entry tail,
+which moves straight into the queue once the SRAM is empty (specification,
+section 7.2). A write takes ``hwdata`` at the first edge of its data
+phase and launches two ``hclk`` edges later, and the reset flag's
+acknowledge follows the flag in a fabric reset too (specification,
+sections 9.2 and 9.3). The FIFO holds 269 records (``REC_HIGH``), a
+write takes one wait state more than a read, and an access within 13.8
+ns after ``rst_n`` rises may still end with ERROR (interface description,
+sections 4.1, 4.2 and 4.4). The recovery's top ECO no longer removes
+buffers in setup repair and sizes up the drivers of pins that its
+extraction reads over their slew limit (run lagoon_ddc-19, section 3).
+The findings are design review section 11 (F1 to F3), and the tests are
+in the verification notes, section 2.5.
+
+7.3 Results
+-----------
+
+The tops' figures against the releases before them are listed below.
+The tiles' timing, area and cells equal releases 1.4's and 1.5's; their
+power, taken over the workload run's stream, reads 2.144 and 1.995 mW
+(2.209 and 2.100 before), because the repaired writes move the stream's
+start.
+
+========================  ==================  ==================  ==================  ==================
+Figure                    1.2 GHz, 1.4        1.2 GHz, 1.6        1.125 GHz, 1.5      1.125 GHz, 1.6
+========================  ==================  ==================  ==================  ==================
+Cells at synthesis        20,207              21,109              20,226              21,066
+Cell area (um2)           4,246.0             4,356.2             4,087.1             4,249.5
+Setup SS / hold FF        +2.4 / +0.3 ps      +3.3 / +7.2 ps      +1.2 / +8.1 ps      +5.4 / +8.6 ps
+Power at TT (mW)          94.15               93.75               84.27               83.73
+Sign-off                  PASS                PASS, 28            PASS                PASS, 28
+========================  ==================  ==================  ==================  ==================
+
+``signoff run --release`` passes on all four configurations in a clone
+beside the lock: ``ddc_tile_lp`` (28 passed) and ``lagoon_ddc_lp`` (30) at
+4b59952, ``ddc_tile_1200`` (28) and ``lagoon_ddc_1200`` (30) at 2e54a16,
+which differs from 4b59952 only in the recovery's top ECO script. Flat
+timing passes on both grades. ``make lp-targets`` meets all 21 of the
+recovery's targets, with 397 and 1,409 hold cells (397 and 1,379 in
+release 1.5). The pictures of section 6.3 show release 1.5's layouts and
+were not made again.
+
+7.4 Open items
+--------------
+
+* Releases 1.0 to 1.5 keep the three faults. Release 1.3's top
+  (``lagoon_ddc_rec_stall``), the 1.125 GHz block's metal-only line, is
+  not laid out again: its ECO scripts (``make signoff-rec-stall``) run at
+  commit 86d606f, and the 1.125 GHz block with the repairs is the
+  recovery's configuration (``lagoon_ddc_lp``).
+* ``make lp-released-unchanged`` was not run: it needs release 1.4's
+  build folder, which this machine no longer holds. The repairs change
+  the 1.2 GHz top's sources, so its top stage hashes can no longer equal
+  release 1.4's.
+* The FIFO refuses records while it reads its SRAM back, so a sink that
+  takes fewer records than arrive now loses records to the merge tree
+  where releases 1.0 to 1.5 filled the SRAM first (a held storm reaches
+  ``REC_HIGH`` 13, against 258).
+* The ERROR window after ``rst_n`` rises (up to four ``hclk`` edges after
+  a compute reset shorter than 16 cycles) is stated, not removed.
+* At 5e17506 the recovery's tile flow began again from synthesis with no
+  stage hash changed, and was stopped before it reached the results that
+  sign-off reads; the cause is not known (run lagoon_ddc-19, section 3).
+* The layout pictures were not made again for this release.

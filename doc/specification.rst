@@ -1171,8 +1171,9 @@ Candidates that the census and the breakdown do not take:
 ----------------------------
 
 The recovery changes settings, hooks and one patch of the RTL. Its
-function at the ports is release 1.3's, and the locked testbench, its
-patches and cases are the same.
+function at the ports is release 1.3's with the repairs of release 1.6
+(sections 7.2, 9.2 and 9.3), and the locked testbench and cases are the
+same, with the repair's testbench patch on top of release 1.3's.
 
 =============================  ==================================================  =============================================
 Item                           Change                                              Reason
@@ -1209,6 +1210,11 @@ Top ECO                        the recovery's own ``eco.tcl``: repair on        
                                on global routes and again on the final
                                extraction; margins setup 5 ps, hold 10 ps, slew
                                25%
+Top ECO, release 1.6           the typical corner loaded beside the slow and       slew at the tile inputs over the views' 60
+                               fast ones; pins over their slew limit followed to   ps at TT and 174 ps at SS after a removed
+                               their drivers, which become LVT and, if still       repeater (run lagoon_ddc-19)
+                               over, BUFx16f; setup repair removes no buffer and
+                               slew repair runs again after it
 =============================  ==================================================  =============================================
 
 A gated SRAM is clocked only in cycles whose access enable was high

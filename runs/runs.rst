@@ -581,3 +581,57 @@ Figures before clock tree synthesis rest on ideal clocks.
      - 0
      - not run
      - not read
+   * - lagoon_ddc-19-repairs: 1.2 GHz grade, tile (release 1.6)
+     - 1ecee9f, signed off at 87c5016
+     - ECO; SIGNOFF PASS ddc_tile_1200 (26 passed), the databases of release 1.4 again
+     - +10.5
+     - 0
+     - +10.7
+     - 0
+     - 0 (drc pass)
+     - 3,166.6
+   * - lagoon_ddc-19-repairs: 1.2 GHz grade, top (release 1.6)
+     - 3e6a424, signed off at 87c5016
+     - ECO; SIGNOFF PASS lagoon_ddc_1200 (28 passed); flat timing pass; 93.75 mW
+     - +3.3
+     - 0
+     - +7.2
+     - 0
+     - 0 (drc pass)
+     - 4,356.2
+   * - lagoon_ddc-19-repairs: recovery, tile (release 1.6)
+     - 1ecee9f, signed off at 2e54a16
+     - ECO; SIGNOFF PASS ddc_tile_lp (26 passed), the databases of release 1.5 again
+     - +37.3
+     - 0
+     - +10.9
+     - 0
+     - 0 (drc pass)
+     - 3,124.5
+   * - lagoon_ddc-19-repairs: recovery, first top ECO
+     - 3e6a424, signed off at 87c5016
+     - ECO; SIGNOFF FAIL (electrical: setup repair removed the repeater ahead of u_tile_0/scan_in[1], 174 ps at SS)
+     - +5.1
+     - 0
+     - +8.7
+     - 0
+     - 0 (drc pass)
+     - 4,248.3
+   * - lagoon_ddc-19-repairs: recovery, second top ECO (no buffer removal, drivers followed)
+     - 2e54a16
+     - ECO; SIGNOFF FAIL (electrical: four tile inputs at 63 to 64 ps at TT)
+     - +5.4
+     - 0
+     - +8.6
+     - 0
+     - 0 (drc pass)
+     - 4,248.4
+   * - lagoon_ddc-19-repairs: recovery, top (release 1.6)
+     - 3e6a424, ECO at 4b59952
+     - ECO with the typical corner; SIGNOFF PASS lagoon_ddc_lp (28 passed); 83.73 mW
+     - +5.4
+     - 0
+     - +8.6
+     - 0
+     - 0 (drc pass)
+     - 4,249.5

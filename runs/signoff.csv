@@ -19,8 +19,8 @@ ddc_tile,wire_length_um,123405
 ddc_tile_1200,bench_latency_cycles,14
 ddc_tile_1200,bench_latency_spread_cycles,0
 ddc_tile_1200,bench_pixels_per_cycle,8
-ddc_tile_1200,bench_stream_end_ns,12324.7
-ddc_tile_1200,bench_stream_start_ns,8467.03
+ddc_tile_1200,bench_stream_end_ns,13833.2
+ddc_tile_1200,bench_stream_start_ns,9975.59
 ddc_tile_1200,cell_area_um2,3166.59
 ddc_tile_1200,core_area_um2,5234.8
 ddc_tile_1200,die_area_um2,5553.93
@@ -28,7 +28,7 @@ ddc_tile_1200,excepted_endpoints,0
 ddc_tile_1200,exceptions,1
 ddc_tile_1200,hold_slack_ns,0.010697
 ddc_tile_1200,period_ns,0.833
-ddc_tile_1200,power_mw,2.20947
+ddc_tile_1200,power_mw,2.14378
 ddc_tile_1200,setup_slack_ns,0.010481
 ddc_tile_1200,synth_cells,22090
 ddc_tile_1200,timed_endpoints,11906
@@ -36,8 +36,8 @@ ddc_tile_1200,wire_length_um,123479
 ddc_tile_lp,bench_latency_cycles,14
 ddc_tile_lp,bench_latency_spread_cycles,0
 ddc_tile_lp,bench_pixels_per_cycle,8
-ddc_tile_lp,bench_stream_end_ns,12296.2
-ddc_tile_lp,bench_stream_start_ns,8179.24
+ddc_tile_lp,bench_stream_end_ns,14840.5
+ddc_tile_lp,bench_stream_start_ns,10723.6
 ddc_tile_lp,cell_area_um2,3124.45
 ddc_tile_lp,core_area_um2,5234.8
 ddc_tile_lp,die_area_um2,5553.93
@@ -45,7 +45,7 @@ ddc_tile_lp,excepted_endpoints,0
 ddc_tile_lp,exceptions,1
 ddc_tile_lp,hold_slack_ns,0.010932
 ddc_tile_lp,period_ns,0.889
-ddc_tile_lp,power_mw,2.09997
+ddc_tile_lp,power_mw,1.99487
 ddc_tile_lp,setup_slack_ns,0.037286
 ddc_tile_lp,synth_cells,22090
 ddc_tile_lp,timed_endpoints,12121
@@ -89,41 +89,41 @@ lagoon_ddc,wire_length_um,319798
 lagoon_ddc_1200,bench_latency_cycles,14
 lagoon_ddc_1200,bench_latency_spread_cycles,0
 lagoon_ddc_1200,bench_pixels_per_cycle,8
-lagoon_ddc_1200,bench_stream_end_ns,12324.7
-lagoon_ddc_1200,bench_stream_start_ns,8467.03
-lagoon_ddc_1200,cell_area_um2,4245.99
+lagoon_ddc_1200,bench_stream_end_ns,13833.2
+lagoon_ddc_1200,bench_stream_start_ns,9975.59
+lagoon_ddc_1200,cell_area_um2,4356.24
 lagoon_ddc_1200,core_area_um2,73472.6
 lagoon_ddc_1200,die_area_um2,73472.6
 lagoon_ddc_1200,excepted_endpoints,348
 lagoon_ddc_1200,exceptions,9
-lagoon_ddc_1200,hold_slack_ns,0.000274
+lagoon_ddc_1200,hold_slack_ns,0.007219
 lagoon_ddc_1200,max_delays_ns,0.833
 lagoon_ddc_1200,period_ns,0.833
-lagoon_ddc_1200,power_mw,94.1464
-lagoon_ddc_1200,setup_slack_ns,0.002413
-lagoon_ddc_1200,synth_cells,20207
+lagoon_ddc_1200,power_mw,93.7512
+lagoon_ddc_1200,setup_slack_ns,0.003348
+lagoon_ddc_1200,synth_cells,21109
 lagoon_ddc_1200,throughput_gpixel_s,9.60384
-lagoon_ddc_1200,timed_endpoints,26122
-lagoon_ddc_1200,wire_length_um,321704
+lagoon_ddc_1200,timed_endpoints,27186
+lagoon_ddc_1200,wire_length_um,318876
 lagoon_ddc_lp,bench_latency_cycles,14
 lagoon_ddc_lp,bench_latency_spread_cycles,0
 lagoon_ddc_lp,bench_pixels_per_cycle,8
-lagoon_ddc_lp,bench_stream_end_ns,12296.2
-lagoon_ddc_lp,bench_stream_start_ns,8179.24
-lagoon_ddc_lp,cell_area_um2,4087.07
+lagoon_ddc_lp,bench_stream_end_ns,14840.5
+lagoon_ddc_lp,bench_stream_start_ns,10723.6
+lagoon_ddc_lp,cell_area_um2,4249.5
 lagoon_ddc_lp,core_area_um2,73472.6
 lagoon_ddc_lp,die_area_um2,73472.6
 lagoon_ddc_lp,excepted_endpoints,332
 lagoon_ddc_lp,exceptions,8
-lagoon_ddc_lp,hold_slack_ns,0.008134
+lagoon_ddc_lp,hold_slack_ns,0.008603
 lagoon_ddc_lp,max_delays_ns,0.889
 lagoon_ddc_lp,period_ns,0.889
-lagoon_ddc_lp,power_mw,84.2651
-lagoon_ddc_lp,setup_slack_ns,0.001247
-lagoon_ddc_lp,synth_cells,20226
+lagoon_ddc_lp,power_mw,83.7283
+lagoon_ddc_lp,setup_slack_ns,0.00539
+lagoon_ddc_lp,synth_cells,21066
 lagoon_ddc_lp,throughput_gpixel_s,8.99888
-lagoon_ddc_lp,timed_endpoints,26142
-lagoon_ddc_lp,wire_length_um,319413
+lagoon_ddc_lp,timed_endpoints,27206
+lagoon_ddc_lp,wire_length_um,322363
 lagoon_ddc_rec_high,bench_latency_cycles,14
 lagoon_ddc_rec_high,bench_latency_spread_cycles,0
 lagoon_ddc_rec_high,bench_pixels_per_cycle,8

@@ -67,14 +67,41 @@ notes, sections 2.3 and 3.3.
 
 ## State
 
-**Release 1.5, the power and area recovery of the 1.125 GHz block, is the
-latest release: commit bcd7970, run lagoon_ddc-18** (section below; its
+**Release 1.6 is the latest release: commit 4b59952, run lagoon_ddc-19.**
+It repairs three faults in both grades and lays out both grades' tops
+again (release notes, section 7): the record FIFO now reads its SRAM
+ahead of a write and holds arriving records in a four-entry tail, a write
+takes its data at the first edge of its data phase and launches two
+`hclk` edges later, and the reset flag's acknowledge follows the flag in
+a fabric reset. The 1.2 GHz grade (`ddc_tile_1200`, `lagoon_ddc_1200`)
+and the 1.125 GHz recovery (`ddc_tile_lp`, `lagoon_ddc_lp`) are signed
+off (sections below). Their databases come from one build folder in
+which the flows and sign-off runs were made at several commits, listed in
+the release notes, section 7.1; one `make signoff-lp` or `make
+signoff-1200` from an empty folder at a single commit has not been run for
+this release.
+
+**Releases 1.0 to 1.5 carry these three faults.** After a sink stall with
+records arriving at one a cycle, their FIFO leaves `rec_valid` low until
+its SRAM is full and then loses about one record in two for as long as
+records keep coming. A fabric reset in the data phase of a write makes
+them perform it with the bus contents. With `rst_n` released before
+`hresetn`, the first three transfers after `hresetn` rises end with
+ERROR. Release 1.3 (`lagoon_ddc_rec_stall`, the 1.125 GHz block's
+metal-only line) is not laid out again: its ECO scripts run at commit
+86d606f (`make signoff-rec-stall`), and the 1.125 GHz block with the
+repairs is `lagoon_ddc_lp`. Releases 1.4 (commit 716593f, run
+lagoon_ddc-16) and 1.5 (commit bcd7970, run lagoon_ddc-18) stay as they
+were built, and this tree builds their configurations with the repairs.
+
+**Release 1.5, the power and area recovery of the 1.125 GHz block: commit
+bcd7970, run lagoon_ddc-18** (section below; its
 databases were not made by one `make signoff-lp` at a single commit, see
 the release notes, section 6.1). **Release 1.4, the 1.2 GHz grade: commit
 716593f, run lagoon_ddc-16** (one `make signoff-1200` at that commit from an empty
 build folder, which gave every figure of run lagoon_ddc-15 again; see the
-section below). **Release 1.3 is the current 1.125 GHz release: commit
-86d606f, run lagoon_ddc-13.** It adds the flag `STATUS.REC_STALL` to the
+section below). **Release 1.3, the 1.125 GHz block's metal-only
+line: commit 86d606f, run lagoon_ddc-13.** It adds the flag `STATUS.REC_STALL` to the
 top as a metal-only ECO on release 1.2's routed top: ten spare cells of
 release 1.2 are rewired, no cell is added, removed, moved or resized, and
 the tile is not touched. Its databases were built by `make signoff-spares`
@@ -95,72 +122,90 @@ and release 1.2 at commit 29c5185 (`make signoff-spares`, the spare
 cells). The release notes give each release's commits, run, figures and
 open items. `signoff/pending` has no open row. The RTL is frozen at commit
 dddb811, with one later change listed in the specification, and the
-function changes of releases 1.1 and 1.3 are patches to a copy of the
-sources.
+function changes of releases 1.1 and 1.3 and the repairs of release 1.6
+are patches to a copy of the sources.
 
 ## The 1.2 GHz grade
 
 The same block at an 833 ps compute clock (9.6 Gpixel/s) is built in full
 by `make signoff-1200` into `build/ddc_tile_1200`, `build/lagoon_ddc_1200`
 and `build/handoff_1200` (specification, section 15; release notes,
-section 5). Figures from run lagoon_ddc-16: one `make signoff-1200` at
-the landing commit 716593f from an empty build folder, every step passing
-at the first try, with every sign-off figure equal to run lagoon_ddc-15's
-(the clean build of ee8adea with its top re-signed at 1b61473).
+sections 5 and 7). Its sources carry the repairs of release 1.6. Figures
+from run lagoon_ddc-19 (release 1.6): `make signoff-1200` in one build
+folder, its tile flow made at 1ecee9f, its top flow at 3e6a424 and every
+sign-off run, check and hand-off view at 87c5016, each step passing.
+Release 1.4's figures (run lagoon_ddc-16, commit 716593f) are in
+parentheses.
 
 | Target | Limit | Result |
 |---|---|---|
 | Throughput | 9.6 Gpixel/s at 8 pixels/cycle | 9.60 Gpixel/s, latency 14 cycles, spread 0 |
-| Tile setup SS / hold FF | 0 | +10.5 / +10.7 ps |
-| Top setup SS / hold FF | 0 | +2.4 / +0.3 ps |
+| Tile setup SS / hold FF | 0 | +10.5 / +10.7 ps (the same tile) |
+| Top setup SS / hold FF | 0 | +3.3 / +7.2 ps (+2.4 / +0.3) |
 | Tile sign-off | SIGNOFF PASS | PASS, 26 passed; `--release` PASS, 28 passed |
-| Top sign-off | SIGNOFF PASS | PASS, 28 passed (after the crossing entry of 1b61473); `--release` PASS, 30 passed |
-| IR drop tile / top | 0.8% / 2.2% | 0.21% / 1.63% |
-| SLVT share tile / top | at most 32% | 15.2% / 5.0% |
-| Power, workload at TT | none set | 94.1 mW (1.125 GHz: 90.9 mW) |
+| Top sign-off | SIGNOFF PASS | PASS, 28 passed; `--release` PASS, 30 passed |
+| Flat timing | 0, views within 5 ps | pass at 15,136 crossing checks |
+| IR drop tile / top | 0.8% / 2.2% | 0.21% / 1.64% |
+| SLVT share tile / top | at most 32% | 15.2% / 5.2% |
+| Power, workload at TT | none set | 93.75 mW (94.15) |
+| Cells at synthesis, top | 12,000 planned, at most 24,000 | 21,109 (20,207) |
 | Outlines | 5,560 / 73,500 um2 | 5,554 / 73,473 um2, the 1.125 GHz grade's |
 | Scan, spares, clocks, hand-off | pass | 17 chains shift, spare reports pass, port registers within window, 15 of 15 views |
 
-Open for the grade: the top's hold at FF is +0.3 ps, a thin margin for
-flat timing; the tile's synthesis at 833 ps equals that at 889 ps.
+The tile's synthesis at 833 ps equals that at 889 ps.
 
 ## Power and area recovery
 
 The 1.125 GHz block rebuilt to give back hold cells and idle SRAM clock
 power, on the same outlines and limits (`make signoff-lp`, into
 `build/ddc_tile_lp`, `build/lagoon_ddc_lp` and `build/handoff_lp`;
-specification, section 16; release notes, section 6). Figures from run
-lagoon_ddc-18: `make signoff-lp` from an empty folder at commit 4c16180,
-whose top ECO stage was made again in the same folder at 84688b2 after
-the first ECO failed sign-off, and `make signoff-lp` run again in that
-folder at bcd7970, which remade nothing but the views, the checks and
-sign-off. **Both levels are signed off**, and `signoff run --release` passes on
-both in a clone of bcd7970 beside the lock.
+specification, section 16; release notes, sections 6 and 7). Its sources
+carry the repairs of release 1.6. Figures from run lagoon_ddc-19 (release
+1.6): its tile flow at 1ecee9f, its top flow at 3e6a424, and its top ECO,
+sign-off, checks and hand-off views at 4b59952 (release notes, section
+7.1). **Both levels are signed off.** Release 1.5's figures (run
+lagoon_ddc-18) are in parentheses, and the own targets are release 1.3's.
 
 | Target (`make lp-targets`) | Limit | Tile | Top |
 |---|---|---|---|
-| Hold cells | tile 738, top 2,024 | 397 (984) | 1,379 (4,048) |
-| Power, workload at TT | top 86.3 mW | 2.100 mW (2.176) | 84.27 mW (90.86), an estimate on the fakeram view |
-| Cell area, placed cells | below release 1.3's | 3,124.5 um2, 22,357 | 4,087.1 um2, 26,369 |
-| Setup at SS, func / shift | tile +27.7, top +0.2 ps, both modes | +37.3 / +2,311.2 ps | +1.2 / +443.0 ps |
-| Hold at FF, both modes | tile +9.9, top +6.7 ps | +10.9 ps | +8.1 ps (flat +8.0) |
-| SLVT, IR drop | 32%; 0.8% / 2.2% | 15.8%, 0.18% | 0.0%, 1.58% |
+| Hold cells | tile 738, top 2,024 | 397 (397) | 1,409 (1,379) |
+| Power, workload at TT | top 86.3 mW | 1.995 mW (2.100) | 83.73 mW (84.27), an estimate on the fakeram view |
+| Cell area, placed cells | below release 1.3's | 3,124.5 um2, 22,357 | 4,249.5 um2, 27,280 (4,087.1, 26,369) |
+| Setup at SS, func / shift | tile +27.7, top +0.2 ps, both modes | +37.3 / +2,311.2 ps | +5.4 / +565.2 ps |
+| Hold at FF, both modes | tile +9.9, top +6.7 ps | +10.9 ps | +8.6 ps (flat +8.6) |
+| SLVT, IR drop | 32%; 0.8% / 2.2% | 15.8%, 0.18% | 0.0%, 1.52% |
 | Sign-off | SIGNOFF PASS | PASS, 26 passed; `--release` PASS, 28 | PASS, 28 passed; `--release` PASS, 30 |
 
-Release 1.3's figures in parentheses. The shift-mode targets are the
-stated figures; release 1.3's own shift figures (+2,274.5 and +482.8 ps)
-are printed beside them as information.
+The tile's timing, area and cells are release 1.5's; its power differs
+because the workload run's stream starts later with the slower writes.
+The shift-mode targets are the stated figures; release 1.3's own shift
+figures (+2,274.5 and +482.8 ps) are printed beside them as information.
 
 ## What is open
 
 Each item is described in full with its release in the release notes.
 
+- Release 1.6's databases were made in one build folder at four commits
+  (release notes, section 7.1); one `make signoff-lp` and one `make
+  signoff-1200` from an empty folder at a single commit are still to run.
+- Releases 1.0 to 1.5 carry the three faults that release 1.6 repairs
+  (section State above), and release 1.3's metal-only line is not laid
+  out again.
+- The repaired FIFO refuses records while it reads its SRAM back, so a
+  sink that takes fewer records than arrive loses records to the merge
+  tree where releases 1.0 to 1.5 filled their SRAM first. An access within
+  four `hclk` edges (13.8 ns) after `rst_n` rises may still end with
+  ERROR; the window is stated, not removed (interface description,
+  section 4.4).
+- `make lp-released-unchanged` was not run for release 1.6: it needs
+  release 1.4's build folder, which this machine no longer holds. The
+  repairs change the 1.2 GHz top's sources, so its top stage hashes can
+  no longer equal release 1.4's.
 - Release 1.5's databases come from `make signoff-lp` at 4c16180 with the
-  top's ECO stage made again at 84688b2 in the same folder; one passing
-  `make signoff-lp` from an empty folder at a single commit is still to
-  run. The recovery's top ECO cannot run a second round on a database
-  that it has rerouted, and it no longer swaps cells on its own
-  extraction after routing (release notes, section 6.4).
+  top's ECO stage made again at 84688b2 in the same folder. The
+  recovery's top ECO cannot run a second round on a database that it has
+  rerouted, and it no longer swaps cells on its own extraction after
+  routing (release notes, section 6.4).
 - Release 1.3's setup at SS is +0.2 ps, 2.2 ps below release 1.2's, so
   its own target (no lower than the start's) is missed on setup. The
   worst path is unchanged; the ports' input budgets count from a register
