@@ -742,7 +742,9 @@ grid and power did not change, and the SRAM gates and trim buffers were
 ruled out. The release build reads 1.58%.
 
 The pictures below mark every hold cell in green, release 1.3's above the
-recovery's (``make lp-png``).
+recovery's (``make lp-png``). The recovery's top is shown as release 1.6
+built it (run lagoon_ddc-19, 1,409 hold cells); its tile is the same in
+both releases.
 
 .. image:: lp_top_before.png
 .. image:: lp_top_after.png
@@ -850,8 +852,8 @@ beside the lock: ``ddc_tile_lp`` (28 passed) and ``lagoon_ddc_lp`` (30) at
 which differs from 4b59952 only in the recovery's top ECO script. Flat
 timing passes on both grades. ``make lp-targets`` meets all 21 of the
 recovery's targets, with 397 and 1,409 hold cells (397 and 1,379 in
-release 1.5). The pictures of section 6.3 show release 1.5's layouts and
-were not made again.
+release 1.5). The recovery's top picture of section 6.3 is release
+1.6's.
 
 7.4 Open items
 --------------
@@ -874,4 +876,3 @@ were not made again.
 * At 5e17506 the recovery's tile flow began again from synthesis with no
   stage hash changed, and was stopped before it reached the results that
   sign-off reads; the cause is not known (run lagoon_ddc-19, section 3).
-* The layout pictures were not made again for this release.

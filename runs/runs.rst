@@ -626,6 +626,15 @@ Figures before clock tree synthesis rest on ideal clocks.
      - 0
      - 0 (drc pass)
      - 4,248.4
+   * - lagoon_ddc-19-repairs: recovery, third top ECO (typical corner loaded)
+     - 5e17506
+     - ECO stopped with EST-0104 in repair_design (drivers resized after the global-route estimate); the tile flow's unexplained restart stopped too
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
    * - lagoon_ddc-19-repairs: recovery, top (release 1.6)
      - 3e6a424, ECO at 4b59952
      - ECO with the typical corner; SIGNOFF PASS lagoon_ddc_lp (28 passed); 83.73 mW

@@ -163,10 +163,9 @@ global_route -start_incremental
 
 # Buffers that drive a pin still over its slew limit on the extraction
 # become BUFx16f. Global routes read such a net below the limit, so
-# repair_design leaves it alone: u_tile_4/coef_ld_data[2] of run
-# lagoon_ddc-19 read 60.6 ps at FF against the tile view's 60 ps. They
-# are resized ahead of the estimate, which a later resize leaves stale
-# (EST-0104).
+# repair_design leaves it alone: in run lagoon_ddc-19 three tile inputs
+# stayed over the views' 60 ps at TT after the swaps. They are resized
+# ahead of the estimate, which a later resize leaves stale (EST-0104).
 set upsized 0
 foreach instance $slew_drivers {
   set cell [get_cells $instance]

@@ -12,10 +12,10 @@ registers. The function is specified in `doc/specification.rst`, the
 ports and registers in `doc/interface.rst`, and each release in
 [`doc/releases.rst`](doc/releases.rst) (the release notes).
 
-![Top of release 1.5 with its hold cells](doc/lp_top_after.png)
+![Top of release 1.6 with its hold cells](doc/lp_top_after.png)
 
-*The routed top `lagoon_ddc_lp` of release 1.5 (`make lp-png`, from the
-GDS of run lagoon_ddc-18 at commit bcd7970): its 1,379 hold cells in
+*The routed top `lagoon_ddc_lp` of release 1.6 (`make lp-png`, from the
+GDS of run lagoon_ddc-19 at commit 4b59952): its 1,409 hold cells in
 green over the spine's rows (grey), the tiles (blue) and the SRAMs
 (orange). Release 1.3's top with its 4,048 hold cells is beside it in the
 release notes, section 6.3. Release 1.2's top with its spare groups is
