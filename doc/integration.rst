@@ -141,9 +141,11 @@ For a start from power-up, each reset is held low for at least three
 cycles of its own clock, with both clocks running, and the two are then
 released in either order. The block then reports ``STATUS.IDLE``.
 Register accesses to compute-side state end with ERROR while ``rst_n`` is
-low and for up to four ``hclk`` edges (13.8 ns) after it rises (interface
-description, section 4.4), so the coefficient bank is programmed and
-``RUN`` set only after both resets have ended and that time has passed. The block accepts pixels once ``STATUS.READY`` is set.
+low, and an access whose address phase is sampled less than 35.1 ns after
+it rises can still end with ERROR (interface description, section 4.4),
+so the coefficient bank is programmed and ``RUN`` set only after both
+resets have ended and that time has passed. The block accepts pixels once
+``STATUS.READY`` is set.
 
 In timing, each reset pin is bounded by one compute period (889 ps,
 ``set_max_delay -ignore_clock_latency``) to the first stage of its

@@ -175,10 +175,12 @@ ends with OKAY.
 * an access to compute-side state while the compute domain is in reset,
   or that was outstanding when a compute reset began and had not been
   acknowledged;
-* an access to compute-side state whose address phase is sampled within
-  three compute cycles (2.67 ns) after ``rst_n`` rises, or within four
-  ``hclk`` edges (13.8 ns) after it rises when the compute reset lasted
-  fewer than 16 compute cycles, while the reset flag's handshake closes
+* an access to compute-side state whose address phase is sampled before
+  the compute side lowers the reset flag after a compute reset. The flag
+  falls less than seven ``hclk`` cycles and eight compute cycles (35.1
+  ns) after ``rst_n`` rises, whatever the length of the reset and the
+  phase of the two clocks, so only an address phase sampled within that
+  time after ``rst_n`` rises can end with ERROR on that account
   (specification, section 9.3);
 * a write to ``CTRL`` while neither ``READY`` nor ``IDLE`` is set;
 * a write to ``BANK`` while ``IDLE`` is clear.

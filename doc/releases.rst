@@ -819,9 +819,9 @@ section 7.2). A write takes ``hwdata`` at the first edge of its data
 phase and launches two ``hclk`` edges later, and the reset flag's
 acknowledge follows the flag in a fabric reset too (specification,
 sections 9.2 and 9.3). The FIFO holds 269 records (``REC_HIGH``), a
-write takes one wait state more than a read, and an access within 13.8
-ns after ``rst_n`` rises may still end with ERROR (interface description,
-sections 4.1, 4.2 and 4.4). The recovery's top ECO no longer removes
+write takes one wait state more than a read, and an access whose address
+phase is sampled less than 35.1 ns after ``rst_n`` rises can still end
+with ERROR (interface description, sections 4.1, 4.2 and 4.4). The recovery's top ECO no longer removes
 buffers in setup repair and sizes up the drivers of pins that its
 extraction reads over their slew limit (run lagoon_ddc-19, section 3).
 The findings are design review section 11 (F1 to F3), and the tests are
@@ -867,12 +867,13 @@ release 1.5). The recovery's top picture of section 6.3 is release
   build folder, which this machine no longer holds. The repairs change
   the 1.2 GHz top's sources, so its top stage hashes can no longer equal
   release 1.4's.
-* The FIFO refuses records while it reads its SRAM back, so a sink that
-  takes fewer records than arrive now loses records to the merge tree
-  where releases 1.0 to 1.5 filled the SRAM first (a held storm reaches
-  ``REC_HIGH`` 13, against 258).
-* The ERROR window after ``rst_n`` rises (up to four ``hclk`` edges after
-  a compute reset shorter than 16 cycles) is stated, not removed.
+* While its SRAM holds records, the FIFO refuses about one arriving
+  record for each record that the sink takes, so a sink that takes fewer
+  records than arrive now loses records to the merge tree where releases
+  1.0 to 1.5 filled the SRAM first (a held storm reaches ``REC_HIGH`` 13,
+  against 258; specification, section 7.2).
+* The ERROR window after ``rst_n`` rises (an address phase sampled less
+  than 35.1 ns after it) is stated, not removed.
 * At 5e17506 the recovery's tile flow began again from synthesis with no
   stage hash changed, and was stopped before it reached the results that
   sign-off reads; the cause is not known (run lagoon_ddc-19, section 3).

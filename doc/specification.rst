@@ -456,9 +456,11 @@ stall of n cycles with a record arriving every cycle therefore costs at
 most the n records that it held back: 13 wait in the flops, the rest are
 read back from the SRAM while the tail and the merge queues take the
 arriving records, and the FIFO then takes one record per cycle again.
-With a sink that takes fewer records than arrive, the FIFO keeps its
-output busy at the sink's rate and refuses records rather than fill its
-SRAM.
+While the SRAM holds records, every record that the sink takes costs a
+read in a cycle in which the tail cannot write. With a record arriving
+every cycle, the FIFO therefore refuses about as many records as the sink
+takes, or as many as outrun the sink if that is fewer, and its SRAM fills
+only while the sink takes fewer than one record in two cycles.
 
 From release 1.1 the FIFO reports its occupancy. This counts the records
 in the queue, in the SRAM, in an SRAM read in flight, in the tail and in
@@ -582,13 +584,31 @@ and read data of a completed access are kept through a compute reset and
 take priority over the flag. An access that ends with ERROR has therefore
 never been performed, and one that ends with OKAY has.
 
-An access whose address phase is sampled while the flag is still seen
-high ends with ERROR. After a compute reset of 16 compute cycles or more,
-the flag has been acknowledged by the time ``rst_n`` rises and falls
-within three compute cycles (2.67 ns) of the rise, so only an address
-phase sampled within that time ends with ERROR. After a shorter reset the
-handshake may still be closing, and an address phase sampled up to four
-``hclk`` edges (13.8 ns) after ``rst_n`` rises may end with ERROR.
+An access to compute-side state whose address phase is sampled before
+the compute side lowers the reset flag after a compute reset ends with
+ERROR. The flag falls less than seven ``hclk`` cycles and eight compute
+cycles (35.1 ns) after ``rst_n`` rises, whatever the length of the reset and the phase of
+the two clocks, so only an address phase sampled within that time after
+``rst_n`` rises can end with ERROR on that account.
+
+The bound is the sum of the worst steps of the flag's handshake. For any reset that
+its synchronizer catches, the synchronized reset has fallen by one
+compute cycle after ``rst_n`` rises. The flag is raised at the next
+compute edge, unless the acknowledge of an access that completed as the
+reset began is still high. That acknowledge rose no later than the
+synchronized reset fell, the fabric side finishes the access within three
+``hclk`` cycles of its rise (two to synchronize, one to act), and the
+flag is raised within four compute cycles after that (two to synchronize
+the request, one to lower the acknowledge, one to raise the flag). The
+fabric side acknowledges the flag within four ``hclk`` cycles of its rise
+(two to synchronize, one to drop a request that is up, one to
+acknowledge), and the compute side lowers it within three compute cycles
+of the acknowledge (two to synchronize, one to act), and no earlier than
+three compute cycles after ``rst_n`` rises. An address phase is judged
+against the flag as the fabric side sees it one ``hclk`` edge later, so
+one sampled before the flag falls ends with ERROR and one sampled later
+does not.
+
 Releases 1.0 to 1.5 held the flag's acknowledge low in a fabric reset and
 took the write data at the launch (Lagoon-DDC release notes, section 7).
 
@@ -863,7 +883,8 @@ Inverter    17.79 um    7.43 um     15.78 um    6.51 um
 
 The 1.2 GHz grade is the same block with the compute clock at 833 ps (1.2
 GHz rounded to the picosecond, 9.6 Gpixel/s at eight pixels a cycle). It
-has release 1.3's function, the outlines of the 1.125 GHz grade
+has release 1.3's function with the repairs of release 1.6 (sections 7.2,
+9.2 and 9.3), the outlines of the 1.125 GHz grade
 (82.944 x 66.960 um and 363.8 x 202.0 um), the same port budgets in ps,
 the same uncertainty (27 ps for setup, 8 ps for hold), the 5% derates, scan
 shift at 200 MHz and the same IR shares. Both levels are built from RTL by
@@ -967,8 +988,9 @@ the spine and the far tiles.
 -------------------------
 
 The grade changes settings, constraints and one unit of the RTL. Its
-function at the ports is release 1.3's, and the locked testbench, its
-patches and cases are the same.
+function at the ports is release 1.3's with the repairs of release 1.6
+(sections 7.2, 9.2 and 9.3), and the locked testbench and cases are the
+same, with the repair's testbench patch on top of release 1.3's.
 
 =============================  ==================================================  =============================================
 Item                           Change                                              Reason
@@ -1020,8 +1042,9 @@ coverage and mutants.
 
 The recovery is the 1.125 GHz block rebuilt from RTL to give back the area
 and power that release 1.3 spends on hold cells and on idle SRAM clocks,
-with release 1.3's function, the same outlines (82.944 x 66.960 um and
-363.8 x 202.0 um), the same limits and the same period (889 ps). Both
+with release 1.3's function with the repairs of release 1.6 (sections
+7.2, 9.2 and 9.3), the same outlines (82.944 x 66.960 um and 363.8 x
+202.0 um), the same limits and the same period (889 ps). Both
 levels are built by the recovery's own settings (``flow/ddc_tile_lp``,
 ``flow/lagoon_ddc_lp``, ``flow/grade_lp``) with the spare groups of section
 14 placed before the tree, as in the 1.2 GHz grade, and signed off as

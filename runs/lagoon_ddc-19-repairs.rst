@@ -44,10 +44,15 @@ released first, the stale flag ended the first three transfers after
 fabric reset too. The compute side raises the flag in its reset whatever
 its old acknowledge, since flag and acknowledge would otherwise keep each
 other unknown from power-up in the four-state simulation. The window after
-``rst_n`` rises in which an access ends with ERROR stays: at most three
-compute cycles (2.67 ns) after a reset of 16 cycles or more, and up to
-four ``hclk`` edges (13.8 ns) after a shorter one, while the flag's
-handshake closes.
+``rst_n`` rises in which an access ends with ERROR stays, until the
+compute side lowers the flag: an address phase sampled less than 35.1 ns
+after ``rst_n`` rises can end with ERROR (specification, section 9.3). This
+record first gave three compute cycles (2.67 ns) after a reset of 16
+cycles or more and four ``hclk`` edges (13.8 ns) after a shorter one.
+Neither holds where an access completes as the reset begins, whose
+acknowledge delays the flag, and the fourth ``hclk`` edge falls 12 to 16
+ns after the rise, so the bound was replaced after the run by the
+sum of the worst steps of the flag's handshake.
 
 The standalone stall probes of the repaired FIFO (a throwaway unit bench
 with a three-record upstream) gave the figures below, with no output gap

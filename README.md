@@ -191,12 +191,13 @@ Each item is described in full with its release in the release notes.
 - Releases 1.0 to 1.5 carry the three faults that release 1.6 repairs
   (section State above), and release 1.3's metal-only line is not laid
   out again.
-- The repaired FIFO refuses records while it reads its SRAM back, so a
-  sink that takes fewer records than arrive loses records to the merge
-  tree where releases 1.0 to 1.5 filled their SRAM first. An access within
-  four `hclk` edges (13.8 ns) after `rst_n` rises may still end with
-  ERROR; the window is stated, not removed (interface description,
-  section 4.4).
+- While its SRAM holds records, the repaired FIFO refuses about one
+  arriving record for each record that the sink takes, so a sink that
+  takes fewer records than arrive loses records to the merge tree where
+  releases 1.0 to 1.5 filled their SRAM first (specification, section
+  7.2). An access whose address phase is sampled less than 35.1 ns after
+  `rst_n` rises can still end with ERROR; the window is stated, not
+  removed (interface description, section 4.4).
 - `make lp-released-unchanged` was not run for release 1.6: it needs
   release 1.4's build folder, which this machine no longer holds. The
   repairs change the 1.2 GHz top's sources, so its top stage hashes can
