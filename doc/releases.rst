@@ -804,10 +804,17 @@ Databases         In one build folder: both tiles' flows at 1ecee9f, whose
                   4b59952
 Build             ``make signoff-lp`` (1.125 GHz) and ``make signoff-1200``
                   (1.2 GHz)
+Clean run         lagoon_ddc-20 at 57ff72b, both builds from an empty
+                  folder, every figure equal to run lagoon_ddc-19's
 ================  ===========================================================
 
-No single ``make signoff-lp`` or ``make signoff-1200`` from an empty
-folder at one commit has passed for this release.
+Run lagoon_ddc-20 built the release again with one ``make signoff-lp``
+and one ``make signoff-1200``, side by side from an empty folder at commit
+57ff72b, which changes only documents and one comment of the recovery's
+top ECO script after 4b59952. Every step passed at the first try, all four
+sign-off reports give run lagoon_ddc-19's figures and check statuses (the
+RTL simulation's run time aside), and ``signoff run --release`` passes on
+all four configurations at 57ff72b.
 
 7.2 Change
 ----------
@@ -873,7 +880,11 @@ release 1.5). The recovery's top picture of section 6.3 is release
   1.0 to 1.5 filled the SRAM first (a held storm reaches ``REC_HIGH`` 13,
   against 258; specification, section 7.2).
 * The ERROR window after ``rst_n`` rises (an address phase sampled less
-  than 35.1 ns after it) is stated, not removed.
+  than 35.1 ns after it) is stated, not removed. The bound rests on its
+  derivation (specification, section 9.3): no test of the testbench
+  samples accesses late in that window after a reset that met a
+  completed access, the case that makes the window longest.
 * At 5e17506 the recovery's tile flow began again from synthesis with no
   stage hash changed, and was stopped before it reached the results that
   sign-off reads; the cause is not known (run lagoon_ddc-19, section 3).
+  It did not recur in the clean run lagoon_ddc-20.

@@ -644,3 +644,39 @@ Figures before clock tree synthesis rest on ideal clocks.
      - 0
      - 0 (drc pass)
      - 4,249.5
+   * - lagoon_ddc-20-release-1.6-clean: 1.2 GHz grade, tile
+     - 57ff72b
+     - ECO; SIGNOFF PASS ddc_tile_1200 (26 passed; --release 28), every figure equal to run lagoon_ddc-19's
+     - +10.5
+     - 0
+     - +10.7
+     - 0
+     - 0 (drc pass)
+     - 3,166.6
+   * - lagoon_ddc-20-release-1.6-clean: 1.2 GHz grade, top
+     - 57ff72b
+     - ECO; SIGNOFF PASS lagoon_ddc_1200 (28 passed; --release 30); flat timing pass; every figure equal to run lagoon_ddc-19's
+     - +3.3
+     - 0
+     - +7.2
+     - 0
+     - 0 (drc pass)
+     - 4,356.2
+   * - lagoon_ddc-20-release-1.6-clean: recovery, tile
+     - 57ff72b
+     - ECO; SIGNOFF PASS ddc_tile_lp (26 passed; --release 28), every figure equal to run lagoon_ddc-19's
+     - +37.3
+     - 0
+     - +10.9
+     - 0
+     - 0 (drc pass)
+     - 3,124.5
+   * - lagoon_ddc-20-release-1.6-clean: recovery, top
+     - 57ff72b
+     - ECO; SIGNOFF PASS lagoon_ddc_lp (28 passed; --release 30); flat timing pass; all 21 own targets met; every figure equal to run lagoon_ddc-19's
+     - +5.4
+     - 0
+     - +8.6
+     - 0
+     - 0 (drc pass)
+     - 4,249.5

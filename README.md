@@ -75,11 +75,14 @@ takes its data at the first edge of its data phase and launches two
 `hclk` edges later, and the reset flag's acknowledge follows the flag in
 a fabric reset. The 1.2 GHz grade (`ddc_tile_1200`, `lagoon_ddc_1200`)
 and the 1.125 GHz recovery (`ddc_tile_lp`, `lagoon_ddc_lp`) are signed
-off (sections below). Their databases come from one build folder in
-which the flows and sign-off runs were made at several commits, listed in
-the release notes, section 7.1; one `make signoff-lp` or `make
-signoff-1200` from an empty folder at a single commit has not been run for
-this release.
+off (sections below). The databases of record were made in one build
+folder at several commits (release notes, section 7.1). Run lagoon_ddc-20
+then built both grades again with one `make signoff-lp` and one `make
+signoff-1200` from an empty folder at commit 57ff72b, which changes only
+documents and one comment after 4b59952. Every step passed at the first
+try, all four reports give run lagoon_ddc-19's figures (only the RTL
+simulation's run time differs), and `signoff run --release` passes on all
+four configurations at 57ff72b.
 
 **Releases 1.0 to 1.5 carry these three faults.** After a sink stall with
 records arriving at one a cycle, their FIFO leaves `rec_valid` low until
@@ -185,9 +188,9 @@ figures (+2,274.5 and +482.8 ps) are printed beside them as information.
 
 Each item is described in full with its release in the release notes.
 
-- Release 1.6's databases were made in one build folder at four commits
-  (release notes, section 7.1); one `make signoff-lp` and one `make
-  signoff-1200` from an empty folder at a single commit are still to run.
+- The restart of the recovery's tile flow from synthesis at 5e17506, with
+  no stage hash changed (run lagoon_ddc-19), is not explained; it did not
+  recur in the clean run lagoon_ddc-20.
 - Releases 1.0 to 1.5 carry the three faults that release 1.6 repairs
   (section State above), and release 1.3's metal-only line is not laid
   out again.
@@ -197,7 +200,10 @@ Each item is described in full with its release in the release notes.
   releases 1.0 to 1.5 filled their SRAM first (specification, section
   7.2). An access whose address phase is sampled less than 35.1 ns after
   `rst_n` rises can still end with ERROR; the window is stated, not
-  removed (interface description, section 4.4).
+  removed (interface description, section 4.4). The bound rests on its
+  derivation in the specification, section 9.3: no test of the testbench
+  samples accesses late in that window after a reset that met a
+  completed access, the case that makes the window longest.
 - `make lp-released-unchanged` was not run for release 1.6: it needs
   release 1.4's build folder, which this machine no longer holds. The
   repairs change the 1.2 GHz top's sources, so its top stage hashes can
