@@ -804,8 +804,6 @@ Databases         In one build folder: both tiles' flows at 1ecee9f, whose
                   4b59952
 Build             ``make signoff-lp`` (1.125 GHz) and ``make signoff-1200``
                   (1.2 GHz)
-Clean run         lagoon_ddc-20 at 57ff72b, both builds from an empty
-                  folder, every figure equal to run lagoon_ddc-19's
 ================  ===========================================================
 
 Run lagoon_ddc-20 built the release again with one ``make signoff-lp``
@@ -828,9 +826,10 @@ acknowledge follows the flag in a fabric reset too (specification,
 sections 9.2 and 9.3). The FIFO holds 269 records (``REC_HIGH``), a
 write takes one wait state more than a read, and an access whose address
 phase is sampled less than 35.1 ns after ``rst_n`` rises can still end
-with ERROR (interface description, sections 4.1, 4.2 and 4.4). The recovery's top ECO no longer removes
-buffers in setup repair and sizes up the drivers of pins that its
-extraction reads over their slew limit (run lagoon_ddc-19, section 3).
+with ERROR (interface description, sections 4.1, 4.2 and 4.4). The
+recovery's top ECO no longer removes buffers in setup repair and sizes up
+the drivers of pins that its extraction reads over their slew limit (run
+lagoon_ddc-19, section 3).
 The findings are design review section 11 (F1 to F3), and the tests are
 in the verification notes, section 2.5.
 
